@@ -1,0 +1,514 @@
+==========================
+vireo-fprf specification
+==========================
+
+``vireo_fprf`` is the floating-point register file of one core of a 32-core
+server processor. It holds 128 registers of 82 bits, renames the rotating
+registers, drives six operands to the two fused multiply-add pipes and writes
+two registers every cycle. It runs at 800 MHz in ASAP7 as one flat level.
+
+The block keeps the shape of its ancestor. That design had a 128 by 82-bit,
+14-ported floating-point register file beside two fully bypassed
+multiply-add units, loaded its floating-point registers straight from the L2,
+and resolved register dependences with a scoreboard in a fully stalled back
+end ("The Implementation of the Itanium 2 Microprocessor", section II). The
+L2 fed that unit as a streaming engine ("Itanium 2 Processor
+Microarchitecture Overview", slides "Floating Point Register File" and "L2
+Cache - The Floating-Point Streaming Engine!").
+
+What is seen at the ports and registers, cycle by cycle, is given in the
+interface specification. The duties of the blocks around us are in the
+integration notes.
+
+Function
+========
+
+A register holds a sign (bit 81), a 17-bit exponent (bits 80 to 64, bias
+65535) and a 64-bit significand with an explicit integer bit. f0 reads as
++0.0 and f1 as +1.0 (sign 0, exponent 0xFFFF, significand
+0x8000_0000_0000_0000). Writes to f0 and f1 are dropped. Reset does not clear
+the registers, so a register read before its first write returns an
+unspecified value.
+
+Every cycle the dispatch stage presents a group of two issue slots. Each slot
+carries an operation, three 7-bit sources and a destination.
+
+======== ======== ===================================== =====================
+Code     Name     Reads                                 Targets
+======== ======== ===================================== =====================
+2'b00    FMA      src0, src1, src2                      dst (via result port)
+2'b01    STORE    src0, which is the store data         none
+2'b10    LOAD     none                                  dst
+2'b11    LOADPAIR none                                  dst and src0
+======== ======== ===================================== =====================
+
+The block drives the group's operands three cycles after it is taken,
+together with the operation and the renamed ``dst`` and ``src0``. The
+multiply-add pipes return FMA results on the result port, and the memory
+pipeline uses the renamed targets of a load as its L2 request tags. The L2
+returns a paired load as two halves on a credit link, one for an even and one
+for an odd register.
+
+A group waits while a register that it reads or writes is pending, that is,
+while a load to it has left the read stage and its value has not yet come
+back. Waiting on a target is a write-after-write stall, as in the ancestor's
+scoreboard. Results and load values bypass to the operands.
+
+Rename
+======
+
+Registers f32 to f127 rotate. A group's sources and targets are renamed with
+the base ``iss_rrb`` presented with it::
+
+    p(n) = n                                   for n < 32
+    p(n) = 32 + (n - 32 + (rrb mod 96)) mod 96  for n >= 32
+
+With a base of 5, f32 becomes f37 and f127 becomes f36. A base of 100 acts as
+4. Every register number after rename is physical, and every rule below is
+stated on physical numbers.
+
+Pipeline
+========
+
+Cycle t is the cycle in which a group is presented and taken.
+
+===== ====== ============================================================
+Stage Cycle  Work
+===== ====== ============================================================
+I     t      The group is captured as presented, into stage R or the
+             skid register. No logic sits between the issue pins and
+             these flops.
+R     t+1    The eight specifiers are renamed. Macro read addresses and
+             enables are driven. Bank-select and pending bits are looked
+             up, sign and exponent are read, the LRB is searched and the
+             stall decision is registered.
+M     t+2    Macro data arrives. The live bank is selected, and the bypass
+             picks the write of this edge, then the LRB, then the array.
+             f0 and f1 are forced and the operand is captured.
+O     t+3    The operand registers drive the east pins.
+W     c+1    Results captured at the end of cycle c choose their write
+             ports and are written to the macros, the exponent flops and
+             the bank-select table at the end of c+1.
+===== ====== ============================================================
+
+The latency from issue to operands is three cycles, two under the bound of
+five. A write register keeps each port's address and data for one more cycle
+to serve the bypass in stage M. Only stages I and O are limited by pins, so
+their flops are placed at their edge.
+
+Storage
+=======
+
+The significands sit in the twelve ``fakeregfile_128x64`` macros as two
+write banks of six read copies. Copy k of each bank serves read port k, where
+port 3s + i is source i of slot s. Write port b writes all six copies of bank
+b with one address, one data word and one enable, and ``wmask`` is tied high.
+The instances are ``u_rf_b{bank}_c{copy}``.
+
+A bank-select table of 128 flops records the bank of each register's latest
+write. In stage R every read port looks up that bit and enables only the live
+bank's copy. Reading both banks would keep three more macros enabled under
+the partial load (see Power).
+
+Sign and exponent sit in 126 registers of 18 flops, one clock gate each,
+written at the same edge as the macros. The pending table has 128 flops.
+
+The load-return buffer (LRB) holds ``LRB_DEPTH`` entries, 8 by default and 4
+to 10 accepted. An entry holds two halves, each a valid bit, a 7-bit target
+and an 82-bit value, so 180 flops. All six read ports search every half, so
+each entry also costs 12 comparators and six 82-bit forwarding inputs. This
+is why the depth moves the cell count most.
+
+Stall and bypass rules
+======================
+
+The block takes the group presented in every cycle in which ``iss_stall`` is
+low. A taken group enters stage R, or the one-group skid register when the
+group in R cannot leave. The group in R leaves at the end of the cycle unless
+it is blocked. It is blocked while any register that either slot reads or
+targets is pending, or while it holds a LOAD or LOADPAIR and the L2 link is
+not up. An empty group is never blocked.
+
+``iss_stall`` comes from a flop. Its next value is high when the group in R
+is blocked at the end of the cycle, while a BIST drains or runs, and while
+the core is in reset. The stall decision is only known in stage R, so the
+group presented in that cycle must still be taken, and the skid register
+holds it.
+
+The bubble rule closes a hole in that scheme. While the group in R is
+blocked, the group presented in that cycle goes into the skid register even
+if both its slots are empty. The number of stalled cycles then equals the
+number of cycles that the group in R waited, and the distance between two
+groups in stage R is never shorter than the number of unstalled cycles
+between their presentations. The dispatch stage can therefore count FMA
+latency in unstalled cycles. Without the rule, an empty cycle behind a
+blocked producer would let its consumer catch up by one cycle and read a
+stale value.
+
+A group that leaves R at the end of cycle r drives its operands in r + 2 and
+sees every result and load value presented in r - 1 or earlier. With no
+stall that includes the results and load values presented in its own issue
+cycle. The two slots of a group read the registers as they were before the
+group.
+
+A pending bit is set at the end of the cycle in which a load leaves R, and
+cleared at the end of the cycle in which a half to that register is accepted.
+Loads to f0 and f1 set no pending bit. While ``l2_link_up`` is low every
+pending bit is cleared and a status bit records that loads were lost, so an
+L2 reset alone cannot hang issue.
+
+The dispatch stage never issues a load to a register that has an FMA result
+outstanding. The block cannot see FMA results in flight, and a result that
+overtook a load return would be overwritten by it.
+
+Writes and load returns
+=======================
+
+Results come without backpressure. Write port 0 serves ``res_w0`` and write
+port 1 serves ``res_w1``. A port with no result in a cycle drains the oldest
+waiting LRB half of its own parity (half 0 on port 0, half 1 on port 1), or
+else the oldest of the other parity. The bank-select table makes a write to
+either bank correct.
+
+An L2 transfer takes one credit and one LRB entry, written at the end of its
+arrival cycle under a clock gate enabled by the raw L2 valid. An entry is
+freed once both halves are written or cancelled, and several entries can be
+freed in one cycle. The block therefore counts owed credits and returns them
+on ``l2_credit`` one a cycle. The link comes up with a handshake on
+``l2_ready`` and ``l2_link_up``, and the block counts it up only after it
+has seen ``l2_link_up`` low while ``l2_ready`` was high. A transfer that
+arrives while the link is not up is dropped and recorded.
+
+Requests that meet on one register are resolved by order of presentation. A
+result cancels every LRB half to its register, a newer half cancels an older
+one, and within one cycle result slot 1 and half 1 win. The full table is in
+the interface specification, section Collisions.
+
+Control and test
+================
+
+The APB registers live in the ``pclk`` domain. They hold an identification
+word with ``LRB_DEPTH``, six coarse clock-gate override bits, a BIST request
+bit, the BIST status and a fail bit per macro. Override bits cross to ``clk``
+through two-flop synchronizers. The BIST request crosses as a level and is
+acknowledged by a done level that crosses back, a four-phase handshake.
+
+A BIST request raises ``iss_stall`` and drains the block. Once stage R, the
+skid register, stages M and O and the write stage are empty, the BIST starts
+if no register is pending and the LRB is empty, and otherwise reports
+refused. It runs March C- with a solid and a checkerboard background on all
+twelve macros at once. Each bank's write port drives its six copies, and each
+copy's read data is compared on its own. Results and load values that arrive
+during the run are dropped and recorded, and the credits of the loads are
+returned. Afterwards the register contents are unspecified. A stuck-at bit in
+a macro model fails the BIST, also a fault that only the last read of the
+last pass detects.
+
+``test_bist_start`` starts the same BIST from the test pins while
+``test_mode`` is high. A refused or aborted start from the test pins raises
+``test_bist_done`` and ``test_bist_fail`` together, so it never looks like a
+pass.
+
+Scan is full and muxed-D on SDFH flops, with synchronous resets only. There
+are 16 chains on ``clk`` and one on ``pclk``, never mixed. The flow swaps the
+flops after the floorplan and stitches the chains by location after global
+placement. Clock-gate test enables follow ``scan_en``. Until stitching the
+RTL ties ``scan_out`` low.
+
+Clocking
+========
+
+``clk`` is the core clock at 1.25 ns and ``pclk`` the APB clock at 10 ns,
+asynchronous to it. Each clock is named after its port. The three modes
+differ only in case analysis and periods.
+
+======== ========= ======= ======= ======= ================================
+Mode     test_mode scan_en clk     pclk    Use
+======== ========= ======= ======= ======= ================================
+func     0         0       1.25 ns 10 ns   normal operation
+shift    1         1       10 ns   10 ns   scan shift
+capture  1         0       1.25 ns 10 ns   at-speed capture, and BIST from
+                                           the test pins
+======== ========= ======= ======= ======= ================================
+
+Each reset is synchronized by two flops in its own domain and used
+synchronously. A reset therefore acts two edges after its pin falls and is
+released two edges after its pin rises, and each pin must be held low for at
+least three cycles of its clock.
+
+Clock gating has two levels. Fine gates carry write enables, one per
+exponent register, per LRB entry and per pipeline stage, and are never
+forced. Each group of fine gates sits below a coarse gate that only saves
+power. There are six groups: exponent array, LRB, read pipeline, write path,
+tables and BIST. The override bits force the coarse gates on, so setting or
+clearing one in mid-traffic changes no state. Every gate's enable includes
+its domain's synchronized reset, so the synchronous reset reaches every flop.
+
+Gate enables come from registered state, with two exceptions that are placed
+at their pins and timed. The gate of the issue capture flops takes the late
+issue valids, and the gate of each LRB entry takes the raw L2 valid. The two
+slot-valid flops of stage R are not gated, so a cycle with nothing presented
+clears them.
+
+The macro clock pins are taken off the tree before clock tree synthesis and
+hung on it afterwards, about 50 ps early. Every macro input needs 50 ps of
+hold in the macro's view, and the early clock pays for the roughly 960 such
+inputs (80 on each macro without ``wmask``) that delay cells would otherwise
+hold. It costs setup only on the macro inputs, which have most of stage R to
+spare.
+
+Power
+=====
+
+The macro's Liberty view carries 1.345 pJ on each edge of each clock pin and
+129 uW of leakage. At 800 MHz that is 4.30 mW for one macro and 51.6 mW for
+twelve ungated macros, before sign-off adds the required 2.5 mW per macro.
+Full load would then read about 110 mW instead of 60 and partial load about
+75% (finding B1 of the design review). The flow and sign-off therefore read a
+run-time copy of the view with its power tables removed, made by a committed
+script, and each macro is counted once at the requirement's figures. Every
+macro-based power or IR figure in the project is an estimate for that reason.
+
+================ ================== =================== ===================
+Workload         Macros enabled     Macro power         Target
+================ ================== =================== ===================
+full load        12                 30.0 mW (estimate)  reference
+partial load     6 (bank 0)         15.6 mW (estimate,  at most 60% of full
+                                    52% of full)        load, macros
+                                                        included
+idle             0                  1.2 mW (estimate)   standard-cell power
+                                                        at most 15% of full
+                                                        load
+================ ================== =================== ===================
+
+A macro counts 2.5 mW in a cycle in which it is enabled and 0.1 mW
+otherwise (the requirement's estimates). Full load writes both banks every
+cycle and so enables all twelve. Partial load writes bank 0 only, and its
+reads find every register in bank 0, so copies 0 to 2 of bank 0 are already
+enabled by the write. Reading both banks would enable nine macros, 22.8 mW or
+76% of full load, which is why the bank-select table exists.
+
+The partial-load limit leaves the standard cells 0.6 (30 + S) - 15.6 mW,
+where S is their full-load power. With S near 30 mW (estimate) that is
+20.4 mW, 68% of S. Idle standard-cell power is the clock tree down to the
+coarse gates, the ungated flops and leakage.
+
+The three workloads are bench runs. Full load (``+test=workload``) issues
+three-source FMAs on both slots and returns both results every cycle with
+random data and no loads. Partial load (``+test=partial``) does the same on
+slot 0 and ``res_w0`` only. Idle (``+test=idle``) presents no valid anywhere
+while the clocks run. Sign-off gives the power of one workload per run, so
+our own script runs all three and adds the macro power from the simulated
+enable duty. No power figure has been measured yet.
+
+Floorplan
+=========
+
+The outline is W by 2W and the core is filled to 54% by the standard cells
+of the scan netlist and the macros. With a 2 um margin on every side for the
+pins, that gives a die of about 98 by 196 um (see Sizes and margins).
+
+Six macros stacked would be 201.6 um tall, more than the die, so the twelve
+macros stand in three rows of four in the middle of the die. Each row serves
+two read ports, ports 0 and 1 in the north row, 2 and 3 in the middle, 4 and
+5 in the south. The two copies of one port face each other across a channel
+of about 10 um that carries their pins, the bank-select mux and the write
+buses of both banks. The bank-0 copy sits west of the channel, mirrored
+(MY), and the bank-1 copy east of it in R0, so that the M4 pins of both face
+the channel and are reached horizontally. No macro takes another
+orientation.
+
+A facing pair is 26.7 um wide, and a row of two pairs back to back is about
+57 um, which leaves about 18 um of core on each side. Three rows with two
+gaps of 10 um are about 121 um tall, which leaves about 36 um north and
+south.
+
+=========== ================ =============================================
+Edge        Ports            Logic placed behind them
+=========== ================ =============================================
+north       issue, clk,      issue capture, skid register, pending table,
+            rst_n            stall flop
+east        operands,        exponent array and its read muxes, bypass,
+            results          operand registers
+west        L2 link          LRB and credit logic
+south       APB, test        APB registers, BIST, test control
+=========== ================ =============================================
+
+Each port's operand pins are level with its macro row, and the result pins
+are level with the middle row, where the write buses to all rows are
+shortest. The east edge carries 706 pins in about 192 um, so pins use both
+M4 and M6 and every port keeps to its own band. The trial placement, its
+congestion map and its worst paths decide whether this stands.
+
+Power grid
+==========
+
+Signals use M1 to M7, with pins on M4 to M7. M8 and M9 carry power only,
+from bumps over the block. VDD and VSS bumps alternate on one 50 um array,
+as a checkerboard, so bumps of one rail are about 71 um apart on the
+diagonal and both rails get the same number over the block. For the analysis
+the sites are (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD
+where i + j is even and VSS where it is odd. A 98 by 196 um die holds eight
+sites, four for each rail. Each bump is modelled as feed points on the M9
+straps under a 16 um pad.
+
+Inside the array no point is more than 50 um from a bump of its rail. The
+die corners are the worst points, about 77 um from the nearest VDD bump at
+the south-east corner and 79 um from the nearest VSS bump at the south-west
+corner. The south edge holds the quiet APB and test logic, which helps.
+
+M8 and M9 are filled with wide, interleaved VDD and VSS straps over the
+whole block. M7 carries straps to join M6 to M8, M5 and M6 straps are dense,
+and every macro gets M5 straps with via arrays onto each of its M4 supply
+stripes.
+
+The requirement allows 3% per rail at 1.25 times full-load power. Static
+drop scales with current, so that is 2.4% at the workload power that
+sign-off measures, 16.8 mV of a 0.7 V supply. It counts from the bump feed
+points, and drops above the bumps are the chip's. We split it as follows.
+
+================ ========================================== ===============
+Part             Path                                       Budget
+================ ========================================== ===============
+bump mesh        bump feed points through M9 and M8 to the  1.0% (7.0 mV)
+                 M8 to M7 vias
+lower grid       M7 down to the cell rails and the macros'  1.4% (9.8 mV)
+                 M4 stripes
+================ ========================================== ===============
+
+The bump mesh gets the smaller share because M8 and M9 are filled and the
+longest path to a bump is under 80 um. The lower grid carries the density
+peak over the macros, about 9 W/mm2 against 3.3 W/mm2 on average. The split
+is a budget, not a measurement. IR is first measured on the first placed
+run, and the split is revisited then.
+
+Sizes and margins
+=================
+
+These figures are derived, not measured. Trial synthesis and the first
+placed run replace them, and the runs record those.
+
+Cells and flops
+---------------
+
+The flop count follows from the storage and the pipeline, with
+``LRB_DEPTH`` at 8.
+
+========================= ======= =========================================
+Group                     Flops   Derivation
+========================= ======= =========================================
+sign and exponent array   2,268   126 x 18
+bank-select and pending   256     2 x 128
+LRB                       1,440   8 x 2 x (1 + 7 + 82)
+stage R and skid          138     2 x (7 + 2 x 31), 31 bits a slot
+stage M                   658     6 x (18 + 1 + 82 + 3) for the read ports,
+                                  plus 2 x 17 slot fields
+stage O                   526     6 x 82, plus 2 x 17 slot fields
+result and write          360     2 x 2 x (1 + 7 + 82)
+registers
+others                    140     link and credit counters, BIST, APB,
+                                  synchronizers (estimate)
+total                     5,800   rounded
+========================= ======= =========================================
+
+The logic is dominated by the 108 exponent read muxes of 126 inputs (about
+9,000 cells), the LRB search and forwarding (about 1,100 cells an entry),
+the exponent write muxes, the LRB drain selection, the bypass and the BIST
+compare (768 bits). That is about 29,000 cells beside the flops, or about
+35,000 at synthesis. Buffering, hold repair and legalization usually add
+15 to 25% on ASAP7, so the placed count lands between 40,000 and 45,000,
+under the requirement's estimate of 50,000. We size the floorplan for the
+50,000. Each LRB entry adds or removes about 1,300 cells, so the accepted
+depths of 4 to 10 span about 8,000 cells.
+
+About 50 flops are ungated (synchronizers, the two slot-valid flops, the
+stall and ready flops), so about 99% of flops sit behind clock gates against
+the required 90%. Split over 16 chains, the ``clk`` flops give chains of
+about 360 flops, 3.6 us per load at the 100 MHz shift clock.
+
+Area and outline
+----------------
+
+=================== ============ ==========================================
+Item                Value        Derivation
+=================== ============ ==========================================
+macro area          3,371 um2    12 x 8.36 x 33.6 um
+cell area           6,300 um2    5,800 SDFH flops at 0.36 um2, plus 44,200
+                                 cells at about 0.095 um2
+core area           17,900 um2   (6,300 + 3,371) / 0.54
+die                 98 x 196 um  (W - 4)(2W - 4) = 17,900, W rounded up
+core                94 x 192 um  2 um margin on every side
+utilization         53.6%        9,671 / 18,048
+macro share         19%          3,371 / 18,048
+cell density        43%          6,300 / (18,048 - 3,371), beside the macros
+=================== ============ ==========================================
+
+Stage budgets at SS
+-------------------
+
+The clock period is 1,250 ps with 40 ps of setup uncertainty. Port budgets
+count from the mean clock arrival at the registers. The macro's view is
+typical only, so its arcs are derated by 10% (218 ps access becomes 240 ps,
+50 ps setup becomes 55 ps), and every budget that includes them is an
+estimate.
+
+================ ========================================== =========
+Path             Window                                     Available
+================ ========================================== =========
+issue capture    1,250 - 813 - 40, issue pins to stage R    397 ps
+                 or skid flops
+R to macro       1,250 - 40 - 50 early clock - 55 setup     1,105 ps
+R to stall       1,250 - 40, to the ``iss_stall`` flop      1,210 ps
+M to operand     1,250 - 40 - (240 - 50 early clock)        1,020 ps
+operand out      1,250 - 813 - 40, operand flops to pins    397 ps
+result capture   1,250 - 563 - 40                           647 ps
+W to macro       1,250 - 40 - 50 early clock - 55 setup     1,105 ps
+flop outputs     1,250 - 625 - 40, for ``iss_stall``,       585 ps
+                 ``l2_credit`` and ``l2_ready``
+L2 capture       1,250 - 625 - 40, to the LRB entries and   585 ps
+                 their gates
+APB              10,000 - 4,000 - 40                        5,960 ps
+================ ========================================== =========
+
+Hold is checked at FF with 8 ps of uncertainty. The 50 ps hold of the macro
+inputs is covered by the 50 ps early macro clock. Stage I once held the
+rotation add and met its 397 ps only in SLVT, which is why rename moved to
+stage R. SLVT is used only where the slow corner needs it, up to 25% of
+cells.
+
+Credit loop and LRB depth
+-------------------------
+
+A transfer that arrives in cycle c is written into the LRB at the end of c.
+With a free write port both halves drain at the end of c + 1, and the freed
+entry shows as ``l2_credit`` in c + 2. The L2 counts that credit at the end
+of c + 2 and can spend it in c + 3. Each credit therefore comes back every
+three cycles, three entries sustain one pair a cycle, and four leave one
+spare. The planned eight also absorb a burst of eight pairs while both write
+ports are busy with results. Peak throughput is two writes a cycle at every
+depth from 4 to 10, and with one pipe issuing the free port drains one half
+a cycle, so loads then stream at half a pair a cycle.
+
+Verification
+============
+
+The interface specification and a Python model that is exact at the ports
+cycle by cycle come before the RTL. Two small Murphi models check the
+protocol. One covers the L2 credit link, its reset handshake and the LRB.
+The other covers the pending table, the skid register, the LRB, the write
+ports and the bypass cycle by cycle, with only the stalls and bypasses stated
+here. The self-checking testbench is written from the interface
+specification by an engineer other than the RTL's author. Its runs and the
+findings that each covers are listed in the design review. The bench prints
+the figures below.
+
+=========================================== ========================= ======
+Figure                                      Run                       Target
+=========================================== ========================= ======
+``FIGURE operands_per_cycle_x100``          workload                  600
+``FIGURE writes_per_cycle_x100``            workload                  200
+``FIGURE load_pairs_per_cycle_x100``        loads, no results         100
+``FIGURE operand_latency_cycles``           every run, issue to       5 at
+                                            operands less stalled     most
+                                            cycles
+=========================================== ========================= ======
