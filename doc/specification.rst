@@ -404,8 +404,8 @@ stage R and skid          138     2 x (7 + 2 x 31), 31 bits a slot
 stage M                   658     6 x (18 + 1 + 82 + 3) for the read ports,
                                   plus 2 x 17 slot fields
 stage O                   526     6 x 82, plus 2 x 17 slot fields
-result and write          360     2 x 2 x (1 + 7 + 82)
-registers
+write path                360     2 x 2 x (1 + 7 + 82), result capture
+                                  and write registers
 others                    140     link and credit counters, BIST, APB,
                                   synchronizers (estimate)
 total                     5,800   rounded
