@@ -353,8 +353,8 @@ Both resets are synchronized by two flops in their own domain and used
 synchronously. Each must be held low for at least three cycles of its clock.
 No port accepts a transfer while the logic behind it is in reset.
 
-Release of ``rst_n``. Line 0 is the clk cycle that starts at the first
-rising edge after ``rst_n`` rises.
+Release of ``rst_n``. Line 0 is the first clk cycle at whose end ``rst_n``
+is sampled high.
 
 ===== ========== ========= ========= ==========================================
 Line  core reset iss_stall l2_ready  Ports
@@ -367,8 +367,8 @@ Line  core reset iss_stall l2_ready  Ports
 4                0         1         link up at the earliest
 ===== ========== ========= ========= ==========================================
 
-Assertion of ``rst_n``. Cycle m0 is the first clk cycle in which ``rst_n``
-is low at its rising edge.
+Assertion of ``rst_n``. Cycle m0 is the first clk cycle at whose end
+``rst_n`` is sampled low.
 
 ===== =========================================================================
 Cycle Ports

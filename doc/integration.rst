@@ -1,0 +1,219 @@
+===============================
+vireo-fprf integration notes
+===============================
+
+``vireo_fprf`` sits between the dispatch stage, the two fused multiply-add
+pipes, the memory pipeline and the L2 of one core. These notes list what
+each neighbour must do for the block to work, and what the hand-off holds.
+Port names, timing and collisions are given in the interface specification.
+
+Budgets at the boundary
+=======================
+
+The block's port budgets leave the rest of each cycle to its neighbours.
+All figures are at SS against the 1,250 ps ``clk`` period and count from the
+mean clock arrival at the registers.
+
+=================== ================================ =====================
+Neighbour           Must                             Time it has
+=================== ================================ =====================
+dispatch stage      drive ``iss_*`` valid            813 ps after the edge
+dispatch stage      receive ``iss_stall``            625 ps
+multiply-add pipes  receive ``opd_*``                437 ps, the rest of the
+                                                     cycle after 813 ps
+multiply-add pipes  drive ``res_*``                  563 ps
+L2                  drive ``l2_*`` inputs            625 ps
+L2                  receive ``l2_credit`` and        625 ps
+                    ``l2_ready``
+APB master          drive and receive ``apb_*``      4 ns of the 10 ns
+                                                     ``pclk`` period
+=================== ================================ =====================
+
+Dispatch stage
+==============
+
+The dispatch stage presents a group every cycle. A group is taken in every
+cycle in which ``iss_stall`` is low. In a cycle in which ``iss_stall`` is
+high the group is not taken, and the same group must be presented again in
+the next cycle. A group with both valids low is taken like any other and
+counts as a cycle of distance.
+
+The block stalls on loads only. It cannot see FMA results in flight, so the
+dispatch stage keeps two rules.
+
+* It never issues a LOAD or LOADPAIR to a register that has an FMA result
+  outstanding, from the cycle in which the FMA is taken until its result is
+  presented on ``res_*``. A result presented after the load's value would
+  overwrite it.
+* It presents a consumer of an FMA result at least L + 3 unstalled cycles
+  after the FMA, where the pipe presents the result L cycles after it
+  received the operands. Cycles in which ``iss_stall`` was high are not
+  counted.
+
+The second rule holds under stalls because of the bubble rule. Groups leave
+the read stage in order, one a cycle at most, and a group that waits there
+adds exactly one stalled cycle for each cycle of its wait. A consumer that
+leaves the read stage at the end of cycle r sees results presented in
+r - 1, and its producer leaves at least L + 3 cycles earlier, so its result
+was presented by then. With a pipe latency of four cycles, for example, the
+consumer follows seven unstalled cycles after its producer.
+
+A LOADPAIR names its two targets in ``dst`` and ``src0``. After rename they
+must be one even and one odd register, because the L2 returns the even one
+as half 0.
+
+If the block's core reset is asserted while the dispatch stage stays out of
+reset, the group presented in the third cycle of the reset (cycle m2 in the
+interface specification) is lost although ``iss_stall`` is still low. Every
+group taken before it in flight is lost as well, so the dispatch stage
+restarts from its own state after the block leaves reset.
+
+Memory pipeline and L2 link
+===========================
+
+The memory pipeline takes LOAD and LOADPAIR operations from the operand port
+and uses ``opd_s{s}_pdst`` and ``opd_s{s}_pdst2`` as the tags of its L2
+request. The L2 returns the values as transfers on the credit link, at most
+one a credit.
+
+The sender keeps these duties.
+
+* It holds its credit count at zero while ``l2_ready`` is low, and counts
+  ``l2_credit`` only in cycles in which it drives ``l2_link_up`` high.
+* It drives ``l2_link_up`` low whenever ``l2_ready`` is low, and keeps it low
+  until it has discarded every request and every return made before.
+* It raises ``l2_link_up`` only in a cycle after one in which it saw
+  ``l2_ready`` high. The block counts the link up only after it has seen
+  ``l2_link_up`` low while ``l2_ready`` was high, so a sender that missed a
+  reset of the block is never counted up.
+* It puts the even target in half 0 and the odd one in half 1, and sends a
+  half that carries no value with its valid low.
+
+The memory pipeline discards every request that it received before the link
+came back up. A LOAD that left the read stage just before the link went down
+still reaches the operand port up to two cycles later, and its request must
+not be sent to the new link.
+
+A core reset alone drops ``l2_ready`` three cycles after ``rst_n`` falls.
+After its release ``l2_ready`` rises in the fourth cycle, the sender can
+raise ``l2_link_up`` in the fifth, the first credit comes in the sixth and
+the first transfer can follow in the seventh. A sender reset alone lowers
+``l2_link_up``, and while it is low the block clears every pending bit and
+sets BIST_STATUS.load_lost if any was set. The loads in flight are then lost
+and their registers read unspecified values until they are written again.
+The core's recovery must read that bit. LOAD groups wait in the read stage
+until the link is up again, and other groups go on.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is synchronized by two flops inside the block, so either can be asserted
+asynchronously. ``rst_n`` must be held low for at least three ``clk``
+cycles and ``presetn`` for at least three ``pclk`` cycles. Either reset can
+be applied alone, and the interface specification says what each does. A
+BIST is never started by a reset.
+
+Test
+====
+
+Scan uses 17 chains, 0 to 15 on ``clk`` and 16 on ``pclk``, shifted at
+100 MHz with ``test_mode`` and ``scan_en`` high. The chain lengths come with
+the netlist.
+
+Scan patterns leave every flop in an arbitrary state, including the pending
+table, the LRB and the BIST request. Between the last scan pattern and a
+BIST from the test pins, ``rst_n`` must be asserted for at least three
+``clk`` cycles and ``presetn`` for at least three ``pclk`` cycles. The BIST
+from the test pins then runs in capture mode.
+
+1. Hold ``test_mode`` high and ``scan_en`` low, with ``clk`` at 1.25 ns.
+2. Assert and release ``rst_n`` and ``presetn``.
+3. Keep the issue, result and L2 valids low.
+4. Raise ``test_bist_start`` and wait for ``test_bist_done``.
+5. Read ``test_bist_fail``, then lower ``test_bist_start``.
+
+A start that is refused (a register still pending or an LRB half waiting)
+or aborted (a core reset during the BIST) raises ``test_bist_done`` and
+``test_bist_fail`` together, so it is never taken for a pass.
+
+Power and IR
+============
+
+Each macro is taken at 2.5 mW when enabled and 0.1 mW when not, which are
+the requirement's estimates. The macro's Liberty view also carries clock-pin
+energy and leakage, which would count the macro a second time (about 4.3 mW
+more for each macro at 800 MHz). Chip power analysis must use a copy of the
+view without its power tables and add the estimate per macro, as the block
+does. Every macro-based power and IR figure is an estimate.
+
+The block's static IR budget is 2.4% per rail at the workload power, counted
+from the bumps down. Drops in the package and above the bumps are the
+chip's. The analysis assumes this bump map, which the chip's bump plan must
+match or the analysis is repeated.
+
+* VDD and VSS bumps alternate on one 50 um array, as a checkerboard.
+* Sites lie at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
+  VDD where i + j is even and VSS where it is odd.
+* On the planned 98 by 196 um die that gives eight sites, four for each
+  rail, and bumps of one rail about 71 um apart on the diagonal.
+* Each bump feeds the M9 straps under a 16 um pad.
+
+M8 and M9 inside the block carry power only, and no chip signal may cross
+the block on them.
+
+Clock tree
+==========
+
+The twelve macros' clock pins are taken off the tree before clock tree
+synthesis and hung on it afterwards, about 50 ps ahead of the registers.
+That early clock meets the macros' 50 ps input hold without delay cells. It
+lies inside the block and is part of its timing model, so chip timing uses
+the block's ``clk`` pin and must not rebalance the tree inside it.
+
+Hand-off
+========
+
+The hand-off holds the views below. The abstract and the timing model list
+the pins in the order of the module header, inputs first and then outputs,
+each by interface (issue, results, L2, APB, test).
+
+=============== ============================================================
+View            Contents
+=============== ============================================================
+GDS             routed layout, merged with the cells and the macros
+LEF             abstract with pins on M4 to M7 and power on M8 and M9
+Liberty         timing model at SS, TT and FF
+netlist         routed Verilog with the scan chains stitched
+SPEF            extracted parasitics for each corner
+SDC             constraints for the func, shift and capture modes
+=============== ============================================================
+
+No run has reached the hand-off yet, so the figures below are not yet
+measured. They are filled from the sign-off runs, and each names the run
+that made it.
+
+========================================== ===================== ===========
+Figure                                     Target                Measured
+========================================== ===================== ===========
+die size                                   W by 2W at 54% start  not yet
+                                                                 measured
+cells                                      about 50,000          not yet
+                                                                 measured
+worst setup slack at SS, func              0 or more             not yet
+                                                                 measured
+worst hold slack at FF                     0 or more             not yet
+                                                                 measured
+full-load power (macros estimated)         reference             not yet
+                                                                 measured
+partial-load power                         60% of full at most   not yet
+                                                                 measured
+standard-cell idle power                   15% of full at most   not yet
+                                                                 measured
+static IR drop per rail                    2.4% at most          not yet
+                                                                 measured
+flops behind clock gates                   90% at least          not yet
+                                                                 measured
+SLVT share of cells                        25% at most           not yet
+                                                                 measured
+========================================== ===================== ===========
