@@ -170,8 +170,9 @@ is not up in r (see L2 credit link). A group with both valids low is never
 blocked.
 
 ``iss_stall`` is high in cycle k + 1 exactly when, in cycle k, the group in
-the read stage was blocked, a BIST drained or ran, or the core was in reset. The group presented in the first blocked cycle is still taken and
-waits in the skid register.
+the read stage was blocked, a BIST drained or ran, or the core was in reset.
+The group presented in the first blocked cycle is still taken and waits in
+the skid register.
 
 Bubble rule. While the group in the read stage is blocked, the group
 presented in that cycle goes into the skid register even when both its valids
@@ -190,21 +191,21 @@ one cycle later.
 Example. A LOAD to f40 is taken in cycle 0, and an FMA reading f40 in
 cycle 1. Cycle 2 presents an empty group. The L2 returns f40 in cycle 8.
 
-===== ========== ===================================================
-Cycle iss_stall  Event
-===== ========== ===================================================
-0     0          LOAD f40 presented and taken
-1     0          FMA reading f40 taken, LOAD leaves the read stage,
-                 f40 becomes pending
-2     0          empty group taken into the skid register (bubble
-                 rule), FMA blocked
-3     1          LOAD operands (``opd_s0_pdst`` = 40), FMA blocked
-4 - 7 1          FMA blocked, dispatch re-presents its next group
-8     1          half 0 to f40 accepted, FMA still blocked
-9     1          FMA leaves the read stage at the end of the cycle
-10    0          skid group in the read stage, a new group is taken
-11    0          FMA operands, with the value of cycle 8
-===== ========== ===================================================
+====== ========== ===================================================
+Cycle  iss_stall  Event
+====== ========== ===================================================
+0      0          LOAD f40 presented and taken
+1      0          FMA reading f40 taken, LOAD leaves the read stage,
+                  f40 becomes pending
+2      0          empty group taken into the skid register (bubble
+                  rule), FMA blocked
+3      1          LOAD operands (``opd_s0_pdst`` = 40), FMA blocked
+4 to 7 1          FMA blocked, dispatch re-presents its next group
+8      1          half 0 to f40 accepted, FMA still blocked
+9      1          FMA leaves the read stage at the end of the cycle
+10     0          skid group in the read stage, a new group is taken
+11     0          FMA operands, with the value of cycle 8
+====== ========== ===================================================
 
 The FMA waited seven cycles (2 to 8) and ``iss_stall`` was high for seven
 (3 to 9). From issue to operands it took 10 cycles, which is 3 once its
@@ -258,8 +259,8 @@ c + 2. The sender counts ``l2_credit`` only in cycles in which it drives
 without a credit. A transfer with no free entry breaks the protocol, and the
 block's state after it is unspecified.
 
-Handshake. ``l2_ready`` is a flop, high from the fourth cycle after the core
-leaves reset (see Resets). The sender drops ``l2_link_up`` while ``l2_ready``
+Handshake. ``l2_ready`` is a flop, high from line 3 after the release of
+``rst_n`` (see Resets). The sender drops ``l2_link_up`` while ``l2_ready``
 is low, keeps it low until it has discarded every request and return made
 before, and raises it only in a cycle after it has seen ``l2_ready`` high.
 The same rules hold whether the two ends are reset together, with skew, or
@@ -364,7 +365,7 @@ Line  core reset iss_stall l2_ready  Ports
 2     released   1         0         results taken, a transfer is dropped
                                      and recorded
 3     released   0         1         first group taken, link can be seen down
-4                0         1         link up at the earliest
+4     released   0         1         link up at the earliest
 ===== ========== ========= ========= ==========================================
 
 Assertion of ``rst_n``. Cycle m0 is the first clk cycle at whose end
@@ -443,7 +444,7 @@ Address Name        Access Reset      Fields
                                       exponent array, 1 LRB, 2 read pipeline,
                                       3 write path, 4 tables, 5 BIST
 0x008   BIST_CTRL   RW     0          [0] request
-0x00C   BIST_STATUS RO     see below  [0] busy, [1] done, [2] fail, [3]
+0x00C   BIST_STATUS RO     0          [0] busy, [1] done, [2] fail, [3]
                                       refused, [4] aborted, [8] core in reset,
                                       [9] dropped transfer, [10] load lost
 0x010   BIST_FAIL   RO     0          [11:0] one bit per macro, bit 6 x bank
@@ -454,7 +455,8 @@ With ``LRB_DEPTH`` = 8, ID reads 0x0F52_0108. ``busy`` is the request and
 not ``done``. ``done``, ``fail``, ``refused``, ``aborted`` and BIST_FAIL are
 cleared by the rising edge of the request and set when the core's done level
 rises. ``core in reset``, ``dropped transfer`` and ``load lost`` are levels
-from the core seen through two ``pclk`` flops. The two sticky bits clear
+from the core seen through two ``pclk`` flops, so after ``presetn`` they
+show the core's state two ``pclk`` cycles late. The two sticky bits clear
 only with a core reset. Dropped transfer is set by an L2 transfer dropped
 while the link is not up, and by a result or transfer dropped during a BIST
 run.
@@ -471,7 +473,9 @@ and otherwise ends at once as refused. The drain waits for a group in the
 read stage, including a LOAD held there by a link that is down.
 
 The run writes and reads all twelve macros with March C- on a solid and a
-checkerboard background. ``iss_stall`` stays high until it ends. Results and
+checkerboard background. ``iss_stall`` stays high until the run ends or the
+BIST is refused, and then falls whether or not the request is still high.
+Results and
 transfers presented during the run are dropped and recorded in
 BIST_STATUS.dropped transfer, and each dropped transfer's credit is
 returned. Afterwards no register is pending, the LRB is empty and the
@@ -482,9 +486,10 @@ At the end the core sets its fail bits, raises its done level at least two
 cycles later, and holds both. The ``pclk`` side samples them when the
 synchronized done rises, so BIST_STATUS shows done with fail, refused and
 BIST_FAIL in one read. Software then clears the request, and the core drops
-done. A core reset while the request is high leaves done and aborted set
-once the core is out of reset, until software clears the request. A reset
-of either domain alone never starts a BIST.
+done. After a core reset with the request high, the core raises done and
+aborted once it is out of reset and holds them until software clears the
+request, and BIST_STATUS shows both. A reset of either domain alone never
+starts a BIST.
 
 From the test pins. While ``test_mode`` is high, a rising edge of
 ``test_bist_start`` seen through two clk flops starts the same BIST. At the

@@ -318,8 +318,8 @@ buses of both banks. The bank-0 copy sits west of the channel, mirrored
 the channel and are reached horizontally. No macro takes another
 orientation.
 
-A facing pair is 26.7 um wide, and a row of two pairs back to back is about
-57 um, which leaves about 18 um of core on each side. Three rows with two
+A facing pair is 26.7 um wide, and a row of two pairs back to back, 4 um
+apart, is about 57 um, which leaves about 18 um of core on each side. Three rows with two
 gaps of 10 um are about 121 um tall, which leaves about 36 um north and
 south.
 
@@ -337,8 +337,13 @@ south       APB, test        APB registers, BIST, test control
 Each port's operand pins are level with its macro row, and the result pins
 are level with the middle row, where the write buses to all rows are
 shortest. The east edge carries 706 pins in about 192 um, so pins use both
-M4 and M6 and every port keeps to its own band. The trial placement, its
-congestion map and its worst paths decide whether this stands.
+M4 and M6 and every port keeps to its own band.
+
+The east side is the densest. The exponent array with its muxes, the bypass
+and the operand registers come to about 2,500 um2 of cells against about
+3,500 um2 of strip, so part of them will spread into the gaps between the
+rows. The trial placement, its congestion map and its worst paths decide
+whether this stands.
 
 Power grid
 ==========
@@ -378,7 +383,8 @@ lower grid       M7 down to the cell rails and the macros'  1.4% (9.8 mV)
 
 The bump mesh gets the smaller share because M8 and M9 are filled and the
 longest path to a bump is under 80 um. The lower grid carries the density
-peak over the macros, about 9 W/mm2 against 3.3 W/mm2 on average. The split
+peak over the macros, about 9 W/mm2 (2.5 mW on 281 um2) against 3.3 W/mm2
+on average (about 60 mW on 18,000 um2, an estimate). The split
 is a budget, not a measurement. IR is first measured on the first placed
 run, and the split is revisited then.
 
@@ -415,9 +421,9 @@ The logic is dominated by the 108 exponent read muxes of 126 inputs (about
 9,000 cells), the LRB search and forwarding (about 1,100 cells an entry),
 the exponent write muxes, the LRB drain selection, the bypass and the BIST
 compare (768 bits). That is about 29,000 cells beside the flops, or about
-35,000 at synthesis. Buffering, hold repair and legalization usually add
-15 to 25% on ASAP7, so the placed count lands between 40,000 and 45,000,
-under the requirement's estimate of 50,000. We size the floorplan for the
+35,000 at synthesis. We allow 15 to 25% more for buffering and for timing
+and hold repair, so the placed count lands between 40,000 and 44,000, under
+the requirement's estimate of 50,000. We size the floorplan for the
 50,000. Each LRB entry adds or removes about 1,300 cells, so the accepted
 depths of 4 to 10 span about 8,000 cells.
 
@@ -498,9 +504,8 @@ protocol. One covers the L2 credit link, its reset handshake and the LRB.
 The other covers the pending table, the skid register, the LRB, the write
 ports and the bypass cycle by cycle, with only the stalls and bypasses stated
 here. The self-checking testbench is written from the interface
-specification by an engineer other than the RTL's author. Its runs and the
-findings that each covers are listed in the design review. The bench prints
-the figures below.
+specification. Its runs and the findings that each covers are listed in the
+design review, and it prints the figures below.
 
 =========================================== ========================= ======
 Figure                                      Run                       Target
