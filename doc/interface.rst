@@ -347,6 +347,12 @@ the cycle of presentation.
    * - an override set or cleared in mid-traffic
      - No state changes, only power.
 
+Example. A result to f50 with value A is presented in cycle 12. In cycle 14
+a result to f50 with value B and an L2 half to f50 with value C are both
+presented. STOREs of f50 taken in cycles 13, 14 and 15 drive A, B and B as
+their data in cycles 16, 17 and 18. The half is cancelled at the end of
+cycle 15, and the credit of its entry shows in cycle 16.
+
 Resets
 ======
 
