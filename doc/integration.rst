@@ -64,9 +64,10 @@ as half 0.
 
 If the block's core reset is asserted while the dispatch stage stays out of
 reset, the group presented in the third cycle of the reset (cycle m2 in the
-interface specification) is lost although ``iss_stall`` is still low. Every
-group taken before it in flight is lost as well, so the dispatch stage
-restarts from its own state after the block leaves reset.
+interface specification) is lost although ``iss_stall`` is still low. The
+groups still inside the block are lost too, except one that left the read
+stage in m0, whose operands are driven in m2. The dispatch stage restarts
+from its own state after the block leaves reset.
 
 Memory pipeline and L2 link
 ===========================
@@ -94,14 +95,14 @@ came back up. A LOAD that left the read stage just before the link went down
 still reaches the operand port up to two cycles later, and its request must
 not be sent to the new link.
 
-A core reset alone drops ``l2_ready`` three cycles after ``rst_n`` falls.
-After its release ``l2_ready`` rises in the fourth cycle, the sender can
-raise ``l2_link_up`` in the fifth, the first credit comes in the sixth and
-the first transfer can follow in the seventh. A sender reset alone lowers
+A core reset alone drops ``l2_ready`` in cycle m3 of the reset. After the
+release, counted in lines as in the interface specification, ``l2_ready``
+rises in line 3, the sender can raise ``l2_link_up`` in line 4, the first
+credit comes in line 5 and the first transfer can follow in line 6. A sender reset alone lowers
 ``l2_link_up``, and while it is low the block clears every pending bit and
 sets BIST_STATUS.load_lost if any was set. The loads in flight are then lost
 and their registers read unspecified values until they are written again.
-The core's recovery must read that bit. LOAD groups wait in the read stage
+Recovery in the core must read that bit. LOAD groups wait in the read stage
 until the link is up again, and other groups go on.
 
 Resets
@@ -142,8 +143,8 @@ Power and IR
 
 Each macro is taken at 2.5 mW when enabled and 0.1 mW when not, which are
 the requirement's estimates. The macro's Liberty view also carries clock-pin
-energy and leakage, which would count the macro a second time (about 4.3 mW
-more for each macro at 800 MHz). Chip power analysis must use a copy of the
+energy and leakage, which would count the macro a second time (see the
+specification, section Power). Chip power analysis must use a copy of the
 view without its power tables and add the estimate per macro, as the block
 does. Every macro-based power and IR figure is an estimate.
 
@@ -198,7 +199,8 @@ Figure                                     Target                Measured
 ========================================== ===================== ===========
 die size                                   W by 2W at 54% start  not yet
                                                                  measured
-cells                                      about 50,000          not yet
+cells                                      100,000 at most,      not yet
+                                           about 50,000 expected
                                                                  measured
 worst setup slack at SS, func              0 or more             not yet
                                                                  measured
