@@ -305,23 +305,25 @@ Floorplan
 =========
 
 The outline is W by 2W and the core is filled to 54% by the standard cells
-of the scan netlist and the macros. With a 2 um margin on every side for the
-pins, that gives a die of about 98 by 196 um (see Sizes and margins).
+of the scan netlist and the macros. With a margin of eight rows (2.16 um)
+on every side for the pins, that gives a die of about 98 by 196 um (see
+Sizes and margins).
 
 Six macros stacked would be 201.6 um tall, more than the die, so the twelve
-macros stand in three rows of four in the middle of the die. Each row serves
-two read ports, ports 0 and 1 in the north row, 2 and 3 in the middle, 4 and
-5 in the south. The two copies of one port face each other across a channel
-of about 10 um that carries their pins, the bank-select mux and the write
-buses of both banks. The bank-0 copy sits west of the channel, mirrored
-(MY), and the bank-1 copy east of it in R0, so that the M4 pins of both face
-the channel and are reached horizontally. No macro takes another
-orientation.
+macros stand in three rows of four. Each row serves two read ports, ports 0
+and 1 in the north row, 2 and 3 in the middle, 4 and 5 in the south. The
+two copies of one port face each other across a channel of 10 um that
+carries their pins, the bank-select mux and the write buses of both banks.
+The bank-0 copy sits west of the channel, mirrored (MY), and the bank-1 copy
+east of it in R0, so that the M4 pins of both face the channel and are
+reached horizontally. No macro takes another orientation, and each keeps a
+halo of 1.08 um.
 
-A facing pair is 26.7 um wide, and a row of two pairs back to back, 4 um
-apart, is about 57 um, which leaves about 18 um of core on each side. Three rows with two
-gaps of 10 um are about 121 um tall, which leaves about 36 um north and
-south.
+A facing pair is 26.7 um wide, and two pairs back to back, two halos apart,
+make a row of 55.6 um. Three rows with two gaps of about 13 um are 126.7 um
+tall. The macro block leaves about 38 um of core width and 65 um of core
+height, and we place it a little west of centre and a little south of it
+(40% of the spare width to the west, 55% of the spare height to the north).
 
 =========== ================ =============================================
 Edge        Ports            Logic placed behind them
@@ -334,16 +336,21 @@ west        L2 link          LRB and credit logic
 south       APB, test        APB registers, BIST, test control
 =========== ================ =============================================
 
-Each port's operand pins are level with its macro row, and the result pins
-are level with the middle row, where the write buses to all rows are
-shortest. The east edge carries 706 pins in about 192 um, so pins use both
-M4 and M6 and every port keeps to its own band.
+On the east edge each macro row has the operand pins of its two read ports
+level with it, bit-interleaved. The result pins of ``res_w0`` and ``res_w1``
+sit in the two gaps between rows, where the write buses reach every row.
+The tags of slot 0 sit above the north row and those of slot 1 below the
+south row. The east edge carries 706 pins in about 191 um, so pins alternate
+between M4 and M6, and between M5 and M7 on the north and south edges. The
+issue pins of slot 0 and the base sit west of ``clk``, and ``iss_stall``
+and slot 1 east of it. The L2 pins span the height of the macro rows. APB
+takes the west half of the south edge and the test pins the east half.
 
 The east side is the densest. The exponent array with its muxes, the bypass
-and the operand registers come to about 2,500 um2 of cells against about
-3,500 um2 of strip, so part of them will spread into the gaps between the
-rows. The trial placement, its congestion map and its worst paths decide
-whether this stands.
+and the operand registers come to about 2,500 um2 of cells, against about
+4,300 um2 of core east of the macros, which is why the macro block sits west
+of centre. The trial placement, its congestion map and its worst paths
+decide whether this stands.
 
 Power grid
 ==========
@@ -353,8 +360,9 @@ from bumps over the block. VDD and VSS bumps alternate on one 50 um array,
 as a checkerboard, so bumps of one rail are about 71 um apart on the
 diagonal and both rails get the same number over the block. For the analysis
 the sites are (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD
-where i + j is even and VSS where it is odd. A 98 by 196 um die holds eight
-sites, four for each rail. Each bump is modelled as feed points on the M9
+where i + j is even and VSS where it is odd, and a site counts only if its
+whole pad lies on the die. A 97.7 by 195.5 um die holds eight sites, four
+for each rail. Each bump is modelled as feed points on the M9
 straps under a 16 um pad.
 
 Inside the array no point is more than 50 um from a bump of its rail. The
@@ -435,19 +443,22 @@ about 360 flops, 3.6 us per load at the 100 MHz shift clock.
 Area and outline
 ----------------
 
-=================== ============ ==========================================
-Item                Value        Derivation
-=================== ============ ==========================================
-macro area          3,371 um2    12 x 8.36 x 33.6 um
-cell area           6,300 um2    5,800 SDFH flops at 0.36 um2, plus 44,200
-                                 cells at about 0.095 um2
-core area           17,900 um2   (6,300 + 3,371) / 0.54
-die                 98 x 196 um  (W - 4)(2W - 4) = 17,900, W rounded up
-core                94 x 192 um  2 um margin on every side
-utilization         53.6%        9,671 / 18,048
-macro share         19%          3,371 / 18,048
-cell density        43%          6,300 / (18,048 - 3,371), beside the macros
-=================== ============ ==========================================
+=================== ============== ========================================
+Item                Value          Derivation
+=================== ============== ========================================
+macro area          3,371 um2      12 x 8.36 x 33.6 um
+cell area           6,300 um2      5,800 SDFH flops at 0.36 um2, plus
+                                   44,200 cells at about 0.095 um2
+core area           17,900 um2     (6,300 + 3,371) / 0.54
+die                 97.7 x 195.5   (W - 4.32)(2W - 4.32) = 17,900, W
+                    um             rounded to whole rows
+core                93.4 x 191.2   2.16 um margin on every side
+                    um
+utilization         54.1%          9,671 / 17,862
+macro share         19%            3,371 / 17,862
+cell density        43%            6,300 / (17,862 - 3,371), beside the
+                                   macros
+=================== ============== ========================================
 
 Stage budgets at SS
 -------------------
