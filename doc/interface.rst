@@ -2,9 +2,11 @@
 vireo-fprf interface specification
 ====================================
 
-This page gives what can be seen at the ports and registers of
-``vireo_fprf``, cycle by cycle, as the testbench and the reference model
-check it. The architecture behind it is in the specification.
+``vireo_fprf`` meets its neighbours at four groups of ports. The dispatch
+stage presents issue groups on the north edge, operands leave for the
+multiply-add pipes and results come back on the east edge, the L2 returns
+loads on a credit link on the west edge, and APB and the test pins sit on
+the south edge. The architecture behind them is in the specification.
 
 Every port except the APB and test ports belongs to ``clk``. Inputs are
 sampled at the rising edge that ends the cycle in which they are presented,
