@@ -3,9 +3,9 @@ vireo-fprf integration notes
 ===============================
 
 ``vireo_fprf`` sits between the dispatch stage, the two fused multiply-add
-pipes, the memory pipeline and the L2 of one core. It checks none of them,
-so each must keep the rules below. Port names, timing and collisions are
-given in the interface specification.
+pipes, the memory pipeline and the L2 of one core. It cannot check most of
+what they do, so each must keep the rules below. Port names, timing and
+collisions are given in the interface specification.
 
 Budgets at the boundary
 =======================
