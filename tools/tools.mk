@@ -1,0 +1,12 @@
+# Tool commands of the flow: gatesyn synthesizes, laypnr runs the layout scripts
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+# $(call run_synthesis,NETLIST,REPORT_DIR)
+run_synthesis = $(GATESYN) tools/synth.tcl $(RTL_LIST) $(SDC_FUNC) $(MACRO_LIB) $(1) $(2) $(THREADS)
+
+# $(call run_layout,SCRIPT)
+run_layout = $(LAYPNR) -exit $(1)
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
