@@ -1,0 +1,348 @@
+#!/usr/bin/env python3
+"""Hold a placed vireo_fprf DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+CELL_LEFS = [
+    PLATFORM / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef",
+    PLATFORM / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef",
+    PLATFORM / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef",
+    PLATFORM / "lef" / "fakeregfile_128x64.lef",
+]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+BUMP_PITCH = 50.0
+BUMP_OFFSET = {"VDD": 12.5, "VSS": 37.5}
+
+# Edge of each interface, by port name
+PORT_EDGES = [
+    (r"iss_|clk$|rst_n$", "north"),
+    (r"opd_|res_", "east"),
+    (r"l2_", "west"),
+    (r"apb_|pclk$|presetn$|test_|scan_", "south"),
+]
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failures += 1
+
+    def skip(self, name, detail):
+        print(f"SKIP {name}: {detail}")
+
+
+def lef_sizes():
+    sizes = {}
+    for path in CELL_LEFS:
+        text = path.read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.MULTILINE | re.DOTALL):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.MULTILINE | re.DOTALL)
+    return match.group(1) if match else None
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    rows = [(int(x) / units, int(y) / units, int(count))
+            for x, y, count in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1", text, re.MULTILINE)]
+    design["rows"] = rows
+
+    components = {}
+    for line in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+)(.*)", line.strip(), re.DOTALL)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", rest)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for block in section(text, "PINS").split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", block)
+        if not match:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", block)
+        layers = set(re.findall(r"\+ LAYER (\S+)", block))
+        use = re.search(r"\+ USE (\S+)", block)
+        pins[match.group(1)] = {
+            "x": int(place.group(1)) / units if place else None,
+            "y": int(place.group(2)) / units if place else None,
+            "layers": layers,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["pins"] = pins
+
+    special = section(text, "SPECIALNETS") or ""
+    supply = {}
+    for net in ("VDD", "VSS"):
+        match = re.search(rf"^\s*- {net} (.*?);", special, re.MULTILINE | re.DOTALL)
+        stripes = []
+        if match:
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(M\d) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", match.group(1)):
+                if width == "0":
+                    continue
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                stripes.append((layer, int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units))
+        supply[net] = stripes
+    design["supply"] = supply
+
+    design["scanchains"] = section(text, "SCANCHAINS")
+    nets = section(text, "NETS") or ""
+    design["si_connected"] = len(re.findall(r"\( \S+ SI \)", nets))
+    return design
+
+
+def macro_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def check_outline(report, design, args):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = height / width
+    report.result(abs(aspect - args.aspect) <= 0.005 * args.aspect, "aspect",
+                  f"die {width:.2f} x {height:.2f} um, height/width {aspect:.3f}, target {args.aspect}")
+
+
+def check_utilization(report, design, sizes, args, label):
+    core = (min(x for x, _, _ in design["rows"]), min(y for _, y, _ in design["rows"]))
+    x0, y0, x1, y1 = design["die"]
+    margin_x, margin_y = core[0] - x0, core[1] - y0
+    core_area = (x1 - x0 - 2 * margin_x) * (y1 - y0 - 2 * margin_y)
+    cells = taps = macros = 0.0
+    for component in design["components"].values():
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("fakeregfile"):
+            macros += width * height
+        elif component["master"].startswith("TAPCELL"):
+            taps += width * height
+        else:
+            cells += width * height
+    utilization = (cells + macros) / core_area
+    detail = (f"{label}: cells {cells:.1f} um2, macros {macros:.1f} um2, core {core_area:.1f} um2, "
+              f"{100 * utilization:.1f}% ({100 * (cells + macros + taps) / core_area:.1f}% with taps)")
+    if args.utilization is None:
+        print(f"INFO utilization {detail}")
+    else:
+        report.result(abs(utilization - args.utilization) <= 0.01, "utilization",
+                      f"{detail}, target {100 * args.utilization:.0f}% within 1 point")
+
+
+def check_macros(report, design, sizes, args):
+    macros = {name: c for name, c in design["components"].items() if c["master"].startswith("fakeregfile")}
+    expected = {f"u_rf_b{bank}_c{copy}" for bank in (0, 1) for copy in range(6)}
+    report.result(len(macros) == args.macros and set(macros) == expected, "macro count",
+                  f"{len(macros)} macros, expected {args.macros} named u_rf_b{{0,1}}_c{{0..5}}")
+
+    wrong = {name: c["orient"] for name, c in macros.items() if c["orient"] not in ("N", "FN")}
+    report.result(not wrong, "macro orientation", "all R0 or MY" if not wrong else f"not R0/MY: {wrong}")
+
+    unplaced = [name for name, c in macros.items() if c["status"] not in ("FIXED", "FIRM")]
+    report.result(not unplaced, "macro placement", "all fixed" if not unplaced else f"not fixed: {unplaced}")
+
+    # Each port's bank 0 copy (MY, pins east) and bank 1 copy (R0, pins west)
+    # face each other across a channel.
+    faults = []
+    for copy in range(6):
+        left = macros.get(f"u_rf_b0_c{copy}")
+        right = macros.get(f"u_rf_b1_c{copy}")
+        if not left or not right or wrong:
+            faults.append(f"copy {copy} missing or turned")
+            continue
+        left_box = macro_box(left, sizes)
+        right_box = macro_box(right, sizes)
+        channel = right_box[0] - left_box[2]
+        if left["orient"] != "FN" or right["orient"] != "N" or left_box[1] != right_box[1] or not 8.0 <= channel <= 12.0:
+            faults.append(f"copy {copy}: {left['orient']}/{right['orient']}, channel {channel:.2f} um")
+    report.result(not faults, "macro pairs", "each port's copies face across an 8 to 12 um channel"
+                  if not faults else "; ".join(faults))
+
+    rows = sorted({c["y"] for c in macros.values()})
+    report.result(len(rows) == 3 and all(sum(1 for c in macros.values() if c["y"] == y) == 4 for y in rows),
+                  "macro rows", f"rows at y {rows}")
+    return macros
+
+
+def check_keepouts(report, design, sizes, macros):
+    missing = [name for name, c in macros.items() if not c["halo"] or min(c["halo"]) <= 0]
+    report.result(not missing, "keep-outs", "every macro has a halo" if not missing else f"no halo: {missing}")
+
+    intruders = []
+    for name, component in design["components"].items():
+        if name in macros or component["x"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        cx, cy = component["x"] + width / 2, component["y"] + height / 2
+        for macro_name, macro in macros.items():
+            halo = macro["halo"] or [0, 0, 0, 0]
+            mx0, my0, mx1, my1 = macro_box(macro, sizes)
+            if mx0 - halo[0] < cx < mx1 + halo[2] and my0 - halo[1] < cy < my1 + halo[3]:
+                intruders.append(f"{name} in {macro_name}")
+                break
+    report.result(not intruders, "keep-out occupancy",
+                  "no cell inside a macro or its halo" if not intruders
+                  else f"{len(intruders)} cells, such as {intruders[:3]}")
+
+
+def pin_edge(pin, die):
+    x0, y0, x1, y1 = die
+    distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, design, macros, sizes):
+    die = design["die"]
+    signal = {name: p for name, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+    wrong_edge = []
+    unknown = []
+    for name, pin in signal.items():
+        expected = next((edge for pattern, edge in PORT_EDGES if re.match(pattern, name)), None)
+        if expected is None:
+            unknown.append(name)
+        elif pin["x"] is None or pin_edge(pin, die) != expected:
+            wrong_edge.append(f"{name} ({'unplaced' if pin['x'] is None else pin_edge(pin, die)}, not {expected})")
+    report.result(not unknown, "pin interfaces", "every port belongs to an interface"
+                  if not unknown else f"no interface for {unknown[:5]}")
+    report.result(not wrong_edge, "pin sides", f"{len(signal)} signal pins on their interface's edge"
+                  if not wrong_edge else f"{len(wrong_edge)} misplaced, such as {wrong_edge[:5]}")
+
+    bad_layers = sorted({f"{name} on {sorted(p['layers'])}" for name, p in signal.items()
+                         if not p["layers"] or not p["layers"] <= PIN_LAYERS})
+    report.result(not bad_layers, "pin layers", "all signal pins on M4 to M7"
+                  if not bad_layers else f"{len(bad_layers)} pins, such as {bad_layers[:3]}")
+
+    middle = (die[0] + die[2]) / 2
+    width = die[2] - die[0]
+    far = [name for name in ("clk", "rst_n")
+           if name not in signal or signal[name]["x"] is None or abs(signal[name]["x"] - middle) > 0.05 * width]
+    report.result(not far, "clock and reset pins", "clk and rst_n in the middle of the north edge"
+                  if not far else f"not central: {far}")
+
+    # Operands of read port k = 3 * slot + source lie level with the row of
+    # its macros.
+    faults = []
+    for port in range(6):
+        macro = macros.get(f"u_rf_b0_c{port}")
+        if not macro:
+            faults.append(f"port {port} has no macro")
+            continue
+        _, bottom, _, top = macro_box(macro, sizes)
+        name = f"opd_s{port // 3}_src{port % 3}"
+        outside = [p for p, pin in signal.items() if p.startswith(name + "[")
+                   and (pin["y"] is None or not bottom <= pin["y"] <= top)]
+        if outside:
+            faults.append(f"{name}: {len(outside)} pins outside {bottom:.1f} to {top:.1f} um")
+    report.result(not faults, "operand pins by macro row", "each read port's operands level with its row"
+                  if not faults else "; ".join(faults))
+
+
+def check_layers(report, design, args):
+    low, high = args.signal_layers
+    ok = low in LAYERS and high in LAYERS and LAYERS.index(low) <= LAYERS.index(high) <= LAYERS.index("M7")
+    report.result(ok, "signal layers", f"routing set to {low} to {high}, allowed M1 to M7")
+
+    for net in ("VDD", "VSS"):
+        layers = sorted({s[0] for s in design["supply"][net]}, key=LAYERS.index)
+        top = layers[-1] if layers else None
+        report.result(top == args.supply_layer and "M8" in layers, f"supply layers {net}",
+                      f"straps on {layers}, top {top}, target {args.supply_layer}")
+        pins = [p for p in design["pins"].values() if p["use"] in ("POWER", "GROUND") and args.supply_layer in p["layers"]]
+        report.result(bool(pins), f"supply pins {net}", f"{len(pins)} supply pins on {args.supply_layer}")
+
+    # A strap of each rail's own net must run under its bumps on both top layers.
+    for net, offset in BUMP_OFFSET.items():
+        for layer, axis in (("M9", 0), ("M8", 1)):
+            centres = [(s[1] + s[3]) / 2 if axis == 0 else (s[2] + s[4]) / 2
+                       for s in design["supply"][net] if s[0] == layer and
+                       ((axis == 0 and s[1] == s[3]) or (axis == 1 and s[2] == s[4]))]
+            aligned = any(abs((c - offset) % BUMP_PITCH) < 0.05 or abs((c - offset) % BUMP_PITCH - BUMP_PITCH) < 0.05
+                          for c in centres)
+            report.result(aligned, f"bump straps {net} {layer}",
+                          f"{len(centres)} straps, one at {offset} + 50k um" if aligned
+                          else f"{len(centres)} straps, none at {offset} + 50k um")
+
+
+def check_scan(report, design):
+    components = design["components"].values()
+    plain = [c for c in components if re.match(r"DFF", c["master"])]
+    scan = [c for c in components if c["master"].startswith("SDFH")]
+    report.result(bool(scan) and not plain, "scan flops", f"{len(scan)} SDFH, {len(plain)} flops without scan")
+    if design["scanchains"] is None and design["si_connected"] == 0:
+        report.skip("scan chains", "not stitched in this design, so chain count and lengths are not judged")
+        return
+    chains = re.findall(r"^\s*- (\S+)", design["scanchains"] or "", re.MULTILINE)
+    report.result(len(chains) == 17 and design["si_connected"] == len(scan), "scan chains",
+                  f"{len(chains)} chains, {design['si_connected']} of {len(scan)} scan inputs connected")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed_def")
+    parser.add_argument("--start", help="DEF of the floorplan with scan flops, for the starting utilization")
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--macros", type=int, required=True)
+    parser.add_argument("--signal-layers", nargs=2, required=True)
+    parser.add_argument("--supply-layer", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        sizes = lef_sizes()
+        design = read_def(args.placed_def)
+        check_outline(report, design, args)
+        if args.start:
+            check_utilization(report, read_def(args.start), sizes, args, "floorplan with scan flops")
+        else:
+            report.result(False, "utilization", "no floorplan DEF given")
+        placed_args = argparse.Namespace(**{**vars(args), "utilization": None})
+        check_utilization(report, design, sizes, placed_args, "placed")
+        macros = check_macros(report, design, sizes, args)
+        check_keepouts(report, design, sizes, macros)
+        check_pins(report, design, macros, sizes)
+        check_layers(report, design, args)
+        check_scan(report, design)
+    except (OSError, KeyError, AttributeError, ValueError, TypeError) as error:
+        print(f"FAIL check could not run: {type(error).__name__}: {error}")
+        return 1
+
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
