@@ -97,7 +97,7 @@ module vireo_fprf_bist (
   // A source is armed once it has been seen low after reset, so a level held through reset never starts a run.
   assign apb_edge = apb_level & !apb_prev & apb_armed;
   assign test_edge = test_level & !test_prev & test_armed;
-  assign finish = (state == FLUSH) & count[1];
+  assign finish = (state == FLUSH) & (&count[1:0]);
 
   // Handshake and result levels
   always_ff @(posedge clk) begin
@@ -158,14 +158,33 @@ module vireo_fprf_bist (
   assign element_end = (&count) & (single | phase);
   assign last_operation = element_end & (element == 3'd5) & pass;
 
-  // Macro ports
+  // Macro port registers
+  logic write_enable;
+  logic pattern_even;
+  logic pattern_odd;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      run <= 1'b0;
+      ren <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      run <= (state == RUN);
+      ren <= (state == RUN) & reading;
+      write_enable <= (state == RUN) & writing;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    raddr <= address;
+    pattern_even <= even_bit;
+    pattern_odd <= odd_bit;
+  end
+
   assign hold_issue = (state != IDLE);
-  assign run = (state == RUN);
-  assign ren = run & reading;
-  assign raddr = address;
-  assign wen = {2{run & writing}};
-  assign waddr = {2{address}};
-  assign wdata = {64{odd_bit, even_bit}};
+  assign wen = {2{write_enable}};
+  assign waddr = {2{raddr}};
+  assign wdata = {64{pattern_odd, pattern_even}};
 
   // Read data compare
   logic [63:0] expected;
@@ -194,8 +213,8 @@ module vireo_fprf_bist (
       test_member <= 1'b0;
     end else begin
       compare_valid <= ren;
-      expect_even <= even_bit;
-      expect_odd <= odd_bit;
+      expect_even <= pattern_even;
+      expect_odd <= pattern_odd;
 
       if (compare_valid) begin
         fail_bits <= fail_bits | mismatch;
@@ -245,7 +264,8 @@ module vireo_fprf_bist (
           end
         end
 
-        // The last read is compared in the first cycle here, so the fail bits settle two cycles before done rises.
+        // The last read leaves the port registers in the first cycle here and is compared in the second, so the
+        // fail bits settle two cycles before done rises.
         FLUSH: begin
           count <= count + 7'd1;
           if (finish) begin
