@@ -49,6 +49,9 @@ FLOORPLAN_ODB := $(BUILD)/$(DESIGN)_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/$(DESIGN)_floorplan.def
 SCAN_ODB := $(BUILD)/$(DESIGN)_scan.odb
 SCAN_DEF := $(BUILD)/$(DESIGN)_scan.def
+GLOBAL_ODB := $(BUILD)/$(DESIGN)_global.odb
+GLOBAL_DEF := $(BUILD)/$(DESIGN)_global.def
+GLOBAL_NETLIST := $(BUILD)/$(DESIGN)_global.v
 PLACED_ODB := $(BUILD)/$(DESIGN)_placed.odb
 PLACED_DEF := $(BUILD)/$(DESIGN)_placed.def
 PLACED_NETLIST := $(BUILD)/$(DESIGN)_placed.v
@@ -56,7 +59,7 @@ TIMING_REPORT := $(BUILD)/$(DESIGN)_placed_timing.rpt
 TIMING_SUMMARY := $(BUILD)/$(DESIGN)_placed_summary.txt
 FLOORPLAN_CHECK := $(BUILD)/$(DESIGN)_floorplan_check.txt
 
-.PHONY: ci ci-flow synth floorplan scan place timing check-floorplan check-floorplan-selftest early clean-flow FORCE
+.PHONY: ci ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
 
 ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
@@ -66,7 +69,8 @@ ci: ci-flow early
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 scan: $(SCAN_ODB)
-place: $(PLACED_ODB)
+place: $(GLOBAL_ODB)
+stitch: $(PLACED_ODB)
 timing: $(TIMING_SUMMARY)
 check-floorplan: $(FLOORPLAN_CHECK)
 
@@ -115,12 +119,21 @@ $(STAMPS)/scan: $(FLOORPLAN_ODB) flow/scan.tcl flow/libraries.tcl $(MACRO_LIB) F
 	$(call write_stamp,)
 
 # Global placement
-$(PLACED_ODB): $(STAMPS)/place
-	IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(PLACED_DEF) OUT_NETLIST=$(PLACED_NETLIST) \
+$(GLOBAL_ODB): $(STAMPS)/place
+	IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
 	$(call run_layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 
 $(STAMPS)/place: $(SCAN_ODB) flow/place.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(PLACE_DENSITY) $(THREADS))
+
+# Scan chains by location: the placed design
+$(PLACED_ODB): $(STAMPS)/stitch
+	IN_ODB=$(GLOBAL_ODB) OUT_ODB=$@ OUT_DEF=$(PLACED_DEF) OUT_NETLIST=$(PLACED_NETLIST) \
+	$(call run_layout,flow/stitch.tcl) > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; }
+	@grep -h "^stitch:" $(BUILD)/stitch.log
+
+$(STAMPS)/stitch: $(GLOBAL_ODB) flow/stitch.tcl flow/libraries.tcl $(MACRO_LIB) FORCE
+	$(call write_stamp,)
 
 # Timing at the slow corner
 $(TIMING_SUMMARY): $(STAMPS)/timing
@@ -138,16 +151,24 @@ $(FLOORPLAN_CHECK): $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(SCAN_DEF) $(PLACED_DEF) | tee $@.new
 	@mv $@.new $@
 
-# The check must reject a placed design with one macro turned R90.
+# The check must reject a placed design with one macro turned R90, and one
+# with a scan chain cut at its first stitch.
+# $(call expect_failure,CASE,FAILED_CHECK)
+define expect_failure
+	@! cmp -s $(PLACED_DEF) $(BUILD)/selftest/$(1).def || { echo "selftest: $(1) is not altered"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(SCAN_DEF) $(BUILD)/selftest/$(1).def > $(BUILD)/selftest/$(1).txt; then \
+		echo "selftest: the check passed $(1)"; exit 1; \
+	fi
+	@grep "^FAIL $(2)" $(BUILD)/selftest/$(1).txt
+endef
+
 check-floorplan-selftest: $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 	@mkdir -p $(BUILD)/selftest
 	sed -E 's/^( *- u_rf_b0_c0 fakeregfile_128x64 [^;]*\)) (N|FN) /\1 W /' $(PLACED_DEF) > $(BUILD)/selftest/rotated_macro.def
-	@! cmp -s $(PLACED_DEF) $(BUILD)/selftest/rotated_macro.def || { echo "selftest: the macro was not rotated"; exit 1; }
-	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(SCAN_DEF) $(BUILD)/selftest/rotated_macro.def > $(BUILD)/selftest/rotated_macro.txt; then \
-		echo "selftest: the check passed a rotated macro"; exit 1; \
-	fi
-	@grep "^FAIL macro orientation" $(BUILD)/selftest/rotated_macro.txt
-	@echo "selftest: rotated macro rejected"
+	$(call expect_failure,rotated_macro,macro orientation)
+	sed '0,/ SI ) + USE SIGNAL ;/ s/( [^ ]* SI ) + USE SIGNAL ;/+ USE SIGNAL ;/' $(PLACED_DEF) > $(BUILD)/selftest/cut_chain.def
+	$(call expect_failure,cut_chain,scan chains)
+	@echo "selftest: rotated macro and cut chain rejected"
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_ODB)

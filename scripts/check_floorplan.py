@@ -41,14 +41,16 @@ class Report:
         print(f"SKIP {name}: {detail}")
 
 
-def lef_sizes():
+def read_lefs():
     sizes = {}
+    outputs = {}
     for path in CELL_LEFS:
         text = path.read_text()
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.MULTILINE | re.DOTALL):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+            outputs[match.group(1)] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", match.group(2)))
+    return sizes, outputs
 
 
 def section(text, name):
@@ -117,9 +119,19 @@ def read_def(path):
         supply[net] = stripes
     design["supply"] = supply
 
-    design["scanchains"] = section(text, "SCANCHAINS")
-    nets = section(text, "NETS") or ""
-    design["si_connected"] = len(re.findall(r"\( \S+ SI \)", nets))
+    net_pins = {}
+    pin_net = {}
+    for block in (section(text, "NETS") or "").split(" ;\n"):
+        match = re.match(r"\s*- (\S+)(.*)", block, re.DOTALL)
+        if not match:
+            continue
+        name = match.group(1)
+        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        net_pins[name] = pins
+        for pin in pins:
+            pin_net[pin] = name
+    design["net_pins"] = net_pins
+    design["pin_net"] = pin_net
     return design
 
 
@@ -296,17 +308,72 @@ def check_layers(report, design, args):
                           else f"{len(centres)} straps, none at {offset} + 50k um")
 
 
-def check_scan(report, design):
-    components = design["components"].values()
-    plain = [c for c in components if re.match(r"DFF", c["master"])]
-    scan = [c for c in components if c["master"].startswith("SDFH")]
+def clock_source(design, outputs, component, depth=0):
+    """Clock port behind a register's clock pin, through buffers and clock gates."""
+    net = design["pin_net"].get((component, "CLK"))
+    while net and depth < 32:
+        pins = design["net_pins"][net]
+        ports = [pin for owner, pin in pins if owner == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(owner, pin) for owner, pin in pins
+                   if owner != "PIN" and pin in outputs.get(design["components"][owner]["master"], ())]
+        if len(drivers) != 1:
+            return None
+        owner = drivers[0][0]
+        net = design["pin_net"].get((owner, "CLK")) or design["pin_net"].get((owner, "A"))
+        depth += 1
+    return None
+
+
+def check_scan(report, design, outputs):
+    components = design["components"]
+    plain = [name for name, c in components.items() if c["master"].startswith("DFF")]
+    scan = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     report.result(bool(scan) and not plain, "scan flops", f"{len(scan)} SDFH, {len(plain)} flops without scan")
-    if design["scanchains"] is None and design["si_connected"] == 0:
-        report.skip("scan chains", "not stitched in this design, so chain count and lengths are not judged")
+
+    connected = {name for name in scan if (name, "SI") in design["pin_net"]}
+    if not connected:
+        report.skip("scan chains", "no scan input is connected, so the chains are not stitched in this design")
         return
-    chains = re.findall(r"^\s*- (\S+)", design["scanchains"] or "", re.MULTILINE)
-    report.result(len(chains) == 17 and design["si_connected"] == len(scan), "scan chains",
-                  f"{len(chains)} chains, {design['si_connected']} of {len(scan)} scan inputs connected")
+
+    # Follow each chain from scan_in[k] through SI and QN to scan_out[k].
+    chains = {}
+    faults = []
+    for index in range(17):
+        net = design["pin_net"].get(("PIN", f"scan_in[{index}]"))
+        chain = []
+        while net is not None:
+            pins = design["net_pins"][net]
+            if ("PIN", f"scan_out[{index}]") in pins:
+                break
+            following = [owner for owner, pin in pins if pin == "SI"]
+            if len(following) != 1 or following[0] in chain or len(chain) > len(scan):
+                faults.append(f"chain {index} breaks after {len(chain)} flops")
+                net = None
+                break
+            chain.append(following[0])
+            net = design["pin_net"].get((following[0], "QN"))
+        if net is None and not any(f.startswith(f"chain {index} ") for f in faults):
+            faults.append(f"chain {index} has no way to scan_out[{index}]")
+        chains[index] = chain
+    covered = [name for chain in chains.values() for name in chain]
+    if len(covered) != len(set(covered)) or set(covered) != scan:
+        faults.append(f"{len(set(covered))} of {len(scan)} scan flops on the chains")
+
+    for index, chain in chains.items():
+        expected = "pclk" if index == 16 else "clk"
+        clocks = {clock_source(design, outputs, name) for name in chain}
+        if clocks != {expected}:
+            faults.append(f"chain {index} clocked by {sorted(str(c) for c in clocks)}, not {expected}")
+        if chain and "meta" in chain[-1]:
+            faults.append(f"chain {index} ends on synchronizer stage {chain[-1]}")
+    lengths = [len(chains[index]) for index in range(16)]
+    if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
+        faults.append(f"clk chains unbalanced, {min(lengths)} to {max(lengths)} flops")
+    report.result(not faults, "scan chains",
+                  f"17 chains, clk {min(lengths)} to {max(lengths)} flops, pclk {len(chains[16])}"
+                  if not faults else "; ".join(faults[:5]))
 
 
 def main():
@@ -322,7 +389,7 @@ def main():
 
     report = Report()
     try:
-        sizes = lef_sizes()
+        sizes, outputs = read_lefs()
         design = read_def(args.placed_def)
         check_outline(report, design, args)
         if args.start:
@@ -335,7 +402,7 @@ def main():
         check_keepouts(report, design, sizes, macros)
         check_pins(report, design, macros, sizes)
         check_layers(report, design, args)
-        check_scan(report, design)
+        check_scan(report, design, outputs)
     except (OSError, KeyError, AttributeError, ValueError, TypeError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
         return 1

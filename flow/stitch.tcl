@@ -1,0 +1,151 @@
+# Scan chains stitched by location after global placement
+# Chains 0 to 15 hold the clk flops and chain 16 the pclk flops.
+
+read_db $::env(IN_ODB)
+source [file dirname [info script]]/libraries.tcl
+
+set block [ord::get_db_block]
+set clk_chains 16
+
+# Clock domain of a register: follow its clock pin back through buffers,
+# inverters and clock gates to a clock port.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $domains $port]} {
+        error "stitch: [$inst getName] is clocked from '$port', neither clk nor pclk"
+    }
+    dict lappend domains $port $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of registers into count groups of nearly equal size along one
+# axis (0 for x, 1 for y).
+proc split_by {insts count axis} {
+    set sorted [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [centre $inst] $axis]}]]
+    set groups {}
+    set total [llength $sorted]
+    for {set group 0} {$group < $count} {incr group} {
+        set first [expr {$group * $total / $count}]
+        set last [expr {($group + 1) * $total / $count - 1}]
+        lappend groups [lmap pair [lrange $sorted $first $last] {lindex $pair 0}]
+    }
+    return $groups
+}
+
+# Order within a chain: rows of about 5 um, alternately west to east and back.
+proc snake {insts} {
+    global block
+    set band [expr {5 * [$block getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $inst $row $along]
+    }
+    return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+}
+
+# The chain must not end on a synchronizer's first stage (the registers named
+# meta in the synchronizer wrappers), so such a register is moved off the end.
+proc safe_end {chain} {
+    set last [lindex $chain end]
+    if {![string match *meta* [$last getName]]} {
+        return $chain
+    }
+    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+        if {![string match *meta* [[lindex $chain $index] getName]]} {
+            set swap [lindex $chain $index]
+            lset chain $index $last
+            lset chain end $swap
+            return $chain
+        }
+    }
+    error "stitch: a chain holds only synchronizer first stages"
+}
+
+# The tie cell that held scan_out low goes once nothing else reads it.
+proc stitch {chain index} {
+    global block
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $net
+    }
+    foreach inst $chain {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        odb::dbNet_destroy $tied
+        odb::dbInst_destroy $tie
+    }
+    puts "stitch: chain $index, [llength $chain] flops"
+}
+
+# Sixteen clk chains over four columns of four bands; pclk in one chain
+set chains {}
+foreach column [split_by [dict get $domains clk] 4 0] {
+    foreach band [split_by $column [expr {$clk_chains / 4}] 1] {
+        lappend chains [safe_end [snake $band]]
+    }
+}
+lappend chains [safe_end [snake [dict get $domains pclk]]]
+
+set index 0
+foreach chain $chains {
+    stitch $chain $index
+    incr index
+}
+
+write_db $::env(OUT_ODB)
+write_def $::env(OUT_DEF)
+write_verilog $::env(OUT_NETLIST)
