@@ -153,6 +153,8 @@ module vireo_fprf_bist (
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign value = reading ? !element[0] : element[0];
   assign address = count ^ {7{descending}};
+
+  // The checkerboard word is 5555... at even addresses and AAAA... at odd ones, inverted for a one.
   assign even_bit = value ^ (pass & !address[0]);
   assign odd_bit = value ^ (pass & address[0]);
   assign element_end = (&count) & (single | phase);
