@@ -1,0 +1,123 @@
+# Sign-off configuration of vireo_fprf
+include = "signoff/vireo_fprf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/vireo_fprf_synth.v"
+def = "build/flow/vireo_fprf_final.def"
+gds = "build/flow/vireo_fprf_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vireo_fprf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vireo_fprf_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vireo_fprf_capture.sdc"]
+
+# Port budgets in scan shift
+# The functional ports keep their func budgets while the chains shift at 10 ns.
+[[timing.port]]
+name = "iss_stall"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.813]
+
+[[timing.port]]
+name = "opd_*"
+modes = ["shift"]
+output_ns = [0.0, 0.813]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.563]
+
+[[timing.port]]
+name = "l2_credit"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "l2_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Test port budgets
+# The tester gets half of the core period, and the pclk chain half of the
+# APB period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_bist_done"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "test_bist_fail"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "test_bist_done"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_bist_fail"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Register-file macro
+# The run-time Liberty copy has the power tables removed, so that each macro
+# is counted once, at the specification's estimate.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
