@@ -89,14 +89,13 @@ def read_wires(statement, scale):
 
 
 def bump_sites(outline):
-    """Checkerboard sites whose whole pad lies on the die: (rail, x, y)."""
+    """Checkerboard sites whose centre lies on the die: (rail, x, y)."""
     left, bottom, right, top = outline
-    half = PAD_SIZE / 2
     sites = []
     row = 0
-    while bottom + BUMP_ORIGIN + row * BUMP_PITCH + half <= top:
+    while bottom + BUMP_ORIGIN + row * BUMP_PITCH < top:
         column = 0
-        while left + BUMP_ORIGIN + column * BUMP_PITCH + half <= right:
+        while left + BUMP_ORIGIN + column * BUMP_PITCH < right:
             rail = RAILS[(row + column) % 2]
             sites.append((rail, left + BUMP_ORIGIN + column * BUMP_PITCH, bottom + BUMP_ORIGIN + row * BUMP_PITCH))
             column += 1

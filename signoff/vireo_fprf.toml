@@ -1,5 +1,5 @@
 # Sign-off configuration of vireo_fprf
-include = "signoff/vireo_fprf.limits.toml"
+include = ["signoff/vireo_fprf.limits.toml", "signoff/vireo_fprf.power.toml"]
 design = "design.json"
 
 [files]
