@@ -35,7 +35,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # Registers as written
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 
 # Design
 set files {}
@@ -55,7 +55,8 @@ link_design vireo_fprf
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# The stages and hints guide the equivalence check of the flow's netlists.
+synthesize -effort medium -stages $report_dir/stages
 
 write_netlist $out_netlist
 

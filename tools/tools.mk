@@ -10,3 +10,6 @@ run_synthesis = $(GATESYN) tools/synth.tcl $(RTL_LIST) $(SDC_FUNC) $(MACRO_LIB) 
 run_layout = $(LAYPNR) -exit $(1)
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
+
+# Equivalence of the flow's last netlist with the RTL (eqcheck)
+-include tools/eqcheck/eqcheck.mk
