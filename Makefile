@@ -74,6 +74,10 @@ stitch: $(PLACED_ODB)
 timing: $(TIMING_SUMMARY)
 check-floorplan: $(FLOORPLAN_CHECK)
 
+# Wall time of a recipe line, printed after it
+# $(call timed,STAGE,COMMAND)
+timed = start=$$(date +%s); $(2); echo "$(1): $$(( $$(date +%s) - start )) s"
+
 # Content stamps
 # Each stage depends on a stamp that lists the checksums of its inputs and
 # settings. The stamp is rewritten only when that list changes, so a touched
@@ -94,7 +98,7 @@ $(STAMPS)/macro_lib: scripts/strip_macro_power.py $(MACRO_SOURCE) FORCE
 # Synthesis
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth
-	$(call run_synthesis,$@,$(BUILD)/synth) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(call timed,synth,$(call run_synthesis,$@,$(BUILD)/synth) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; })
 	@grep -h "FLOW-040" $(BUILD)/synth.log || true
 
 $(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
@@ -102,8 +106,8 @@ $(STAMPS)/synth: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_L
 
 # Floorplan: outline, macros, pins, taps and power grid
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan
-	NETLIST=$(SYNTH_NETLIST) OUT_ODB=$@ OUT_DEF=$(FLOORPLAN_DEF) \
-	$(call run_layout,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(call timed,floorplan,NETLIST=$(SYNTH_NETLIST) OUT_ODB=$@ OUT_DEF=$(FLOORPLAN_DEF) \
+		$(call run_layout,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; })
 	@grep -h "^floorplan:" $(BUILD)/floorplan.log
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
@@ -111,8 +115,8 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow
 
 # Scan flops
 $(SCAN_ODB): $(STAMPS)/scan
-	IN_ODB=$(FLOORPLAN_ODB) OUT_ODB=$@ OUT_DEF=$(SCAN_DEF) \
-	$(call run_layout,flow/scan.tcl) > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
+	$(call timed,scan,IN_ODB=$(FLOORPLAN_ODB) OUT_ODB=$@ OUT_DEF=$(SCAN_DEF) \
+		$(call run_layout,flow/scan.tcl) > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; })
 	@grep -h "^scan:" $(BUILD)/scan.log
 
 $(STAMPS)/scan: $(FLOORPLAN_ODB) flow/scan.tcl flow/libraries.tcl $(MACRO_LIB) FORCE
@@ -120,16 +124,16 @@ $(STAMPS)/scan: $(FLOORPLAN_ODB) flow/scan.tcl flow/libraries.tcl $(MACRO_LIB) F
 
 # Global placement
 $(GLOBAL_ODB): $(STAMPS)/place
-	IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
-	$(call run_layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(call timed,place,IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
+		$(call run_layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; })
 
 $(STAMPS)/place: $(SCAN_ODB) flow/place.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(PLACE_DENSITY) $(THREADS))
 
 # Scan chains by location: the placed design
 $(PLACED_ODB): $(STAMPS)/stitch
-	IN_ODB=$(GLOBAL_ODB) OUT_ODB=$@ OUT_DEF=$(PLACED_DEF) OUT_NETLIST=$(PLACED_NETLIST) \
-	$(call run_layout,flow/stitch.tcl) > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; }
+	$(call timed,stitch,IN_ODB=$(GLOBAL_ODB) OUT_ODB=$@ OUT_DEF=$(PLACED_DEF) OUT_NETLIST=$(PLACED_NETLIST) \
+		$(call run_layout,flow/stitch.tcl) > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; })
 	@grep -h "^stitch:" $(BUILD)/stitch.log
 
 $(STAMPS)/stitch: $(GLOBAL_ODB) flow/stitch.tcl flow/libraries.tcl $(MACRO_LIB) FORCE
@@ -137,8 +141,8 @@ $(STAMPS)/stitch: $(GLOBAL_ODB) flow/stitch.tcl flow/libraries.tcl $(MACRO_LIB) 
 
 # Timing at the slow corner
 $(TIMING_SUMMARY): $(STAMPS)/timing
-	IN_ODB=$(PLACED_ODB) REPORT=$(TIMING_REPORT) SUMMARY=$@ \
-	$(call run_layout,flow/report_timing.tcl) > $(BUILD)/timing.log 2>&1 || { tail -20 $(BUILD)/timing.log; exit 1; }
+	$(call timed,timing,IN_ODB=$(PLACED_ODB) REPORT=$(TIMING_REPORT) SUMMARY=$@ \
+		$(call run_layout,flow/report_timing.tcl) > $(BUILD)/timing.log 2>&1 || { tail -20 $(BUILD)/timing.log; exit 1; })
 
 $(STAMPS)/timing: $(PLACED_ODB) flow/report_timing.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(THREADS))

@@ -70,7 +70,8 @@ puts $handle "Placed design at SS with a trial clock tree and placement parasiti
 close $handle
 report_tns >> $report
 report_wns >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end >> $report
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
 puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 
