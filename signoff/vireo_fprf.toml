@@ -115,6 +115,52 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Crossings
+# The resets' synchronizers are scan flops, so in the test modes the tester
+# drives them through the chains and the reset pins are plain data.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in test modes the reset synchronizers are loaded and shifted through the scan chains, and the tester holds the reset pins between patterns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized by two flops on clk and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, synchronized by two flops on pclk and used synchronously"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set before a test session with the clocks stopped and held through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_bist_start"]
+reason = "test pin level, synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cg_override*", "u_apb.bist_request*"]
+reason = "clock-gate override bits and the BIST request are APB register levels, each synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_level*", "u_bist.aborted_level*", "u_reset_sync.rst_out*", "u_link.dropped_transfer*", "u_pending.load_lost*"]
+reason = "BIST done and aborted, the core's reset and the sticky status bits are levels, each synchronized by two flops on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail*", "u_bist.refused*"]
+reason = "BIST result bits are stable for two cycles before done rises and are sampled on the synchronized done"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
