@@ -175,7 +175,8 @@ module vireo_fprf #(
   logic [1:0][6:0] r_target;
   logic stages_busy;
   logic pending_any;
-  logic link_up;
+  logic link_ready;
+  logic accept_ready;
   logic accept;
   logic lrb_any;
   logic [1:0] result_valid;
@@ -191,10 +192,12 @@ module vireo_fprf #(
   logic [HALVES-1:0] half_live;
   logic [HALVES-1:0][6:0] half_target;
   logic [HALVES-1:0][81:0] half_data;
-  logic [LRB_DEPTH-1:0] freed;
-  logic [LRB_DEPTH-1:0] occupied_next;
+  logic [LRB_DEPTH-1:0] freed_early;
+  logic [LRB_DEPTH-1:0] freed_late;
+  logic [LRB_DEPTH-1:0] occupied_settled;
   logic [5:0][6:0] read_address;
   logic [5:0][1:0] read_enable;
+  logic [5:0][6:0] m_address;
   logic [5:0] bank;
   logic [5:0][17:0] sign_exponent;
   logic [11:0][63:0] rdata;
@@ -278,21 +281,21 @@ module vireo_fprf #(
   );
 
   vireo_fprf_pending u_pending (
-    .clk         (table_clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .r_valid     (r_valid),
-    .r_op        (r_op),
-    .r_source    (r_source),
-    .r_target    (r_target),
-    .link_up     (link_up),
-    .l2_link_up  (l2_link_up),
-    .accept      (accept),
-    .l2_valid    (l2_valid),
-    .l2_target   (l2_target),
-    .blocked     (blocked),
-    .pending_any (pending_any),
-    .load_lost   (load_lost)
+    .clk          (table_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .r_valid      (r_valid),
+    .r_op         (r_op),
+    .r_source     (r_source),
+    .r_target     (r_target),
+    .link_ready   (link_ready),
+    .accept_ready (accept_ready),
+    .l2_link_up   (l2_link_up),
+    .l2_valid     (l2_valid),
+    .l2_target    (l2_target),
+    .blocked      (blocked),
+    .pending_any  (pending_any),
+    .load_lost    (load_lost)
   );
 
   vireo_fprf_bank_select u_bank_select (
@@ -311,7 +314,7 @@ module vireo_fprf #(
     .scan_en      (scan_en),
     .write_select (write_select),
     .write_value  ({port_data[1][81:64], port_data[0][81:64]}),
-    .read_address (read_address),
+    .read_address (m_address),
     .read_value   (sign_exponent)
   );
 
@@ -344,6 +347,7 @@ module vireo_fprf #(
     .rdata_bank1   (rdata_bank1),
     .read_address  (read_address),
     .read_enable   (read_enable),
+    .m_address     (m_address),
     .stages_busy   (stages_busy),
     .opd_valid     ({opd_s1_valid, opd_s0_valid}),
     .opd_op        ({opd_s1_op, opd_s0_op}),
@@ -353,6 +357,11 @@ module vireo_fprf #(
   );
 
   // Load return
+  // Results are taken only outside reset and BIST runs
+  logic capture;
+
+  assign capture = !rst & !run;
+
   vireo_fprf_link #(
     .LRB_DEPTH (LRB_DEPTH)
   ) u_link (
@@ -362,11 +371,13 @@ module vireo_fprf #(
     .l2_link_up       (l2_link_up),
     .l2_valid         (l2_valid),
     .res_valid        (res_valid),
-    .freed            (freed),
-    .occupied_next    (occupied_next),
+    .freed_early      (freed_early),
+    .freed_late       (freed_late),
+    .occupied_settled (occupied_settled),
     .l2_ready         (l2_ready),
     .l2_credit        (l2_credit),
-    .link_up          (link_up),
+    .link_ready       (link_ready),
+    .accept_ready     (accept_ready),
     .accept           (accept),
     .dropped_transfer (dropped_transfer)
   );
@@ -374,25 +385,28 @@ module vireo_fprf #(
   vireo_fprf_lrb #(
     .LRB_DEPTH (LRB_DEPTH)
   ) u_lrb (
-    .clk           (lrb_clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .run           (run),
-    .accept        (accept),
-    .l2_valid      (l2_valid),
-    .l2_target     (l2_target),
-    .l2_data       (l2_data),
-    .result_valid  (result_valid),
-    .result_dst    (result_dst),
-    .drain_valid   (drain_valid),
-    .drain_target  (drain_target),
-    .drain_data    (drain_data),
-    .half_live     (half_live),
-    .half_target   (half_target),
-    .half_data     (half_data),
-    .freed         (freed),
-    .occupied_next (occupied_next),
-    .lrb_any       (lrb_any)
+    .clk              (lrb_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run              (run),
+    .accept           (accept),
+    .l2_valid         (l2_valid),
+    .l2_target        (l2_target),
+    .l2_data          (l2_data),
+    .capture          (capture),
+    .res_valid        (res_valid),
+    .res_dst          (res_dst),
+    .result_valid     (result_valid),
+    .drain_valid      (drain_valid),
+    .drain_target     (drain_target),
+    .drain_data       (drain_data),
+    .half_live        (half_live),
+    .half_target      (half_target),
+    .half_data        (half_data),
+    .freed_early      (freed_early),
+    .freed_late       (freed_late),
+    .occupied_settled (occupied_settled),
+    .lrb_any          (lrb_any)
   );
 
   // Write ports

@@ -14,16 +14,19 @@ module vireo_fprf_lrb #(
   input  logic [1:0]                    l2_valid,
   input  logic [1:0][6:0]               l2_target,
   input  logic [1:0][81:0]              l2_data,
+  input  logic                          capture,
+  input  logic [1:0]                    res_valid,
+  input  logic [1:0][6:0]               res_dst,
   input  logic [1:0]                    result_valid,
-  input  logic [1:0][6:0]               result_dst,
   output logic [1:0]                    drain_valid,
   output logic [1:0][6:0]               drain_target,
   output logic [1:0][81:0]              drain_data,
   output logic [2*LRB_DEPTH-1:0]        half_live,
   output logic [2*LRB_DEPTH-1:0][6:0]   half_target,
   output logic [2*LRB_DEPTH-1:0][81:0]  half_data,
-  output logic [LRB_DEPTH-1:0]          freed,
-  output logic [LRB_DEPTH-1:0]          occupied_next,
+  output logic [LRB_DEPTH-1:0]          freed_early,
+  output logic [LRB_DEPTH-1:0]          freed_late,
+  output logic [LRB_DEPTH-1:0]          occupied_settled,
   output logic                          lrb_any
 );
 
@@ -62,16 +65,27 @@ module vireo_fprf_lrb #(
   assign arrival_live[1] = l2_valid[1];
 
   // Cancels
+  // A result cancels the halves to its register in the cycle after its capture. The compare is made against
+  // the result pins in the capture cycle and registered, so the drain choice starts from flops.
   logic [HALVES-1:0] result_hit;
+  logic [HALVES-1:0] result_hit_next;
   logic [HALVES-1:0] arrival_hit;
   logic [HALVES-1:0] candidate;
 
-  for (genvar k = 0; k < HALVES; k++) begin : g_cancel
-    assign result_hit[k] = (result_valid[0] & (half_target[k] == result_dst[0]))
-                         | (result_valid[1] & (half_target[k] == result_dst[1]));
-    assign arrival_hit[k] = accept & ((l2_valid[0] & (half_target[k] == l2_target[0]))
-                                    | (l2_valid[1] & (half_target[k] == l2_target[1])));
-    assign candidate[k] = live[k] & !result_hit[k];
+  for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_cancel
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic stored_hit;
+      logic arriving_hit;
+
+      assign stored_hit = (res_valid[0] & (half_target[2*e+h] == res_dst[0]))
+                        | (res_valid[1] & (half_target[2*e+h] == res_dst[1]));
+      assign arriving_hit = (res_valid[0] & (l2_target[h] == res_dst[0]))
+                          | (res_valid[1] & (l2_target[h] == res_dst[1]));
+      assign result_hit_next[2*e+h] = capture & (write_entry[e] ? arriving_hit : stored_hit);
+      assign arrival_hit[2*e+h] = (l2_valid[0] & (half_target[2*e+h] == l2_target[0]))
+                                | (l2_valid[1] & (half_target[2*e+h] == l2_target[1]));
+      assign candidate[2*e+h] = live[2*e+h] & !result_hit[2*e+h];
+    end
   end
 
   // Age matrix
@@ -171,25 +185,31 @@ module vireo_fprf_lrb #(
   end
 
   // Live halves
-  logic [HALVES-1:0] consumed;
+  // Frees are split by timing. Drains and result cancels come from registers, while cancels by an arriving
+  // half come from the L2 pins late in the cycle and can free at most two entries.
+  logic [HALVES-1:0] settled;
   logic [HALVES-1:0] live_next;
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_live
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign consumed[2*e+h] = drain_select[0][2*e+h] | drain_select[1][2*e+h] | result_hit[2*e+h]
-                             | arrival_hit[2*e+h];
-      assign live_next[2*e+h] = write_entry[e] ? arrival_live[h] : (live[2*e+h] & !consumed[2*e+h]);
+      assign settled[2*e+h] = live[2*e+h] & !(drain_select[0][2*e+h] | drain_select[1][2*e+h] | result_hit[2*e+h]);
+      assign live_next[2*e+h] = write_entry[e] ? arrival_live[h] : (settled[2*e+h] & !(accept & arrival_hit[2*e+h]));
     end
 
-    assign occupied_next[e] = live_next[2*e] | live_next[2*e+1];
-    assign freed[e] = occupied[e] & !occupied_next[e];
+    // An entry that is written was free, so it frees nothing. The pins come last in the late free.
+    assign occupied_settled[e] = settled[2*e] | settled[2*e+1];
+    assign freed_early[e] = occupied[e] & !occupied_settled[e];
+    assign freed_late[e] = accept & occupied_settled[e] & (!settled[2*e] | arrival_hit[2*e])
+                         & (!settled[2*e+1] | arrival_hit[2*e+1]);
   end
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
       live <= '0;
+      result_hit <= '0;
     end else begin
       live <= live_next;
+      result_hit <= result_hit_next;
     end
   end
 

@@ -10,9 +10,9 @@ module vireo_fprf_pending (
   input  logic [1:0][1:0]      r_op,
   input  logic [1:0][2:0][6:0] r_source,
   input  logic [1:0][6:0]      r_target,
-  input  logic                 link_up,
+  input  logic                 link_ready,
+  input  logic                 accept_ready,
   input  logic                 l2_link_up,
-  input  logic                 accept,
   input  logic [1:0]           l2_valid,
   input  logic [1:0][6:0]      l2_target,
   output logic                 blocked,
@@ -49,11 +49,15 @@ module vireo_fprf_pending (
   end
 
   assign has_load = |load;
-  assign blocked = (|waits) | (has_load & !link_up);
+  assign blocked = (|waits) | (has_load & !(link_ready & l2_link_up));
 
   // Set by a leaving load, cleared by an accepted half
+  // Both only count while l2_link_up is high, which the table applies last, so the pin stays off the decode.
+  logic leave;
   logic [127:2] set;
   logic [127:2] clear;
+
+  assign leave = !(|waits) & !(has_load & !link_ready);
 
   for (genvar i = 2; i < 128; i++) begin : g_update
     logic [1:0] slot_set;
@@ -62,8 +66,8 @@ module vireo_fprf_pending (
       assign slot_set[s] = load[s] & ((r_target[s] == 7'(i)) | (r_op[s][0] & (r_source[s][0] == 7'(i))));
     end
 
-    assign set[i] = !blocked & (|slot_set);
-    assign clear[i] = accept & ((l2_valid[0] & (l2_target[0] == 7'(i))) | (l2_valid[1] & (l2_target[1] == 7'(i))));
+    assign set[i] = leave & (|slot_set);
+    assign clear[i] = accept_ready & ((l2_valid[0] & (l2_target[0] == 7'(i))) | (l2_valid[1] & (l2_target[1] == 7'(i))));
   end
 
   // Table
@@ -85,11 +89,7 @@ module vireo_fprf_pending (
       load_lost <= 1'b0;
     end else begin
       load_lost <= load_lost | (!l2_link_up & pending_any);
-      if (!l2_link_up) begin
-        pending <= '0;
-      end else begin
-        pending <= set | (pending & ~clear);
-      end
+      pending <= {126{l2_link_up}} & (set | (pending & ~clear));
     end
   end
 

@@ -2,7 +2,8 @@
 // In the read stage the port enables only the copy of the bank that holds its register, and resolves the bypass
 // into one-hot selects: f0 or f1, then the result written at the end of this cycle (slot 1 over slot 0), then a
 // live LRB half, then the array. In the next stage those selects pick the value, with the macro data last because
-// it arrives latest, and the operand register takes it.
+// it arrives latest, and the operand register takes it. The sign and exponent are read in that next stage too,
+// which keeps their read muxes off the renamed address in the read stage.
 module vireo_fprf_read_port #(
   parameter int LRB_DEPTH = 8
 ) (
@@ -13,7 +14,6 @@ module vireo_fprf_read_port #(
   input  logic                          leave,
   input  logic [6:0]                    address,
   input  logic                          bank,
-  input  logic [17:0]                   sign_exponent,
   input  logic [2*LRB_DEPTH-1:0]        half_live,
   input  logic [2*LRB_DEPTH-1:0][6:0]   half_target,
   input  logic [2*LRB_DEPTH-1:0][81:0]  half_data,
@@ -21,9 +21,11 @@ module vireo_fprf_read_port #(
   input  logic [1:0][6:0]               result_dst,
   input  logic [1:0][81:0]              hold_data,
   input  logic                          m_read,
+  input  logic [17:0]                   sign_exponent,
   input  logic [63:0]                   rdata_bank0,
   input  logic [63:0]                   rdata_bank1,
   output logic [1:0]                    read_enable,
+  output logic [6:0]                    m_address,
   output logic [81:0]                   operand
 );
 
@@ -71,7 +73,6 @@ module vireo_fprf_read_port #(
   logic [HALVES-1:0] m_half;
   logic m_array;
   logic [1:0] m_bank;
-  logic [17:0] m_sign_exponent;
 
   assign m_enable = rst | (read & leave);
 
@@ -88,11 +89,12 @@ module vireo_fprf_read_port #(
     m_half <= select_half;
     m_array <= select_array;
     m_bank <= select_bank;
-    m_sign_exponent <= sign_exponent;
+    m_address <= address;
   end
 
   // Value pick
-  // f0 has no select and falls out of the AND-OR as zero.
+  // f0 has no select and falls out of the AND-OR as zero. The array read of the sign and exponent now includes
+  // the writes of the edge that ended the read stage, which are exactly those the result and LRB selects cover.
   logic [81:0] one_value;
   logic [81:0] half_value;
   logic [81:0] early_value;
@@ -111,7 +113,7 @@ module vireo_fprf_read_port #(
                      | ({82{m_result[1]}} & hold_data[1])
                      | ({82{m_result[0]}} & hold_data[0])
                      | half_value;
-  assign array_value[81:64] = {18{m_array}} & m_sign_exponent;
+  assign array_value[81:64] = {18{m_array}} & sign_exponent;
   assign array_value[63:0] = ({64{m_bank[0]}} & rdata_bank0) | ({64{m_bank[1]}} & rdata_bank1);
 
   // Operand register

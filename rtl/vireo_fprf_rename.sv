@@ -5,17 +5,30 @@ module vireo_fprf_rename (
   output logic [6:0] register
 );
 
-  logic [6:0] base;
-  logic [7:0] sum;
-  logic [6:0] wrapped;
+  // A base of 96 to 127 is reduced modulo 96, which leaves its low five bits alone
+  logic [1:0] base_high;
+  logic [5:0] low_sum;
+  logic [1:0] high_carry0;
+  logic [1:0] high_carry1;
 
-  // A base of 96 to 127 is reduced modulo 96
-  assign base = (rrb[6] & rrb[5]) ? {2'b00, rrb[4:0]} : rrb;
+  assign base_high = (rrb[6:5] == 2'b11) ? 2'b00 : rrb[6:5];
+  assign low_sum = {1'b0, specifier[4:0]} + {1'b0, rrb[4:0]};
 
-  // Past f127 the sum is 96 too high, which is 32 more in seven bits
-  assign sum = {1'b0, specifier} + {1'b0, base};
-  assign wrapped = sum[6:0] + 7'd32;
+  // High bits for either carry out of the low bits, picked once the carry is known. Past f127 the sum is 96 too
+  // high, which is 32 more in seven bits.
+  always_comb begin
+    high_carry0 = rotated_high(specifier[6:5], base_high, 1'b0);
+    high_carry1 = rotated_high(specifier[6:5], base_high, 1'b1);
+  end
 
-  assign register = (specifier[6:5] == 2'b00) ? specifier : (sum[7] ? wrapped : sum[6:0]);
+  assign register[4:0] = (specifier[6:5] == 2'b00) ? specifier[4:0] : low_sum[4:0];
+  assign register[6:5] = (specifier[6:5] == 2'b00) ? specifier[6:5] : (low_sum[5] ? high_carry1 : high_carry0);
+
+  function automatic logic [1:0] rotated_high(input logic [1:0] specifier_high, input logic [1:0] rotation_high,
+                                              input logic carry);
+    logic [2:0] sum;
+    sum = {1'b0, specifier_high} + {1'b0, rotation_high} + {2'b00, carry};
+    rotated_high = sum[2] ? (sum[1:0] + 2'd1) : sum[1:0];
+  endfunction
 
 endmodule
