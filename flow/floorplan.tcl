@@ -186,10 +186,12 @@ spread_pins top [expr {$middle + 1.0}] [expr {$width - $corner}] $issue1
 place_pin -pin_name clk -layer M7 -location [list [snap $middle 0.064] $height] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [snap [expr {$middle + 0.5}] 0.048] $height] -force_to_die_boundary
 
-# West edge: the L2 link beside the load-return buffer
-set link [concat l2_link_up l2_ready l2_credit \
-    [interleave [concat l2_h0_valid [bus l2_h0_tgt 7] [bus l2_h0_data 82]] \
-                [concat l2_h1_valid [bus l2_h1_tgt 7] [bus l2_h1_data 82]]]]
+# West edge: the L2 link beside the load-return buffer. Data bits come
+# first from the south; targets, valids and the link handshake end the
+# group at its north end, nearest the pending table.
+set link [concat [interleave [bus l2_h0_data 82] [bus l2_h1_data 82]] \
+    [interleave [concat [bus l2_h0_tgt 7] l2_h0_valid] [concat [bus l2_h1_tgt 7] l2_h1_valid]] \
+    l2_link_up l2_ready l2_credit]
 spread_pins left [lindex $row_bottoms 2] [lindex $row_tops 0] $link
 
 # South edge: APB west of the middle, test east of it

@@ -6,8 +6,92 @@ read_sdc $::env(SDC)
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
+# Clock gates on raw issue valids
+# The gates of the issue capture registers take their enables from the issue
+# valids within the cycle, so they are held beside those pins while the rest
+# is spread, and only then legalized with the rest. The LRB entry gates are
+# left to the placer: their enables also need the LRB's own state, and held
+# at the L2 pins they lost 370 ps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc gates_fed_by {ports depth} {
+    global block
+    set gates {}
+    set nets {}
+    foreach port $ports {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[string match ICG* [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "ENA" && [lsearch -exact $gates $inst] < 0} {
+                        lappend gates $inst
+                    }
+                } elseif {![$master isSequential] && ![$master isBlock]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return $gates
+}
+
+proc hold_beside_pins {gates ports} {
+    global block dbu
+    set core [$block getCoreArea]
+    set x 0
+    set y 0
+    foreach port $ports {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+    }
+    set x [expr {$x / [llength $ports]}]
+    set y [expr {$y / [llength $ports]}]
+    set inset [expr {4 * $dbu}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+    set step [expr {round(1.5 * $dbu)}]
+    set index 0
+    foreach gate $gates {
+        set offset [expr {($index - ([llength $gates] - 1) / 2.0) * $step}]
+        if {[$core yMax] - $y < $inset + 1 || $y - [$core yMin] < $inset + 1} {
+            $gate setLocation [expr {round($x + $offset)}] [expr {round($y)}]
+        } else {
+            $gate setLocation [expr {round($x)}] [expr {round($y + $offset)}]
+        }
+        $gate setPlacementStatus FIRM
+        incr index
+    }
+    puts "place: [llength $gates] clock gates held beside [join $ports]"
+}
+
+set issue_valids {iss_s0_valid iss_s1_valid}
+set issue_gates [gates_fed_by $issue_valids 10]
+if {[llength $issue_gates] == 0} {
+    error "place: no clock gate found behind the issue valids"
+}
+hold_beside_pins $issue_gates $issue_valids
+
 # Ports are timed against the latency that the clock tree will have.
 global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
+
+foreach gate $issue_gates {
+    $gate setPlacementStatus PLACED
+}
 
 # Slew, load and fanout, scan_en included
 # scan_en is held by case analysis in the functional mode, so its net is
