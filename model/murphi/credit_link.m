@@ -1,0 +1,227 @@
+-- vireo_fprf L2 credit link and load-return buffer, one rule per clk cycle
+
+const
+  DEPTH: 2;
+  PATTERNS: 9;                 -- 3 ^ DEPTH ways to finish halves in one cycle
+  SEEN_DOWN_RULE: true;
+  OWED_COUNT: true;
+
+type
+  entry_t: 0..DEPTH-1;
+  count_t: 0..DEPTH;
+  halves_t: 0..2;
+  sender_t: enum { SENDER_DOWN, SENDER_UP };
+  entry_r: record
+    live: halves_t;
+    stale: boolean;
+  end;
+
+var
+  -- block side
+  rst: boolean;
+  ready: boolean;
+  credit: boolean;
+  seen_down: boolean;
+  owed: count_t;
+  lrb: array [entry_t] of entry_r;
+
+  -- sender side
+  sender: sender_t;
+  sender_credits: count_t;
+  sender_lag: boolean;
+
+  -- returns in the sender that belong to a request made before the last reset of either end
+  sender_old: boolean;
+
+function digit(pattern: 0..PATTERNS-1; index: entry_t): halves_t;
+var
+  rest: 0..PATTERNS-1;
+begin
+  rest := pattern;
+  for i: entry_t do
+    if i < index then
+      rest := rest / 3;
+    end;
+  end;
+  return rest % 3;
+end;
+
+function pattern_fits(pattern: 0..PATTERNS-1): boolean;
+begin
+  for i: entry_t do
+    if digit(pattern, i) > lrb[i].live then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function occupied(): count_t;
+var
+  count: count_t;
+begin
+  count := 0;
+  for i: entry_t do
+    if lrb[i].live > 0 then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure clear_entry(i: entry_t);
+begin
+  lrb[i].live := 0;
+  undefine lrb[i].stale;
+end;
+
+startstate "both ends in reset"
+begin
+  rst := true;
+  ready := false;
+  credit := false;
+  seen_down := false;
+  owed := 0;
+  for i: entry_t do
+    clear_entry(i);
+  end;
+  sender := SENDER_DOWN;
+  sender_credits := 0;
+  sender_lag := false;
+  sender_old := true;
+end;
+
+-- One clk cycle. The parameters are the environment's choices in that cycle: the next value of
+-- the block's synchronized reset, a sender reset, what the sender puts on the link, whether the
+-- sender raises or drops l2_link_up now, and how many halves of each entry are written or cancelled.
+ruleset next_rst: boolean; sender_reset: boolean; send: 0..2; go_up: boolean; drop_now: boolean;
+        pattern: 0..PATTERNS-1 do
+rule "cycle"
+  pattern_fits(pattern)
+  & (send = 0 | (sender = SENDER_UP & sender_credits > 0) | (sender = SENDER_DOWN & sender_old))
+  & (!go_up | (sender = SENDER_DOWN & ready & !sender_reset))
+  & (!drop_now | (sender = SENDER_UP & (!ready | sender_lag)))
+  & (!(sender = SENDER_UP & sender_lag) | drop_now | sender_reset)
+==>
+var
+  ready_now: boolean;
+  credit_now: boolean;
+  link_out: boolean;
+  wire_stale: boolean;
+  link: boolean;
+  accepted: boolean;
+  was_free: array [entry_t] of boolean;
+  frees: count_t;
+  placed: boolean;
+  total: 0..2*DEPTH;
+begin
+  ready_now := ready;
+  credit_now := credit;
+
+  -- Sender outputs
+  link_out := sender = SENDER_UP;
+  wire_stale := sender_old;
+
+  -- Acceptance
+  link := ready & link_out & (seen_down | !SEEN_DOWN_RULE);
+  accepted := send > 0 & link & !rst;
+
+  -- Halves written or cancelled
+  frees := 0;
+  for i: entry_t do
+    was_free[i] := lrb[i].live = 0;
+    if !was_free[i] then
+      lrb[i].live := lrb[i].live - digit(pattern, i);
+      if lrb[i].live = 0 then
+        frees := frees + 1;
+        undefine lrb[i].stale;
+      end;
+    end;
+  end;
+
+  -- New entry
+  if accepted then
+    assert !wire_stale "a transfer made before a reset was accepted";
+    placed := false;
+    for i: entry_t do
+      if !placed & was_free[i] then
+        lrb[i].live := send;
+        lrb[i].stale := wire_stale;
+        placed := true;
+      end;
+    end;
+    assert placed "transfer overruns the LRB";
+  end;
+
+  -- Owed credits and l2_credit
+  if link & !rst then
+    if OWED_COUNT then
+      total := owed + frees;
+      credit := total > 0;
+      if credit then
+        owed := total - 1;
+      else
+        owed := total;
+      end;
+    else
+      credit := frees > 0;
+      owed := 0;
+    end;
+  else
+    credit := false;
+    owed := DEPTH - occupied();
+  end;
+  seen_down := seen_down | (ready_now & !link_out);
+  ready := !rst;
+
+  -- Block reset
+  if rst then
+    for i: entry_t do
+      clear_entry(i);
+    end;
+    owed := 0;
+    credit := false;
+    seen_down := false;
+  end;
+
+  -- Sender
+  if sender_reset then
+    sender := SENDER_DOWN;
+    sender_credits := 0;
+    sender_lag := false;
+    sender_old := true;
+  elsif sender = SENDER_UP then
+    if send > 0 then
+      sender_credits := sender_credits - 1;
+    end;
+    if credit_now then
+      assert sender_credits < DEPTH "credit beyond the LRB depth";
+      sender_credits := sender_credits + 1;
+    end;
+    if drop_now then
+      sender := SENDER_DOWN;
+      sender_credits := 0;
+      sender_lag := false;
+    elsif !ready_now then
+      sender_lag := true;
+    end;
+  else
+    sender_credits := 0;
+    if go_up then
+      sender := SENDER_UP;
+      sender_old := false;
+    end;
+  end;
+  if rst then
+    sender_old := true;
+  end;
+  rst := next_rst;
+end;
+end;
+
+invariant "credits conserved while the link is up"
+  (ready & sender = SENDER_UP & seen_down & !rst)
+  -> sender_credits + (credit ? 1 : 0) + owed + occupied() = DEPTH;
+
+liveness "every credit returns to the sender"
+  ready & sender = SENDER_UP & seen_down & !rst & sender_credits = DEPTH;
