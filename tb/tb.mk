@@ -28,7 +28,7 @@ endef
 # A run passes when it exits cleanly, prints no BENCH FAIL and ends with BENCH PASS
 # $(call tb_verdict,STATUS,LOG) sets the shell variable result
 define tb_verdict
-	if [ $(1) -eq 0 ] && ! grep -q 'BENCH FAIL' $(2) && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]; \
+	if [ $(1) -eq 0 ] && ! grep -q 'BENCH FAIL' $(2) && [ "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" ]; \
 	then result=pass; else result=FAIL; fi
 endef
 

@@ -283,6 +283,17 @@ module vireo_fprf_tb;
   longint operand_slots;
   longint results_presented;
 
+  // Coverage counts
+  longint count_checked;
+  longint count_masked;
+  longint count_blocked;
+  longint count_cancel_result;
+  longint count_cancel_half;
+  longint count_double_free;
+  longint count_transfers;
+  longint count_link_down;
+  int count_lrb_peak;
+
   // Model state
   logic model_rst_d1;
   logic model_rst_d2;
@@ -402,6 +413,8 @@ module vireo_fprf_tb;
     lrb_used = '0;
     lrb_wait = '0;
     m_wres = '0;
+    drop_seen = 1'b0;
+    load_lost_seen = 1'b0;
     for (int r = 0; r < 128; r++) begin
       prod_head[r] = 0;
       prod_count[r] = 0;
@@ -456,7 +469,7 @@ module vireo_fprf_tb;
         r = (i == 0) ? s.p0[k] : (i == 1) ? s.p1[k] : s.p2[k];
         s.known[k][i] = s.valid[k] && reads_src(s.op[k], i) && arch_known[r];
         s.value[k][i] = arch[r];
-        if (s.valid[k] && reads_src(s.op[k], i)) begin
+        if (s.valid[k] && reads_src(s.op[k], i) && !replay_on) begin
           check_dependency(s, k, r);
         end
       end
@@ -518,6 +531,9 @@ module vireo_fprf_tb;
 
     // Read stage
     blocked = m_r.present && stage_blocked(m_r, link);
+    count_blocked += longint'(blocked);
+    count_link_down += longint'(!link);
+    count_transfers += longint'(accept_xfer);
     departing = m_r.present && !blocked;
     leaving = '0;
     if (departing) begin
@@ -583,6 +599,7 @@ module vireo_fprf_tb;
     end
     for (int e = 0; e < MAX_LRB; e++) begin
       for (int h = 0; h < 2; h++) begin
+        if (cancel[e][h] && lrb_wait[e][h]) count_cancel_result++;
         if (cancel[e][h]) lrb_wait[e][h] = 1'b0;
       end
     end
@@ -600,7 +617,10 @@ module vireo_fprf_tb;
         if (l2_half[h].valid) begin
           for (int e = 0; e < MAX_LRB; e++) begin
             for (int g = 0; g < 2; g++) begin
-              if (lrb_used[e] && lrb_wait[e][g] && lrb_tgt[e][g] == l2_half[h].tgt) lrb_wait[e][g] = 1'b0;
+              if (lrb_used[e] && lrb_wait[e][g] && lrb_tgt[e][g] == l2_half[h].tgt) begin
+                lrb_wait[e][g] = 1'b0;
+                count_cancel_half++;
+              end
             end
           end
         end
@@ -629,6 +649,8 @@ module vireo_fprf_tb;
     end
     used_after = 0;
     for (int e = 0; e < MAX_LRB; e++) used_after += int'(lrb_used[e]);
+    if (used_after > count_lrb_peak) count_lrb_peak = used_after;
+    count_double_free += longint'(frees >= 2);
 
     // Credits
     if (link) begin
@@ -677,6 +699,7 @@ module vireo_fprf_tb;
       end
     end
     if (bist_drop && (l2_half[0].valid || l2_half[1].valid || result[0].valid || result[1].valid)) drop_seen = 1'b1;
+    if (!link && (l2_half[0].valid || l2_half[1].valid)) drop_seen = 1'b1;
     for (int w = 0; w < 2; w++) begin
       t = result[w].dst;
       if (result[w].valid && res_from_pipe[w]) prod_pop(t);
@@ -729,6 +752,8 @@ module vireo_fprf_tb;
         for (int i = 0; i < 3; i++) begin
           seen = (i == 0) ? now_out.s0[k] : (i == 1) ? now_out.s1[k] : now_out.s2[k];
           want = m_o.value[k][i];
+          count_checked += longint'(m_o.known[k][i]);
+          count_masked += longint'(!m_o.known[k][i] && reads_src(m_o.op[k], i));
           if (m_o.known[k][i] && seen !== want) begin
             fail($sformatf("opd_s%0d_src%0d of group %0d (f%0d) is %h, expected %h", k, i, m_o.index,
                            (i == 0) ? m_o.p0[k] : (i == 1) ? m_o.p1[k] : m_o.p2[k], seen, want));
@@ -743,7 +768,7 @@ module vireo_fprf_tb;
       end
     end
 
-    if (m_o.present && (m_o.valid != 2'b00)) begin
+    if (m_o.present && (m_o.valid != 2'b00) && !replay_on) begin
       latency = int'(cycle - longint'(m_o.first)) - int'(stall_count - longint'(m_o.stall_mark));
       if (latency > max_latency) max_latency = latency;
       if (latency > 5) fail($sformatf("group %0d took %0d cycles from issue to operands", m_o.index, latency));
@@ -763,7 +788,8 @@ module vireo_fprf_tb;
     if (chance(knob_f01_pct)) return pick(0, 1);
     for (int attempt = 0; attempt < 16; attempt++) begin
       r = pick(knob_pool_lo, knob_pool_hi);
-      if ((fma_due(r) || chance(knob_early_pct)) && (arch_known[r] || attempt > 8)) return r;
+      if ((fma_due(r) || chance(knob_early_pct)) && (arch_known[r] || attempt > 8) &&
+          (load_out[r] == 0 || chance(knob_waw_pct) || attempt > 12)) return r;
     end
     return 1;
   endfunction
@@ -1074,7 +1100,7 @@ module vireo_fprf_tb;
     now_out.credit = l2_credit;
     now_out.ready = l2_ready;
 
-    if (model_armed && checks_on && !replay_on) check_outputs();
+    if (model_armed && checks_on) check_outputs();
 
     // Result pipes take FMA operands
     if (rst_n && model_armed) begin
@@ -1091,7 +1117,7 @@ module vireo_fprf_tb;
       disp_live = 1'b0;
     end
 
-    if (!replay_on) model_step(now_out.stall);
+    model_step(now_out.stall);
     if (model_armed && now_out.stall) stall_count++;
     prev_hold_ok = model_armed && model_rst_run == 0;
     prev_out = now_out;
@@ -1213,6 +1239,15 @@ module vireo_fprf_tb;
     stall_count = 0;
     operand_slots = 0;
     results_presented = 0;
+    count_checked = 0;
+    count_masked = 0;
+    count_blocked = 0;
+    count_cancel_result = 0;
+    count_cancel_half = 0;
+    count_double_free = 0;
+    count_transfers = 0;
+    count_link_down = 0;
+    count_lrb_peak = 0;
     model_rst_d1 = 1'b0;
     model_rst_d2 = 1'b0;
     model_rst_run = 0;
@@ -1318,6 +1353,17 @@ module vireo_fprf_tb;
     rst_n_request = 1'b1;
   endtask
 
+  // Sticky status bits against the model, read once traffic has settled
+  task automatic sticky_expect(input string what);
+    logic [31:0] status;
+    repeat (3) @(posedge pclk);
+    apb_read(ADDR_BIST_STATUS, status);
+    if (status[ST_DROPPED] !== drop_seen) fail($sformatf("%s: dropped transfer reads %b, expected %b", what,
+                                                         status[ST_DROPPED], drop_seen));
+    if (status[ST_LOAD_LOST] !== load_lost_seen) fail($sformatf("%s: load lost reads %b, expected %b", what,
+                                                                status[ST_LOAD_LOST], load_lost_seen));
+  endtask
+
   // Bring both domains out of reset with the link up and every credit with the sender
   task automatic bring_up();
     logic [31:0] id;
@@ -1346,10 +1392,15 @@ module vireo_fprf_tb;
     if (n >= 200) fail($sformatf("the L2 link did not come up with %0d credits (has %0d)", depth, sender_credits));
   endtask
 
+  function automatic logic stage_busy(input stage_t s);
+    return s.present && s.valid != 2'b00;
+  endfunction
+
   function automatic logic block_quiet();
-    return !disp_live && pipe_q0.size() == 0 && pipe_q1.size() == 0 && inject_q.size() == 0 && sender_q.size() == 0 &&
-           !m_r.present && !m_skid.present && !m_m.present && !m_o.present && m_pend == '0 && lrb_used == '0 &&
-           m_wres == '0 && directed_q.size() == 0;
+    return pipe_q0.size() == 0 && pipe_q1.size() == 0 && inject_q.size() == 0 && sender_q.size() == 0 &&
+           !stage_busy(m_r) && !stage_busy(m_skid) && !stage_busy(m_m) && !stage_busy(m_o) && m_pend == '0 &&
+           lrb_used == '0 && !m_wres[0].valid && !m_wres[1].valid && directed_q.size() == 0 &&
+           !(disp_live && disp_group.slot[0].valid) && !(disp_live && disp_group.slot[1].valid);
   endfunction
 
   // Stop issue and results, and wait for loads, results and credits to settle
@@ -1468,6 +1519,12 @@ module vireo_fprf_tb;
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("NOTE %0d cycles: %0d groups taken, %0d operand slots, %0d operands checked, %0d unknown",
+             cycle, m_taken, operand_slots, count_checked, count_masked);
+    $display("NOTE %0d stalled cycles, %0d blocked, %0d link down, %0d transfers, LRB peak %0d",
+             stall_count, count_blocked, count_link_down, count_transfers, count_lrb_peak);
+    $display("NOTE %0d halves cancelled by results, %0d by newer halves, %0d cycles freeing two or more entries",
+             count_cancel_result, count_cancel_half, count_double_free);
     $display("FIGURE operand_latency_cycles %0d", max_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);

@@ -4,6 +4,10 @@
   // Shared pieces
   //--------------------------------------------------------------------------
 
+  function automatic void step(input string what);
+    $display("NOTE cycle %0d: %s", cycle, what);
+  endfunction
+
   task automatic random_mix();
     knob_pool_lo = 2;
     knob_pool_hi = 127;
@@ -180,6 +184,7 @@
     quiesce();
     expect_credits_home("random");
     status_expect(32'h0000_0700, 32'h0, "random traffic left a status bit");
+    sticky_expect("random");
   endtask
 
   //--------------------------------------------------------------------------
@@ -218,7 +223,7 @@
     bring_up();
     preload(2, 127);
 
-    // Load pairs alone, with the whole buffer and with only four credits in use
+    step("Load pairs alone, with the whole buffer and with only four credits in use");
     pair_stream(0, pairs_full, span_full);
     pair_stream(depth - 4, pairs_four, span_four);
     report_throughput("load pairs with every credit", pairs_full, span_full, 100);
@@ -227,7 +232,7 @@
     if ((pairs_four * 100) / span_four < best) best = (pairs_four * 100) / span_four;
     $display("FIGURE load_pairs_per_cycle_x100 %0d", best);
 
-    // One pipe issues FMAs while the other issues loads
+    step("One pipe issues FMAs while the other issues loads");
     knob_pool_lo = 2;
     knob_pool_hi = 127;
     knob_lat_min = 2;
@@ -245,7 +250,7 @@
     quiesce();
     knob_split = 1'b0;
 
-    // Single loads of both parities and random readers
+    step("Single loads of both parities and random readers");
     set_traffic(70, 70, 4, 2, 4, 2);
     knob_lat_min = 1;
     knob_lat_max = 30;
@@ -290,7 +295,7 @@
     preload(32, 63);
     disp_rrb = 7'(pick(0, 95));
 
-    // Producer held behind a load, empty issue cycles, then its consumer
+    step("Producer held behind a load, empty issue cycles, then its consumer");
     x = 40;
     y = 41;
     z = 42;
@@ -304,7 +309,7 @@
     wait_directed();
     quiesce();
 
-    // The same with the consumer one group too early reads the old value
+    step("The same with the consumer one group too early reads the old value");
     sender_hold_tgt = x;
     push_group(load(x), none());
     push_group(fma(y, x, 33, 34), none());
@@ -315,7 +320,7 @@
     wait_directed();
     quiesce();
 
-    // A target wait is a stall: FMA to a register whose load is out
+    step("A target wait is a stall: FMA to a register whose load is out");
     sender_hold_tgt = 44;
     push_group(load(44), none());
     push_group(fma(44, 33, 34, 35), store(36));
@@ -325,17 +330,20 @@
     wait_directed();
     quiesce();
 
-    // A load does not wait on its unread src0, and the group's own load does not stall the other slot
+    step("A load does not wait on its unread src0, and a group's own load does not stall its other slot");
     sender_hold_tgt = 46;
     push_group(load(46), none());
-    push_group(make_slot(OP_LOAD, 48, 46, 46, 46, disp_rrb), store(46));
+    push_group(make_slot(OP_LOAD, 48, 46, 46, 46, disp_rrb), none());
+    push_group(load(49), store(49));
+    push_group(pair(52, 49), fma(53, 49, 52, 33));
     cycles(20);
     sender_hold_tgt = -1;
     push_group(store(46), store(48));
+    push_group(store(49), store(52));
     wait_directed();
     quiesce();
 
-    // Two results to one register in one cycle, and f0 and f1 as targets and sources
+    step("Two results to one register in one cycle, and f0 and f1 as targets and sources");
     push_group(fma(50, 33, 34, 35), fma(50, 36, 37, 38));
     push_group(fma(0, 33, 34, 35), fma(1, 36, 37, 38));
     for (int i = 0; i < DEP_DISTANCE; i++) push_group(none(), none());
@@ -344,14 +352,15 @@
     wait_directed();
     quiesce();
 
-    // Two loads to one register in one group, and a load pair
+    step("Two loads to one register in one group, and a load pair");
     push_group(load(52), load(52));
+    push_group(load(0), pair(0, 1));
     push_group(pair(54, 55), none());
     push_group(store(52), store(55));
     wait_directed();
     quiesce();
 
-    // Result against load half on one register: same cycle, half first, result first, and a same-target pair
+    step("Result against load half on one register: same cycle, half first, result first, and a same-target pair");
     collide(0, 56, 0, 1'b0);
     collide(1, 57, 0, 1'b0);
     collide(0, 58, -1, 1'b0);
@@ -370,7 +379,7 @@
     preload(2, 127);
     hazard_directed();
 
-    // A small pool makes every kind of collision common
+    step("A small pool makes every kind of collision common");
     random_mix();
     knob_pool_lo = 32;
     knob_pool_hi = 47;
@@ -426,7 +435,7 @@
     quiesce();
     preload(32, 127);
 
-    // Two single halves freed by both ports in one cycle
+    step("Two single halves freed by both ports in one cycle");
     ports_busy(1'b1);
     cycles(2);
     send_direct(64, random82(), -1, '0);
@@ -436,7 +445,7 @@
     cycles(6);
     expect_credits_home("two frees in one cycle");
 
-    // A result cancels a waiting half, also the one that the free port would drain in the same cycle
+    step("A result cancels a waiting half, also the one that the free port would drain in the same cycle");
     ports_busy(1'b1);
     cycles(2);
     send_direct(66, random82(), 67, random82());
@@ -455,7 +464,7 @@
     wait_directed();
     quiesce();
 
-    // A newer half cancels an older one to the same register
+    step("A newer half cancels an older one to the same register");
     ports_busy(1'b1);
     cycles(2);
     send_direct(70, random82(), 71, random82());
@@ -468,7 +477,7 @@
     wait_directed();
     quiesce();
 
-    // Fill the buffer: both ports busy while pairs keep arriving
+    step("Fill the buffer: both ports busy while pairs keep arriving");
     ports_busy(1'b1);
     knob_pool_lo = 32;
     knob_pool_hi = 127;
@@ -485,28 +494,34 @@
   endtask
 
   task automatic link_resets();
-    // Block reset alone with loads in flight
+    step("Block reset alone with loads in flight");
     random_mix();
     knob_lat_min = 5;
     knob_lat_max = 40;
     cycles(300);
     core_reset(4);
+    knob_issue = 1'b0;
     wait_link();
     preload(2, 127);
     random_mix();
     cycles(300);
 
-    // Sender reset alone
+    step("Sender reset alone");
     @(posedge clk);
     sender_reset = 1'b1;
     cycles(pick(3, 30));
     sender_reset = 1'b0;
     cycles(300);
+    quiesce();
+    sticky_expect("sender reset alone");
+    random_mix();
+    cycles(100);
 
-    // Both reset, the block released first
+    step("Both reset, the block released first");
     @(posedge clk);
     sender_reset = 1'b1;
     core_reset(6);
+    knob_issue = 1'b0;
     cycles(40);
     sender_reset = 1'b0;
     wait_link();
@@ -514,10 +529,11 @@
     random_mix();
     cycles(300);
 
-    // Both reset, the sender released first
+    step("Both reset, the sender released first");
     @(posedge clk);
     sender_reset = 1'b1;
     rst_n_request = 1'b0;
+    knob_issue = 1'b0;
     cycles(8);
     sender_reset = 1'b0;
     knob_sender_delay = 12;
@@ -530,6 +546,7 @@
     cycles(300);
     quiesce();
     expect_credits_home("link resets");
+    sticky_expect("link resets");
   endtask
 
   task automatic run_lrb();
@@ -584,7 +601,7 @@
 
     for (int phase = 0; phase < 8; phase++) bist_under_traffic(phase);
 
-    // Results and a transfer during the run are dropped, recorded and the credit returned
+    step("Results and a transfer during the run are dropped, recorded and the credit returned");
     preload(2, 127);
     bist_window = 1'b1;
     apb_write(ADDR_BIST_CTRL, 32'h1);
@@ -609,7 +626,7 @@
     quiesce();
     expect_credits_home("BIST with dropped traffic");
 
-    // Normal traffic after the BIST
+    step("Normal traffic after the BIST");
     preload(2, 127);
     random_mix();
     cycles(1000);
@@ -679,11 +696,11 @@
     cycles(500);
     quiesce();
 
-    // Start from the pins, with an APB request joining the run
+    step("Start from the pins, with an APB request joining the run");
     pin_bist(1'b0, 1'b1, "BIST from the test pins");
     preload(2, 127);
 
-    // A start with a register pending is refused and shows done and fail together
+    step("A start with a register pending is refused and shows done and fail together");
     load_and_hold(80);
     pin_bist(1'b1, 1'b0, "BIST with a pending register");
     sender_hold_tgt = -1;
@@ -691,7 +708,7 @@
     wait_directed();
     quiesce();
 
-    // A core reset in mid-run aborts it, and the start still high is not a new start
+    step("A core reset in mid-run aborts it, and the start still high is not a new start");
     bist_window = 1'b1;
     @(posedge clk);
     test_start_request = 1'b1;
@@ -712,7 +729,7 @@
     cycles(20);
     if (test_bist_done) fail("test_bist_done stayed high after the start fell");
 
-    // Outside test mode the pin starts nothing
+    step("Outside test mode the pin starts nothing");
     test_mode = 1'b0;
     cycles(5);
     @(posedge clk);
@@ -721,10 +738,11 @@
     @(posedge clk);
     test_start_request = 1'b0;
     if (test_bist_done) fail("test_bist_start outside test mode started a BIST");
+    cycles(10);
     test_mode = 1'b1;
     cycles(10);
 
-    // A clean run after all that
+    step("A clean run after all that");
     pin_bist(1'b0, 1'b0, "BIST from the test pins after an abort");
     preload(2, 127);
     random_mix();
@@ -753,13 +771,13 @@
     preload(2, 127);
     random_mix();
 
-    // Reset values
+    step("Reset values");
     apb_expect(ADDR_CG, 32'hFFFF_FFFF, 32'h0, "CG_OVERRIDE after reset");
     apb_expect(ADDR_BIST_CTRL, 32'hFFFF_FFFF, 32'h0, "BIST_CTRL after reset");
     status_expect(32'hFFFF_FFFF, 32'h0, "BIST_STATUS after reset");
     apb_expect(ADDR_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after reset");
 
-    // Read-write and read-only registers, unused bits read 0
+    step("Read-write and read-only registers, unused bits read 0");
     apb_write(ADDR_CG, 32'hFFFF_FFFF);
     apb_expect(ADDR_CG, 32'hFFFF_FFFF, 32'h3F, "CG_OVERRIDE");
     apb_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
@@ -773,12 +791,12 @@
     apb_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
     apb_expect(ADDR_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after a write");
 
-    // Low address bits are ignored
+    step("Low address bits are ignored");
     apb_expect(ADDR_ID | 12'h3, 32'hFFFF_FFFF, {16'h0F52, 8'h01, 8'(depth)}, "ID at a byte address");
     apb_write(ADDR_CG | 12'h2, 32'h2A);
     apb_expect(ADDR_CG, 32'h3F, 32'h2A, "CG_OVERRIDE written at a byte address");
 
-    // Unmapped addresses answer with an error and change nothing
+    step("Unmapped addresses answer with an error and change nothing");
     apb_error_expect(1'b0, 12'h014);
     apb_error_expect(1'b1, 12'h014);
     apb_error_expect(1'b0, 12'h100);
@@ -786,17 +804,18 @@
     apb_error_expect(1'b0, 12'hFFC);
     apb_expect(ADDR_CG, 32'h3F, 32'h2A, "CG_OVERRIDE after unmapped writes");
 
-    // Write data reads back as zero
+    step("Write data reads back as zero");
     apb_access(1'b1, ADDR_CG, 32'h0, rdata, error);
     if (rdata !== 32'h0 || error) fail($sformatf("a write returned prdata %h, pslverr %b", rdata, error));
 
-    // Core-in-reset status
+    step("Core-in-reset status");
     fork
       begin
         @(posedge clk);
         rst_n_request = 1'b0;
         cycles(120);
         rst_n_request = 1'b1;
+        knob_issue = 1'b0;
       end
       begin
         repeat (6) @(posedge pclk);
@@ -808,7 +827,7 @@
     status_expect(32'h100, 32'h0, "status with the core out of reset");
     preload(2, 127);
 
-    // pready low in reset, then an access in the first cycle after it
+    step("pready low in reset, then an access in the first cycle after it");
     random_mix();
     @(posedge pclk);
     #1;
@@ -844,7 +863,7 @@
     bring_up();
     preload(2, 127);
 
-    // Core reset alone with a load in flight, then a result and a group in the first cycles after it
+    step("Core reset alone with a load in flight, then a result and a group in the first cycles after it");
     random_mix();
     cycles(200);
     quiesce();
@@ -865,7 +884,7 @@
     knob_issue = 1'b0;
     wait_link();
 
-    // A new load to the same register after the reset, read back, then a full buffer
+    step("A new load to the same register after the reset, read back, then a full buffer");
     push_group(load(90), none());
     push_group(store(90), none());
     wait_directed();
@@ -882,7 +901,7 @@
     quiesce();
     expect_credits_home("core reset");
 
-    // APB reset alone in mid-traffic
+    step("APB reset alone in mid-traffic");
     apb_write(ADDR_CG, 32'h3F);
     random_mix();
     cycles(200);
@@ -896,7 +915,7 @@
     cycles(200);
     quiesce();
 
-    // L2 reset alone with a register pending, then a read of it
+    step("L2 reset alone with a register pending, then a read of it");
     load_and_hold(94);
     push_group(store(94), fma(95, 94, 33, 34));
     cycles(10);
@@ -913,7 +932,7 @@
     quiesce();
     expect_credits_home("L2 reset");
 
-    // Core reset while a BIST runs: aborted, and no new start after the reset
+    step("Core reset while a BIST runs: aborted, and no new start after the reset");
     preload(2, 127);
     bist_window = 1'b1;
     apb_write(ADDR_BIST_CTRL, 32'h1);
@@ -938,7 +957,7 @@
     apb_write(ADDR_BIST_CTRL, 32'h0);
     cycles(40);
 
-    // Core reset inside the handshake, before the run
+    step("Core reset inside the handshake, before the run");
     bist_window = 1'b1;
     fork
       apb_write(ADDR_BIST_CTRL, 32'h1);
@@ -955,7 +974,7 @@
     apb_write(ADDR_BIST_CTRL, 32'h0);
     cycles(40);
 
-    // A BIST after the aborted ones passes
+    step("A BIST after the aborted ones passes");
     bist_window = 1'b1;
     fork
       apb_write(ADDR_BIST_CTRL, 32'h1);
@@ -968,7 +987,7 @@
     bist_expect_pass(status, fail_bits, "BIST after core resets");
     bist_release("BIST after core resets");
 
-    // APB reset during a run: the request falls and issue resumes
+    step("APB reset during a run: the request falls and issue resumes");
     preload(2, 127);
     bist_window = 1'b1;
     apb_write(ADDR_BIST_CTRL, 32'h1);
@@ -1108,8 +1127,8 @@
     quiesce();
     @(posedge clk);
     replay_on = 1'b1;
-    model_armed = 1'b0;
     #(clk_period * 0.15);
+    res_from_pipe = '0;
     rst_n = 1'b0;
     issue = '0;
     result = '0;
