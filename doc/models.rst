@@ -143,17 +143,22 @@ they stand in R, and the writes made at that same edge, which are what the write
 take priority. A reference array is updated in presentation order, and every operand must equal the
 reference as it stood before the cycle in which the group left R, unless the register was lost to a link
 drop. The model also checks that no two live halves name one register, that a drain never meets another
-write to its register, that groups leave R in order, and that every group leaves R exactly one taken cycle
-after it was taken, which is what the dispatch stage relies on when it counts latency in taken cycles (the
-bubble rule). From every state, states must be reachable with R and the skid register empty and with the
-LRB empty.
+write to its register, that no group is taken while the skid register is full, and that every group leaves
+R exactly one taken cycle after it was taken, which is what the dispatch stage relies on when it counts
+latency in taken cycles (the bubble rule).
 
-The model is cut down to stay under five minutes. It has two registers, one even and one odd, and an LRB of
-two entries. Half 0 always names the even register and half 1 the odd one, so two halves of one transfer
+The model is cut down to stay under five minutes. Earlier versions with three or four registers, with an
+order tag on every group, or with reachability properties (R empties, the LRB empties) did not finish in
+five minutes and were cut as follows. It has two registers, one even and one odd, and an LRB of two
+entries. Two results in one cycle always name one register, so results to two different registers in one
+cycle are left out. Half 0 always names the even register and half 1 the odd one, so two halves of one transfer
 never meet on a register, and two waiting halves of one parity never coexist. A group holds one slot, an
 FMA with one source and no target or a LOAD with one target, so write-after-write stalls, LOADPAIR, STORE,
 two slots in one group, renaming, f0 and f1 are left out. Those are covered by the directed cases above.
 The credit handshake is reduced to one link bit per cycle, and transfers come whenever an entry is free.
+Freedom from deadlock is therefore not checked in this model beyond the verifier's own check that every
+state has a successor, and group order is only checked through the one-taken-cycle rule. The credit-link
+model checks that every credit returns.
 
 Each check was seen to fail once. ``make -f model/model.mk model`` also runs copies of the models with one
 rule removed and requires that each fails with the expected message:
@@ -182,6 +187,17 @@ case, and the testbench's resets run is where it belongs. The bubble-rule counte
 Running the models
 ------------------
 
-``make -f model/model.mk model`` needs Debian's rumur package. It compiles each verifier with
-``-O2 -mcx16``, runs it on four threads with a five-minute limit, and fails on a time-out, on a missing
-tool or on any output other than the verifier's ``No error found``. It is not part of CI.
+``make -f model/model.mk model`` needs Debian's rumur package (version 2025.02.02 was used). It compiles
+each verifier with ``-O2 -mcx16``, runs it on eight threads with a five-minute limit, and fails on a
+time-out, on a missing tool or on any output other than the verifier's ``No error found``. It is not part
+of CI. One run of the target gave these figures:
+
+======================== ============= ============= ========
+Model                    States        Rules fired   Time
+======================== ============= ============= ========
+credit_link, depth 2     102           3,128         under 1 s
+credit_link, depth 3     320           20,448        1 s
+pipeline                 7,285,980     13,108,300    129 s
+======================== ============= ============= ========
+
+The five removed-rule runs together took 51 s, including the credit-link runs.

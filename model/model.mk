@@ -7,7 +7,7 @@ MODEL_BUILD ?= build/model
 PYTHON      ?= python3
 RUMUR       ?= rumur
 CC          ?= cc
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_LIMIT ?= 300
 
 RUMUR_FLAGS = --quiet --threads $(MODEL_THREADS)
