@@ -61,8 +61,9 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, co
 # is R0 (pins west), so their pins face each other across the channel. The
 # block sits a little west of centre, since the exponent array and operand
 # registers on the east side take more room than the load-return buffer.
-set macro_width 8.36
-set macro_height 33.6
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set halo 1.08
 set channel 10.0
 set row_gap 12.96
@@ -100,7 +101,7 @@ for {set row 0} {$row < 3} {incr row} {
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst $macros {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus FIXED
 }
 
 # Pins
@@ -202,7 +203,6 @@ set test [concat test_mode scan_en test_bist_start test_bist_done test_bist_fail
 spread_pins bottom $corner [expr {$middle - 1.0}] $apb
 spread_pins bottom [expr {$middle + 1.0}] [expr {$width - $corner}] $test
 
-
 # Taps
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
@@ -240,6 +240,8 @@ add_pdn_connect -layers {M7 M8}
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: M5 straps across the M4 supply stripes, with via arrays on each
+# The macro grid's halo is half the rows' keep-out, so the core straps still
+# reach the rails at the edge of the cut rows.
 set grid_halo [expr {$halo / 2.0}]
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3

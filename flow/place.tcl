@@ -11,7 +11,7 @@ set_thread_count $::env(THREADS)
 # valids within the cycle, so they are held beside those pins while the rest
 # is spread, and only then legalized with the rest. The LRB entry gates are
 # left to the placer: their enables also need the LRB's own state, and held
-# at the L2 pins they lost 370 ps.
+# at the L2 pins they ended on a long wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
