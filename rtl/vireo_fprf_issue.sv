@@ -111,14 +111,14 @@ module vireo_fprf_issue (
       vireo_fprf_rename u_rename (
         .rrb       (rrb),
         .specifier (slot[27-7*i -: 7]),
-        .register  (r_source[s][i])
+        .physical  (r_source[s][i])
       );
     end
 
     vireo_fprf_rename u_rename_dst (
       .rrb       (rrb),
       .specifier (slot[6:0]),
-      .register  (r_target[s])
+      .physical  (r_target[s])
     );
   end
 

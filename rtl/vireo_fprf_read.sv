@@ -92,7 +92,7 @@ module vireo_fprf_read #(
     logic [6:0] o_pdst;
     logic [6:0] o_pdst2;
 
-    assign m_enable = rst | (r_valid[s] & leave);
+    assign m_enable = rst | r_valid[s];
     assign o_enable = rst | m_valid[s];
 
     vireo_fprf_cg u_m_gate (
@@ -135,7 +135,6 @@ module vireo_fprf_read #(
       .rst           (rst),
       .scan_en       (scan_en),
       .read          (read[p]),
-      .leave         (leave),
       .address       (read_address[p]),
       .bank          (bank[p]),
       .half_live     (half_live),

@@ -11,7 +11,6 @@ module vireo_fprf_read_port #(
   input  logic                          rst,
   input  logic                          scan_en,
   input  logic                          read,
-  input  logic                          leave,
   input  logic [6:0]                    address,
   input  logic                          bank,
   input  logic [2*LRB_DEPTH-1:0]        half_live,
@@ -74,7 +73,9 @@ module vireo_fprf_read_port #(
   logic m_array;
   logic [1:0] m_bank;
 
-  assign m_enable = rst | (read & leave);
+  // The stage loads in every cycle that the port reads, also while the group waits, so the late stall decision
+  // stays off this gate. Only the load of the leaving cycle is used.
+  assign m_enable = rst | read;
 
   vireo_fprf_cg u_m_gate (
     .clk         (clk),
