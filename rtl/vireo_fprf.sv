@@ -208,20 +208,22 @@ module vireo_fprf #(
   logic exponent_enable;
   logic lrb_enable;
   logic pipe_enable;
-  logic write_enable;
+  logic write_path_enable;
   logic table_enable;
   logic exponent_clk;
   logic lrb_clk;
   logic pipe_clk;
-  logic write_clk;
+  logic write_path_clk;
   logic table_clk;
   logic write_pending;
 
+  // The issue, result and L2 valids enter three enables straight from the pins, because the capture gates
+  // below take them in the same cycle.
   assign write_pending = (|result_valid) | lrb_any;
   assign exponent_enable = rst | cg_override[0] | write_pending;
   assign lrb_enable = rst | cg_override[1] | lrb_any | (|l2_valid);
   assign pipe_enable = rst | cg_override[2] | (|iss_valid) | (|r_valid) | skid_full | stages_busy;
-  assign write_enable = rst | cg_override[3] | (|res_valid) | (|result_valid);
+  assign write_path_enable = rst | cg_override[3] | (|res_valid) | (|result_valid);
   assign table_enable = rst | cg_override[4] | write_pending | pending_any | (|r_valid);
 
   vireo_fprf_cg u_exponent_gate (
@@ -245,11 +247,11 @@ module vireo_fprf #(
     .gclk        (pipe_clk)
   );
 
-  vireo_fprf_cg u_write_gate (
+  vireo_fprf_cg u_write_path_gate (
     .clk         (clk),
-    .enable      (write_enable),
+    .enable      (write_path_enable),
     .test_enable (scan_en),
-    .gclk        (write_clk)
+    .gclk        (write_path_clk)
   );
 
   vireo_fprf_cg u_table_gate (
@@ -411,7 +413,7 @@ module vireo_fprf #(
 
   // Write ports
   vireo_fprf_write u_write (
-    .clk          (write_clk),
+    .clk          (write_path_clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .run          (run),
