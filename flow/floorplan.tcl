@@ -101,7 +101,7 @@ for {set row 0} {$row < 3} {incr row} {
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst $macros {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus LOCKED
 }
 
 # Pins
