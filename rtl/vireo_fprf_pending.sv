@@ -67,7 +67,8 @@ module vireo_fprf_pending (
     end
 
     assign set[i] = leave & (|slot_set);
-    assign clear[i] = accept_ready & ((l2_valid[0] & (l2_target[0] == 7'(i))) | (l2_valid[1] & (l2_target[1] == 7'(i))));
+    assign clear[i] = accept_ready & ((l2_valid[0] & (l2_target[0] == 7'(i)))
+                                    | (l2_valid[1] & (l2_target[1] == 7'(i))));
   end
 
   // Table
