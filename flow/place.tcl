@@ -103,6 +103,23 @@ repair_design -case_ports
 detailed_placement
 check_placement
 
+# Supplies
+# Every supply pin of every cell and macro must be on its net, and each net's
+# grid must reach every one of them.
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies] > 0} {
+    error "place: [llength $open_supplies] supply pins unconnected, such as [lrange $open_supplies 0 4]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Checkpoint
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)

@@ -203,6 +203,17 @@ def check_macros(report, design, sizes, args):
     report.result(not faults, "macro pairs", "each port's copies face across an 8 to 12 um channel"
                   if not faults else "; ".join(faults))
 
+    x0, y0, x1, y1 = design["die"]
+    boxes = {name: macro_box(c, sizes) for name, c in macros.items() if c["x"] is not None}
+    outside = [name for name, (bx0, by0, bx1, by1) in boxes.items()
+               if bx0 < x0 or by0 < y0 or bx1 > x1 or by1 > y1]
+    overlaps = [f"{a}/{b}" for a in boxes for b in boxes if a < b
+                and boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
+                and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    report.result(not outside and not overlaps, "macro legality",
+                  "inside the die, no overlaps" if not outside and not overlaps
+                  else f"outside {outside}, overlapping {overlaps}")
+
     rows = sorted({c["y"] for c in macros.values()})
     report.result(len(rows) == 3 and all(sum(1 for c in macros.values() if c["y"] == y) == 4 for y in rows),
                   "macro rows", f"rows at y {rows}")
