@@ -4,7 +4,9 @@
 # folder, so it runs in the real folder behind build/ with its inputs in in/.
 # Scan is compared in functional mode: scan_en is held at 0 and scan_out,
 # which the RTL ties low, is taken off the reference and off a copy of the
-# netlist.
+# netlist. The stages that synthesis writes with -stages guide the search.
+# Without them the job found no relation between the registers and ended
+# with exit 2.
 
 EQCHECK ?= eqcheck
 EQCHECK_NETLIST ?= build/flow/$(DESIGN)_placed.v
@@ -25,7 +27,8 @@ define eqcheck_prepare
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
 		-e "s|@LIBERTY@|$$(for lib in $(EQCHECK_CELL_LIBS) $(MACRO_LIB); do printf "'%s', " $$(readlink -f $$lib); done | sed 's/, $$//')|" \
 		tools/eqcheck/job.yaml.in > $(2)/job.yaml
-	if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $(2)/in/hints && echo "hints: ['in/hints']" >> $(2)/job.yaml; fi
+	if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $(2)/in/hints && echo "hints: ['in/hints']" >> $(2)/job.yaml; \
+	else echo "eqcheck: no stages in $(EQCHECK_HINTS), so the search runs without hints"; fi
 endef
 
 # Only exit 0 is a proof: 1 is a difference, and 2 (no answer) or any other
