@@ -30,7 +30,7 @@
     "files": ["tb/vireo_fprf_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": null,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=partial",
