@@ -141,7 +141,7 @@ reason = "read-data bits that no register drives and that are zero in the identi
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
-reason = "in test modes the reset synchronizers are loaded and shifted through the scan chains, and the tester holds the reset pins between patterns"
+reason = "in the test modes the reset synchronizers are scan flops that the chains load and unload, and the tester drives the reset pins like any other input of a pattern"
 
 [[crossing]]
 scheme = "reset"
@@ -158,7 +158,7 @@ reason = "APB reset pin, synchronized by two flops on pclk and used synchronousl
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "set before a test session with the clocks stopped and held through it"
+reason = "mode pin, low in normal operation and held high for a whole test session"
 
 [[crossing]]
 scheme = "synchroniser"
