@@ -69,7 +69,8 @@ bist-fault:
 	  $(MAKE) -f tb/tb.mk --no-print-directory sim-build TB_BUILD=$$dir TB_MACRO_MODEL=$$model || exit 1; \
 	  for test in bist_apb bist_test; do \
 	    $(call tb_run,$$dir,$$test); \
-	    if [ $$result = FAIL ] && grep -q 'NOTE BIST failure reported' $$dir/$$test.log; \
+	    where=APB; [ $$test = bist_test ] && where='the test pins'; \
+	    if [ $$result = FAIL ] && grep -q "NOTE BIST failure reported on $$where" $$dir/$$test.log; \
 	    then echo "$$(basename $$model) $$test: BIST failure reported"; \
 	    else echo "$$(basename $$model) $$test: no BIST failure reported"; failed=1; fi; \
 	  done; \

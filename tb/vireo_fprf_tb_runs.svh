@@ -477,6 +477,48 @@
     wait_directed();
     quiesce();
 
+    step("Newer halves against older halves whose targets differ in one bit");
+    for (int b = 0; b < 7; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        ports_busy(1'b1);
+        cycles(2);
+        for (int i = 0; i < 2; i++) begin
+          int target;
+          target = 32 + ((7 * b + 13 * i + 5 * h) % 48) * 2 + h;
+          if (b == 0) target = (target & ~2) | (i << 1);
+          if (b > 0 && ((target ^ (1 << b)) < 32 || (target ^ (1 << b)) > 127)) target = target ^ 64;
+          if (h == 0) send_direct(target ^ (1 << b), random82(), -1, '0);
+          else send_direct(-1, '0, target ^ (1 << b), random82());
+          if (h == 0) send_direct(target, random82(), -1, '0);
+          else send_direct(-1, '0, target, random82());
+          push_group(store(target), store(target ^ (1 << b)));
+        end
+        cycles(2);
+        ports_busy(1'b0);
+        wait_directed();
+        quiesce();
+        expect_credits_home("halves against halves");
+      end
+    end
+
+    step("Entries freed while the sender is in reset and as the link comes back");
+    for (int offset = 0; offset < 6; offset++) begin
+      ports_busy(1'b1);
+      cycles(2);
+      for (int i = 0; i < 5; i++) send_direct(96 + 2 * i, random82(), 97 + 2 * i, random82());
+      cycles(2);
+      @(posedge clk);
+      sender_reset = 1'b1;
+      cycles(2 + offset);
+      ports_busy(1'b0);
+      cycles(1);
+      sender_reset = 1'b0;
+      push_group(store(96 + offset), store(97 + offset));
+      wait_directed();
+      quiesce();
+      expect_credits_home("entries freed around a link drop");
+    end
+
     step("Fill the buffer: both ports busy while pairs keep arriving");
     ports_busy(1'b1);
     knob_pool_lo = 32;
@@ -625,6 +667,43 @@
     bist_release("BIST release");
     quiesce();
     expect_credits_home("BIST with dropped traffic");
+
+    step("A request with a register pending is refused, and the next request runs");
+    preload(2, 127);
+    load_and_hold(84);
+    bist_window = 1'b1;
+    apb_write(ADDR_BIST_CTRL, 32'h1);
+    bist_wait_done(status, fail_bits, "refused BIST");
+    if (!status[ST_REFUSED] || status[ST_FAIL] || status[ST_ABORTED]) fail($sformatf("a BIST with f84 pending reads status %h", status));
+    apb_write(ADDR_BIST_CTRL, 32'h0);
+    wait_stall_low(400, "refused BIST");
+    cycles(2);
+    bist_window = 1'b0;
+    sender_hold_tgt = -1;
+    push_group(store(84), none());
+    wait_directed();
+    quiesce();
+    bist_window = 1'b1;
+    fork
+      apb_write(ADDR_BIST_CTRL, 32'h1);
+      begin
+        wait_stall_high(400, "BIST after a refusal");
+        model_clear_registers();
+      end
+    join
+    bist_wait_done(status, fail_bits, "BIST after a refusal");
+    bist_expect_pass(status, fail_bits, "BIST after a refusal");
+
+    step("The request cleared and set again at once: the old done does not count for the new run");
+    apb_write(ADDR_BIST_CTRL, 32'h0);
+    apb_write(ADDR_BIST_CTRL, 32'h1);
+    status_expect(32'h1F, 32'h1, "status right after a new request");
+    repeat (4) @(posedge pclk);
+    status_expect(32'h1F, 32'h1, "status early in the new run");
+    bist_wait_done(status, fail_bits, "BIST requested again at once");
+    bist_expect_pass(status, fail_bits, "BIST requested again at once");
+    bist_release("BIST requested again at once");
+    quiesce();
 
     step("Normal traffic after the BIST");
     preload(2, 127);
@@ -826,6 +905,32 @@
     repeat (6) @(posedge pclk);
     status_expect(32'h100, 32'h0, "status with the core out of reset");
     preload(2, 127);
+
+    step("A write started during presetn waits for the reset to end");
+    apb_write(ADDR_CG, 32'h15);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    fork
+      begin
+        logic [31:0] rdata;
+        logic error;
+        apb_access(1'b1, ADDR_CG, 32'h3F, rdata, error);
+        if (error) fail("a write held across presetn gave pslverr");
+      end
+      begin
+        repeat (6) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+      end
+    join
+    // The write either completes after the reset or is lost, never a mix of old and new
+    begin
+      logic [31:0] rdata;
+      apb_read(ADDR_CG, rdata);
+      if (rdata !== 32'h0 && rdata !== 32'h3F) fail($sformatf("CG_OVERRIDE reads %h after a write held across presetn", rdata));
+    end
 
     step("pready low in reset, then an access in the first cycle after it");
     random_mix();
