@@ -59,12 +59,20 @@ TIMING_REPORT := $(BUILD)/$(DESIGN)_placed_timing.rpt
 TIMING_SUMMARY := $(BUILD)/$(DESIGN)_placed_summary.txt
 FLOORPLAN_CHECK := $(BUILD)/$(DESIGN)_floorplan_check.txt
 
-.PHONY: ci ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
+.PHONY: ci ci-function ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
 
 ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
 
-ci: ci-flow early
+# Continuous integration, the README's test command: the bench with its
+# mutants, the flow through global placement with its checks, equivalence of
+# the placed netlist with the RTL, and the constraints and taps of the placed
+# design. Any failure stops it.
+ci: ci-function ci-flow eqcheck eqcheck-selftest early
+	@echo "ci: function, flow, floorplan, equivalence and early checks passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
