@@ -244,8 +244,15 @@ class FprfModel:
             return True
         return group.has_load() and not self.link_up(inputs)
 
+    def port_flags(self):
+        # In the first cycle of a reset the port flags already show it, ahead of their flops
+        if self.in_reset():
+            return 1, 0, 0
+        return self.iss_stall, self.l2_credit, self.l2_ready
+
     def outputs(self):
-        values = {"iss_stall": self.iss_stall, "l2_credit": self.l2_credit, "l2_ready": self.l2_ready}
+        iss_stall, l2_credit, l2_ready = self.port_flags()
+        values = {"iss_stall": iss_stall, "l2_credit": l2_credit, "l2_ready": l2_ready}
         mask = {"iss_stall": 1, "l2_credit": 1, "l2_ready": 1}
         widths = dict(OUTPUT_FIELDS)
         for s, slot in enumerate(self.operands):
@@ -304,7 +311,7 @@ class FprfModel:
         rst = self.in_reset()
         link_up = self.link_up(inputs) and not rst
         blocked = self.blocked(inputs)
-        taken = not self.iss_stall
+        taken = not self.port_flags()[0]
         if self.skid is not None and taken:
             raise AssertionError("skid register full while a group is taken")
 

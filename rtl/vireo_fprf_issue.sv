@@ -39,6 +39,10 @@ module vireo_fprf_issue (
   logic take_presented;
   logic [1:0] skid_valid;
 
+  // The stall output also covers the first cycle of the synchronized reset, before the flop has seen it
+  logic stall;
+
+  assign iss_stall = stall | rst;
   assign taken = !iss_stall;
   assign skid_load = blocked & taken;
   assign take_skid = !blocked & skid_full;
@@ -47,11 +51,11 @@ module vireo_fprf_issue (
   // Stall, skid state and slot valids stay ungated, so a cycle with nothing presented clears the valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      iss_stall <= 1'b1;
+      stall <= 1'b1;
       skid_full <= 1'b0;
       r_valid <= '0;
     end else begin
-      iss_stall <= hold_issue | blocked;
+      stall <= hold_issue | blocked;
       skid_full <= blocked & (skid_full | taken);
       r_valid <= (r_valid & {2{blocked}}) | (skid_valid & {2{take_skid}}) | (iss_valid & {2{take_presented}});
     end

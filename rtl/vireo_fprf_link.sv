@@ -32,7 +32,13 @@ module vireo_fprf_link #(
 
   // The pin-free terms are given out apart, for the logic that meets l2_link_up late in the cycle
   assign transfer = |l2_valid;
-  assign link_ready = l2_ready & seen_down & !rst;
+  // Both outputs drop in the first cycle of the synchronized reset, before their flops have seen it
+  logic ready;
+  logic credit;
+
+  assign l2_ready = ready & !rst;
+  assign l2_credit = credit & !rst;
+  assign link_ready = ready & seen_down & !rst;
   assign accept_ready = link_ready & !run;
   assign link_up = link_ready & l2_link_up;
   assign accept = accept_ready & l2_link_up & transfer;
@@ -94,16 +100,16 @@ module vireo_fprf_link #(
   // While the link is down nothing is accepted, so the settled occupancy is the one after the edge.
   always_ff @(posedge clk) begin
     if (rst) begin
-      l2_ready <= 1'b0;
+      ready <= 1'b0;
       seen_down <= 1'b0;
-      l2_credit <= 1'b0;
+      credit <= 1'b0;
       owed <= '0;
       extra <= 1'b0;
       dropped_transfer <= 1'b0;
     end else begin
-      l2_ready <= 1'b1;
-      seen_down <= seen_down | (l2_ready & !l2_link_up);
-      l2_credit <= credit_next;
+      ready <= 1'b1;
+      seen_down <= seen_down | (ready & !l2_link_up);
+      credit <= credit_next;
       dropped_transfer <= dropped_transfer | (transfer & !accept) | (run & (|res_valid));
       if (link_up) begin
         owed <= owed_next;
