@@ -81,6 +81,7 @@ module vireo_fprf_bist (
   // Start sources
   logic settled;
   logic apb_level;
+  logic test_start;
   logic test_level;
   logic apb_prev;
   logic test_prev;
@@ -92,11 +93,13 @@ module vireo_fprf_bist (
 
   assign settled = settle[1];
   assign apb_level = settled & request_sync;
-  assign test_level = settled & test_start_sync & test_mode;
+  assign test_start = settled & test_start_sync;
+  assign test_level = test_start & test_mode;
 
   // A source is armed once it has been seen low after reset, so a level held through reset never starts a run.
+  // The test pin edge is taken on the synchronized start alone, so raising test_mode under a high start is no edge.
   assign apb_edge = apb_level & !apb_prev & apb_armed;
-  assign test_edge = test_level & !test_prev & test_armed;
+  assign test_edge = test_start & !test_prev & test_armed & test_mode;
   assign finish = (state == FLUSH) & (&count[1:0]);
 
   // Handshake and result levels
@@ -112,9 +115,9 @@ module vireo_fprf_bist (
       test_bist_fail <= 1'b0;
     end else begin
       apb_prev <= apb_level;
-      test_prev <= test_level;
+      test_prev <= test_start;
       apb_armed <= apb_armed | (settled & !apb_level);
-      test_armed <= test_armed | (settled & !test_level);
+      test_armed <= test_armed | (settled & !test_start);
       aborted_level <= apb_level & !apb_armed;
       done_level <= apb_level & (done_level | (finish & (apb_member | apb_edge)));
       test_bist_done <= test_level & (test_bist_done | !test_armed | (finish & (test_member | test_edge)));
