@@ -36,8 +36,28 @@ TOP_SUPPLY_LAYER := M9
 # Placement
 PLACE_DENSITY := 0.65
 
+# Clock tree and repair
+CTS_MAX_SKEW := 40
+MACRO_CLOCK_ADVANCE := 50
+SETUP_SLACK_MARGIN := 0
+HOLD_SLACK_MARGIN := 10
+SDC_SHIFT := constraints/vireo_fprf_shift.sdc
+
+# Routing
+ROUTING_ADJUSTMENT := 0.25
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+# The register-file macro is an abstract with no drawn layout.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
 export SDC = $(SDC_FUNC)
 export MACRO_LIB CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PLACE_DENSITY
+export CTS_MAX_SKEW MACRO_CLOCK_ADVANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SDC_SHIFT ROUTING_ADJUSTMENT
 
 include tools/tools.mk
 -include tb/tb.mk
@@ -58,8 +78,28 @@ PLACED_NETLIST := $(BUILD)/$(DESIGN)_placed.v
 TIMING_REPORT := $(BUILD)/$(DESIGN)_placed_timing.rpt
 TIMING_SUMMARY := $(BUILD)/$(DESIGN)_placed_summary.txt
 FLOORPLAN_CHECK := $(BUILD)/$(DESIGN)_floorplan_check.txt
+CTS_ODB := $(BUILD)/$(DESIGN)_cts.odb
+CTS_DEF := $(BUILD)/$(DESIGN)_cts.def
+REPAIR_ODB := $(BUILD)/$(DESIGN)_repair.odb
+REPAIR_DEF := $(BUILD)/$(DESIGN)_repair.def
+GROUTE_ODB := $(BUILD)/$(DESIGN)_groute.odb
+GROUTE_DEF := $(BUILD)/$(DESIGN)_groute.def
+CONGESTION_REPORT := $(BUILD)/$(DESIGN)_congestion.rpt
+CONGESTION_PNG := $(BUILD)/$(DESIGN)_congestion.png
+ROUTE_ODB := $(BUILD)/$(DESIGN)_route.odb
+ROUTE_DEF := $(BUILD)/$(DESIGN)_route.def
+DRC_REPORT := $(BUILD)/$(DESIGN)_route_drc.rpt
+FINAL_ODB := $(BUILD)/$(DESIGN)_final.odb
+FINAL_DEF := $(BUILD)/$(DESIGN)_final.def
+FINAL_NETLIST := $(BUILD)/$(DESIGN)_final.v
+FINAL_GDS := $(BUILD)/$(DESIGN)_final.gds
+FINAL_PNG := $(BUILD)/$(DESIGN)_final.png
+FINAL_TIMING := $(BUILD)/$(DESIGN)_final_timing.rpt
+CLOCK_ARRIVALS := $(BUILD)/$(DESIGN)_clock_arrivals.tsv
+CLOCK_SUMMARY := $(BUILD)/$(DESIGN)_clocks.txt
 
 .PHONY: ci ci-function ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
+.PHONY: cts repair global-route route finish gds clocks pictures layout
 
 ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
@@ -81,6 +121,20 @@ place: $(GLOBAL_ODB)
 stitch: $(PLACED_ODB)
 timing: $(TIMING_SUMMARY)
 check-floorplan: $(FLOORPLAN_CHECK)
+cts: $(CTS_ODB)
+repair: $(REPAIR_ODB)
+global-route: $(GROUTE_ODB) $(CONGESTION_PNG)
+route: $(ROUTE_ODB)
+finish: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+clocks: $(CLOCK_SUMMARY)
+pictures: $(FINAL_PNG) $(CONGESTION_PNG)
+
+# The routed layout through GDS, with its clock figures and pictures
+layout: $(FINAL_GDS) $(CLOCK_SUMMARY) $(FINAL_PNG) $(CONGESTION_PNG)
+	@grep -h -E "^(cts|repair|global route|route|finish):" $(BUILD)/cts.log $(BUILD)/repair.log \
+		$(BUILD)/global_route.log $(BUILD)/route.log $(BUILD)/finish.log
+	@cat $(CLOCK_SUMMARY)
 
 # Wall time of a recipe line, printed after it
 # $(call timed,STAGE,COMMAND)
@@ -181,6 +235,77 @@ check-floorplan-selftest: $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 	sed '0,/ SI ) + USE SIGNAL ;/ s/( [^ ]* SI ) + USE SIGNAL ;/+ USE SIGNAL ;/' $(PLACED_DEF) > $(BUILD)/selftest/cut_chain.def
 	$(call expect_failure,cut_chain,scan chains)
 	@echo "selftest: rotated macro and cut chain rejected"
+
+# Back end
+# Each stage reads the last checkpoint and both corners, and writes its own.
+BACK_END_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/stage_report.tcl
+
+# Clock trees, with the macro clocks hung on the clk tree early
+$(CTS_ODB): $(STAMPS)/cts
+	$(call timed,cts,IN_ODB=$(PLACED_ODB) OUT_ODB=$@ OUT_DEF=$(CTS_DEF) \
+		$(call run_layout,flow/cts.tcl) > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; })
+	@grep -h "^cts:" $(BUILD)/cts.log
+
+$(STAMPS)/cts: $(PLACED_ODB) flow/cts.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(CTS_MAX_SKEW) $(MACRO_CLOCK_ADVANCE) $(THREADS))
+
+# Setup repair at SS, hold at FF, then hold in scan shift
+$(REPAIR_ODB): $(STAMPS)/repair
+	$(call timed,repair,IN_ODB=$(CTS_ODB) OUT_ODB=$@ OUT_DEF=$(REPAIR_DEF) \
+		$(call run_layout,flow/repair.tcl) > $(BUILD)/repair.log 2>&1 || { tail -20 $(BUILD)/repair.log; exit 1; })
+	@grep -h "^repair:" $(BUILD)/repair.log
+
+$(STAMPS)/repair: $(CTS_ODB) flow/repair.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(THREADS))
+
+# Global route and repair on its wires
+$(GROUTE_ODB): $(STAMPS)/global_route
+	$(call timed,global_route,IN_ODB=$(REPAIR_ODB) OUT_ODB=$@ OUT_DEF=$(GROUTE_DEF) CONGESTION_REPORT=$(CONGESTION_REPORT) \
+		$(call run_layout,flow/global_route.tcl) > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; })
+	@grep -h -E "^global route:|GRT-9010|GRT-01" $(BUILD)/global_route.log
+
+$(STAMPS)/global_route: $(REPAIR_ODB) flow/global_route.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(ROUTING_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(THREADS))
+
+$(CONGESTION_REPORT): $(GROUTE_ODB)
+
+$(CONGESTION_PNG): $(GROUTE_ODB) scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(GROUTE_DEF) $(CONGESTION_REPORT) $@
+
+# Detailed route
+$(ROUTE_ODB): $(STAMPS)/route
+	$(call timed,route,IN_ODB=$(GROUTE_ODB) OUT_ODB=$@ OUT_DEF=$(ROUTE_DEF) DRC_REPORT=$(DRC_REPORT) \
+		$(call run_layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; })
+	@grep -h "^route:" $(BUILD)/route.log
+
+$(STAMPS)/route: $(GROUTE_ODB) flow/route.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(THREADS))
+
+# Fill, supplies, the final database, netlist and timing
+$(FINAL_ODB): $(STAMPS)/finish
+	$(call timed,finish,IN_ODB=$(ROUTE_ODB) OUT_ODB=$@ OUT_DEF=$(FINAL_DEF) OUT_NETLIST=$(FINAL_NETLIST) \
+		TIMING_REPORT=$(FINAL_TIMING) CLOCK_REPORT=$(CLOCK_ARRIVALS) \
+		$(call run_layout,flow/finish.tcl) > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; })
+	@grep -h "^finish:" $(BUILD)/finish.log
+
+$(STAMPS)/finish: $(ROUTE_ODB) flow/finish.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(THREADS))
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_TIMING) $(CLOCK_ARRIVALS): $(FINAL_ODB)
+
+# GDS: the cells' own layouts merged into the routed DEF
+$(FINAL_GDS): $(FINAL_ODB) scripts/merge_gds.py
+	$(call timed,gds,$(PYTHON) scripts/merge_gds.py --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		$(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN) $(FINAL_DEF) $@.new)
+	@mv $@.new $@
+
+# Skew and insertion delay by clock and corner
+$(CLOCK_SUMMARY): $(FINAL_ODB) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $(CLOCK_ARRIVALS) | tee $@.new
+	@mv $@.new $@
+
+$(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) --hide Layers/M8 --hide Layers/M9 $(FINAL_DEF) $@
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_ODB)

@@ -1,0 +1,42 @@
+# Timing repair of vireo_fprf after the clock tree: setup at SS, hold at FF
+
+read_db $::env(IN_ODB)
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/stage_report.tcl
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+stage_report "repair: before"
+
+# Slew, load and fanout
+repair_design
+
+# Setup, then hold
+# Both corners are loaded, so setup is judged at SS and hold at FF, where
+# each binds.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+stage_report "repair: functional mode"
+
+# Scan shift hold
+# The chains run from QN straight into the next SI, which only the shift
+# mode times, so its hold is repaired with the shift constraints read over
+# the functional ones. Its buffers sit on SI nets, which the functional
+# mode does not time.
+read_sdc $::env(SDC_SHIFT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+stage_report "repair: shift mode"
+
+# Checkpoint
+write_db $::env(OUT_ODB)
+write_def $::env(OUT_DEF)
+report_design_area
