@@ -55,7 +55,9 @@ def main():
         if index != top.cell_index():
             layout.delete_cell_rec(index)
 
-    layout.write(args.out_file)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out_file, save)
     instances = sum(1 for _ in top.each_inst())
     print(f"merge_gds: {args.out_file}, {instances} instances, {len(list(top.called_cells()))} cells,"
           f" empty by allowance: {', '.join(sorted(empty)) or 'none'}")
