@@ -722,6 +722,13 @@ module vireo_fprf_tb;
       m_wres[w] = result[w];
       m_wres[w].valid = accept_res[w];
     end
+
+    // The first cycle of the core reset already refuses every transfer
+    if (!model_rst_d2) begin
+      m_stall = 1'b1;
+      m_ready = 1'b0;
+      m_credit = 1'b0;
+    end
   endfunction
 
   //--------------------------------------------------------------------------

@@ -808,7 +808,9 @@
     cycles(20);
     if (test_bist_done) fail("test_bist_done stayed high after the start fell");
 
-    step("Outside test mode the pin starts nothing");
+    // Traffic runs throughout, so a BIST that starts shows as a stall that the model does not expect
+    step("Outside test mode the pin starts nothing, nor does test_mode rising while it is high or as it falls");
+    random_mix();
     test_mode = 1'b0;
     cycles(5);
     @(posedge clk);
@@ -816,10 +818,23 @@
     cycles(100);
     @(posedge clk);
     test_start_request = 1'b0;
-    if (test_bist_done) fail("test_bist_start outside test mode started a BIST");
-    cycles(10);
     test_mode = 1'b1;
-    cycles(10);
+    cycles(60);
+    if (test_bist_done) fail("test_mode rising as test_bist_start fell started a BIST");
+    test_mode = 1'b0;
+    cycles(5);
+    @(posedge clk);
+    test_start_request = 1'b1;
+    cycles(20);
+    @(posedge clk);
+    test_mode = 1'b1;
+    cycles(60);
+    if (test_bist_done) fail("test_mode rising while test_bist_start was high started a BIST");
+    @(posedge clk);
+    test_start_request = 1'b0;
+    cycles(60);
+    if (test_bist_done) fail("test_bist_start falling in test mode started a BIST");
+    quiesce();
 
     step("A clean run after all that");
     pin_bist(1'b0, 1'b0, "BIST from the test pins after an abort");
@@ -1268,7 +1283,26 @@
     wait_link();
   endtask
 
+  function automatic int cases_depth();
+    int fd;
+    int value;
+    string text;
+    fd = $fopen("tests/cases/cases.svh", "r");
+    if (fd == 0) return -1;
+    value = -1;
+    while ($fgets(text, fd) > 0) begin
+      if (value < 0 && has_word(text, "CASE_LRB_DEPTH")) begin
+        for (int i = 0; i < text.len(); i++) begin
+          if (text[i] == "=" && $sscanf(text.substr(i + 1, text.len() - 1), "%d", value) != 1) value = -1;
+        end
+      end
+    end
+    $fclose(fd);
+    return value;
+  endfunction
+
   task automatic replay_cases(input string run);
+    int case_depth;
     int fd;
     int found;
     string text;
@@ -1278,9 +1312,10 @@
       fail("no case index in tests/cases");
       return;
     end
-    // The cases were made for the planned depth
-    if (depth != 8) begin
-      fail($sformatf("cases need an LRB depth of 8, the block has %0d", depth));
+    // The cases are made for one LRB depth, which their generated header states
+    case_depth = cases_depth();
+    if (case_depth != depth) begin
+      fail($sformatf("the cases were made for an LRB depth of %0d, the block has %0d", case_depth, depth));
       $fclose(fd);
       return;
     end
