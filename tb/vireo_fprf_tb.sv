@@ -1286,12 +1286,16 @@ module vireo_fprf_tb;
   // APB master
   //--------------------------------------------------------------------------
 
-  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
+  // A chained access starts its setup phase right after the previous access phase, with psel held high
+  task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic chained, input logic hold_select, output logic [31:0] rdata,
+                              output logic error);
     int waits;
     logic ready;
-    @(posedge pclk);
-    #1;
+    if (!chained) begin
+      @(posedge pclk);
+      #1;
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1319,9 +1323,16 @@ module vireo_fprf_tb;
       @(posedge pclk);
       #1;
     end
-    apb_psel = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    if (!hold_select) begin
+      apb_psel = 1'b0;
+      apb_pwrite = 1'b0;
+    end
+  endtask
+
+  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    apb_transfer(write, addr, wdata, 1'b0, 1'b0, rdata, error);
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);

@@ -431,6 +431,23 @@
     knob_inject_pct[1] = busy ? 100 : 0;
   endtask
 
+  // A target of half h's parity whose bit b is level, with its neighbour across bit b also in f32 to f127
+  function automatic int sweep_target(input int b, input int h, input int level, input int salt);
+    int n;
+    for (int k = 0; k < 96; k++) begin
+      n = 32 + (salt * 37 + k) % 96;
+      if (n % 2 == h && ((n >> b) & 1) == level && (n ^ (1 << b)) >= 32 && (n ^ (1 << b)) <= 127) return n;
+    end
+    fail($sformatf("no sweep target for bit %0d", b));
+    return 32 + h;
+  endfunction
+
+  // One half on the lane of its parity
+  task automatic send_half(input int target, input logic [81:0] data);
+    if (target % 2 == 0) send_direct(target, data, -1, '0);
+    else send_direct(-1, '0, target, data);
+  endtask
+
   task automatic lrb_directed();
     quiesce();
     preload(32, 127);
@@ -477,27 +494,53 @@
     wait_directed();
     quiesce();
 
-    step("Newer halves against older halves whose targets differ in one bit");
+    // Both halves of one transfer cancel single halves in two older entries, so both entries free together. The
+    // second round adds an entry freed by a result in the same cycle, the third a pair that drains in that cycle.
+    step("One transfer frees two older entries by cancels, with a result cancel or drains in the same cycle");
+    for (int round = 0; round < 3; round++) begin
+      ports_busy(1'b1);
+      cycles(2);
+      if (round == 2) send_direct(78, random82(), 79, random82());
+      send_half(74, random82());
+      send_half(75, random82());
+      if (round == 1) send_half(76, random82());
+      @(posedge clk);
+      if (round == 1) force_res[0] = {1'b1, 7'd76, random82()};
+      if (round == 2) ports_busy(1'b0);
+      send_direct(74, random82(), 75, random82());
+      cycles(3);
+      ports_busy(1'b0);
+      cycles(4);
+      push_group(store(74), store(75));
+      push_group(store(76), store(78));
+      wait_directed();
+      quiesce();
+      expect_credits_home("entries freed together by cancels");
+    end
+
+    // Each bit of the arrival compare, with the newer half's bit at 1 and at 0: a target one bit away must stand,
+    // the same target must be cancelled
+    step("Newer halves against older halves whose targets differ in one bit, and on the same target");
     for (int b = 0; b < 7; b++) begin
       for (int h = 0; h < 2; h++) begin
-        ports_busy(1'b1);
-        cycles(2);
-        for (int i = 0; i < 2; i++) begin
-          int target;
-          target = 32 + ((7 * b + 13 * i + 5 * h) % 48) * 2 + h;
-          if (b == 0) target = (target & ~2) | (i << 1);
-          if (b > 0 && ((target ^ (1 << b)) < 32 || (target ^ (1 << b)) > 127)) target = target ^ 64;
-          if (h == 0) send_direct(target ^ (1 << b), random82(), -1, '0);
-          else send_direct(-1, '0, target ^ (1 << b), random82());
-          if (h == 0) send_direct(target, random82(), -1, '0);
-          else send_direct(-1, '0, target, random82());
-          push_group(store(target), store(target ^ (1 << b)));
+        for (int same = 0; same < 2; same++) begin
+          ports_busy(1'b1);
+          cycles(2);
+          for (int level = 0; level < 2; level++) begin
+            int newer;
+            int older;
+            newer = sweep_target(b, h, (b == 0) ? h : 1 - level, 4 * b + 2 * h + level);
+            older = same ? newer : newer ^ (1 << b);
+            send_half(older, random82());
+            send_half(newer, random82());
+            push_group(store(newer), store(older));
+          end
+          cycles(2);
+          ports_busy(1'b0);
+          wait_directed();
+          quiesce();
+          expect_credits_home("halves against halves");
         end
-        cycles(2);
-        ports_busy(1'b0);
-        wait_directed();
-        quiesce();
-        expect_credits_home("halves against halves");
       end
     end
 
@@ -768,6 +811,8 @@
 
   task automatic run_bist_test();
     int n;
+    logic [31:0] status;
+    logic [31:0] fail_bits;
     test_mode = 1'b1;
     bring_up();
     preload(2, 127);
@@ -836,6 +881,26 @@
     if (test_bist_done) fail("test_bist_start falling in test mode started a BIST");
     quiesce();
 
+    // No request edge and no new done edge on the APB side, so BIST_STATUS keeps the refusal
+    step("A refused APB result, request held, stays in BIST_STATUS while the test pins run a BIST");
+    load_and_hold(82);
+    bist_window = 1'b1;
+    apb_write(ADDR_BIST_CTRL, 32'h1);
+    bist_wait_done(status, fail_bits, "APB BIST with a pending register");
+    if (!status[ST_REFUSED] || status[ST_FAIL]) fail($sformatf("an APB BIST with f82 pending reads status %h", status));
+    wait_stall_low(400, "refused APB BIST");
+    cycles(2);
+    bist_window = 1'b0;
+    sender_hold_tgt = -1;
+    push_group(store(82), none());
+    wait_directed();
+    quiesce();
+    pin_bist(1'b0, 1'b0, "BIST from the test pins beside a held APB result");
+    status_expect(32'h1F, 32'h0A, "BIST_STATUS held across a BIST from the test pins");
+    apb_write(ADDR_BIST_CTRL, 32'h0);
+    cycles(40);
+    preload(2, 127);
+
     step("A clean run after all that");
     pin_bist(1'b0, 1'b0, "BIST from the test pins after an abort");
     preload(2, 127);
@@ -855,6 +920,37 @@
     apb_access(write, addr, 32'hFFFF_FFFF, rdata, error);
     if (!error) fail($sformatf("unmapped address 0x%03h gave no pslverr", addr));
     if (!write && rdata !== 32'h0) fail($sformatf("unmapped address 0x%03h read %h", addr, rdata));
+  endtask
+
+  // presetn falls, an access starts three pclk cycles later and is held until the reset has ended
+  task automatic presetn_hold(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic want_error, input logic [31:0] want_rdata);
+    realtime released;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    released = 0;
+    fork
+      begin
+        logic [31:0] rdata;
+        logic error;
+        apb_access(write, addr, wdata, rdata, error);
+        if (released == 0 || $realtime < released + 3 * pclk_period - 2.0) begin
+          fail($sformatf("an access to 0x%03h held across presetn completed before line 2", addr));
+        end
+        if (error !== want_error) fail($sformatf("an access to 0x%03h held across presetn gave pslverr %b", addr, error));
+        if (!write && rdata !== want_rdata) begin
+          fail($sformatf("a read of 0x%03h held across presetn returned %h, expected %h", addr, rdata, want_rdata));
+        end
+      end
+      begin
+        repeat (6) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+        released = $realtime;
+      end
+    join
   endtask
 
   task automatic run_apb();
@@ -921,31 +1017,34 @@
     status_expect(32'h100, 32'h0, "status with the core out of reset");
     preload(2, 127);
 
-    step("A write started during presetn waits for the reset to end");
+    step("Back-to-back accesses with psel held between them");
+    apb_transfer(1'b1, ADDR_CG, 32'h2A, 1'b0, 1'b1, rdata, error);
+    apb_transfer(1'b0, ADDR_CG, 32'h0, 1'b1, 1'b1, rdata, error);
+    if (rdata[5:0] !== 6'h2A || error) fail($sformatf("chained read of CG_OVERRIDE gave %h, pslverr %b", rdata, error));
+    apb_transfer(1'b0, ADDR_ID, 32'h0, 1'b1, 1'b1, rdata, error);
+    if (rdata !== {16'h0F52, 8'h01, 8'(depth)} || error) fail($sformatf("chained read of ID gave %h", rdata));
+    apb_transfer(1'b1, ADDR_CG, 32'h15, 1'b1, 1'b1, rdata, error);
+    apb_transfer(1'b0, 12'h018, 32'h0, 1'b1, 1'b1, rdata, error);
+    if (rdata !== 32'h0 || !error) fail($sformatf("chained unmapped read gave %h, pslverr %b", rdata, error));
+    apb_transfer(1'b1, 12'h020, 32'h3F, 1'b1, 1'b1, rdata, error);
+    if (!error) fail("chained unmapped write gave no pslverr");
+    apb_transfer(1'b0, ADDR_CG, 32'h0, 1'b1, 1'b1, rdata, error);
+    if (rdata !== 32'h15 || error) fail($sformatf("chained read of CG_OVERRIDE gave %h, pslverr %b", rdata, error));
+    apb_transfer(1'b0, ADDR_BIST_FAIL, 32'h0, 1'b1, 1'b1, rdata, error);
+    if (rdata !== 32'h0 || error) fail($sformatf("chained read of BIST_FAIL gave %h", rdata));
+    apb_transfer(1'b0, ADDR_CG, 32'h0, 1'b1, 1'b0, rdata, error);
+    if (rdata !== 32'h15 || error) fail($sformatf("last chained read of CG_OVERRIDE gave %h, pslverr %b", rdata, error));
+
+    // An access held in its access phase completes in line 2 after the release, with the register's own answer
+    step("Accesses started during presetn complete after it, a write takes effect");
     apb_write(ADDR_CG, 32'h15);
-    @(posedge pclk);
-    #1;
-    presetn = 1'b0;
-    repeat (3) @(posedge pclk);
-    fork
-      begin
-        logic [31:0] rdata;
-        logic error;
-        apb_access(1'b1, ADDR_CG, 32'h3F, rdata, error);
-        if (error) fail("a write held across presetn gave pslverr");
-      end
-      begin
-        repeat (6) @(posedge pclk);
-        #1;
-        presetn = 1'b1;
-      end
-    join
-    // The write either completes after the reset or is lost, never a mix of old and new
-    begin
-      logic [31:0] rdata;
-      apb_read(ADDR_CG, rdata);
-      if (rdata !== 32'h0 && rdata !== 32'h3F) fail($sformatf("CG_OVERRIDE reads %h after a write held across presetn", rdata));
-    end
+    presetn_hold(1'b1, ADDR_CG, 32'h3F, 1'b0, 32'h0);
+    apb_expect(ADDR_CG, 32'hFFFF_FFFF, 32'h3F, "CG_OVERRIDE after a write held across presetn");
+    presetn_hold(1'b0, ADDR_ID, 32'h0, 1'b0, {16'h0F52, 8'h01, 8'(depth)});
+    presetn_hold(1'b0, 12'h014, 32'h0, 1'b1, 32'h0);
+    presetn_hold(1'b1, 12'h030, 32'h3F, 1'b1, 32'h0);
+    presetn_hold(1'b0, ADDR_CG, 32'h0, 1'b0, 32'h0);
+    apb_write(ADDR_CG, 32'h0);
 
     step("pready low in reset, then an access in the first cycle after it");
     random_mix();
