@@ -901,6 +901,42 @@
     cycles(40);
     preload(2, 127);
 
+    // The pclk side samples the result some pclk cycles after the core's done rises, and the new run must not
+    // change what it samples
+    step("A refused APB BIST, then the load and a start from the test pins as soon as issue resumes");
+    load_and_hold(86);
+    bist_window = 1'b1;
+    fork
+      apb_write(ADDR_BIST_CTRL, 32'h1);
+      begin
+        wait_stall_high(400, "APB BIST before a start from the test pins");
+        wait_stall_low(400, "refused APB BIST before a start from the test pins");
+        sender_hold_tgt = -1;
+        test_start_request = 1'b1;
+        step("issue resumed after the refusal, f86 released to the L2 and test_bist_start raised");
+        wait_stall_high(400, "BIST from the test pins after a refused APB BIST");
+        model_clear_registers();
+      end
+    join
+    bist_wait_done(status, fail_bits, "refused APB BIST followed by the test pins");
+    if (!status[ST_REFUSED] || status[ST_FAIL]) begin
+      fail($sformatf("a refused APB BIST followed at once by the test pins reads status %h", status));
+    end
+    n = 0;
+    while (!test_bist_done && n < 20000) begin
+      cycles(1);
+      n++;
+    end
+    if (!test_bist_done || test_bist_fail) fail("the BIST from the test pins after a refused APB BIST did not pass");
+    apb_write(ADDR_BIST_CTRL, 32'h0);
+    @(posedge clk);
+    test_start_request = 1'b0;
+    wait_stall_low(400, "BIST from the test pins after a refused APB BIST");
+    cycles(20);
+    bist_window = 1'b0;
+    if (test_bist_done) fail("test_bist_done stayed high after the start fell");
+    preload(2, 127);
+
     step("A clean run after all that");
     pin_bist(1'b0, 1'b0, "BIST from the test pins after an abort");
     preload(2, 127);
