@@ -44,7 +44,7 @@ eqcheck-selftest: $(EQCHECK_NETLIST) $(MACRO_LIB)
 	awk '!done && sub(/^ *AND2x2_ASAP7_75t_/, "OR2x2_ASAP7_75t_") { done = 1 } { print } END { exit !done }' \
 		$(EQCHECK_NETLIST) > $(EQCHECK_DIR)-selftest/mutated.v
 	$(call eqcheck_prepare,$(EQCHECK_DIR)-selftest/mutated.v,$(EQCHECK_DIR)-selftest/job)
-	cd $(EQCHECK_DIR)-selftest/job && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+	cd $(EQCHECK_DIR)-selftest/job && if $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; then echo 0; else echo $$?; fi > exit_code
 	@grep -h "Verdict" $(EQCHECK_DIR)-selftest/job/eqcheck.out
 	@test "$$(cat $(EQCHECK_DIR)-selftest/job/exit_code)" = 1 || { echo "eqcheck-selftest: the mutated netlist was not found different"; exit 1; }
 	@echo "eqcheck-selftest: mutated netlist found different"
