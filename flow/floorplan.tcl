@@ -71,6 +71,11 @@ set x_grid 0.432
 set y_grid 2.16
 set west_share 0.4
 set north_share 0.55
+# An R0 macro is shifted 16 nm off the grid, so that an M5 track passes 4 nm
+# outside its pin edge as it does at a mirrored macro. With a track over the
+# middle of its pins, the router left about 2,400 shorts and spacing faults
+# at them.
+set pin_phase 0.016
 
 set block_width [expr {4 * $macro_width + 2 * $channel + 2 * $halo}]
 set block_height [expr {3 * $macro_height + 2 * $row_gap}]
@@ -89,7 +94,7 @@ for {set row 0} {$row < 3} {incr row} {
         set port [expr {2 * $row + $pair}]
         set pair_x [expr {$block_x + $pair * (2 * $macro_width + $channel + 2 * $halo)}]
         set bank0_x [snap $pair_x $x_grid]
-        set bank1_x [snap [expr {$pair_x + $macro_width + $channel}] $x_grid]
+        set bank1_x [expr {[snap [expr {$pair_x + $macro_width + $channel}] $x_grid] + $pin_phase}]
         place_macro -macro_name u_rf_b0_c$port -location [list $bank0_x $y] -orientation MY -exact
         place_macro -macro_name u_rf_b1_c$port -location [list $bank1_x $y] -orientation R0 -exact
     }
