@@ -90,6 +90,7 @@ module vireo_fprf_bist (
   logic apb_edge;
   logic test_edge;
   logic finish;
+  logic test_result;
 
   assign settled = settle[1];
   assign apb_level = settled & request_sync;
@@ -101,6 +102,7 @@ module vireo_fprf_bist (
   assign apb_edge = apb_level & !apb_prev & apb_armed;
   assign test_edge = test_start & !test_prev & test_armed & test_mode;
   assign finish = (state == FLUSH) & (&count[1:0]);
+  assign test_result = test_member | test_edge;
 
   // Handshake and result levels
   always_ff @(posedge clk) begin
@@ -120,8 +122,8 @@ module vireo_fprf_bist (
       test_armed <= test_armed | (settled & !test_start);
       aborted_level <= apb_level & !apb_armed;
       done_level <= apb_level & (done_level | (finish & (apb_member | apb_edge)));
-      test_bist_done <= test_level & (test_bist_done | !test_armed | (finish & (test_member | test_edge)));
-      test_bist_fail <= test_level & (test_bist_fail | !test_armed | (finish & (test_member | test_edge) & (fail | refused)));
+      test_bist_done <= test_level & (test_bist_done | !test_armed | (finish & test_result));
+      test_bist_fail <= test_level & (test_bist_fail | !test_armed | (finish & test_result & (run_fail | run_refused)));
     end
   end
 
@@ -201,7 +203,39 @@ module vireo_fprf_bist (
     assign mismatch[m] = |(rdata[64*m +: 64] ^ expected);
   end
 
+  // Results
+  // The APB copy follows the run only while APB takes part in it, so a run started from the test pins right after
+  // an APB result cannot change that result before pclk samples it.
+  logic start;
+  logic drain_end;
+  logic run_refused;
+  logic run_refused_next;
+  logic [11:0] run_fail_bits;
+  logic [11:0] run_fail_bits_next;
+  logic run_fail;
+
+  assign start = (state == IDLE) & (apb_edge | test_edge);
+  assign drain_end = (state == DRAIN) & drained & count[0];
+  assign run_refused_next = start ? 1'b0 : drain_end ? (pending_any | lrb_any) : run_refused;
+  assign run_fail_bits_next = start ? '0 : compare_valid ? (run_fail_bits | mismatch) : run_fail_bits;
+  assign run_fail = |run_fail_bits;
   assign fail = |fail_bits;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      run_refused <= 1'b0;
+      run_fail_bits <= '0;
+      refused <= 1'b0;
+      fail_bits <= '0;
+    end else begin
+      run_refused <= run_refused_next;
+      run_fail_bits <= run_fail_bits_next;
+      if (apb_member | apb_edge) begin
+        refused <= run_refused_next;
+        fail_bits <= run_fail_bits_next;
+      end
+    end
+  end
 
   // Sequencer
   always_ff @(posedge gated_clk) begin
@@ -212,18 +246,12 @@ module vireo_fprf_bist (
       phase <= 1'b0;
       pass <= 1'b0;
       compare_valid <= 1'b0;
-      fail_bits <= '0;
-      refused <= 1'b0;
       apb_member <= 1'b0;
       test_member <= 1'b0;
     end else begin
       compare_valid <= ren;
       expect_even <= pattern_even;
       expect_odd <= pattern_odd;
-
-      if (compare_valid) begin
-        fail_bits <= fail_bits | mismatch;
-      end
 
       if (apb_edge) begin
         apb_member <= 1'b1;
@@ -237,8 +265,6 @@ module vireo_fprf_bist (
           if (apb_edge | test_edge) begin
             state <= DRAIN;
             count <= '0;
-            fail_bits <= '0;
-            refused <= 1'b0;
           end
         end
 
@@ -247,7 +273,6 @@ module vireo_fprf_bist (
           count <= 7'd1;
           if (drained & count[0]) begin
             state <= (pending_any | lrb_any) ? FLUSH : RUN;
-            refused <= pending_any | lrb_any;
             count <= '0;
             element <= '0;
             phase <= 1'b0;
