@@ -226,6 +226,7 @@ class FprfModel:
         self.lrb = []
         self.pending = set()
         self.owed = 0
+        self.arrival_frees = 0
         self.seen_down = False
         self.sequence = 0
 
@@ -365,6 +366,9 @@ class FprfModel:
                 if half.live and half.target in cancelled_targets:
                     half.live = False
 
+        # Entries freed by drains and result cancels count in this cycle's credit
+        early_frees = sum(1 for entry in self.lrb if entry.done())
+
         # New LRB entry
         if accepted:
             halves = []
@@ -382,7 +386,9 @@ class FprfModel:
             self.sequence += 1
         else:
             new_entry = None
-        frees = sum(1 for entry in self.lrb if entry.done())
+        # Entries freed by a newer half's cancel count one cycle later
+        late_frees = sum(1 for entry in self.lrb if entry.done()) - early_frees
+        frees = early_frees + self.arrival_frees
         self.lrb = [entry for entry in self.lrb if not entry.done()]
         if new_entry is not None:
             self.lrb.append(new_entry)
@@ -434,6 +440,7 @@ class FprfModel:
         self.m_stage = next_m
         self.write_stage = next_write
         self.owed = next_owed
+        self.arrival_frees = late_frees
         self.seen_down = next_seen_down
         self.iss_stall = next_stall
         self.l2_credit = next_credit

@@ -168,6 +168,8 @@ module vireo_fprf #(
   logic hold_issue;
   logic run;
   logic blocked;
+  logic blocked_early;
+  logic blocked_link;
   logic skid_full;
   logic [1:0] r_valid;
   logic [1:0][1:0] r_op;
@@ -192,8 +194,7 @@ module vireo_fprf #(
   logic [HALVES-1:0] half_live;
   logic [HALVES-1:0][6:0] half_target;
   logic [HALVES-1:0][81:0] half_data;
-  logic [LRB_DEPTH-1:0] freed_early;
-  logic [LRB_DEPTH-1:0] freed_late;
+  logic [LRB_DEPTH-1:0] freed;
   logic [LRB_DEPTH-1:0] occupied_settled;
   logic [5:0][6:0] read_address;
   logic [5:0][1:0] read_enable;
@@ -217,13 +218,13 @@ module vireo_fprf #(
   logic table_clk;
   logic write_pending;
 
-  // The issue, result and L2 valids enter three enables straight from the pins, because the capture gates
-  // below take them in the same cycle.
+  // No pin enters a coarse enable. The LRB stays on while a transfer could be accepted, and the issue and result
+  // capture gates hang from clk itself, because they take the valid pins in the same cycle.
   assign write_pending = (|result_valid) | lrb_any;
   assign exponent_enable = rst | cg_override[0] | write_pending;
-  assign lrb_enable = rst | cg_override[1] | lrb_any | (|l2_valid);
-  assign pipe_enable = rst | cg_override[2] | (|iss_valid) | (|r_valid) | skid_full | stages_busy;
-  assign write_path_enable = rst | cg_override[3] | (|res_valid) | (|result_valid);
+  assign lrb_enable = rst | cg_override[1] | lrb_any | accept_ready;
+  assign pipe_enable = rst | cg_override[2] | (|r_valid) | skid_full | stages_busy;
+  assign write_path_enable = rst | cg_override[3] | (|result_valid);
   assign table_enable = rst | cg_override[4] | write_pending | pending_any | (|r_valid);
 
   vireo_fprf_cg u_exponent_gate (
@@ -263,41 +264,44 @@ module vireo_fprf #(
 
   // Issue and read stage
   vireo_fprf_issue u_issue (
-    .clk        (clk),
-    .pipe_clk   (pipe_clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .hold_issue (hold_issue),
-    .blocked    (blocked),
-    .iss_rrb    (iss_rrb),
-    .iss_valid  (iss_valid),
-    .iss_op     (iss_op),
-    .iss_source (iss_source),
-    .iss_dst    (iss_dst),
-    .iss_stall  (iss_stall),
-    .skid_full  (skid_full),
-    .r_valid    (r_valid),
-    .r_op       (r_op),
-    .r_source   (r_source),
-    .r_target   (r_target)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .hold_issue    (hold_issue),
+    .blocked       (blocked),
+    .blocked_early (blocked_early),
+    .blocked_link  (blocked_link),
+    .iss_rrb       (iss_rrb),
+    .iss_valid     (iss_valid),
+    .iss_op        (iss_op),
+    .iss_source    (iss_source),
+    .iss_dst       (iss_dst),
+    .iss_stall     (iss_stall),
+    .skid_full     (skid_full),
+    .r_valid       (r_valid),
+    .r_op          (r_op),
+    .r_source      (r_source),
+    .r_target      (r_target)
   );
 
   vireo_fprf_pending u_pending (
-    .clk          (table_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .r_valid      (r_valid),
-    .r_op         (r_op),
-    .r_source     (r_source),
-    .r_target     (r_target),
-    .link_ready   (link_ready),
-    .accept_ready (accept_ready),
-    .l2_link_up   (l2_link_up),
-    .l2_valid     (l2_valid),
-    .l2_target    (l2_target),
-    .blocked      (blocked),
-    .pending_any  (pending_any),
-    .load_lost    (load_lost)
+    .clk           (table_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .r_valid       (r_valid),
+    .r_op          (r_op),
+    .r_source      (r_source),
+    .r_target      (r_target),
+    .link_ready    (link_ready),
+    .accept_ready  (accept_ready),
+    .l2_link_up    (l2_link_up),
+    .l2_valid      (l2_valid),
+    .l2_target     (l2_target),
+    .blocked       (blocked),
+    .blocked_early (blocked_early),
+    .blocked_link  (blocked_link),
+    .pending_any   (pending_any),
+    .load_lost     (load_lost)
   );
 
   vireo_fprf_bank_select u_bank_select (
@@ -373,8 +377,7 @@ module vireo_fprf #(
     .l2_link_up       (l2_link_up),
     .l2_valid         (l2_valid),
     .res_valid        (res_valid),
-    .freed_early      (freed_early),
-    .freed_late       (freed_late),
+    .freed            (freed),
     .occupied_settled (occupied_settled),
     .l2_ready         (l2_ready),
     .l2_credit        (l2_credit),
@@ -391,6 +394,7 @@ module vireo_fprf #(
     .rst              (rst),
     .scan_en          (scan_en),
     .run              (run),
+    .accept_ready     (accept_ready),
     .accept           (accept),
     .l2_valid         (l2_valid),
     .l2_target        (l2_target),
@@ -405,15 +409,15 @@ module vireo_fprf #(
     .half_live        (half_live),
     .half_target      (half_target),
     .half_data        (half_data),
-    .freed_early      (freed_early),
-    .freed_late       (freed_late),
+    .freed            (freed),
     .occupied_settled (occupied_settled),
     .lrb_any          (lrb_any)
   );
 
   // Write ports
   vireo_fprf_write u_write (
-    .clk          (write_path_clk),
+    .clk          (clk),
+    .path_clk     (write_path_clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .run          (run),

@@ -5,11 +5,12 @@
 // The specifiers are renamed after the capture flops, in the read stage.
 module vireo_fprf_issue (
   input  logic                 clk,
-  input  logic                 pipe_clk,
   input  logic                 rst,
   input  logic                 scan_en,
   input  logic                 hold_issue,
   input  logic                 blocked,
+  input  logic                 blocked_early,
+  input  logic                 blocked_link,
   input  logic [6:0]           iss_rrb,
   input  logic [1:0]           iss_valid,
   input  logic [1:0][1:0]      iss_op,
@@ -34,7 +35,6 @@ module vireo_fprf_issue (
 
   // Capture choice
   logic taken;
-  logic skid_load;
   logic take_skid;
   logic take_presented;
   logic [1:0] skid_valid;
@@ -44,7 +44,6 @@ module vireo_fprf_issue (
 
   assign iss_stall = stall | rst;
   assign taken = !iss_stall;
-  assign skid_load = blocked & taken;
   assign take_skid = !blocked & skid_full;
   assign take_presented = !blocked & !skid_full & taken;
 
@@ -62,15 +61,17 @@ module vireo_fprf_issue (
   end
 
   // Skid register
+  // It takes the presented group in every taken cycle while the read stage holds one, and skid_full says whether
+  // it was kept. The gate sees no issue valid, and a blocked read stage always holds a group.
   logic skid_enable;
   logic skid_clk;
   logic [6:0] skid_rrb;
   logic [1:0][SLOT_BITS-1:0] skid_slot;
 
-  assign skid_enable = rst | skid_load;
+  assign skid_enable = rst | (taken & (|r_valid));
 
   vireo_fprf_cg u_skid_gate (
-    .clk         (pipe_clk),
+    .clk         (clk),
     .enable      (skid_enable),
     .test_enable (scan_en),
     .gclk        (skid_clk)
@@ -82,46 +83,54 @@ module vireo_fprf_issue (
     skid_slot <= presented;
   end
 
-  // Read stage, one gate per slot
-  for (genvar s = 0; s < 2; s++) begin : g_read
-    logic read_enable;
-    logic read_clk;
-    logic [6:0] rrb;
-    logic [SLOT_BITS-1:0] slot;
+  // Read stage
+  // The stage clocks in every cycle that it could take a group, unless a pending register holds the group there.
+  // A slot whose valid is low holds don't-care data, so no issue valid reaches the gate. Its clock comes straight
+  // from clk, because an idle core with the stall low still clocks it.
+  logic read_enable;
+  logic read_clk;
+  logic [6:0] rrb;
+  logic [1:0][SLOT_BITS-1:0] slot;
 
-    assign read_enable = rst | (take_skid & skid_valid[s]) | (take_presented & iss_valid[s]);
+  assign read_enable = rst | ((taken | skid_full) & !blocked_early);
 
-    vireo_fprf_cg u_gate (
-      .clk         (pipe_clk),
-      .enable      (read_enable),
-      .test_enable (scan_en),
-      .gclk        (read_clk)
-    );
+  vireo_fprf_cg u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
 
-    always_ff @(posedge read_clk) begin
-      if (skid_full) begin
-        rrb <= skid_rrb;
-        slot <= skid_slot[s];
-      end else begin
-        rrb <= iss_rrb;
-        slot <= presented[s];
-      end
+  // A load held by l2_link_up keeps the stage through the data muxes, so the pins enter only the last of them
+  logic take_pins;
+
+  assign take_pins = !blocked_link & !skid_full;
+
+  always_ff @(posedge read_clk) begin
+    if (take_pins) begin
+      rrb <= iss_rrb;
+      slot <= presented;
+    end else if (!blocked_link) begin
+      rrb <= skid_rrb;
+      slot <= skid_slot;
     end
+  end
 
-    assign r_op[s] = slot[29:28];
+  for (genvar s = 0; s < 2; s++) begin : g_read
+    assign r_op[s] = slot[s][29:28];
 
     // Rename
     for (genvar i = 0; i < 3; i++) begin : g_source
       vireo_fprf_rename u_rename (
         .rrb       (rrb),
-        .specifier (slot[27-7*i -: 7]),
+        .specifier (slot[s][27-7*i -: 7]),
         .physical  (r_source[s][i])
       );
     end
 
     vireo_fprf_rename u_rename_dst (
       .rrb       (rrb),
-      .specifier (slot[6:0]),
+      .specifier (slot[s][6:0]),
       .physical  (r_target[s])
     );
   end

@@ -10,6 +10,7 @@ module vireo_fprf_lrb #(
   input  logic                          rst,
   input  logic                          scan_en,
   input  logic                          run,
+  input  logic                          accept_ready,
   input  logic                          accept,
   input  logic [1:0]                    l2_valid,
   input  logic [1:0][6:0]               l2_target,
@@ -24,16 +25,29 @@ module vireo_fprf_lrb #(
   output logic [2*LRB_DEPTH-1:0]        half_live,
   output logic [2*LRB_DEPTH-1:0][6:0]   half_target,
   output logic [2*LRB_DEPTH-1:0][81:0]  half_data,
-  output logic [LRB_DEPTH-1:0]          freed_early,
-  output logic [LRB_DEPTH-1:0]          freed_late,
+  output logic [LRB_DEPTH-1:0]          freed,
   output logic [LRB_DEPTH-1:0]          occupied_settled,
   output logic                          lrb_any
 );
 
   localparam int HALVES = 2 * LRB_DEPTH;
 
+  // Live halves
+  // The late pin compares are registered as they are and applied one cycle on. live_held takes the halves of the
+  // newest entry and keeps the halves that the transfer of the last edge cancels, both whether or not it was
+  // accepted, and live is what every other part sees. This keeps l2_link_up down to a single flop here.
+  logic [HALVES-1:0] live_held;
+  logic [HALVES-1:0] arrival_cancel;
+  logic [LRB_DEPTH-1:0] newest;
+  logic accepted;
   logic [HALVES-1:0] live;
   logic [LRB_DEPTH-1:0] occupied;
+
+  for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_effective
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign live[2*e+h] = live_held[2*e+h] & !(arrival_cancel[2*e+h] & accepted) & !(newest[e] & !accepted);
+    end
+  end
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_occupied
     assign occupied[e] = live[2*e] | live[2*e+1];
@@ -44,7 +58,7 @@ module vireo_fprf_lrb #(
 
   // Allocation of the lowest free entry
   logic [LRB_DEPTH-1:0] allocate;
-  logic [LRB_DEPTH-1:0] write_entry;
+  logic [LRB_DEPTH-1:0] load_entry;
   logic free_below;
 
   always_comb begin
@@ -55,7 +69,9 @@ module vireo_fprf_lrb #(
     end
   end
 
-  assign write_entry = {LRB_DEPTH{accept}} & allocate;
+  // The lowest free entry is loaded, ordered as newest and compared as arriving in every cycle that a transfer
+  // could be accepted. Only its live bits take the L2 valids, and a free entry's order and hits are never used.
+  assign load_entry = {LRB_DEPTH{accept_ready}} & allocate;
 
   // Halves of the arriving transfer
   // Half 0 is dead on arrival when half 1 names the same register, because half 1 stands.
@@ -65,25 +81,34 @@ module vireo_fprf_lrb #(
   assign arrival_live[1] = l2_valid[1];
 
   // Cancels
-  // A result cancels the halves to its register in the cycle after its capture. The compare is made against
-  // the result pins in the capture cycle and registered, so the drain choice starts from flops.
+  // A result cancels the halves to its register in the cycle after its capture. The compares are made against
+  // the result pins in the capture cycle and registered, so the drain choice starts from flops. The halves that
+  // arrive with the result are compared pin to pin, and newest marks the entry that they went into.
+  logic [HALVES-1:0] stored_hit;
+  logic [HALVES-1:0] stored_hit_next;
+  logic [1:0] arriving_hit;
+  logic [1:0] arriving_hit_next;
   logic [HALVES-1:0] result_hit;
-  logic [HALVES-1:0] result_hit_next;
-  logic [HALVES-1:0] arrival_hit;
+  logic [HALVES-1:0] cancel_next;
   logic [HALVES-1:0] candidate;
+
+  for (genvar h = 0; h < 2; h++) begin : g_arriving
+    assign arriving_hit_next[h] = capture & ((res_valid[0] & (l2_target[h] == res_dst[0]))
+                                           | (res_valid[1] & (l2_target[h] == res_dst[1])));
+  end
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_cancel
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic stored_hit;
-      logic arriving_hit;
+      logic result_match;
+      logic arrival_match;
 
-      assign stored_hit = (res_valid[0] & (half_target[2*e+h] == res_dst[0]))
-                        | (res_valid[1] & (half_target[2*e+h] == res_dst[1]));
-      assign arriving_hit = (res_valid[0] & (l2_target[h] == res_dst[0]))
-                          | (res_valid[1] & (l2_target[h] == res_dst[1]));
-      assign result_hit_next[2*e+h] = capture & (write_entry[e] ? arriving_hit : stored_hit);
-      assign arrival_hit[2*e+h] = (l2_valid[0] & (half_target[2*e+h] == l2_target[0]))
-                                | (l2_valid[1] & (half_target[2*e+h] == l2_target[1]));
+      assign result_match = (res_valid[0] & (half_target[2*e+h] == res_dst[0]))
+                          | (res_valid[1] & (half_target[2*e+h] == res_dst[1]));
+      assign arrival_match = (l2_valid[0] & (half_target[2*e+h] == l2_target[0]))
+                           | (l2_valid[1] & (half_target[2*e+h] == l2_target[1]));
+      assign stored_hit_next[2*e+h] = capture & result_match;
+      assign cancel_next[2*e+h] = !load_entry[e] & arrival_match;
+      assign result_hit[2*e+h] = newest[e] ? arriving_hit[h] : stored_hit[2*e+h];
       assign candidate[2*e+h] = live[2*e+h] & !result_hit[2*e+h];
     end
   end
@@ -92,9 +117,11 @@ module vireo_fprf_lrb #(
   // ahead[e][j] is set when entry j arrived before entry e. Only the pairs above the diagonal are stored.
   logic control_enable;
   logic control_clk;
+  logic [LRB_DEPTH-1:0] kept;
+  logic [LRB_DEPTH-1:0] freed_arrival;
   logic [LRB_DEPTH-1:0][LRB_DEPTH-1:0] ahead;
 
-  assign control_enable = rst | lrb_any | accept;
+  assign control_enable = rst | lrb_any | accept_ready | (|freed_arrival);
 
   vireo_fprf_cg u_control_gate (
     .clk         (clk),
@@ -111,9 +138,9 @@ module vireo_fprf_lrb #(
       always_ff @(posedge control_clk) begin
         if (rst) begin
           first <= 1'b0;
-        end else if (write_entry[j]) begin
+        end else if (load_entry[j]) begin
           first <= 1'b1;
-        end else if (write_entry[i]) begin
+        end else if (load_entry[i]) begin
           first <= 1'b0;
         end
       end
@@ -184,32 +211,44 @@ module vireo_fprf_lrb #(
     end
   end
 
-  // Live halves
-  // Frees are split by timing. Drains and result cancels come from registers, while cancels by an arriving
-  // half come from the L2 pins late in the cycle and can free at most two entries.
+  // Next live halves
+  // Drains and result cancels come from registers. An entry freed by an arrival cancel is found one cycle on, as
+  // one that was kept at the edge and is now empty.
   logic [HALVES-1:0] settled;
   logic [HALVES-1:0] live_next;
+  logic [LRB_DEPTH-1:0] freed_early;
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_live
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign settled[2*e+h] = live[2*e+h] & !(drain_select[0][2*e+h] | drain_select[1][2*e+h] | result_hit[2*e+h]);
-      assign live_next[2*e+h] = write_entry[e] ? arrival_live[h] : (settled[2*e+h] & !(accept & arrival_hit[2*e+h]));
+      assign live_next[2*e+h] = load_entry[e] ? arrival_live[h] : settled[2*e+h];
     end
 
-    // An entry that is written was free, so it frees nothing. The pins come last in the late free.
     assign occupied_settled[e] = settled[2*e] | settled[2*e+1];
     assign freed_early[e] = occupied[e] & !occupied_settled[e];
-    assign freed_late[e] = accept & occupied_settled[e] & (!settled[2*e] | arrival_hit[2*e])
-                         & (!settled[2*e+1] | arrival_hit[2*e+1]);
   end
+
+  // An entry written at the edge was free before it, so it is never among the kept ones
+  assign freed_arrival = kept & ~occupied;
+  assign freed = freed_early | freed_arrival;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      live <= '0;
-      result_hit <= '0;
+      live_held <= '0;
+      arrival_cancel <= '0;
+      stored_hit <= '0;
+      arriving_hit <= '0;
+      newest <= '0;
+      accepted <= 1'b0;
+      kept <= '0;
     end else begin
-      live <= live_next;
-      result_hit <= result_hit_next;
+      live_held <= live_next;
+      arrival_cancel <= cancel_next;
+      stored_hit <= stored_hit_next;
+      arriving_hit <= arriving_hit_next;
+      newest <= load_entry;
+      accepted <= accept;
+      kept <= occupied_settled;
     end
   end
 
@@ -218,7 +257,7 @@ module vireo_fprf_lrb #(
     logic store_enable;
     logic store_clk;
 
-    assign store_enable = rst | write_entry[e];
+    assign store_enable = rst | load_entry[e];
 
     vireo_fprf_cg u_gate (
       .clk         (clk),

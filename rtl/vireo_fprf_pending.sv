@@ -16,6 +16,8 @@ module vireo_fprf_pending (
   input  logic [1:0]           l2_valid,
   input  logic [1:0][6:0]      l2_target,
   output logic                 blocked,
+  output logic                 blocked_early,
+  output logic                 blocked_link,
   output logic                 pending_any,
   output logic                 load_lost
 );
@@ -25,8 +27,37 @@ module vireo_fprf_pending (
   localparam logic [1:0] LOAD = 2'b10;
 
   // f0 and f1 are never pending
+  // The table flops lag by one cycle. The halves accepted in the last cycle and a link seen down in it are held
+  // in flops and clear their bits from the view, so no L2 pin reaches the 126 table flops through a decode. A half
+  // to a register that a leaving load set in that same cycle clears nothing, since the set stands.
+  logic [127:2] table_bits;
+  logic [1:0] arrived;
+  logic [1:0][6:0] arrived_target;
+  logic [1:0][1:0] set_valid;
+  logic [1:0][1:0][6:0] set_target;
+  logic [1:0][1:0] last_set_valid;
+  logic [1:0][1:0][6:0] last_set_target;
+  logic link_lost;
+  logic [1:0] clearing;
   logic [127:2] pending;
   logic [127:0] pending_view;
+
+  for (genvar h = 0; h < 2; h++) begin : g_clearing
+    logic set_hit;
+
+    assign set_hit = (last_set_valid[0][0] & (last_set_target[0][0] == arrived_target[h]))
+                   | (last_set_valid[0][1] & (last_set_target[0][1] == arrived_target[h]))
+                   | (last_set_valid[1][0] & (last_set_target[1][0] == arrived_target[h]))
+                   | (last_set_valid[1][1] & (last_set_target[1][1] == arrived_target[h]));
+    assign clearing[h] = arrived[h] & !set_hit;
+  end
+
+  for (genvar i = 2; i < 128; i++) begin : g_view
+    logic cleared;
+
+    assign cleared = (clearing[0] & (arrived_target[0] == 7'(i))) | (clearing[1] & (arrived_target[1] == 7'(i)));
+    assign pending[i] = table_bits[i] & !cleared & !link_lost;
+  end
 
   assign pending_view = {pending, 2'b00};
   assign pending_any = |pending;
@@ -49,29 +80,36 @@ module vireo_fprf_pending (
   end
 
   assign has_load = |load;
-  assign blocked = (|waits) | (has_load & !(link_ready & l2_link_up));
 
-  // Set by a leaving load, cleared by an accepted half
-  // Both only count while l2_link_up is high, which the table applies last, so the pin stays off the decode.
+  // The pin comes in last, and the read stage also takes the two parts apart
+  assign blocked_early = (|waits) | (has_load & !link_ready);
+  assign blocked_link = has_load & !l2_link_up;
+  assign blocked = blocked_early | blocked_link;
+
+  // Set by a leaving load
+  // The pin stays off the set too. A set made while l2_link_up is low is masked by the held link state.
   logic leave;
   logic [127:2] set;
-  logic [127:2] clear;
 
-  assign leave = !(|waits) & !(has_load & !link_ready);
+  assign leave = !blocked_early;
 
-  for (genvar i = 2; i < 128; i++) begin : g_update
-    logic [1:0] slot_set;
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    assign set_valid[s][0] = leave & load[s];
+    assign set_valid[s][1] = leave & load[s] & r_op[s][0];
+    assign set_target[s][0] = r_target[s];
+    assign set_target[s][1] = r_source[s][0];
+  end
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
-      assign slot_set[s] = load[s] & ((r_target[s] == 7'(i)) | (r_op[s][0] & (r_source[s][0] == 7'(i))));
-    end
-
-    assign set[i] = leave & (|slot_set);
-    assign clear[i] = accept_ready & ((l2_valid[0] & (l2_target[0] == 7'(i)))
-                                    | (l2_valid[1] & (l2_target[1] == 7'(i))));
+  for (genvar i = 2; i < 128; i++) begin : g_set_decode
+    assign set[i] = (set_valid[0][0] & (set_target[0][0] == 7'(i)))
+                  | (set_valid[0][1] & (set_target[0][1] == 7'(i)))
+                  | (set_valid[1][0] & (set_target[1][0] == 7'(i)))
+                  | (set_valid[1][1] & (set_target[1][1] == 7'(i)));
   end
 
   // Table
+  // While the gate is off no bit is pending and no load leaves, so the held halves, sets and link state stay in
+  // step with the table.
   logic table_enable;
   logic table_clk;
 
@@ -86,12 +124,20 @@ module vireo_fprf_pending (
 
   always_ff @(posedge table_clk) begin
     if (rst) begin
-      pending <= '0;
+      table_bits <= '0;
+      arrived <= '0;
+      last_set_valid <= '0;
+      link_lost <= 1'b0;
       load_lost <= 1'b0;
     end else begin
+      table_bits <= set | pending;
+      arrived <= {2{accept_ready}} & l2_valid;
+      last_set_valid <= set_valid;
+      link_lost <= !l2_link_up;
       load_lost <= load_lost | (!l2_link_up & pending_any);
-      pending <= {126{l2_link_up}} & (set | (pending & ~clear));
     end
+    arrived_target <= l2_target;
+    last_set_target <= set_target;
   end
 
 endmodule

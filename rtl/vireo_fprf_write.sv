@@ -4,6 +4,7 @@
 // cycle, for the read that met its write at the same edge.
 module vireo_fprf_write (
   input  logic                 clk,
+  input  logic                 path_clk,
   input  logic                 rst,
   input  logic                 scan_en,
   input  logic                 run,
@@ -24,7 +25,8 @@ module vireo_fprf_write (
 
   for (genvar w = 0; w < 2; w++) begin : g_port
     // Result capture
-    // The gate takes the raw result valid, which arrives early enough in the cycle for the gate's setup.
+    // The gate takes the raw result valid. It hangs from clk, not from the coarse gate, so that the pin enters
+    // no other enable.
     logic capture_enable;
     logic capture_clk;
     logic valid;
@@ -59,7 +61,7 @@ module vireo_fprf_write (
     assign hold_enable = rst | valid;
 
     vireo_fprf_cg u_hold_gate (
-      .clk         (clk),
+      .clk         (path_clk),
       .enable      (hold_enable),
       .test_enable (scan_en),
       .gclk        (hold_clk)
