@@ -1356,6 +1356,20 @@ module vireo_fprf_tb;
                                                          what, addr, rdata, want, mask));
   endtask
 
+  // Read data and pslverr stay low outside the access phase, once pclk has run a few cycles
+  int apb_idle_edges;
+
+  initial begin : apb_idle_monitor
+    apb_idle_edges = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_idle_edges < 4) apb_idle_edges++;
+      else if (!(apb_psel && apb_penable) && (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)) begin
+        fail($sformatf("apb_prdata %h, apb_pslverr %b outside an access phase", apb_prdata, apb_pslverr));
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Sequencing helpers
   //--------------------------------------------------------------------------

@@ -431,21 +431,22 @@
     knob_inject_pct[1] = busy ? 100 : 0;
   endtask
 
-  // A target of half h's parity whose bit b is level, with its neighbour across bit b also in f32 to f127
-  function automatic int sweep_target(input int b, input int h, input int level, input int salt);
-    int n;
-    for (int k = 0; k < 96; k++) begin
-      n = 32 + (salt * 37 + k) % 96;
-      if (n % 2 == h && ((n >> b) & 1) == level && (n ^ (1 << b)) >= 32 && (n ^ (1 << b)) <= 127) return n;
-    end
-    fail($sformatf("no sweep target for bit %0d", b));
-    return 32 + h;
-  endfunction
-
   // One half on the lane of its parity
   task automatic send_half(input int target, input logic [81:0] data);
     if (target % 2 == 0) send_direct(target, data, -1, '0);
     else send_direct(-1, '0, target, data);
+  endtask
+
+  // Wait for a credit and for the previous direct transfer to leave
+  task automatic send_with_credit(input int t0, input logic [81:0] d0, input int t1, input logic [81:0] d1);
+    int n;
+    n = 0;
+    while ((sender_credits <= knob_holdback || sender_direct_on) && n < 100) begin
+      cycles(1);
+      n++;
+    end
+    if (n >= 100) fail("no credit came back for a direct transfer");
+    send_direct(t0, d0, t1, d1);
   endtask
 
   task automatic lrb_directed();
@@ -494,20 +495,25 @@
     wait_directed();
     quiesce();
 
-    // Both halves of one transfer cancel single halves in two older entries, so both entries free together. The
-    // second round adds an entry freed by a result in the same cycle, the third a pair that drains in that cycle.
+    // Both halves of one transfer cancel single halves in two older entries, so both entries free together.
+    // Placeholder entries ahead of them move the pair through the buffer. Two more rounds add an entry freed by a
+    // result in the same cycle, and a pair that drains in that cycle.
     step("One transfer frees two older entries by cancels, with a result cancel or drains in the same cycle");
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < depth + 1; round++) begin
+      int fillers;
+      fillers = (round < depth - 1) ? round : 0;
       ports_busy(1'b1);
       cycles(2);
-      if (round == 2) send_direct(78, random82(), 79, random82());
+      for (int i = 0; i < fillers; i++) send_half(40 + 2 * i, random82());
+      if (round == depth) send_direct(78, random82(), 79, random82());
       send_half(74, random82());
       send_half(75, random82());
-      if (round == 1) send_half(76, random82());
+      if (round == depth - 1) send_half(76, random82());
       @(posedge clk);
-      if (round == 1) force_res[0] = {1'b1, 7'd76, random82()};
-      if (round == 2) ports_busy(1'b0);
-      send_direct(74, random82(), 75, random82());
+      if (round == depth - 1) force_res[0] = {1'b1, 7'd76, random82()};
+      if (round == depth) ports_busy(1'b0);
+      if (fillers + 2 == depth) force_res[1] = {1'b1, 7'd40, random82()};
+      send_with_credit(74, random82(), 75, random82());
       cycles(3);
       ports_busy(1'b0);
       cycles(4);
@@ -518,29 +524,48 @@
       expect_credits_home("entries freed together by cancels");
     end
 
-    // Each bit of the arrival compare, with the newer half's bit at 1 and at 0: a target one bit away must stand,
-    // the same target must be cancelled
+    // Every older half is one bit away from a newer half of its parity, or names the same register. The offsets
+    // rotate over the entries and halves, the target families give each bit both values, and placeholders
+    // cancelled by results move the block of older entries through the buffer.
     step("Newer halves against older halves whose targets differ in one bit, and on the same target");
-    for (int b = 0; b < 7; b++) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int same = 0; same < 2; same++) begin
-          ports_busy(1'b1);
-          cycles(2);
-          for (int level = 0; level < 2; level++) begin
-            int newer;
-            int older;
-            newer = sweep_target(b, h, (b == 0) ? h : 1 - level, 4 * b + 2 * h + level);
-            older = same ? newer : newer ^ (1 << b);
-            send_half(older, random82());
-            send_half(newer, random82());
-            push_group(store(newer), store(older));
+    for (int family = 0; family < 3; family++) begin
+      for (int turn = 0; turn < 8; turn++) begin
+        int newer [2];
+        int older [7][2];
+        int fillers;
+        int placed;
+        newer[0] = (family == 0) ? 96 : (family == 1) ? 94 : 62;
+        newer[1] = (family == 0) ? 95 : (family == 1) ? 63 : 97;
+        placed = (depth - 1 < 7) ? depth - 1 : 7;
+        fillers = turn % (depth - placed + 1);
+        for (int i = 0; i < placed; i++) begin
+          for (int h = 0; h < 2; h++) begin
+            int option;
+            option = (i + turn + 4 * h) % 8;
+            if (option < 6) older[i][h] = newer[h] ^ (2 << option);
+            else if (option == 6) older[i][h] = newer[1 - h] ^ 1;
+            else older[i][h] = newer[h];
           end
-          cycles(2);
-          ports_busy(1'b0);
-          wait_directed();
-          quiesce();
-          expect_credits_home("halves against halves");
         end
+        ports_busy(1'b1);
+        knob_inject_lo = 2;
+        knob_inject_hi = 3;
+        cycles(2);
+        for (int i = 0; i < fillers; i++) send_half(4 + 2 * i, random82());
+        for (int i = 0; i < placed; i++) send_direct(older[i][0], random82(), older[i][1], random82());
+        for (int i = 0; i < fillers; i += 2) begin
+          @(posedge clk);
+          force_res[0] = {1'b1, 7'(4 + 2 * i), random82()};
+          if (i + 1 < fillers) force_res[1] = {1'b1, 7'(6 + 2 * i), random82()};
+        end
+        send_with_credit(newer[0], random82(), newer[1], random82());
+        cycles(3);
+        ports_busy(1'b0);
+        for (int i = 0; i < placed; i++) push_group(store(older[i][0]), store(older[i][1]));
+        push_group(store(newer[0]), store(newer[1]));
+        wait_directed();
+        quiesce();
+        expect_credits_home("halves against halves");
       end
     end
 
@@ -880,6 +905,24 @@
     cycles(60);
     if (test_bist_done) fail("test_bist_start falling in test mode started a BIST");
     quiesce();
+
+    step("A start held through a core reset with test_mode low reads as aborted once test_mode rises");
+    test_mode = 1'b0;
+    @(posedge clk);
+    test_start_request = 1'b1;
+    cycles(5);
+    core_reset(4);
+    wait_link();
+    cycles(10);
+    @(posedge clk);
+    test_mode = 1'b1;
+    cycles(10);
+    if (!(test_bist_done && test_bist_fail)) fail("a start held through a core reset did not read as aborted in test mode");
+    @(posedge clk);
+    test_start_request = 1'b0;
+    cycles(10);
+    if (test_bist_done) fail("test_bist_done stayed high after the start fell");
+    preload(2, 127);
 
     // No request edge and no new done edge on the APB side, so BIST_STATUS keeps the refusal
     step("A refused APB result, request held, stays in BIST_STATUS while the test pins run a BIST");
