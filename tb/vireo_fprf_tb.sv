@@ -309,6 +309,7 @@ module vireo_fprf_tb;
   logic [127:0] m_pend;
   logic m_seen_down;
   int m_owed;
+  int m_late_frees;
   logic [MAX_LRB-1:0] lrb_used;
   logic [MAX_LRB-1:0][1:0] lrb_wait;
   logic [MAX_LRB-1:0][1:0][6:0] lrb_tgt;
@@ -410,6 +411,7 @@ module vireo_fprf_tb;
     m_pend = '0;
     m_seen_down = 1'b0;
     m_owed = 0;
+    m_late_frees = 0;
     lrb_used = '0;
     lrb_wait = '0;
     m_wres = '0;
@@ -504,6 +506,7 @@ module vireo_fprf_tb;
     logic [MAX_LRB-1:0][1:0] cancel;
     int pick_port [2];
     int frees;
+    int late_frees;
     int used_after;
     int slot_free;
     logic [127:0] pend_next;
@@ -604,6 +607,7 @@ module vireo_fprf_tb;
       end
     end
     frees = 0;
+    late_frees = 0;
     for (int e = 0; e < MAX_LRB; e++) begin
       if (lrb_used[e] && lrb_wait[e] == 2'b00) begin
         lrb_used[e] = 1'b0;
@@ -628,7 +632,7 @@ module vireo_fprf_tb;
       for (int e = 0; e < MAX_LRB; e++) begin
         if (lrb_used[e] && lrb_wait[e] == 2'b00) begin
           lrb_used[e] = 1'b0;
-          frees++;
+          late_frees++;
         end
       end
       slot_free = -1;
@@ -647,6 +651,9 @@ module vireo_fprf_tb;
         if (l2_half[0].valid && l2_half[1].valid && l2_half[0].tgt == l2_half[1].tgt) lrb_wait[slot_free][0] = 1'b0;
       end
     end
+    // An entry freed by a newer half's cancel is free at once, but its credit counts one cycle later
+    frees += m_late_frees;
+    m_late_frees = late_frees;
     used_after = 0;
     for (int e = 0; e < MAX_LRB; e++) used_after += int'(lrb_used[e]);
     if (used_after > count_lrb_peak) count_lrb_peak = used_after;
