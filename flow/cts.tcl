@@ -5,6 +5,7 @@ source [file dirname [info script]]/corners.tcl
 read_sdc $::env(SDC)
 source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
+source [file dirname [info script]]/stage_report.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +30,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
+
+# Clock gates in LVT
+# The clock gate wrapper names the RVT gate. Its LVT twin has the same
+# footprint, a 16 ps shorter enable setup at SS and a faster clock arc, and
+# the tree is built in LVT anyway.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_R$} $name -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        incr swapped
+    }
+}
+puts "cts: $swapped clock gates swapped to LVT"
 
 # Trees
 # Clock wires are estimated on M5, where the tree is routed, and the tree is
@@ -151,22 +166,25 @@ proc tree_nets {} {
 
 # Tap choice
 # The target is the registers' mean arrival less the macro hold
-# requirement. A tap near the macro block is taken whose arrival leaves room
-# for the two macro buffers, and the choice is then corrected by what the
-# macro pins really see.
+# requirement. The tree's buffers near the macro block that arrive early
+# enough for the two macro buffers are tried as taps, each with the root
+# buffer in several sizes, and the pair whose macro pins come nearest the
+# target is kept.
 set register_mean [mean_clock_arrival clk ss]
 set target [expr {$register_mean - $::env(MACRO_CLOCK_ADVANCE)}]
-set macro_delay 170.0
 set candidates {}
 foreach output [tree_nets] {
     set name [[$output getInst] getName]/[[$output getMTerm] getName]
     set arrival [clock_arrival $name]
     lassign [centre_of [list [[$output getInst] getBBox]]] x y
     set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / $dbu}]
-    lappend candidates [list $output $arrival $distance]
+    if {$arrival < $target - 100.0} {
+        lappend candidates [list $output $arrival $distance]
+    }
 }
+set candidates [lrange [lsort -real -index 2 $candidates] 0 11]
 if {[llength $candidates] == 0} {
-    error "cts: no buffer found in the clk tree"
+    error "cts: no buffer in the clk tree arrives early enough for the macro clock"
 }
 
 proc macro_mean {} {
@@ -178,40 +196,25 @@ proc macro_mean {} {
     return [expr {$total / [llength $macro_clock_pins]}]
 }
 
-set tried {}
+set root_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set best ""
-for {set round 0} {$round < 6} {incr round} {
-    set ranked {}
-    foreach candidate $candidates {
-        lassign $candidate output arrival distance
-        if {[lsearch -exact $tried $output] >= 0} {
-            continue
-        }
-        # A micron of wire to the root counts as 0.1 ps.
-        set cost [expr {abs($arrival + $macro_delay + 0.1 * $distance - $target) + 0.2 * $distance}]
-        lappend ranked [list $cost $output $arrival $distance]
-    }
-    if {[llength $ranked] == 0} {
-        break
-    }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] cost output arrival distance
-    lappend tried $output
+foreach candidate $candidates {
+    lassign $candidate output arrival distance
     [$root findITerm A] connect [$output getNet]
-    set mean [macro_mean]
-    set miss [expr {$mean - $target}]
-    puts [format "cts: tap %s at %.1f ps, %.0f um away: macro clock %.1f ps, target %.1f ps" \
-        [[$output getNet] getName] $arrival $distance $mean $target]
-    if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
-        set best [list $output $miss]
+    foreach master $root_masters {
+        $root swapMaster [[ord::get_db] findMaster $master]
+        set miss [expr {[macro_mean] - $target}]
+        if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
+            set best [list $output $master $miss $arrival $distance]
+        }
     }
-    if {abs($miss) < 8.0} {
-        break
-    }
-    set macro_delay [expr {$macro_delay + $miss}]
     [$root findITerm A] disconnect
 }
-lassign $best output miss
+lassign $best output master miss arrival distance
 [$root findITerm A] connect [$output getNet]
+$root swapMaster [[ord::get_db] findMaster $master]
+puts [format "cts: macro clock tap %s at %.1f ps, %.0f um away, root %s: %.1f ps from the target of %.1f ps" \
+    [[$output getNet] getName] $arrival $distance $master $miss $target]
 set_dont_touch [get_cells macro_clock_*]
 set_dont_touch [get_nets macro_clock_*]
 
@@ -232,9 +235,7 @@ puts [format "cts: clk registers %.1f ps, macros %.1f ps, advance %.1f ps" \
 puts [format "cts: pclk registers %.1f ps" [mean_clock_arrival pclk ss]]
 report_clock_skew -setup
 report_clock_skew -hold
-report_tns
-report_wns
-report_worst_slack -min
+stage_report "cts: tree built"
 
 # Checkpoint
 write_db $::env(OUT_ODB)

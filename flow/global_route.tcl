@@ -12,7 +12,10 @@ source [file dirname [info script]]/stage_report.tcl
 # Part of each layer's capacity is held back for what detailed routing
 # needs around pins and vias.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# Without -allow_congestion the router stops on any overflow, so a route
+# that ends has none.
 global_route -congestion_report_file $::env(CONGESTION_REPORT)
+puts "global route: no overflow"
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 stage_report "global route: routed"
@@ -24,6 +27,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
+puts "global route: no overflow after repair"
 check_placement
 estimate_parasitics -global_routing
 stage_report "global route: repaired"

@@ -12,9 +12,18 @@ source [file dirname [info script]]/stage_report.tcl
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
 # Markers left by the router
-set handle [open $::env(DRC_REPORT)]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+# The router stops where markers sit at fixed pins and straps. Each round
+# of mending reroutes the wires around them.
+set markers [finish_route]
+for {set round 1} {$round < 3 && $markers > 0} {incr round} {
+    set left [finish_route]
+    if {$left >= $markers} {
+        set markers $left
+        break
+    }
+    set markers $left
+}
+detailed_route -check_only -output_drc $::env(DRC_REPORT)
 puts "route: $markers router violations"
 
 # Checkpoint
