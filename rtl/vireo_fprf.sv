@@ -4,7 +4,7 @@
 // gates per group sit above the fine gates of each unit and are forced on by the override bits, which change power
 // only.
 module vireo_fprf #(
-  parameter int LRB_DEPTH = 8
+  parameter int LRB_DEPTH = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -177,6 +177,7 @@ module vireo_fprf #(
   logic [1:0][6:0] r_target;
   logic stages_busy;
   logic pending_any;
+  logic table_held;
   logic link_ready;
   logic accept_ready;
   logic accept;
@@ -225,7 +226,7 @@ module vireo_fprf #(
   assign lrb_enable = rst | cg_override[1] | lrb_any | accept_ready;
   assign pipe_enable = rst | cg_override[2] | (|r_valid) | skid_full | stages_busy;
   assign write_path_enable = rst | cg_override[3] | (|result_valid);
-  assign table_enable = rst | cg_override[4] | write_pending | pending_any | (|r_valid);
+  assign table_enable = rst | cg_override[4] | write_pending | table_held | (|r_valid);
 
   vireo_fprf_cg u_exponent_gate (
     .clk         (clk),
@@ -301,6 +302,7 @@ module vireo_fprf #(
     .blocked_early (blocked_early),
     .blocked_link  (blocked_link),
     .pending_any   (pending_any),
+    .table_held    (table_held),
     .load_lost     (load_lost)
   );
 

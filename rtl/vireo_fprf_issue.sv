@@ -84,15 +84,15 @@ module vireo_fprf_issue (
   end
 
   // Read stage
-  // The stage clocks in every cycle that it could take a group, unless a pending register holds the group there.
-  // A slot whose valid is low holds don't-care data, so no issue valid reaches the gate. Its clock comes straight
-  // from clk, because an idle core with the stall low still clocks it.
+  // The stage clocks in every cycle that it could take a group and is not blocked. A slot whose valid is low holds
+  // don't-care data, so no issue valid reaches the gate, and of the L2 pins only l2_link_up does, through the last
+  // gates. Its clock comes straight from clk, because an idle core with the stall low still clocks it.
   logic read_enable;
   logic read_clk;
   logic [6:0] rrb;
   logic [1:0][SLOT_BITS-1:0] slot;
 
-  assign read_enable = rst | ((taken | skid_full) & !blocked_early);
+  assign read_enable = rst | ((taken | skid_full) & !blocked_early & !blocked_link);
 
   vireo_fprf_cg u_read_gate (
     .clk         (clk),
@@ -101,18 +101,13 @@ module vireo_fprf_issue (
     .gclk        (read_clk)
   );
 
-  // A load held by l2_link_up keeps the stage through the data muxes, so the pins enter only the last of them
-  logic take_pins;
-
-  assign take_pins = !blocked_link & !skid_full;
-
   always_ff @(posedge read_clk) begin
-    if (take_pins) begin
-      rrb <= iss_rrb;
-      slot <= presented;
-    end else if (!blocked_link) begin
+    if (skid_full) begin
       rrb <= skid_rrb;
       slot <= skid_slot;
+    end else begin
+      rrb <= iss_rrb;
+      slot <= presented;
     end
   end
 

@@ -26,14 +26,16 @@ module vireo_fprf_link #(
 
   logic ready;
   logic credit;
+  logic was_up;
   logic seen_down;
   logic link_up;
   logic transfer;
   logic returned;
 
-  // Both outputs drop in the first cycle of the synchronized reset, before their flops have seen it
+  // Both outputs drop in the first cycle of the synchronized reset, before their flops have seen it. The credit
+  // flop leaves out l2_link_up, which comes in through a flop of its own, so the pin meets no logic before it.
   assign l2_ready = ready & !rst;
-  assign l2_credit = credit & !rst;
+  assign l2_credit = credit & was_up & !rst;
 
   // The pin-free terms are given out apart, for the logic that meets l2_link_up late in the cycle
   assign transfer = |l2_valid;
@@ -43,10 +45,10 @@ module vireo_fprf_link #(
   assign accept = accept_ready & l2_link_up & transfer;
 
   // A transfer dropped during a BIST run still spent a credit, so it is returned
-  assign returned = link_up & run & transfer;
+  assign returned = run & transfer;
 
   // Owed count and credit
-  // Only a transfer returned during a BIST run comes from the pins, and it just picks one of two early values.
+  // The pins only pick among values ready early, l2_link_up last.
   logic [COUNT_BITS-1:0] freed_count;
   logic [COUNT_BITS-1:0] free_count;
   logic [COUNT_BITS-1:0] owed;
@@ -54,6 +56,7 @@ module vireo_fprf_link #(
   logic base_any;
   logic credit_next;
   logic [COUNT_BITS-1:0] base_less;
+  logic [COUNT_BITS-1:0] owed_up;
   logic [COUNT_BITS-1:0] owed_next;
 
   always_comb begin
@@ -68,8 +71,9 @@ module vireo_fprf_link #(
   assign base = owed + freed_count;
   assign base_any = (base != '0);
   assign base_less = base_any ? (base - COUNT_BITS'(1)) : '0;
-  assign credit_next = link_up & (base_any | returned);
-  assign owed_next = returned ? base : base_less;
+  assign credit_next = link_ready & (base_any | returned);
+  assign owed_up = returned ? base : base_less;
+  assign owed_next = link_up ? owed_up : free_count;
 
   // Link state, ungated
   // While the link is down nothing is accepted, so the settled occupancy is the one after the edge.
@@ -78,18 +82,16 @@ module vireo_fprf_link #(
       ready <= 1'b0;
       seen_down <= 1'b0;
       credit <= 1'b0;
+      was_up <= 1'b0;
       owed <= '0;
       dropped_transfer <= 1'b0;
     end else begin
       ready <= 1'b1;
       seen_down <= seen_down | (ready & !l2_link_up);
       credit <= credit_next;
+      was_up <= l2_link_up;
       dropped_transfer <= dropped_transfer | (transfer & !accept) | (run & (|res_valid));
-      if (link_up) begin
-        owed <= owed_next;
-      end else begin
-        owed <= free_count;
-      end
+      owed <= owed_next;
     end
   end
 

@@ -33,19 +33,29 @@ module vireo_fprf_lrb #(
   localparam int HALVES = 2 * LRB_DEPTH;
 
   // Live halves
-  // The late pin compares are registered as they are and applied one cycle on. live_held takes the halves of the
-  // newest entry and keeps the halves that the transfer of the last edge cancels, both whether or not it was
-  // accepted, and live is what every other part sees. This keeps l2_link_up down to a single flop here.
+  // The late pin compares are registered in two parts, the upper three and the lower four bits, and applied one
+  // cycle on. live_held takes the valids of the newest entry and keeps the halves that the transfer of the last
+  // edge cancels, both whether or not it was accepted, and live is what every other part sees. This keeps
+  // l2_link_up down to a single flop here and the target pins down to one level of compare.
   logic [HALVES-1:0] live_held;
-  logic [HALVES-1:0] arrival_cancel;
+  logic [HALVES-1:0][1:0] arrival_upper;
+  logic [HALVES-1:0][1:0] arrival_lower;
   logic [LRB_DEPTH-1:0] newest;
   logic accepted;
+  logic same_upper;
+  logic same_lower;
   logic [HALVES-1:0] live;
   logic [LRB_DEPTH-1:0] occupied;
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_effective
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign live[2*e+h] = live_held[2*e+h] & !(arrival_cancel[2*e+h] & accepted) & !(newest[e] & !accepted);
+      logic cancelled;
+      logic newest_dead;
+
+      assign cancelled = accepted & ((arrival_upper[2*e+h][0] & arrival_lower[2*e+h][0])
+                                   | (arrival_upper[2*e+h][1] & arrival_lower[2*e+h][1]));
+      assign newest_dead = newest[e] & (!accepted | ((h == 0) & same_upper & same_lower));
+      assign live[2*e+h] = live_held[2*e+h] & !cancelled & !newest_dead;
     end
   end
 
@@ -75,10 +85,11 @@ module vireo_fprf_lrb #(
 
   // Halves of the arriving transfer
   // Half 0 is dead on arrival when half 1 names the same register, because half 1 stands.
-  logic [1:0] arrival_live;
+  logic same_upper_next;
+  logic same_lower_next;
 
-  assign arrival_live[0] = l2_valid[0] & !(l2_valid[1] & (l2_target[0] == l2_target[1]));
-  assign arrival_live[1] = l2_valid[1];
+  assign same_upper_next = l2_valid[1] & (l2_target[0][6:4] == l2_target[1][6:4]);
+  assign same_lower_next = (l2_target[0][3:0] == l2_target[1][3:0]);
 
   // Cancels
   // A result cancels the halves to its register in the cycle after its capture. The compares are made against
@@ -86,28 +97,39 @@ module vireo_fprf_lrb #(
   // arrive with the result are compared pin to pin, and newest marks the entry that they went into.
   logic [HALVES-1:0] stored_hit;
   logic [HALVES-1:0] stored_hit_next;
+  logic [1:0][1:0] arriving_upper;
+  logic [1:0][1:0] arriving_upper_next;
+  logic [1:0][1:0] arriving_lower;
+  logic [1:0][1:0] arriving_lower_next;
   logic [1:0] arriving_hit;
-  logic [1:0] arriving_hit_next;
   logic [HALVES-1:0] result_hit;
-  logic [HALVES-1:0] cancel_next;
+  logic [HALVES-1:0][1:0] arrival_upper_next;
+  logic [HALVES-1:0][1:0] arrival_lower_next;
   logic [HALVES-1:0] candidate;
 
   for (genvar h = 0; h < 2; h++) begin : g_arriving
-    assign arriving_hit_next[h] = capture & ((res_valid[0] & (l2_target[h] == res_dst[0]))
-                                           | (res_valid[1] & (l2_target[h] == res_dst[1])));
+    for (genvar w = 0; w < 2; w++) begin : g_result
+      assign arriving_upper_next[h][w] = capture & res_valid[w] & (l2_target[h][6:4] == res_dst[w][6:4]);
+      assign arriving_lower_next[h][w] = (l2_target[h][3:0] == res_dst[w][3:0]);
+    end
+
+    assign arriving_hit[h] = (arriving_upper[h][0] & arriving_lower[h][0])
+                           | (arriving_upper[h][1] & arriving_lower[h][1]);
   end
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_cancel
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic result_match;
-      logic arrival_match;
 
       assign result_match = (res_valid[0] & (half_target[2*e+h] == res_dst[0]))
                           | (res_valid[1] & (half_target[2*e+h] == res_dst[1]));
-      assign arrival_match = (l2_valid[0] & (half_target[2*e+h] == l2_target[0]))
-                           | (l2_valid[1] & (half_target[2*e+h] == l2_target[1]));
       assign stored_hit_next[2*e+h] = capture & result_match;
-      assign cancel_next[2*e+h] = !load_entry[e] & arrival_match;
+
+      for (genvar a = 0; a < 2; a++) begin : g_arrival
+        assign arrival_upper_next[2*e+h][a] = !load_entry[e] & l2_valid[a]
+                                            & (half_target[2*e+h][6:4] == l2_target[a][6:4]);
+        assign arrival_lower_next[2*e+h][a] = (half_target[2*e+h][3:0] == l2_target[a][3:0]);
+      end
       assign result_hit[2*e+h] = newest[e] ? arriving_hit[h] : stored_hit[2*e+h];
       assign candidate[2*e+h] = live[2*e+h] & !result_hit[2*e+h];
     end
@@ -170,12 +192,14 @@ module vireo_fprf_lrb #(
 
       assign older = parity_candidate[h] & ahead[e];
 
+      // Flat sums of pairs, so that no ripple through the entries lies on the drain path
       always_comb begin
-        seen = 1'b0;
+        seen = |older;
         several = 1'b0;
-        for (int j = 0; j < LRB_DEPTH; j++) begin
-          several = several | (seen & older[j]);
-          seen = seen | older[j];
+        for (int i = 0; i < LRB_DEPTH; i++) begin
+          for (int j = i + 1; j < LRB_DEPTH; j++) begin
+            several = several | (older[i] & older[j]);
+          end
         end
       end
 
@@ -221,7 +245,7 @@ module vireo_fprf_lrb #(
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_live
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign settled[2*e+h] = live[2*e+h] & !(drain_select[0][2*e+h] | drain_select[1][2*e+h] | result_hit[2*e+h]);
-      assign live_next[2*e+h] = load_entry[e] ? arrival_live[h] : settled[2*e+h];
+      assign live_next[2*e+h] = load_entry[e] ? l2_valid[h] : settled[2*e+h];
     end
 
     assign occupied_settled[e] = settled[2*e] | settled[2*e+1];
@@ -235,21 +259,26 @@ module vireo_fprf_lrb #(
   always_ff @(posedge control_clk) begin
     if (rst) begin
       live_held <= '0;
-      arrival_cancel <= '0;
+      arrival_upper <= '0;
       stored_hit <= '0;
-      arriving_hit <= '0;
+      arriving_upper <= '0;
+      same_upper <= 1'b0;
       newest <= '0;
       accepted <= 1'b0;
       kept <= '0;
     end else begin
       live_held <= live_next;
-      arrival_cancel <= cancel_next;
+      arrival_upper <= arrival_upper_next;
       stored_hit <= stored_hit_next;
-      arriving_hit <= arriving_hit_next;
+      arriving_upper <= arriving_upper_next;
+      same_upper <= same_upper_next;
       newest <= load_entry;
       accepted <= accept;
       kept <= occupied_settled;
     end
+    arrival_lower <= arrival_lower_next;
+    arriving_lower <= arriving_lower_next;
+    same_lower <= same_lower_next;
   end
 
   // Entry storage, one gate per entry

@@ -19,6 +19,7 @@ module vireo_fprf_pending (
   output logic                 blocked_early,
   output logic                 blocked_link,
   output logic                 pending_any,
+  output logic                 table_held,
   output logic                 load_lost
 );
 
@@ -28,39 +29,29 @@ module vireo_fprf_pending (
 
   // f0 and f1 are never pending
   // The table flops lag by one cycle. The halves accepted in the last cycle and a link seen down in it are held
-  // in flops and clear their bits from the view, so no L2 pin reaches the 126 table flops through a decode. A half
-  // to a register that a leaving load set in that same cycle clears nothing, since the set stands.
+  // in flops and clear their bits from the view, so no L2 pin reaches the 126 table flops through a decode. The
+  // bits set in that cycle sit in flops of their own, because a half to a register that a leaving load sets in
+  // the same cycle clears nothing.
   logic [127:2] table_bits;
+  logic [127:2] set_bits;
   logic [1:0] arrived;
   logic [1:0][6:0] arrived_target;
-  logic [1:0][1:0] set_valid;
-  logic [1:0][1:0][6:0] set_target;
-  logic [1:0][1:0] last_set_valid;
-  logic [1:0][1:0][6:0] last_set_target;
   logic link_lost;
-  logic [1:0] clearing;
   logic [127:2] pending;
   logic [127:0] pending_view;
-
-  for (genvar h = 0; h < 2; h++) begin : g_clearing
-    logic set_hit;
-
-    assign set_hit = (last_set_valid[0][0] & (last_set_target[0][0] == arrived_target[h]))
-                   | (last_set_valid[0][1] & (last_set_target[0][1] == arrived_target[h]))
-                   | (last_set_valid[1][0] & (last_set_target[1][0] == arrived_target[h]))
-                   | (last_set_valid[1][1] & (last_set_target[1][1] == arrived_target[h]));
-    assign clearing[h] = arrived[h] & !set_hit;
-  end
 
   for (genvar i = 2; i < 128; i++) begin : g_view
     logic cleared;
 
-    assign cleared = (clearing[0] & (arrived_target[0] == 7'(i))) | (clearing[1] & (arrived_target[1] == 7'(i)));
-    assign pending[i] = table_bits[i] & !cleared & !link_lost;
+    assign cleared = (arrived[0] & (arrived_target[0] == 7'(i))) | (arrived[1] & (arrived_target[1] == 7'(i)));
+    assign pending[i] = !link_lost & (set_bits[i] | (table_bits[i] & !cleared));
   end
 
   assign pending_view = {pending, 2'b00};
   assign pending_any = |pending;
+
+  // The gates take a wider condition that needs none of the clears
+  assign table_held = (|table_bits) | (|set_bits);
 
   // Lookups
   logic [1:0] waits;
@@ -89,6 +80,8 @@ module vireo_fprf_pending (
   // Set by a leaving load
   // The pin stays off the set too. A set made while l2_link_up is low is masked by the held link state.
   logic leave;
+  logic [1:0][1:0] set_valid;
+  logic [1:0][1:0][6:0] set_target;
   logic [127:2] set;
 
   assign leave = !blocked_early;
@@ -108,12 +101,12 @@ module vireo_fprf_pending (
   end
 
   // Table
-  // While the gate is off no bit is pending and no load leaves, so the held halves, sets and link state stay in
-  // step with the table.
+  // While the gate is off no bit is held and no load leaves, so the held halves and link state stay in step with
+  // the table.
   logic table_enable;
   logic table_clk;
 
-  assign table_enable = rst | pending_any | has_load;
+  assign table_enable = rst | table_held | has_load;
 
   vireo_fprf_cg u_gate (
     .clk         (clk),
@@ -125,19 +118,18 @@ module vireo_fprf_pending (
   always_ff @(posedge table_clk) begin
     if (rst) begin
       table_bits <= '0;
+      set_bits <= '0;
       arrived <= '0;
-      last_set_valid <= '0;
       link_lost <= 1'b0;
       load_lost <= 1'b0;
     end else begin
-      table_bits <= set | pending;
+      table_bits <= pending;
+      set_bits <= set;
       arrived <= {2{accept_ready}} & l2_valid;
-      last_set_valid <= set_valid;
       link_lost <= !l2_link_up;
       load_lost <= load_lost | (!l2_link_up & pending_any);
     end
     arrived_target <= l2_target;
-    last_set_target <= set_target;
   end
 
 endmodule
