@@ -79,12 +79,15 @@ proc hold_beside_pins {gates ports} {
     puts "place: [llength $gates] clock gates held beside [join $ports]"
 }
 
+# The RTL may keep the issue valids off every gate enable, and then there
+# is nothing to hold.
 set issue_valids {iss_s0_valid iss_s1_valid}
 set issue_gates [gates_fed_by $issue_valids 10]
-if {[llength $issue_gates] == 0} {
-    error "place: no clock gate found behind the issue valids"
+if {[llength $issue_gates] > 0} {
+    hold_beside_pins $issue_gates $issue_valids
+} else {
+    puts "place: no clock gate behind the issue valids"
 }
-hold_beside_pins $issue_gates $issue_valids
 
 # Ports are timed against the latency that the clock tree will have.
 global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
