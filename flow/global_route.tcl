@@ -22,7 +22,10 @@ stage_report "global route: routed"
 
 # Repair on the routed wires
 global_route -start_incremental
+# Hold misses that the routes bring are mended first: a setup repair that
+# costs any hold slack is taken back whole, even where hold missed before.
 repair_design
+repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
