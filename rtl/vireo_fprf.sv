@@ -218,11 +218,12 @@ module vireo_fprf #(
   logic write_path_clk;
   logic table_clk;
   logic write_pending;
+  logic exponent_held;
 
   // No pin enters a coarse enable. The LRB stays on while a transfer could be accepted, and the issue and result
   // capture gates hang from clk itself, because they take the valid pins in the same cycle.
   assign write_pending = (|result_valid) | lrb_any;
-  assign exponent_enable = rst | cg_override[0] | write_pending;
+  assign exponent_enable = rst | cg_override[0] | write_pending | exponent_held;
   assign lrb_enable = rst | cg_override[1] | lrb_any | accept_ready;
   assign pipe_enable = rst | cg_override[2] | (|r_valid) | skid_full | stages_busy;
   assign write_path_enable = rst | cg_override[3] | (|result_valid);
@@ -307,23 +308,25 @@ module vireo_fprf #(
   );
 
   vireo_fprf_bank_select u_bank_select (
-    .clk          (table_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .port_valid   (port_valid),
-    .write_select (write_select),
-    .read_address (read_address),
-    .bank         (bank)
+    .clk            (table_clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .write_possible (write_pending),
+    .write_select   (write_select),
+    .read_address   (read_address),
+    .bank           (bank)
   );
 
   vireo_fprf_exponent u_exponent (
-    .clk          (exponent_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .write_select (write_select),
-    .write_value  ({port_data[1][81:64], port_data[0][81:64]}),
-    .read_address (m_address),
-    .read_value   (sign_exponent)
+    .clk           (exponent_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_valid   (port_valid),
+    .write_address (port_address),
+    .write_value   ({port_data[1][81:64], port_data[0][81:64]}),
+    .read_address  (m_address),
+    .read_value    (sign_exponent),
+    .write_held    (exponent_held)
   );
 
   // Operand path

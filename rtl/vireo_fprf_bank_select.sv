@@ -3,7 +3,7 @@ module vireo_fprf_bank_select (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic [1:0]           port_valid,
+  input  logic                 write_possible,
   input  logic [1:0][127:2]    write_select,
   input  logic [5:0][6:0]      read_address,
   output logic [5:0]           bank
@@ -14,7 +14,8 @@ module vireo_fprf_bank_select (
   logic [127:2] bank_table;
   logic [127:0] bank_view;
 
-  assign table_enable = rst | (|port_valid);
+  // The gate opens whenever a write could come, which keeps the late drain choice off it
+  assign table_enable = rst | write_possible;
 
   vireo_fprf_cg u_gate (
     .clk         (clk),

@@ -93,10 +93,13 @@ module vireo_fprf_lrb #(
 
   // Cancels
   // A result cancels the halves to its register in the cycle after its capture. The compares are made against
-  // the result pins in the capture cycle and registered, so the drain choice starts from flops. The halves that
-  // arrive with the result are compared pin to pin, and newest marks the entry that they went into.
-  logic [HALVES-1:0] stored_hit;
-  logic [HALVES-1:0] stored_hit_next;
+  // the result pins in the capture cycle and registered in two parts like the arrival compares, so the drain
+  // choice starts from flops. The halves that arrive with the result are compared pin to pin, and newest marks
+  // the entry that they went into.
+  logic [HALVES-1:0][1:0] stored_upper;
+  logic [HALVES-1:0][1:0] stored_upper_next;
+  logic [HALVES-1:0][1:0] stored_lower;
+  logic [HALVES-1:0][1:0] stored_lower_next;
   logic [1:0][1:0] arriving_upper;
   logic [1:0][1:0] arriving_upper_next;
   logic [1:0][1:0] arriving_lower;
@@ -119,18 +122,22 @@ module vireo_fprf_lrb #(
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_cancel
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic result_match;
+      logic stored_hit;
 
-      assign result_match = (res_valid[0] & (half_target[2*e+h] == res_dst[0]))
-                          | (res_valid[1] & (half_target[2*e+h] == res_dst[1]));
-      assign stored_hit_next[2*e+h] = capture & result_match;
+      for (genvar w = 0; w < 2; w++) begin : g_result
+        assign stored_upper_next[2*e+h][w] = capture & res_valid[w] & (half_target[2*e+h][6:4] == res_dst[w][6:4]);
+        assign stored_lower_next[2*e+h][w] = (half_target[2*e+h][3:0] == res_dst[w][3:0]);
+      end
+
+      assign stored_hit = (stored_upper[2*e+h][0] & stored_lower[2*e+h][0])
+                        | (stored_upper[2*e+h][1] & stored_lower[2*e+h][1]);
 
       for (genvar a = 0; a < 2; a++) begin : g_arrival
         assign arrival_upper_next[2*e+h][a] = !load_entry[e] & l2_valid[a]
                                             & (half_target[2*e+h][6:4] == l2_target[a][6:4]);
         assign arrival_lower_next[2*e+h][a] = (half_target[2*e+h][3:0] == l2_target[a][3:0]);
       end
-      assign result_hit[2*e+h] = newest[e] ? arriving_hit[h] : stored_hit[2*e+h];
+      assign result_hit[2*e+h] = newest[e] ? arriving_hit[h] : stored_hit;
       assign candidate[2*e+h] = live[2*e+h] & !result_hit[2*e+h];
     end
   end
@@ -260,7 +267,7 @@ module vireo_fprf_lrb #(
     if (rst) begin
       live_held <= '0;
       arrival_upper <= '0;
-      stored_hit <= '0;
+      stored_upper <= '0;
       arriving_upper <= '0;
       same_upper <= 1'b0;
       newest <= '0;
@@ -269,7 +276,7 @@ module vireo_fprf_lrb #(
     end else begin
       live_held <= live_next;
       arrival_upper <= arrival_upper_next;
-      stored_hit <= stored_hit_next;
+      stored_upper <= stored_upper_next;
       arriving_upper <= arriving_upper_next;
       same_upper <= same_upper_next;
       newest <= load_entry;
@@ -277,6 +284,7 @@ module vireo_fprf_lrb #(
       kept <= occupied_settled;
     end
     arrival_lower <= arrival_lower_next;
+    stored_lower <= stored_lower_next;
     arriving_lower <= arriving_lower_next;
     same_lower <= same_lower_next;
   end

@@ -63,9 +63,10 @@ module vireo_fprf_pending (
     logic sources12_hit;
     logic target_hit;
 
-    assign source0_hit = (r_op[s] != LOAD) & pending_view[r_source[s][0]];
-    assign sources12_hit = (r_op[s] == FMA) & (pending_view[r_source[s][1]] | pending_view[r_source[s][2]]);
-    assign target_hit = (r_op[s] != STORE) & pending_view[r_target[s]];
+    assign source0_hit = (r_op[s] != LOAD) & lookup(pending_view, r_source[s][0]);
+    assign sources12_hit = (r_op[s] == FMA)
+                         & (lookup(pending_view, r_source[s][1]) | lookup(pending_view, r_source[s][2]));
+    assign target_hit = (r_op[s] != STORE) & lookup(pending_view, r_target[s]);
     assign waits[s] = r_valid[s] & (source0_hit | sources12_hit | target_hit);
     assign load[s] = r_valid[s] & r_op[s][1];
   end
@@ -131,5 +132,16 @@ module vireo_fprf_pending (
     end
     arrived_target <= l2_target;
   end
+
+  // Table lookup as two flat levels, by the low four bits inside each group of 16 and then by the group, so that the
+  // late renamed address meets no chain of muxes
+  function automatic logic lookup(input logic [127:0] bits, input logic [6:0] address);
+    logic [7:0] group;
+    lookup = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group[g] = bits[{3'(g), address[3:0]}];
+      lookup = lookup | ((address[6:4] == 3'(g)) & group[g]);
+    end
+  endfunction
 
 endmodule
