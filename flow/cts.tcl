@@ -114,7 +114,7 @@ foreach iterm $macro_clock_pins {
 }
 set leaf_master BUFx6f_ASAP7_75t_L
 set root_master BUFx12_ASAP7_75t_L
-set root_net [add_net macro_clock_root]
+set root_net [add_net macro_clock_trunk]
 set leaves {}
 set index 0
 dict for {key iterms} $channels {
