@@ -8,6 +8,32 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/stage_report.tcl
 
+# No drops onto the macro pins from above
+# Wires that cross a macro on M6 and drop to its pins at the edge jam there,
+# at a pitch of three M4 tracks a pin. V5 is closed to signals on a strip
+# along each pin edge, so the drops land in the channel and the wires
+# enter the pins on M4. The strips go again once the route is done.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip 1.0
+set standing [$block getObstructions]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set region [list $x_min $y_min [expr {$x_min + $strip}] $y_max]
+    } else {
+        set region [list [expr {$x_max - $strip}] $y_min $x_max $y_max]
+    }
+    create_obstruction -region $region -layer V5 -except_pg
+}
+
 # Route
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
@@ -15,7 +41,7 @@ detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 # The router stops where markers sit at fixed pins and straps. Each round
 # of mending reroutes the wires around them.
 set markers [finish_route]
-for {set round 1} {$round < 3 && $markers > 0} {incr round} {
+for {set round 1} {$round < 6 && $markers > 0} {incr round} {
     set left [finish_route]
     if {$left >= $markers} {
         set markers $left
@@ -23,7 +49,15 @@ for {set round 1} {$round < 3 && $markers > 0} {incr round} {
     }
     set markers $left
 }
+foreach obstruction [$block getObstructions] {
+    if {[lsearch -exact $standing $obstruction] < 0} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 detailed_route -check_only -output_drc $::env(DRC_REPORT)
+set handle [open $::env(DRC_REPORT)]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 puts "route: $markers router violations"
 
 # Checkpoint
