@@ -26,6 +26,7 @@ module vireo_fprf_link #(
 
   logic ready;
   logic credit;
+  logic credit_returned;
   logic was_up;
   logic seen_down;
   logic link_up;
@@ -33,9 +34,10 @@ module vireo_fprf_link #(
   logic returned;
 
   // Both outputs drop in the first cycle of the synchronized reset, before their flops have seen it. The credit
-  // flop leaves out l2_link_up, which comes in through a flop of its own, so the pin meets no logic before it.
+  // flops leave out l2_link_up, which comes in through a flop of its own, and a credit returned for a transfer
+  // dropped in a BIST run has a flop of its own, so the pins meet almost no logic before them.
   assign l2_ready = ready & !rst;
-  assign l2_credit = credit & was_up & !rst;
+  assign l2_credit = (credit | credit_returned) & was_up & !rst;
 
   // The pin-free terms are given out apart, for the logic that meets l2_link_up late in the cycle
   assign transfer = |l2_valid;
@@ -48,15 +50,15 @@ module vireo_fprf_link #(
   assign returned = run & transfer;
 
   // Owed count and credit
-  // The pins only pick among values ready early, l2_link_up last.
+  // The owed count is held as owed plus extra. When a returned transfer takes the credit that the count would
+  // have sent, extra keeps the one that stays owed, so only l2_link_up picks among early values here.
   logic [COUNT_BITS-1:0] freed_count;
   logic [COUNT_BITS-1:0] free_count;
   logic [COUNT_BITS-1:0] owed;
+  logic extra;
   logic [COUNT_BITS-1:0] base;
   logic base_any;
-  logic credit_next;
   logic [COUNT_BITS-1:0] base_less;
-  logic [COUNT_BITS-1:0] owed_up;
   logic [COUNT_BITS-1:0] owed_next;
 
   always_comb begin
@@ -68,12 +70,10 @@ module vireo_fprf_link #(
     end
   end
 
-  assign base = owed + freed_count;
+  assign base = owed + freed_count + COUNT_BITS'(extra);
   assign base_any = (base != '0);
   assign base_less = base_any ? (base - COUNT_BITS'(1)) : '0;
-  assign credit_next = link_ready & (base_any | returned);
-  assign owed_up = returned ? base : base_less;
-  assign owed_next = link_up ? owed_up : free_count;
+  assign owed_next = link_up ? base_less : free_count;
 
   // Link state, ungated
   // While the link is down nothing is accepted, so the settled occupancy is the one after the edge.
@@ -82,14 +82,18 @@ module vireo_fprf_link #(
       ready <= 1'b0;
       seen_down <= 1'b0;
       credit <= 1'b0;
+      credit_returned <= 1'b0;
       was_up <= 1'b0;
       owed <= '0;
+      extra <= 1'b0;
       dropped_transfer <= 1'b0;
     end else begin
       ready <= 1'b1;
       seen_down <= seen_down | (ready & !l2_link_up);
-      credit <= credit_next;
+      credit <= link_ready & base_any;
+      credit_returned <= link_ready & returned;
       was_up <= l2_link_up;
+      extra <= link_up & returned & base_any;
       dropped_transfer <= dropped_transfer | (transfer & !accept) | (run & (|res_valid));
       owed <= owed_next;
     end

@@ -23,6 +23,7 @@ var
   credit: boolean;
   seen_down: boolean;
   owed: count_t;
+  late_frees: count_t;         -- entries freed by a newer half's cancel, counted one cycle later
   lrb: array [entry_t] of entry_r;
 
   -- sender side
@@ -82,6 +83,7 @@ begin
   credit := false;
   seen_down := false;
   owed := 0;
+  late_frees := 0;
   for i: entry_t do
     clear_entry(i);
   end;
@@ -93,11 +95,13 @@ end;
 
 -- One clk cycle. The parameters are the environment's choices in that cycle: the next value of
 -- the block's synchronized reset, a sender reset, what the sender puts on the link, whether the
--- sender raises or drops l2_link_up now, and how many halves of each entry are written or cancelled.
+-- sender raises or drops l2_link_up now, how many halves of each entry are written or cancelled, and
+-- whether those frees come from the cancels of an accepted transfer's halves, which count one cycle later.
 ruleset next_rst: boolean; sender_reset: boolean; send: 0..2; go_up: boolean; drop_now: boolean;
-        pattern: 0..PATTERNS-1 do
+        pattern: 0..PATTERNS-1; by_arrival: boolean do
 rule "cycle"
   pattern_fits(pattern)
+  & (!by_arrival | send > 0)
   & (send = 0 | (sender = SENDER_UP & sender_credits > 0) | (sender = SENDER_DOWN & sender_old))
   & (!go_up | (sender = SENDER_DOWN & ready & !sender_reset))
   & (!drop_now | (sender = SENDER_UP & (!ready | sender_lag)))
@@ -112,8 +116,9 @@ var
   accepted: boolean;
   was_free: array [entry_t] of boolean;
   frees: count_t;
+  late_next: count_t;
   placed: boolean;
-  total: 0..2*DEPTH;
+  total: 0..3*DEPTH;
 begin
   ready_now := ready;
   credit_now := credit;
@@ -153,10 +158,17 @@ begin
     assert placed "transfer overruns the LRB";
   end;
 
+  -- Frees by an arrival cancel wait one cycle, and only an accepted transfer cancels
+  late_next := 0;
+  if by_arrival & accepted then
+    late_next := frees;
+    frees := 0;
+  end;
+
   -- Owed credits and l2_credit
   if link & !rst then
     if OWED_COUNT then
-      total := owed + frees;
+      total := owed + frees + late_frees;
       credit := total > 0;
       if credit then
         owed := total - 1;
@@ -164,12 +176,14 @@ begin
         owed := total;
       end;
     else
-      credit := frees > 0;
+      credit := frees + late_frees > 0;
       owed := 0;
     end;
+    late_frees := late_next;
   else
     credit := false;
     owed := DEPTH - occupied();
+    late_frees := 0;
   end;
   seen_down := seen_down | (ready_now & !link_out);
   ready := !rst;
@@ -180,6 +194,7 @@ begin
       clear_entry(i);
     end;
     owed := 0;
+    late_frees := 0;
     credit := false;
     seen_down := false;
   end;
@@ -221,7 +236,7 @@ end;
 
 invariant "credits conserved while the link is up"
   (ready & sender = SENDER_UP & seen_down & !rst)
-  -> sender_credits + (credit ? 1 : 0) + owed + occupied() = DEPTH;
+  -> sender_credits + (credit ? 1 : 0) + owed + late_frees + occupied() = DEPTH;
 
 liveness "every credit returns to the sender"
   ready & sender = SENDER_UP & seen_down & !rst & sender_credits = DEPTH;
