@@ -253,6 +253,9 @@ module vireo_fprf_tb;
   pipe_t pipe_q1 [$];
   result_t inject_q [$];
   result_t [1:0] force_res;
+  logic [1:0][6:0] junk_dst;
+  logic [1:0] junk_on;
+  logic knob_junk;
   logic [1:0] res_from_pipe;
 
   // L2 sender
@@ -264,6 +267,7 @@ module vireo_fprf_tb;
   int sender_hold_tgt;
   half_t [1:0] sender_direct;
   logic sender_direct_on;
+  logic sender_rogue;
   logic sample_ready;
   logic sample_credit;
   longint pairs_sent;
@@ -998,8 +1002,15 @@ module vireo_fprf_tb;
         if (xfer[0].valid && xfer[1].valid) pairs_sent++;
         halves_sent += int'(xfer[0].valid) + int'(xfer[1].valid);
       end
+    end else if (sender_rogue) begin
+      xfer = sender_direct;
+      sender_direct_on = 1'b0;
+      sender_rogue = 1'b0;
     end else if (sender_direct_on && !sender_up) begin
       sender_direct_on = 1'b0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (!xfer[h].valid && knob_junk) xfer[h] = {1'b0, 7'($urandom()), random82()};
     end
     l2_half = xfer;
     l2_link_up = sender_up;
@@ -1061,6 +1072,13 @@ module vireo_fprf_tb;
       end else if (!res[w].valid && chance(knob_inject_pct[w])) begin
         res[w] = {1'b1, 7'(pick_inject_dst()), random82()};
         if (res[w].dst < 2) res[w].valid = 1'b0;
+      end
+      // An invalid slot may carry any register and value
+      if (!res[w].valid && junk_on[w]) begin
+        res[w] = {1'b0, junk_dst[w], random82()};
+        junk_on[w] = 1'b0;
+      end else if (!res[w].valid && knob_junk) begin
+        res[w] = {1'b0, 7'($urandom()), random82()};
       end
     end
     result = res;
@@ -1230,6 +1248,9 @@ module vireo_fprf_tb;
     dispatch_reset();
     inject_q.delete();
     force_res = '0;
+    junk_dst = '0;
+    junk_on = '0;
+    knob_junk = 1'b0;
     res_from_pipe = '0;
     sender_q.delete();
     sender_up = 1'b0;
@@ -1239,6 +1260,7 @@ module vireo_fprf_tb;
     sender_hold_tgt = -1;
     sender_direct = '0;
     sender_direct_on = 1'b0;
+    sender_rogue = 1'b0;
     sample_ready = 1'b0;
     sample_credit = 1'b0;
     pairs_sent = 0;

@@ -21,6 +21,7 @@
     knob_inject_pct[1] = 15;
     knob_lat_min = 2;
     knob_lat_max = 24;
+    knob_junk = 1'b1;
     set_traffic(80, 80, 6, 2, 2, 2);
   endtask
 
@@ -452,6 +453,7 @@
   task automatic lrb_directed();
     quiesce();
     preload(32, 127);
+    knob_junk = 1'b1;
 
     step("Two single halves freed by both ports in one cycle");
     ports_busy(1'b1);
@@ -567,6 +569,58 @@
         quiesce();
         expect_credits_home("halves against halves");
       end
+    end
+
+    // The buffer is full of pairs, and each cycle one result slot cancels the even half of an entry and the other
+    // slot the odd half, then the other way round. In the last two rounds one slot is invalid but names a half of
+    // the other parity, which its free port drains last.
+    step("Results on both slots cancel the halves of every entry, and an invalid slot cancels nothing");
+    for (int round = 0; round < 4; round++) begin
+      ports_busy(1'b1);
+      knob_inject_lo = 2;
+      knob_inject_hi = 3;
+      cycles(2);
+      for (int k = 0; k < depth; k++) send_with_credit(32 + 4 * k, random82(), 33 + 4 * k, random82());
+      if (round >= 2) knob_inject_pct[3 - round] = 0;
+      for (int k = 0; k < depth; k++) begin
+        @(posedge clk);
+        if (round < 2) begin
+          force_res[round] = {1'b1, 7'(32 + 4 * k), random82()};
+          force_res[1 - round] = {1'b1, 7'(33 + 4 * k), random82()};
+        end else begin
+          junk_dst[3 - round] = 7'(32 + 4 * k + round - 2);
+          junk_on[3 - round] = 1'b1;
+        end
+      end
+      cycles(2);
+      ports_busy(1'b0);
+      for (int k = 0; k < depth; k++) push_group(store(32 + 4 * k), store(33 + 4 * k));
+      wait_directed();
+      quiesce();
+      expect_credits_home("result cancels over the whole buffer");
+    end
+
+    // The entry that a dropped transfer would have taken moves up as older entries wait
+    step("A transfer while the link is down is dropped, takes no entry and writes nothing");
+    for (int waiting = 0; waiting < depth; waiting++) begin
+      ports_busy(1'b1);
+      cycles(2);
+      for (int k = 0; k < waiting; k++) send_with_credit(32 + 4 * k, random82(), 33 + 4 * k, random82());
+      @(posedge clk);
+      sender_reset = 1'b1;
+      cycles(3);
+      sender_direct = '0;
+      sender_direct[0] = {1'b1, 7'(80 + 2 * (waiting % 4)), random82()};
+      sender_direct[1] = {1'b1, 7'(81 + 2 * (waiting % 4)), random82()};
+      sender_rogue = 1'b1;
+      cycles(3);
+      ports_busy(1'b0);
+      sender_reset = 1'b0;
+      cycles(2);
+      push_group(store(80 + 2 * (waiting % 4)), store(81 + 2 * (waiting % 4)));
+      wait_directed();
+      quiesce();
+      expect_credits_home("transfer with the link down");
     end
 
     step("Entries freed while the sender is in reset and as the link comes back");
