@@ -71,7 +71,8 @@ module vireo_fprf_link #(
   end
 
   assign base = owed + freed_count + COUNT_BITS'(extra);
-  assign base_any = (base != '0);
+  // Whether anything is owed needs no sum
+  assign base_any = (owed != '0) | extra | (|freed);
   assign base_less = base_any ? (base - COUNT_BITS'(1)) : '0;
   assign owed_next = link_up ? base_less : free_count;
 

@@ -94,8 +94,9 @@ module vireo_fprf_read_port #(
   end
 
   // Value pick
-  // f0 has no select and falls out of the AND-OR as zero. The array read of the sign and exponent now includes
-  // the writes of the edge that ended the read stage, which are exactly those the result and LRB selects cover.
+  // f0 has no select and falls out of the AND-OR as zero. The sign and exponent array is written one edge after
+  // the macros, so here it holds every write chosen before the read stage. The writes chosen in the read stage are
+  // exactly those that the result and LRB selects cover.
   logic [81:0] one_value;
   logic [81:0] half_value;
   logic [81:0] early_value;

@@ -80,8 +80,8 @@ module vireo_fprf_write (
     assign port_address[w] = valid ? dst : drain_target[w];
     assign port_data[w] = valid ? data : drain_data[w];
 
-    // A drain only takes a port that has no result, so the two decodes never meet. Decoding the drained target
-    // apart keeps the port mux off the late path into the exponent gates.
+    // Bank-select decode
+    // A drain only takes a port that has no result, so the two decodes never meet.
     for (genvar i = 2; i < 128; i++) begin : g_decode
       assign write_select[w][i] = (valid & (dst == 7'(i))) | (drain_valid[w] & (drain_target[w] == 7'(i)));
     end
