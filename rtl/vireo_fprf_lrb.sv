@@ -33,29 +33,33 @@ module vireo_fprf_lrb #(
   localparam int HALVES = 2 * LRB_DEPTH;
 
   // Live halves
-  // The late pin compares are registered in two parts, the upper three and the lower four bits, and applied one
-  // cycle on. live_held takes the valids of the newest entry and keeps the halves that the transfer of the last
-  // edge cancels, both whether or not it was accepted, and live is what every other part sees. This keeps
-  // l2_link_up down to a single flop here and the target pins down to one level of compare.
+  // The L2 pins go into flops as they are, or through one level of compare, and are applied one cycle on. The
+  // target compares are registered in two parts, the upper three and the lower four bits. The newest entry's
+  // halves come from the held valids, and live_held keeps the halves that the transfer of the last edge cancels
+  // whether or not it was accepted. live is what every other part sees.
   logic [HALVES-1:0] live_held;
   logic [HALVES-1:0][1:0] arrival_upper;
   logic [HALVES-1:0][1:0] arrival_lower;
   logic [LRB_DEPTH-1:0] newest;
   logic accepted;
+  logic [1:0] arrived_valid;
   logic same_upper;
   logic same_lower;
+  logic [1:0] newest_live;
   logic [HALVES-1:0] live;
   logic [LRB_DEPTH-1:0] occupied;
+
+  // Half 0 is dead on arrival when half 1 names the same register, because half 1 stands
+  assign newest_live[0] = accepted & arrived_valid[0] & !(same_upper & same_lower);
+  assign newest_live[1] = accepted & arrived_valid[1];
 
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_effective
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic cancelled;
-      logic newest_dead;
 
-      assign cancelled = accepted & ((arrival_upper[2*e+h][0] & arrival_lower[2*e+h][0])
-                                   | (arrival_upper[2*e+h][1] & arrival_lower[2*e+h][1]));
-      assign newest_dead = newest[e] & (!accepted | ((h == 0) & same_upper & same_lower));
-      assign live[2*e+h] = live_held[2*e+h] & !cancelled & !newest_dead;
+      assign cancelled = accepted & ((arrived_valid[0] & arrival_upper[2*e+h][0] & arrival_lower[2*e+h][0])
+                                   | (arrived_valid[1] & arrival_upper[2*e+h][1] & arrival_lower[2*e+h][1]));
+      assign live[2*e+h] = newest[e] ? newest_live[h] : (live_held[2*e+h] & !cancelled);
     end
   end
 
@@ -80,11 +84,11 @@ module vireo_fprf_lrb #(
   end
 
   // The lowest free entry is loaded, ordered as newest and compared as arriving in every cycle that a transfer
-  // could be accepted. Only its live bits take the L2 valids, and a free entry's order and hits are never used.
+  // could be accepted. Only the held valids say whether it took one, and a free entry's order and hits are never
+  // used.
   assign load_entry = {LRB_DEPTH{accept_ready}} & allocate;
 
-  // Halves of the arriving transfer
-  // Half 0 is dead on arrival when half 1 names the same register, because half 1 stands.
+  // Halves of the arriving transfer compared with each other
   logic same_upper_next;
   logic same_lower_next;
 
@@ -133,8 +137,7 @@ module vireo_fprf_lrb #(
                         | (stored_upper[2*e+h][1] & stored_lower[2*e+h][1]);
 
       for (genvar a = 0; a < 2; a++) begin : g_arrival
-        assign arrival_upper_next[2*e+h][a] = !load_entry[e] & l2_valid[a]
-                                            & (half_target[2*e+h][6:4] == l2_target[a][6:4]);
+        assign arrival_upper_next[2*e+h][a] = !load_entry[e] & (half_target[2*e+h][6:4] == l2_target[a][6:4]);
         assign arrival_lower_next[2*e+h][a] = (half_target[2*e+h][3:0] == l2_target[a][3:0]);
       end
       assign result_hit[2*e+h] = newest[e] ? arriving_hit[h] : stored_hit;
@@ -252,7 +255,7 @@ module vireo_fprf_lrb #(
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_live
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign settled[2*e+h] = live[2*e+h] & !(drain_select[0][2*e+h] | drain_select[1][2*e+h] | result_hit[2*e+h]);
-      assign live_next[2*e+h] = load_entry[e] ? l2_valid[h] : settled[2*e+h];
+      assign live_next[2*e+h] = settled[2*e+h];
     end
 
     assign occupied_settled[e] = settled[2*e] | settled[2*e+1];
@@ -272,6 +275,7 @@ module vireo_fprf_lrb #(
       same_upper <= 1'b0;
       newest <= '0;
       accepted <= 1'b0;
+      arrived_valid <= '0;
       kept <= '0;
     end else begin
       live_held <= live_next;
@@ -281,6 +285,7 @@ module vireo_fprf_lrb #(
       same_upper <= same_upper_next;
       newest <= load_entry;
       accepted <= accept;
+      arrived_valid <= l2_valid;
       kept <= occupied_settled;
     end
     arrival_lower <= arrival_lower_next;
@@ -289,12 +294,25 @@ module vireo_fprf_lrb #(
     same_lower <= same_lower_next;
   end
 
-  // Entry storage, one gate per entry
+  // Entry storage, gated per entry
+  // The targets reach the entry one edge after the data, from a register of their own, so each target pin drives
+  // one flop besides its compares. In the cycle between, the newest entry's targets come from that register.
+  logic [1:0][6:0] arrived_target;
+
+  always_ff @(posedge control_clk) begin
+    arrived_target <= l2_target;
+  end
+
   for (genvar e = 0; e < LRB_DEPTH; e++) begin : g_store
     logic store_enable;
     logic store_clk;
+    logic target_enable;
+    logic target_clk;
+    logic [1:0][6:0] target;
+    logic [1:0][81:0] data;
 
     assign store_enable = rst | load_entry[e];
+    assign target_enable = rst | (newest[e] & accepted);
 
     vireo_fprf_cg u_gate (
       .clk         (clk),
@@ -303,16 +321,23 @@ module vireo_fprf_lrb #(
       .gclk        (store_clk)
     );
 
-    logic [1:0][6:0] target;
-    logic [1:0][81:0] data;
+    vireo_fprf_cg u_target_gate (
+      .clk         (clk),
+      .enable      (target_enable),
+      .test_enable (scan_en),
+      .gclk        (target_clk)
+    );
 
     always_ff @(posedge store_clk) begin
-      target <= l2_target;
       data <= l2_data;
     end
 
-    assign half_target[2*e] = target[0];
-    assign half_target[2*e+1] = target[1];
+    always_ff @(posedge target_clk) begin
+      target <= arrived_target;
+    end
+
+    assign half_target[2*e] = newest[e] ? arrived_target[0] : target[0];
+    assign half_target[2*e+1] = newest[e] ? arrived_target[1] : target[1];
     assign half_data[2*e] = data[0];
     assign half_data[2*e+1] = data[1];
   end
