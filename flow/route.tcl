@@ -38,17 +38,42 @@ foreach inst [$block getInsts] {
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
 # Markers left by the router
-# The router stops where markers sit at fixed pins and straps. Each round
-# of mending reroutes the wires around them.
-set markers [finish_route]
-for {set round 1} {$round < 6 && $markers > 0} {incr round} {
-    set left [finish_route]
-    if {$left >= $markers} {
+# The router stops where markers sit at fixed pins and straps. Rounds of
+# mending reroute the wires around them, and a further route goes on from
+# the wires that stand, which closed the last few in trials.
+proc mend {} {
+    set markers [finish_route]
+    for {set round 1} {$round < 6 && $markers > 0} {incr round} {
+        set left [finish_route]
+        if {$left >= $markers} {
+            return $left
+        }
         set markers $left
-        break
     }
-    set markers $left
+    return $markers
 }
+set markers [mend]
+for {set pass 0} {$pass < 2 && $markers > 0} {incr pass} {
+    puts "route: $markers markers left, routing on"
+    detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+    set markers [mend]
+}
+
+# Timing on extracted wires
+# Short scan and input paths that met hold on the global routes can miss it
+# once extracted. The repair routes its changes and extracts again.
+set rules $platform_dir/rcx_patterns.rules
+set_wire_rc -clock -layer M5
+if {$markers == 0} {
+    extract_parasitics -ext_model_file $rules
+    stage_report "route: routed"
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set markers [mend]
+} else {
+    puts "route: no repair on extracted wires, $markers markers left"
+}
+
 foreach obstruction [$block getObstructions] {
     if {[lsearch -exact $standing $obstruction] < 0} {
         odb::dbObstruction_destroy $obstruction
@@ -69,11 +94,11 @@ report_design_area
 
 # The extractor refuses a layout with shorts. The figures then come from
 # the global routes, and the stage line says so.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
     puts "route: extraction refused ($message), figures from global-route estimates"
     estimate_parasitics -global_routing
     set parasitics estimated
 } else {
     set parasitics extracted
 }
-stage_report "route: $parasitics"
+stage_report "route: repaired, $parasitics"
