@@ -23,21 +23,15 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_NETLIST)
 report_design_area
 
 # Final timing on extracted wires
-set_wire_rc -clock -layer M5
-# The extractor refuses a layout with shorts. The figures then come from
-# the global routes, and the stage line says so.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-    puts "finish: extraction refused ($message), figures from global-route estimates"
-    estimate_parasitics -global_routing
-    set parasitics estimated
-} else {
-    set parasitics extracted
-}
-stage_report "finish: $parasitics"
+set rules $platform_dir/rcx_patterns.rules
+# Extracted wires go to the timer only with -for_timing; a plain
+# extraction leaves every net unannotated.
+extract_parasitics -for_timing -ext_model_file $rules
+stage_report "finish: extracted"
 
 set report $::env(TIMING_REPORT)
 set handle [open $report w]
-puts $handle "Final layout, $parasitics wires, setup at SS and hold at FF"
+puts $handle "Final layout on extracted wires, setup at SS and hold at FF"
 close $handle
 report_tns >> $report
 report_wns >> $report

@@ -65,9 +65,9 @@ for {set pass 0} {$pass < 2 && $markers > 0} {incr pass} {
 set rules $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer M5
 if {$markers == 0} {
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -for_timing -ext_model_file $rules
     stage_report "route: routed"
-    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    repair_routed_timing -extract_args [list -ext_model_file $rules -for_timing] \
         -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
     set markers [mend]
 } else {
@@ -92,13 +92,7 @@ write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
 report_design_area
 
-# The extractor refuses a layout with shorts. The figures then come from
-# the global routes, and the stage line says so.
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    puts "route: extraction refused ($message), figures from global-route estimates"
-    estimate_parasitics -global_routing
-    set parasitics estimated
-} else {
-    set parasitics extracted
-}
-stage_report "route: repaired, $parasitics"
+# Extracted wires go to the timer only with -for_timing; a plain
+# extraction leaves every net unannotated.
+extract_parasitics -for_timing -ext_model_file $rules
+stage_report "route: repaired, extracted"
