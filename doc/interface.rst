@@ -171,10 +171,11 @@ or targets is pending in r, or while it holds a LOAD or LOADPAIR and the link
 is not up in r (see L2 credit link). A group with both valids low is never
 blocked.
 
-``iss_stall`` is high in cycle k + 1 exactly when, in cycle k, the group in
-the read stage was blocked, a BIST drained or ran, or the core was in reset.
-The group presented in the first blocked cycle is still taken and waits in
-the skid register.
+``iss_stall`` is high in every cycle in which the core reset is active (see
+Resets) and in the first cycle after it. Otherwise it is high in cycle
+k + 1 exactly when, in cycle k, the group in the read stage was blocked or a
+BIST drained or ran. The group presented in the first blocked cycle is still
+taken and waits in the skid register.
 
 Bubble rule. While the group in the read stage is blocked, the group
 presented in that cycle goes into the skid register even when both its valids
@@ -236,22 +237,33 @@ It is accepted exactly when the link is up in that cycle and no BIST runs.
 An accepted transfer takes one LRB entry at the end of its cycle. A half
 with its valid low is done on arrival. A half to f0 or f1 is drained like
 any other half and writes nothing. A transfer that is not accepted is
-dropped, and BIST_STATUS records it unless the core is in reset.
+dropped. It takes no entry, writes nothing and returns no credit, except in
+a BIST run (below), and BIST_STATUS records it unless the core is in reset.
 
 The link is up in cycle k when ``l2_ready`` and ``l2_link_up`` are both high
 in k, and in some earlier cycle since the core's reset ``l2_ready`` was high
 while ``l2_link_up`` was low. This seen-down condition keeps a sender that
 never noticed a reset of the block from being counted up.
 
-An entry is freed at the end of the cycle in which its last live half is
-written or cancelled, so never before the end of the cycle after it arrived.
-The block keeps a count of owed credits.
+An entry is freed when its last live half is written or cancelled, so never
+before the end of the cycle after it arrived. The frees of cycle k, which
+feed the credit count, are these:
+
+* every entry whose last live half is written, or cancelled by a result, at
+  the end of k;
+* every entry whose last live half was cancelled by a newer half that
+  arrived in k - 1.
+
+An entry cancelled by a half that arrives in k can take a new transfer from
+k + 1, but it counts among the frees of k + 1, so its credit shows in k + 2
+at the earliest. The block keeps a count of owed credits.
 
 * When the link is up in k, ``l2_credit`` is high in k + 1 exactly when the
-  owed count plus the entries freed at the end of k is above zero, and that
-  sum less the credit sent is the owed count in k + 1.
+  owed count plus the frees of k is above zero, and that sum less the
+  credit sent is the owed count in k + 1.
 * When the link is not up in k, ``l2_credit`` is low in k + 1 and the owed
-  count in k + 1 is the number of free entries after the edge ending k.
+  count in k + 1 is the number of free entries after the edge ending k. An
+  entry cancelled by a half that arrived in k - 1 is among them.
 * A transfer dropped during a BIST run adds one to the owed count, because
   the sender spent a credit on it.
 
@@ -261,10 +273,11 @@ c + 2. The sender counts ``l2_credit`` only in cycles in which it drives
 without a credit. A transfer with no free entry breaks the protocol, and the
 block's state after it is unspecified.
 
-Handshake. ``l2_ready`` is a flop, high from line 3 after the release of
-``rst_n`` (see Resets). The sender drops ``l2_link_up`` while ``l2_ready``
-is low, keeps it low until it has discarded every request and return made
-before, and raises it only in a cycle after it has seen ``l2_ready`` high.
+Handshake. ``l2_ready`` is low in every cycle of the core reset and high
+from line 3 after its release (see Resets). The sender drops ``l2_link_up``
+while ``l2_ready`` is low, keeps it low until it has discarded every request
+and return made before, and raises it only in a cycle after it has seen
+``l2_ready`` high.
 The same rules hold whether the two ends are reset together, with skew, or
 alone.
 
@@ -275,22 +288,30 @@ The registers whose loads were lost read unspecified values until written.
 LOAD and LOADPAIR groups wait in the read stage until the link is up again,
 other groups go on.
 
-Example with ``LRB_DEPTH`` = 8, cycles counted from the release of
+Example with ``LRB_DEPTH`` = 10, cycles counted from the release of
 ``rst_n`` as in Resets.
 
 ===== ========= ============ ========== ===================================
 Cycle l2_ready  l2_link_up   l2_credit  Event
 ===== ========= ============ ========== ===================================
-3     1         0            0          link seen down, owed set to 8
+3     1         0            0          link seen down, owed set to 10
 4     1         1            0          link up
-5     1         1            1          first of eight credits
-12    1         1            1          eighth credit, owed reaches 0
-13    1         1            0
+5     1         1            1          first of ten credits
+14    1         1            1          tenth credit, owed reaches 0
+15    1         1            0
 ===== ========= ============ ========== ===================================
 
 A sender that counts the credit of cycle 5 can send its first transfer in
 cycle 6. With ``l2_link_up`` raised in cycle 3, the seen-down condition
 fails and the link stays down until the sender lowers it for a cycle.
+
+A second example continues the first. Both result slots carry results in
+cycles 15 to 24, so no half drains. A single half 0 to f40 arrives in cycle
+16 and takes an entry, and another half 0 to f40 arrives in cycle 18 and
+cancels it. The older entry can take a transfer from cycle 19, counts among
+the frees of cycle 19, and its credit shows in cycle 20. The newer half
+drains at the end of cycle 26, the first cycle with a free write port, and
+its credit shows in cycle 27.
 
 Collisions
 ==========
@@ -316,7 +337,8 @@ the cycle of presentation.
      - Half 1 stands, and half 0 is cancelled on arrival.
    * - halves of two transfers to one register
      - The newer stands, and the older is cancelled at the end of the newer
-       one's cycle.
+       one's cycle. An entry freed that way returns its credit one cycle
+       later than a drained one (see L2 credit link).
    * - a result or a half to f0 or f1
      - Nothing is written, and f0 and f1 keep their values. A half still
        takes its entry and a drain.
@@ -342,8 +364,9 @@ the cycle of presentation.
      - The later request joins the BIST already draining or running and
        gets its result.
    * - an APB access against ``presetn``
-     - The access does not complete until the APB logic is out of reset, and
-       a write during the reset is lost.
+     - An access phase that meets the APB reset waits with ``apb_pready``
+       low and completes in line 2 after the release, on the registers as
+       reset. A write completed that way takes effect.
    * - an APB access against ``rst_n``
      - It completes normally (see Resets).
    * - an override set or cleared in mid-traffic
@@ -382,22 +405,20 @@ Assertion of ``rst_n``. Cycle m0 is the first clk cycle at whose end
 ===== =========================================================================
 Cycle Ports
 ===== =========================================================================
-m0    normal. A result presented here is written
-m1    normal, except that a result presented here leaves its register
-      unspecified
-m2    core reset active. ``iss_stall``, ``l2_ready`` and ``l2_credit`` still
-      show the values computed in m1, but the group and any result or
-      transfer presented here are lost. Operands of a group that left the
-      read stage in m0 are driven
-m3    ``iss_stall`` high, ``l2_ready`` low, ``l2_credit`` low, operand valids
-      low
+m0    normal
+m1    normal
+m2    core reset active. ``iss_stall`` high, ``l2_ready`` and ``l2_credit``
+      low, and no group, result or transfer presented here is taken.
+      Operands of a group that left the read stage in m0 are driven
+m3    operand valids low
 ===== =========================================================================
 
-A group presented in m2 is lost although ``iss_stall`` is low, so a dispatch
-stage that is not reset with the block must count it as not taken. A
-credit shown in m2 is void, because the sender clears its count when
-``l2_ready`` falls. LRB halves that had not drained by m2 are lost, and their
-registers read unspecified values until written.
+Groups taken in m0 and m1 that have not driven their operands by m2 are
+lost, and so are LRB halves that have not drained. Credits for entries freed
+before the reset are void, because the sender clears its count when
+``l2_ready`` falls in m2. Every register reads an unspecified value after a
+core reset until it is written (table below), so results and halves taken
+before the reset leave nothing to check.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +434,7 @@ registers read unspecified values until written.
      - cleared
      - kept
    * - ``iss_stall``, ``l2_ready``, ``l2_credit``
-     - high, low and low from m3 until released as above
+     - high, low and low from m2 until released as above
      - kept
    * - BIST in the core
      - stopped and cleared. A request still high ends as aborted
@@ -439,7 +460,9 @@ APB registers
 
 The port follows APB with zero wait states. ``apb_pready`` is high in every
 access phase once the ``pclk`` domain is out of reset. Read data is valid in
-the access phase of a read. Unused bits read 0, writes to read-only
+the access phase of a read, and ``apb_prdata`` and ``apb_pslverr`` are low
+in every other cycle, including the access phase of a write. Unused bits
+read 0, writes to read-only
 registers are ignored without an error, and any other address answers with
 ``apb_pslverr`` high, read data 0, and the write ignored.
 
@@ -459,12 +482,16 @@ Address Name        Access Reset      Fields
                                       + copy
 ======= =========== ====== ========== ========================================
 
-With ``LRB_DEPTH`` = 8, ID reads 0x0F52_0108. ``busy`` is the request and
+With ``LRB_DEPTH`` = 10, ID reads 0x0F52_010A. ``busy`` is the request and
 not ``done``. ``done``, ``fail``, ``refused``, ``aborted`` and BIST_FAIL are
 cleared by the rising edge of the request and set when the core's done level
-rises. ``core in reset``, ``dropped transfer`` and ``load lost`` are levels
-from the core seen through two ``pclk`` flops, so after ``presetn`` they
-show the core's state two ``pclk`` cycles late. The two sticky bits clear
+rises. That level rises only for a run that APB took part in, by starting it
+or by joining it, so ``fail``, ``refused`` and BIST_FAIL hold the result of
+the last such run. A run started from the test pins alone leaves them as
+they are. ``core in reset``, ``dropped transfer`` and ``load lost`` are
+levels from the core seen through two ``pclk`` flops. After ``presetn`` they
+show the core's state from line 4, and before that ``core in reset`` reads 1
+and the other two read 0. The two sticky bits clear
 only with a core reset. Dropped transfer is set by an L2 transfer dropped
 while the link is not up, and by a result or transfer dropped during a BIST
 run.
@@ -499,13 +526,22 @@ aborted once it is out of reset and holds them until software clears the
 request, and BIST_STATUS shows both. A reset of either domain alone never
 starts a BIST.
 
-From the test pins. While ``test_mode`` is high, a rising edge of
-``test_bist_start`` seen through two clk flops starts the same BIST. At the
-end, ``test_bist_done`` rises and stays high until ``test_bist_start`` falls,
-and ``test_bist_fail`` is high if any macro failed. A refused or aborted
-start raises ``test_bist_done`` and ``test_bist_fail`` together, so it never
-reads as a pass. ``test_bist_start`` high while the core leaves reset is
-not a start and ends as aborted.
+From the test pins. ``test_bist_start`` is synchronized into ``clk`` by two
+flops, and only a rising edge of the synchronized start in a cycle in which
+``test_mode`` is high starts the same BIST. Raising ``test_mode`` while
+``test_bist_start`` is high, or in the cycle in which it falls, starts
+nothing. The start must also have been seen low since the core's reset. The
+pin is first sampled in line 2 after the release of ``rst_n``, so it must be
+low in line 2 or later before it rises, and a rise in line 3 or later starts
+a run.
+
+At the end of the run ``test_bist_done`` rises and stays high until
+``test_bist_start`` or ``test_mode`` falls, and ``test_bist_fail`` is high
+if any macro failed. A refused or aborted start raises ``test_bist_done``
+and ``test_bist_fail`` together, so it never reads as a pass. A start that
+has been high since the core's reset, because it was held through the reset
+or through a core reset in mid-run, reads as aborted in that way while
+``test_mode`` is high, until it falls.
 
 Scan
 ====
