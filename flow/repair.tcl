@@ -25,10 +25,9 @@ estimate_parasitics -placement
 stage_report "repair: functional mode"
 
 # Scan shift hold
-# The chains run from QN straight into the next SI, which only the shift
-# mode times, so its hold is repaired with the shift constraints read over
-# the functional ones. Its buffers sit on SI nets, which the functional
-# mode does not time.
+# The chains run from QN straight into the next SI. The shift constraints
+# are read over the functional ones and hold is repaired once more, so that
+# the chains also meet hold with scan_en high and both clocks at 10 ns.
 read_sdc $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
