@@ -80,21 +80,24 @@ I     t      The group is captured as presented, into stage R or the
              these flops.
 R     t+1    The eight specifiers are renamed. Macro read addresses and
              enables are driven. Bank-select and pending bits are looked
-             up, sign and exponent are read, the LRB is searched and the
-             stall decision is registered.
-M     t+2    Macro data arrives. The live bank is selected, and the bypass
-             picks the write of this edge, then the LRB, then the array.
-             f0 and f1 are forced and the operand is captured.
+             up, the LRB and the write stage are searched, each port's
+             bypass choice is registered as selects, and the stall
+             decision is registered.
+M     t+2    Macro data arrives, and sign and exponent are read from a
+             registered address. The selects pick f0 or f1, then the write
+             of the edge that ended R, then the LRB, then the array, and
+             the operand is captured.
 O     t+3    The operand registers drive the east pins.
 W     c+1    Results captured at the end of cycle c choose their write
-             ports and are written to the macros, the exponent flops and
-             the bank-select table at the end of c+1.
+             ports and are written to the macros and the bank-select table
+             at the end of c+1, and to the sign and exponent flops one edge
+             later.
 ===== ====== ============================================================
 
 The latency from issue to operands is three cycles, two under the bound of
-five. A write register keeps each port's address and data for one more cycle
-to serve the bypass in stage M. Only stages I and O are limited by pins, so
-their flops are placed at their edge.
+five. A hold register keeps each result for one more cycle, for the read that
+meets its write at the same edge. Only stages I and O are limited by pins,
+so their flops are placed at their edge.
 
 Storage
 =======
@@ -110,10 +113,14 @@ write. In stage R every read port looks up that bit and enables only the live
 bank's copy. Reading both banks would keep three more macros enabled under
 the partial load (see Power).
 
-Sign and exponent sit in 126 registers of 18 flops, one clock gate each,
-written at the same edge as the macros. The pending table has 128 flops.
+Sign and exponent sit in 126 registers of 18 flops, one clock gate each.
+They are written one edge after the macros, from write ports held for a
+cycle, so that the late drain choice reaches no gate enable. A read in the
+cycle between takes the value from the result or the LRB half that stage R
+chose, because the write was still in the write stage or in the LRB then.
+The pending table holds one bit for each of f2 to f127.
 
-The load-return buffer (LRB) holds ``LRB_DEPTH`` entries, 8 by default and 4
+The load-return buffer (LRB) holds ``LRB_DEPTH`` entries, 10 by default and 4
 to 10 accepted. An entry holds two halves, each a valid bit, a 7-bit target
 and an 82-bit value, so 180 flops. All six read ports search every half, so
 each entry also costs 12 comparators and six 82-bit forwarding inputs. This
@@ -129,9 +136,11 @@ it is blocked. It is blocked while any register that either slot reads or
 targets is pending, or while it holds a LOAD or LOADPAIR and the L2 link is
 not up. An empty group is never blocked.
 
-``iss_stall`` comes from a flop. Its next value is high when the group in R
-is blocked at the end of the cycle, while a BIST drains or runs, and while
-the core is in reset. The stall decision is only known in stage R, so the
+``iss_stall`` comes from a flop, whose next value is high when the group in
+R is blocked at the end of the cycle and while a BIST drains or runs. The
+synchronized core reset is ORed onto the pin, so ``iss_stall`` is high in
+every cycle of a core reset, its first included, and no group is taken
+while the logic behind the issue port is in reset. The stall decision is only known in stage R, so the
 group presented in that cycle must still be taken, and the skid register
 holds it.
 
@@ -171,10 +180,17 @@ else the oldest of the other parity. The bank-select table makes a write to
 either bank correct.
 
 An L2 transfer takes one credit and one LRB entry, written at the end of its
-arrival cycle under a clock gate enabled by the raw L2 valid. An entry is
-freed once both halves are written or cancelled, and several entries can be
-freed in one cycle. The block therefore counts owed credits and returns them
-on ``l2_credit`` one a cycle. The link comes up with a handshake on
+arrival cycle. The lowest free entry loads the L2 data in every cycle in
+which a transfer could be accepted, and the registered valids say whether
+it took one, so no gate waits on the L2 valids. The targets follow into the
+entry one edge later from a register of their own.
+
+An entry is freed once both halves are written or cancelled, and several
+entries can be freed in one cycle. The block therefore counts owed credits
+and returns them on ``l2_credit`` one a cycle. An entry whose last half is
+cancelled by a newer half is free for a new transfer in the next cycle, but
+reaches the owed count one cycle later than a drained entry, because the
+target compares are registered first. The link comes up with a handshake on
 ``l2_ready`` and ``l2_link_up``, and the block counts it up only after it
 has seen ``l2_link_up`` low while ``l2_ready`` was high. A transfer that
 arrives while the link is not up is dropped and recorded.
@@ -204,10 +220,19 @@ returned. Afterwards the register contents are unspecified. A stuck-at bit in
 a macro model fails the BIST, also a fault that only the last read of the
 last pass detects.
 
-``test_bist_start`` starts the same BIST from the test pins while
-``test_mode`` is high. A refused or aborted start from the test pins raises
-``test_bist_done`` and ``test_bist_fail`` together, so it never looks like a
-pass.
+``test_bist_start`` starts the same BIST from the test pins. It is
+synchronized into ``clk``, and only a rising edge of the synchronized start
+seen while ``test_mode`` is high starts a run, so raising ``test_mode``
+under a start that is high or falling starts nothing. A start that has been
+high since the core's reset reads as aborted once ``test_mode`` is high. A
+refused or aborted start from the test pins raises ``test_bist_done`` and
+``test_bist_fail`` together, so it never looks like a pass.
+
+The core keeps the result that APB reads apart from the run's own. The
+refused, fail and BIST_FAIL bits hold the result of the last run that APB
+started or joined, and a run started from the test pins alone leaves them
+as they are. A run from the test pins that starts right after a refused APB
+request therefore cannot clear the refusal before ``pclk`` samples it.
 
 Scan is full and muxed-D on SDFH flops, with synchronous resets only. There
 are 16 chains on ``clk`` and one on ``pclk``, never mixed. The flow swaps the
@@ -240,15 +265,38 @@ Clock gating has two levels. Fine gates carry write enables, one per
 exponent register, per LRB entry and per pipeline stage, and are never
 forced. Each group of fine gates sits below a coarse gate that only saves
 power. There are six groups: exponent array, LRB, read pipeline, write path,
-tables and BIST. The override bits force the coarse gates on, so setting or
-clearing one in mid-traffic changes no state. Every gate's enable includes
+tables and BIST. The issue capture, read-stage and result capture gates hang
+from ``clk`` itself. The override bits force the coarse gates on, so setting
+or clearing one in mid-traffic changes no state. Every gate's enable includes
 its domain's synchronized reset, so the synchronous reset reaches every flop.
 
-Gate enables come from registered state, with two exceptions that are placed
-at their pins and timed. The gate of the issue capture flops takes the late
-issue valids, and the gate of each LRB entry takes the raw L2 valid. The two
+No issue valid and no L2 valid reaches a gate enable. They arrive 813 ps and
+625 ps into the cycle, and with gate enables behind them the trial
+placements missed timing at SS on these input paths. The design works
+around them as follows.
+
+* The read stage and the skid register clock in every cycle in which they
+  could take a group. A slot whose valid is low carries don't-care fields.
+* The lowest free LRB entry loads the L2 data in every cycle in which a
+  transfer could be accepted, and takes its targets one edge later.
+* The L2 targets and result destinations are compared with the LRB
+  halves and the pending table into flops, and the compares act one cycle
+  later.
+* The sign and exponent array is written one edge after the macros from
+  held write ports (see Storage).
+
+Two pins still reach gate enables, with more of the cycle left. Each result valid enables
+its own capture gate (563 ps input delay), and ``l2_link_up`` enters the
+read-stage gate last, for a load group that waits on the link. The two
 slot-valid flops of stage R are not gated, so a cycle with nothing presented
 clears them.
+
+These choices cost idle power. In an idle core with the link up, the 67
+flops of the read stage, the 164 data flops of the lowest free LRB entry and
+the 272 flops under the LRB control gate clock every cycle, about 500 flops
+or 8% of the total at depth 10 (counted from the RTL). Idle power has not
+been measured yet, and the idle run will show what this costs against the
+15% limit.
 
 The macro clock pins are taken off the tree before clock tree synthesis and
 hung on it afterwards, about 50 ps early. Every macro input needs 50 ps of
@@ -291,7 +339,8 @@ enabled by the write. Reading both banks would enable nine macros, 22.8 mW or
 The partial-load limit leaves the standard cells 0.6 (30 + S) - 15.6 mW,
 where S is their full-load power. With S near 30 mW (estimate) that is
 20.4 mW, 68% of S. Idle standard-cell power is the clock tree down to the
-coarse gates, the ungated flops and leakage.
+coarse gates, the ungated flops, the flops that clock every cycle while the
+link is up (see Clocking) and leakage.
 
 The three workloads are bench runs. Full load (``+test=workload``) issues
 three-source FMAs on both slots and returns both results every cycle with
@@ -306,7 +355,7 @@ Floorplan
 
 The outline is W by 2W and the core is filled to 54% by the standard cells
 of the scan netlist and the macros. With a margin of eight rows (2.16 um)
-on every side for the pins, that gives a die of about 98 by 196 um (see
+on every side for the pins, that gives a die of about 97 by 194 um (see
 Sizes and margins).
 
 Six macros stacked would be 201.6 um tall, more than the die, so the twelve
@@ -321,7 +370,7 @@ halo of 1.08 um.
 
 A facing pair is 26.7 um wide, and two pairs back to back, two halos apart,
 make a row of 55.6 um. Three rows with two gaps of about 13 um are 126.7 um
-tall. The macro block leaves about 38 um of core width and 65 um of core
+tall. The macro block leaves about 37 um of core width and 63 um of core
 height, and we place it a little west of centre and a little south of it
 (40% of the spare width to the west, 55% of the spare height to the north).
 
@@ -340,7 +389,7 @@ On the east edge each macro row has the operand pins of its two read ports
 level with it, bit-interleaved. The result pins of ``res_w0`` and ``res_w1``
 sit in the two gaps between rows, where the write buses reach every row.
 The tags of slot 0 sit above the north row and those of slot 1 below the
-south row. The east edge carries 706 pins in about 191 um, so pins alternate
+south row. The east edge carries 706 pins in about 190 um, so pins alternate
 between M4 and M6, and between M5 and M7 on the north and south edges. The
 issue pins of slot 0 and the base sit west of ``clk``, and ``iss_stall``
 and slot 1 east of it. The L2 pins span the height of the macro rows. APB
@@ -361,12 +410,12 @@ as a checkerboard, so bumps of one rail are about 71 um apart on the
 diagonal and both rails get the same number over the block. For the analysis
 the sites are (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD
 where i + j is even and VSS where it is odd, and a site counts only if its
-whole pad lies on the die. A 97.7 by 195.5 um die holds eight sites, four
+whole pad lies on the die. A 97.2 by 194.4 um die holds eight sites, four
 for each rail. Each bump is modelled as feed points on the M9
 straps under a 16 um pad.
 
 Inside the array no point is more than 50 um from a bump of its rail. The
-die corners are the worst points, about 77 um from the nearest VDD bump at
+die corners are the worst points, about 76 um from the nearest VDD bump at
 the south-east corner and 79 um from the nearest VSS bump at the south-west
 corner. The south edge holds the quiet APB and test logic, which helps.
 
@@ -399,46 +448,66 @@ run, and the split is revisited then.
 Sizes and margins
 =================
 
-These figures are derived, not measured. Trial synthesis and the first
-placed run replace them, and the runs record those.
+The flop count and the outline are derived here from the RTL and compared
+with trial synthesis and placement of the RTL at commit de8293f. The other
+figures in this section are derived, not measured.
 
 Cells and flops
 ---------------
 
-The flop count follows from the storage and the pipeline, with
-``LRB_DEPTH`` at 8.
+``LRB_DEPTH`` is 10, the depth within the accepted 4 to 10 whose cell count
+comes nearest the requirement's estimate of 50,000. The trial runs gave
+these counts.
+
+===== ================= ============
+Depth Synthesized cells Placed cells
+===== ================= ============
+8     35,573            39,886
+10    39,004            43,573
+===== ================= ============
+
+At depth 10 the block synthesizes about 22% under the estimate and places
+about 13% under it. The estimate assumed larger read muxes and more LRB
+forwarding than the implementation needs. No logic was added to close the
+gap, because every cell must serve the function. Each LRB entry adds about
+1,700 cells at synthesis and 1,800 placed, and peak throughput is the same
+at every depth. The logic is dominated by the 108 sign and exponent read
+muxes of 126 inputs, the LRB search and forwarding, the exponent write
+muxes, the LRB drain selection, the bypass and the BIST compare (768 bits).
+
+The flops at depth 10 follow from the storage and the pipeline. The total
+matches the 6,155 flops of the trial synthesis.
 
 ========================= ======= =========================================
 Group                     Flops   Derivation
 ========================= ======= =========================================
-sign and exponent array   2,268   126 x 18
-bank-select and pending   256     2 x 128
-LRB                       1,440   8 x 2 x (1 + 7 + 82)
-stage R and skid          138     2 x (7 + 2 x 31), 31 bits a slot
-stage M                   658     6 x (18 + 1 + 82 + 3) for the read ports,
-                                  plus 2 x 17 slot fields
-stage O                   526     6 x 82, plus 2 x 17 slot fields
-write path                360     2 x 2 x (1 + 7 + 82), result capture
-                                  and write registers
-others                    140     link and credit counters, BIST, APB,
-                                  synchronizers (estimate)
-total                     5,800   rounded
+sign and exponent array   2,320   126 x 18, plus two held write ports of
+                                  1 + 7 + 18
+bank-select table         126     one for each of f2 to f127
+pending table             270     126 table bits, 126 bits set by leaving
+                                  loads, 18 for held halves and link state
+LRB entries               1,780   10 x 2 x (7 + 82)
+LRB control               272     live bits, age order, registered
+                                  compares, held targets and valids
+issue, stage R and skid   140     2 x (7 + 2 x 30), plus stall, skid and
+                                  slot-valid flags
+stages M and O            764     6 x (33 + 82) for the read ports, plus
+                                  64 slot fields and 10 valids
+write path                344     2 x (1 + 7 + 82 + 82), result capture
+                                  and hold register
+others                    139     link and credit 11, BIST 71, APB 41,
+                                  reset and override synchronizers 16
+total                     6,155
 ========================= ======= =========================================
 
-The logic is dominated by the 108 exponent read muxes of 126 inputs (about
-9,000 cells), the LRB search and forwarding (about 1,100 cells an entry),
-the exponent write muxes, the LRB drain selection, the bypass and the BIST
-compare (768 bits). That is about 29,000 cells beside the flops, or about
-35,000 at synthesis. We allow 15 to 25% more for buffering and for timing
-and hold repair, so the placed count lands between 40,000 and 44,000, under
-the requirement's estimate of 50,000. We size the floorplan for the
-50,000. Each LRB entry adds or removes about 1,300 cells, so the accepted
-depths of 4 to 10 span about 8,000 cells.
-
-About 50 flops are ungated (synchronizers, the two slot-valid flops, the
-stall and ready flops), so about 99% of flops sit behind clock gates against
-the required 90%. Split over 16 chains, the ``clk`` flops give chains of
-about 360 flops, 3.6 us per load at the 100 MHz shift clock.
+86 flops are ungated: the APB block (41), the reset, override and BIST
+synchronizers (20), the BIST handshake levels (10), the link and credit
+state (11) and the stall, skid and slot-valid flags (4). That puts 98.6% of
+flops behind clock gates, against the required 90%. The share counts
+structure only, and several gates are open in every cycle of an idle core
+(see Clocking). Split over 16 chains, the 6,112 ``clk`` flops give chains of
+about 382 flops, 3.8 us per load at the 100 MHz shift clock, and the
+``pclk`` chain holds 43.
 
 Area and outline
 ----------------
@@ -447,18 +516,20 @@ Area and outline
 Item                Value          Derivation
 =================== ============== ========================================
 macro area          3,371 um2      12 x 8.36 x 33.6 um
-cell area           6,300 um2      5,800 SDFH flops at 0.36 um2, plus
-                                   44,200 cells at about 0.095 um2
-core area           17,900 um2     (6,300 + 3,371) / 0.54
-die                 97.7 x 195.5   (W - 4.32)(2W - 4.32) = 17,900, W
-                    um             rounded to whole rows
-core                93.4 x 191.2   2.16 um margin on every side
+cell area           6,147 um2      scan netlist of the trial run at depth
+                                   10, 6,155 SDFH flops included
+core area           17,626 um2     (6,147 + 3,371) / 0.54
+die                 97.2 x 194.4   (W - 4.32)(2W - 4.32) = 17,626, W
+                    um             rounded to 360 rows
+core                92.9 x 190.1   2.16 um margin on every side
                     um
-utilization         54.1%          9,671 / 17,862
-macro share         19%            3,371 / 17,862
-cell density        43%            6,300 / (17,862 - 3,371), beside the
+utilization         53.9%          9,518 / 17,655
+macro share         19%            3,371 / 17,655
+cell density        43%            6,147 / (17,655 - 3,371), beside the
                                    macros
 =================== ============== ========================================
+
+The floorplan of the trial run derives the same die and reports 53.9%.
 
 Stage budgets at SS
 -------------------
@@ -480,10 +551,11 @@ M to operand     1,250 - 40 - (240 - 50 early clock)        1,020 ps
 operand out      1,250 - 813 - 40, operand flops to pins    397 ps
 result capture   1,250 - 563 - 40                           647 ps
 W to macro       1,250 - 40 - 50 early clock - 55 setup     1,105 ps
-flop outputs     1,250 - 625 - 40, for ``iss_stall``,       585 ps
-                 ``l2_credit`` and ``l2_ready``
-L2 capture       1,250 - 625 - 40, to the LRB entries and   585 ps
-                 their gates
+flop outputs     1,250 - 625 - 40, flops and one gate with  585 ps
+                 the reset to ``iss_stall``, ``l2_credit``
+                 and ``l2_ready``
+L2 capture       1,250 - 625 - 40, to the LRB data, the     585 ps
+                 held valids and the registered compares
 APB              10,000 - 4,000 - 40                        5,960 ps
 ================ ========================================== =========
 
@@ -501,10 +573,12 @@ With a free write port both halves drain at the end of c + 1, and the freed
 entry shows as ``l2_credit`` in c + 2. The L2 counts that credit at the end
 of c + 2 and can spend it in c + 3. Each credit therefore comes back every
 three cycles, three entries sustain one pair a cycle, and four leave one
-spare. The planned eight also absorb a burst of eight pairs while both write
+spare. The ten entries also absorb a burst of ten pairs while both write
 ports are busy with results. Peak throughput is two writes a cycle at every
 depth from 4 to 10, and with one pipe issuing the free port drains one half
-a cycle, so loads then stream at half a pair a cycle.
+a cycle, so loads then stream at half a pair a cycle. An entry freed by a
+newer half's cancel returns its credit one cycle later than a drained one,
+which matters only when the L2 sends two halves to one register.
 
 Verification
 ============
