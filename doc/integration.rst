@@ -63,11 +63,11 @@ must be one even and one odd register, because the L2 returns the even one
 as half 0.
 
 If the block's core reset is asserted while the dispatch stage stays out of
-reset, the group presented in the third cycle of the reset (cycle m2 in the
-interface specification) is lost although ``iss_stall`` is still low. The
-groups still inside the block are lost too, except one that left the read
-stage in m0, whose operands are driven in m2. The dispatch stage restarts
-from its own state after the block leaves reset.
+reset, ``iss_stall`` is high from the first cycle in which the reset acts
+(cycle m2 in the interface specification), so nothing presented from then on
+is taken. Groups taken earlier and still inside the block are lost, except
+one that left the read stage in m0, whose operands are driven in m2. The
+dispatch stage restarts from its own state after the block leaves reset.
 
 Memory pipeline and L2 link
 ===========================
@@ -95,10 +95,11 @@ came back up. A LOAD that left the read stage just before the link went down
 still reaches the operand port up to two cycles later, and its request must
 not be sent to the new link.
 
-A core reset alone drops ``l2_ready`` in cycle m3 of the reset. After the
-release, counted in lines as in the interface specification, ``l2_ready``
-rises in line 3, the sender can raise ``l2_link_up`` in line 4, the first
-credit comes in line 5 and the first transfer can follow in line 6. A sender reset alone lowers
+A core reset alone drops ``l2_ready`` and ``l2_credit`` in cycle m2 of the
+reset, the first in which it acts. After the release, counted in lines as in
+the interface specification, ``l2_ready`` rises in line 3, the sender can
+raise ``l2_link_up`` in line 4, the first credit comes in line 5 and the
+first transfer can follow in line 6. A sender reset alone lowers
 ``l2_link_up``, and while it is low the block clears every pending bit and
 sets BIST_STATUS.load_lost if any was set. The loads in flight are then lost
 and their registers read unspecified values until they are written again.
@@ -129,14 +130,21 @@ BIST from the test pins, ``rst_n`` must be asserted for at least three
 from the test pins then runs in capture mode.
 
 1. Hold ``test_mode`` high and ``scan_en`` low, with ``clk`` at 1.25 ns.
-2. Assert and release ``rst_n`` and ``presetn``.
+2. With ``test_bist_start`` low, assert and release ``rst_n`` and
+   ``presetn``.
 3. Keep the issue, result and L2 valids low.
-4. Raise ``test_bist_start`` and wait for ``test_bist_done``.
+4. Raise ``test_bist_start`` in line 3 after the release of ``rst_n`` or
+   later, and wait for ``test_bist_done``.
 5. Read ``test_bist_fail``, then lower ``test_bist_start``.
 
-A start that is refused (a register still pending or an LRB half waiting)
-or aborted (a core reset during the BIST) raises ``test_bist_done`` and
-``test_bist_fail`` together, so it is never taken for a pass.
+Only a rising edge of ``test_bist_start`` while ``test_mode`` is high starts
+the BIST. Raising ``test_mode`` while the pin is already high starts
+nothing, and a pin held high through the reset reads as aborted. A start
+that is refused (a register still pending or an LRB half waiting) or aborted
+(a core reset during the BIST, or a start held through a reset) raises
+``test_bist_done`` and ``test_bist_fail`` together, so it is never taken for
+a pass. A BIST from the test pins alone leaves BIST_STATUS as it was, so
+software that reads it after a test session sees the last APB result.
 
 Power and IR
 ============
@@ -156,8 +164,9 @@ match or the analysis is repeated.
 * VDD and VSS bumps alternate on one 50 um array, as a checkerboard.
 * Sites lie at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
   VDD where i + j is even and VSS where it is odd.
-* On the planned 98 by 196 um die that gives eight sites, four for each
-  rail, and bumps of one rail about 71 um apart on the diagonal.
+* On the 97.2 by 194.4 um die of the trial placement that gives eight
+  sites, four for each rail, and bumps of one rail about 71 um apart on the
+  diagonal.
 * Each bump feeds the M9 straps under a 16 um pad.
 
 M8 and M9 inside the block carry power only, and no chip signal may cross
@@ -199,8 +208,7 @@ Figure                                     Target                Measured
 ========================================== ===================== ===========
 die size                                   W by 2W at 54% start  not yet
                                                                  measured
-cells                                      100,000 at most,      not yet
-                                           about 50,000 expected
+cells                                      100,000 at most       not yet
                                                                  measured
 worst setup slack at SS, func              0 or more             not yet
                                                                  measured
@@ -219,3 +227,8 @@ flops behind clock gates                   90% at least          not yet
 SLVT share of cells                        25% at most           not yet
                                                                  measured
 ========================================== ===================== ===========
+
+For orientation, a trial placement of the RTL at commit de8293f, which is
+not a sign-off run, had 43,573 cells on a 97.2 by 194.4 um die. The
+specification derives 98.6% of flops behind clock gates from the same RTL
+(section Sizes and margins).
