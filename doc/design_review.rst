@@ -6,12 +6,19 @@ The plan was reviewed against the requirements before any design work. Each
 finding below comes with a concrete case that breaks the plan as it then
 stood. Findings are grouped by kind: ordinary operation (O), limits, errors
 and mode changes (L), and budgets (B). Every fix is now part of the
-specification. The last column names the bench run, model or sign-off check
-that exercises the case. Whether it passes is recorded with the runs.
+specification, and the fix column describes it as built. The last column
+names the bench run and step, directed replay case, Murphi model, timing
+report or sign-off check that exercises the case today. Whether it passes is
+recorded with the runs.
+
+Every bench run also compares each output in every cycle with the bench's
+own reference model, and ends by checking that the L2 holds all its credits
+again. The directed replay cases in ``tests/cases`` are replayed inside the
+run named beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 33 8 27 27
 
    * - Id
      - Failing case
@@ -27,23 +34,27 @@ that exercises the case. Whether it passes is recorded with the runs.
      - high
      - A count of owed credits, returned one a cycle. An invalid half is
        done on arrival.
-     - lrb run (two frees in one cycle, single halves), credit-link Murphi
-       model
+     - lrb run (steps on two single halves freed by both ports in one
+       cycle, and on one transfer freeing two older entries by cancels),
+       replay cases several_frees and credit_return, credit-link Murphi
+       model (credits conserved, and its run without the owed count fails)
    * - O2
      - One pipe writes ``res_w0`` every cycle while LOADPAIRs arrive. Even
        halves may drain only through port 0, which is never free, so the
        LRB fills with even halves, credits stop and port 1 stands idle.
      - medium
      - A free port drains the oldest half of either kind, its own first.
-     - loads run with one pipe issuing
+     - loads run (one pipe issuing FMAs beside loads, failing below 0.3
+       pairs a cycle), replay case one_pipe_drain
    * - O3
      - The issue capture flops are gated by the late valids. After a STORE
        is taken, a cycle with nothing presented leaves the slot valids set
        and the STORE is issued twice.
      - medium
-     - The two slot-valid flops of the read stage are not gated. The bench
-       checks that valid operand groups equal groups taken.
-     - idle and random runs
+     - The two slot-valid flops of the read stage are not gated, and no
+       issue valid reaches any gate enable.
+     - idle run (no operands with nothing issued), random run, and the
+       reference model's check of every operand valid in every run
    * - O4
      - A LOAD to f40 is outstanding for 30 cycles. An FMA that writes f40
        and reads nothing pending waits 30 cycles in the read stage, beyond
@@ -52,7 +63,9 @@ that exercises the case. Whether it passes is recorded with the runs.
      - No change to the function. The target wait is a write-after-write
        stall, as in the ancestor's scoreboard, shown on ``iss_stall`` and
        left out of the latency.
-     - hazards run
+     - hazards run (step on a target wait), replay case
+       write_after_write_stall, ``FIGURE operand_latency_cycles`` in every
+       run
    * - L1
      - ``rst_n`` alone is asserted with a load in flight. The pending table
        and LRB sit behind gates whose enables are themselves reset to 0, so
@@ -61,8 +74,9 @@ that exercises the case. Whether it passes is recorded with the runs.
      - high
      - Every gate enable includes its domain's synchronized reset, and
        ``rst_n`` is held for at least three cycles.
-     - resets run (core reset with a load in flight, then that register
-       read and the LRB filled)
+     - resets run (core reset alone with a load in flight, then a new load
+       to that register, a read of it and a full buffer), lrb run (block
+       reset alone with loads in flight)
    * - L2
      - The exponent override is set in mid-traffic. The per-register gates
        are the only write control, so all 126 registers load port 0's data
@@ -71,7 +85,8 @@ that exercises the case. Whether it passes is recorded with the runs.
      - high
      - Two levels of gating. Fine gates carry the write enables and are
        never forced, and the overrides force only coarse gates.
-     - random run, toggling every override bit in mid-traffic
+     - random run (each override bit alone, then random values, in
+       mid-traffic), apb run (overrides toggled again after presetn)
    * - L3
      - A BIST request arrives in a cycle in which the block looks empty. A
        STORE and a result taken in that cycle then meet a BIST that owns the
@@ -81,8 +96,8 @@ that exercises the case. Whether it passes is recorded with the runs.
      - The request raises ``iss_stall`` and drains the read stage, the skid
        register, stages M and O and the write stage, then starts or
        reports refused.
-     - bist_apb run (a STORE and a result in the request cycle, the request
-       swept over every clk phase of a pclk period)
+     - bist_apb run (STOREs and results in every cycle up to the stall,
+       the request swept over the eight clk phases of a pclk period)
    * - L4
      - The credit link has no reset rule. A block reset alone gives the L2
        11 credits for 8 entries and the ninth transfer overruns the LRB. A
@@ -93,8 +108,10 @@ that exercises the case. Whether it passes is recorded with the runs.
        count at zero while ``l2_ready`` is low, the block returns its free
        entries once both are high, and a transfer that arrives before is
        dropped and recorded.
-     - lrb run (block reset alone, sender reset alone, skewed release),
-       credit-link Murphi model
+     - lrb run (block reset alone, sender reset alone, both reset with
+       either released first, entries freed around a link drop, a transfer
+       with the link down at every occupancy), credit-link Murphi model
+       (its run without the seen-down rule fails)
    * - L5
      - A core reset while the BIST request is high makes the core see a new
        request after reset and start a BIST on its own, or leaves both
@@ -105,8 +122,10 @@ that exercises the case. Whether it passes is recorded with the runs.
        high leaves the status aborted until software clears the request.
        Fail bits are stable before done, done rises two cycles after the
        last compare, and the pclk side samples on the synchronized done.
-     - resets and bist_apb runs (core reset inside the handshake and in a
-       run), a macro fault seen only by the last read
+     - resets run (core reset in a run and inside the handshake, then a
+       passing BIST), bist_apb run (request cleared and set again at
+       once), the bench's bist-fault target (a stuck bit and a fault that
+       only the last read sees must fail both BIST runs)
    * - B1
      - The macro's view adds 1.345 pJ on each edge of both clock pins
        (51.6 mW for twelve ungated macros) and 129 uW of leakage, and
@@ -116,8 +135,8 @@ that exercises the case. Whether it passes is recorded with the runs.
      - The flow and sign-off read a run-time copy of the view without its
        power tables, made by a committed script, so each macro counts once
        at the estimate.
-     - power script on the workload, partial and idle runs, sign-off power
-       check
+     - sign-off power check on the workload, partial and idle runs with
+       that copy. No power figure has been measured yet.
    * - B2
      - At 3.3 W/mm2 the one ASAP7 result on record scales to about 2.7%
        drop for a mesh that ends under the bumps, against 2.4%. With the VSS
@@ -127,28 +146,34 @@ that exercises the case. Whether it passes is recorded with the runs.
      - M8 and M9 filled with wide interleaved straps, M7 straps, dense M5
        and M6, and M5 straps with via arrays onto each macro's M4 stripes.
        A bump map with equal counts for both rails, since replaced by R4.
-     - sign-off IR check from the first placed and routed runs
+     - sign-off grid and IR checks. No IR figure has been measured yet.
    * - B3
      - ``iss_stall`` computed in the read stage passes about eleven gate
        levels and takes about 600 ps at SS against 585 ps.
      - medium
-     - ``iss_stall`` comes from a flop, and a one-group skid register takes
-       the group presented while the read stage is found blocked.
-     - sign-off timing of ``iss_stall`` at SS from the first placed run,
-       hazards run
+     - ``iss_stall`` comes from a flop, ORed only with the synchronized
+       reset, and a one-group skid register takes the group presented
+       while the read stage is found blocked.
+     - the placement timing report's ``iss_stall`` class (370 ps of slack
+       at SS in the trial placement of the RTL at commit de8293f), sign-off
+       timing, hazards run
    * - B4
      - An input register ahead of the LRB keeps each credit out for four
        cycles, so four entries give exactly one pair a cycle with nothing
        to spare.
      - medium
-     - The LRB entry is written at the end of the arrival cycle under a gate
-       enabled by the raw L2 valid, which shortens the loop to three cycles.
-     - loads run with ``LRB_DEPTH`` at 4
+     - The LRB entry is written at the end of the arrival cycle. The lowest
+       free entry loads the L2 data whenever a transfer could be accepted,
+       so no gate waits on the L2 valid, and the loop is three cycles.
+     - loads run (pairs streamed with every credit and with the sender
+       using only four, ``FIGURE load_pairs_per_cycle_x100`` the lower of
+       the two). The block itself is built at depth 10 only.
 
 The budget review also found that stage I, with the rotation add ahead of
 the capture flops, met its 397 ps only in SLVT. Rename moved to the read
 stage, which has a full cycle, and stage I now captures the group as
-presented. The sign-off timing check at SS covers it.
+presented. The placement timing report's stage I class and sign-off timing
+at SS cover it.
 
 Second review
 =============
@@ -158,7 +183,7 @@ the specification and the interface specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 33 8 27 27
 
    * - Id
      - Failing case
@@ -176,8 +201,10 @@ the specification and the interface specification.
        enters the skid register even when empty, so stalled cycles equal
        waited cycles and the dispatch stage counts FMA latency in
        unstalled cycles.
-     - hazards run (consumer behind empty cycles while the producer waits),
-       bubble-rule replay case
+     - hazards run (producer behind a load with empty cycles, and a
+       consumer one group too early that must read the old value), replay
+       case bubble_rule, pipeline Murphi model (its run without the rule
+       fails)
    * - R2
      - A core reset alone with a LOAD to f40 in flight. After the reset a
        new LOAD to f40 is issued, and the return of the old one arrives
@@ -188,8 +215,10 @@ the specification and the interface specification.
        link up only after seeing ``l2_link_up`` low with ``l2_ready`` high,
        LOAD groups wait while the link is not up, and the memory pipeline
        discards requests made before the link came back.
-     - resets and lrb runs (core reset alone with a load in flight, then a
-       new load to the same register), credit-link Murphi model
+     - resets run (core reset alone with a load in flight, then a new load
+       to the same register read back), lrb run (block reset alone with
+       loads in flight), credit-link Murphi model (an accepted transfer
+       made before a reset is an error)
    * - R3
      - The L2 is reset alone while f40 is pending. Its return never comes,
        so f40 stays pending and every group that touches it waits forever.
@@ -197,8 +226,8 @@ the specification and the interface specification.
      - While ``l2_link_up`` is low every pending bit is cleared and
        BIST_STATUS.load_lost is set if any was. LOAD groups wait for the
        link.
-     - lrb run (sender reset alone with a load pending), apb run reading
-       load_lost, link-down replay case
+     - resets run (L2 reset alone with a register pending, load_lost read
+       on APB), lrb run (sender reset alone), replay case link_down_clear
    * - R4
      - The plan put each rail on its own 50 um array, offset by 25 um, which
        doubles the bumps that the chip's single 50 um array gives the block.
@@ -208,8 +237,8 @@ the specification and the interface specification.
        about 71 um apart on the diagonal. The grid and the IR analysis use
        those feed points, and the 2.4% is split between the bump mesh and
        the lower grid.
-     - sign-off IR check with the checkerboard feed points, from the first
-       placed run
+     - sign-off IR check fed at the checkerboard sites by the project's
+       feed-point generator. No IR figure has been measured yet.
    * - R5
      - A scan pattern leaves a register pending, and a BIST started from the
        test pins is refused. ``test_bist_done`` rises with
@@ -218,5 +247,68 @@ the specification and the interface specification.
      - A refused or aborted start from the test pins raises
        ``test_bist_done`` and ``test_bist_fail`` together. ``rst_n`` and
        ``presetn`` are required between the last scan pattern and a BIST.
-     - bist_test run (a start with a pending bit set, a core reset inside a
-       run)
+     - bist_test run (a start with a register pending, a core reset in
+       mid-run), the bench's bist-fault target
+
+Found during design
+===================
+
+The bench and RTL work turned up three more faults. Each is fixed in the
+RTL and the specification, and the bench step named below checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An APB BIST is refused because f86 is pending. As soon as issue
+       resumes, f86 returns and the test pins start a BIST. The new run
+       clears the shared refused bit before the ``pclk`` side samples it on
+       the synchronized done, so BIST_STATUS reads done without refused,
+       which software takes for a pass.
+     - high
+     - The core keeps the result that APB reads apart from the run's own
+       and updates it only for a run that APB started or joined. A run from
+       the test pins alone leaves BIST_STATUS as it was.
+     - bist_test run (a refused APB BIST followed at once by a start from
+       the test pins, which failed on the RTL before the fix, and a
+       refused APB result held while the test pins run a BIST)
+   * - D2
+     - ``test_bist_start`` is already high, or falls in the same cycle,
+       when ``test_mode`` rises. The start was taken from the synchronized
+       pin qualified by ``test_mode``, so the rise of ``test_mode`` looked
+       like an edge and started a BIST, which also leaves the registers
+       unspecified.
+     - medium
+     - The edge is taken on the synchronized start alone, and
+       ``test_mode`` only qualifies it. A start held since the core's
+       reset reads as aborted once ``test_mode`` rises.
+     - bist_test run (the pin outside test mode, ``test_mode`` rising under
+       a high start and as it falls, which failed on the RTL before the
+       fix, and a start held through a core reset with ``test_mode`` low)
+   * - D3
+     - In the first cycle of a core reset (m2) the synchronized reset is
+       already active, but ``iss_stall``, ``l2_ready`` and ``l2_credit``
+       still showed flops computed in m1. A group presented in m2 could see
+       ``iss_stall`` low and be lost, and ``l2_ready`` stayed high in a
+       cycle in which a transfer was dropped.
+     - high
+     - The synchronized reset is ORed onto ``iss_stall`` and masks
+       ``l2_ready`` and ``l2_credit``, so no port accepts a transfer in any
+       cycle of the reset. The dispatch stage no longer has to count a
+       group in m2 as not taken.
+     - resets run (core resets in mid-traffic), and every core reset in
+       the lrb, bist_test and apb runs, where the reference model expects
+       the three flags from the first cycle of the reset
+
+Several later changes alter the plan beyond these fixes: ``LRB_DEPTH`` of
+10, gate enables free of the issue and L2 valids, the sign and exponent
+write one edge after the macros, and the credit of an entry freed by a newer
+half counted one cycle later. They have not been through a review of their
+own. The bench runs above exercise them, and the credit-link Murphi model
+counts the later credit as the block does.
