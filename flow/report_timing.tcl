@@ -76,34 +76,62 @@ puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
 
 # Path classes
-# A class that matches no path is an error, since its figure would be
-# missing from the report.
+# A class whose start or end points match nothing is an error, since the
+# query no longer fits the design. A class whose points exist but reach no
+# timed path is reported as such: the RTL may keep them off every path (the
+# raw issue and L2 valids reach no clock-gate enable, for example).
+set classes 0
 proc report_class {title args} {
-    global report summary
-    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
-    if {[llength $paths] == 0} {
-        error "report_timing: no path for $title"
+    global report summary classes
+    incr classes
+    foreach {option objects} $args {
+        if {[llength $objects] == 0} {
+            error "report_timing: the $option points of $title match nothing"
+        }
     }
-    set path [lindex $paths 0]
-    set endpoint [get_full_name [get_property $path endpoint]]
-    puts $summary [format "class %-28s %8.1f  %s" $title [get_property $path slack] $endpoint]
     set handle [open $report a]
     puts $handle "\n==== $title"
     close $handle
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        puts $summary [format "class %-28s %8s  %s" [string map {" " _} $title] none "no timed path"]
+        set handle [open $report a]
+        puts $handle "No timed path."
+        close $handle
+        return
+    }
+    set path [lindex $paths 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    puts $summary [format "class %-28s %8.1f  %s" [string map {" " _} $title] [get_property $path slack] $endpoint]
     report_checks {*}$args -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 }
 
 set gate_enables [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
 
-report_class stage_I -from [get_ports {iss_rrb* iss_s0_* iss_s1_*}]
-report_class stage_O -to [get_ports opd_*]
-report_class iss_stall -to [get_ports iss_stall]
-report_class macro_address -to [get_pins u_rf_b*_c*/raddr_in*]
-report_class macro_read_enable -to [get_pins u_rf_b*_c*/ren_in]
-report_class macro_write_address -to [get_pins u_rf_b*_c*/waddr_in*]
-report_class macro_read_data -from [get_pins u_rf_b*_c*/rdata_out*]
-report_class macro_write_data -to [get_pins u_rf_b*_c*/wdata_in*]
-report_class issue_gate_enable -from [get_ports {iss_s0_valid iss_s1_valid}] -to $gate_enables
-report_class load_gate_enable -from [get_ports {l2_h0_valid l2_h1_valid}] -to $gate_enables
+report_class "stage I" -from [get_ports {iss_rrb* iss_s0_* iss_s1_*}]
+report_class "stage O" -to [get_ports opd_*]
+report_class "iss_stall" -to [get_ports iss_stall]
+report_class "macro address" -to [get_pins u_rf_b*_c*/raddr_in*]
+report_class "macro read enable" -to [get_pins u_rf_b*_c*/ren_in]
+report_class "macro write address" -to [get_pins u_rf_b*_c*/waddr_in*]
+report_class "macro read data" -from [get_pins u_rf_b*_c*/rdata_out*]
+report_class "macro write data" -to [get_pins u_rf_b*_c*/wdata_in*]
+report_class "from issue valids" -from [get_ports {iss_s0_valid iss_s1_valid}]
+report_class "from L2 valids/targets" -from [get_ports {l2_h0_valid l2_h1_valid l2_h0_tgt* l2_h1_tgt*}]
+report_class "from result pins" -from [get_ports {res_w0_* res_w1_*}]
+report_class "any clock-gate enable" -to $gate_enables
 
 close $summary
+
+# Every section of the summary must be there
+set handle [open $::env(SUMMARY)]
+set written [read $handle]
+close $handle
+foreach key {die_um utilization_pct cells flops clock_gates slvt_share_pct wns_ps tns_ps} {
+    if {![regexp -line "^$key " $written]} {
+        error "report_timing: the summary has no $key line"
+    }
+}
+if {[regexp -all -line {^class } $written] != $classes} {
+    error "report_timing: the summary lists [regexp -all -line {^class } $written] of $classes path classes"
+}
