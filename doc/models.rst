@@ -11,7 +11,7 @@ Port model
 ----------
 
 ``model/vireo_fprf_model.py`` steps once per ``clk`` cycle. Its outputs in a cycle depend only on its state,
-because every output of the block comes from a flop, and ``step()`` then takes that cycle's inputs. Line 0
+because every output of the block comes from flops, and ``step()`` then takes that cycle's inputs. Line 0
 of a case is the first cycle after ``rst_n`` is released, and the model starts with the ``rst_n``
 synchronizer cleared, so ``iss_stall`` is low and ``l2_ready`` high from line 3, and the link is up from
 line 4 at the earliest.
@@ -70,7 +70,7 @@ Directed cases
 ``model/gen_cases.py`` drives the port model with a dispatch stage that presents a stalled group again, a
 result source, and an L2 sender that counts credits and returns LOAD and LOADPAIR data a set number of
 cycles after their operands leave. It writes ``NAME.in.hex``, ``NAME.out.hex`` and ``NAME.mask.hex`` for each
-case, ``index.txt`` and ``cases.svh``, all for ``LRB_DEPTH`` 8. Each case also states what it must reach
+case, ``index.txt`` and ``cases.svh``, all for ``LRB_DEPTH`` 10. Each case also states what it must reach
 (an LRB that fills, two frees in one cycle, a lost load, a stall), and the generator fails when the case
 no longer reaches it. ``make -f model/model.mk cases`` regenerates the files and fails when they differ
 from the committed ones.
