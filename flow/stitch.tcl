@@ -106,9 +106,39 @@ proc safe_end {chain} {
     error "stitch: a chain holds only synchronizer first stages"
 }
 
+# Scan port buffers
+# Every scan port gets a buffer of its own beside its pin. A chain that ends
+# far from its scan_out pin also gets a driver beside its last flop, so that
+# the flop's output sees no long wire; unbuffered, such an end carried 29 to
+# 41 fF and took about 200 ps.
+set pin_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set end_driver [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set far_end [expr {20 * $dbu}]
+
+proc add_buffer {master name location input output} {
+    global block
+    set inst [odb::dbInst_create $block $master $name]
+    lassign $location x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc beside_pin {bterm} {
+    global block
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], [$box xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax], [$box yCenter]))}]
+    return [list $x $y]
+}
+
 # The tie cell that held scan_out low goes once nothing else reads it.
 proc stitch {chain index} {
-    global block
+    global block pin_buffer end_driver far_end
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set net [$scan_in getNet]
@@ -116,19 +146,34 @@ proc stitch {chain index} {
         set net [odb::dbNet_create $block "scan_in_$index"]
         $scan_in connect $net
     }
+    set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    add_buffer $pin_buffer "scan_in_${index}_buffer" [beside_pin $scan_in] $net $buffered
+    set net $buffered
     foreach inst $chain {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
     }
+
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set pin [beside_pin $scan_out]
+    lassign [centre [lindex $chain end]] x y
+    set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+    if {$distance > $far_end} {
+        set driven [odb::dbNet_create $block "scan_out_${index}_end"]
+        add_buffer $end_driver "scan_out_${index}_driver" [list $x $y] $net $driven
+        set net $driven
+    }
+    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    add_buffer $pin_buffer "scan_out_${index}_buffer" $pin $net $port_net
+    $scan_out connect $port_net
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
         set tie [[lindex [$tied getITerms] 0] getInst]
         odb::dbNet_destroy $tied
         odb::dbInst_destroy $tie
     }
-    puts "stitch: chain $index, [llength $chain] flops"
+    puts [format "stitch: chain %d, %d flops, last flop %.0f um from scan_out" $index [llength $chain] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Sixteen clk chains over four columns of four bands; pclk in one chain
@@ -145,6 +190,19 @@ foreach chain $chains {
     stitch $chain $index
     incr index
 }
+
+# Supplies of the new buffers
+global_connect
+
+# Long scan wires
+# A chain's first and last hops can cross the die, so their slew and load
+# are repaired before the buffers are legalized.
+read_sdc $::env(SDC)
+source [file dirname [info script]]/settings.tcl
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+check_placement
 
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)

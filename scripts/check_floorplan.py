@@ -18,6 +18,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 BUMP_PITCH = 50.0
 BUMP_OFFSET = {"VDD": 12.5, "VSS": 37.5}
+MAX_CHAIN_BUFFERS = 8
 
 # Edge of each interface, by port name
 PORT_EDGES = [
@@ -348,23 +349,42 @@ def check_scan(report, design, outputs):
         report.skip("scan chains", "no scan input is connected, so the chains are not stitched in this design")
         return
 
-    # Follow each chain from scan_in[k] through SI and QN to scan_out[k].
+    # Follow each chain from scan_in[k] through SI and QN to scan_out[k]. Port
+    # buffers and end drivers sit between the pins and the flops.
+    def step(net, index):
+        """Next flop's name, or 'out' at scan_out[index], or None."""
+        frontier = [net]
+        for _ in range(MAX_CHAIN_BUFFERS + 1):
+            found = set()
+            through = []
+            for current in frontier:
+                pins = design["net_pins"][current]
+                if ("PIN", f"scan_out[{index}]") in pins:
+                    found.add("out")
+                found.update(owner for owner, pin in pins if pin == "SI")
+                through += [design["pin_net"].get((owner, "Y")) for owner, pin in pins
+                            if pin == "A" and owner in components
+                            and components[owner]["master"].startswith("BUF")]
+            if found:
+                return found.pop() if len(found) == 1 else None
+            frontier = [n for n in through if n is not None]
+        return None
+
     chains = {}
     faults = []
     for index in range(17):
         net = design["pin_net"].get(("PIN", f"scan_in[{index}]"))
         chain = []
         while net is not None:
-            pins = design["net_pins"][net]
-            if ("PIN", f"scan_out[{index}]") in pins:
+            following = step(net, index)
+            if following == "out":
                 break
-            following = [owner for owner, pin in pins if pin == "SI"]
-            if len(following) != 1 or following[0] in chain or len(chain) > len(scan):
+            if following is None or following in chain or len(chain) > len(scan):
                 faults.append(f"chain {index} breaks after {len(chain)} flops")
                 net = None
                 break
-            chain.append(following[0])
-            net = design["pin_net"].get((following[0], "QN"))
+            chain.append(following)
+            net = design["pin_net"].get((following, "QN"))
         if net is None and not any(f.startswith(f"chain {index} ") for f in faults):
             faults.append(f"chain {index} has no way to scan_out[{index}]")
         chains[index] = chain
