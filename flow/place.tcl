@@ -96,11 +96,53 @@ foreach gate $issue_gates {
     $gate setPlacementStatus PLACED
 }
 
-# Slew, load and fanout, scan_en included
-# scan_en is held by case analysis in the functional mode, so its net is
-# buffered only when asked for.
+# Port buffers
+# Every port that switches gets a buffer beside its pin, and later repairs
+# keep it. Scan ports are buffered when the chains are stitched.
+set_opt_config -keep_port_buffers 1
+
+# Slew, load and fanout
+# test_mode and scan_en are held by case analysis in the functional mode,
+# which hides their nets from the buffering commands. The case analysis is
+# lifted for their port buffers and the scan_en tree (about 6,200 flop and
+# clock-gate loads), and comes back when the constraints are read again.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -slew_margin 20 -cap_margin 10
+
+# The test trees are constant under case analysis, so later repairs would
+# size them for area alone; that left clock-gate SE pins at 354 ps on a
+# routed layout. Their buffers and nets are kept as built here.
+proc buffer_tree {port} {
+    set cells {}
+    set nets [get_nets -of_objects [get_ports $port]]
+    set tree_nets $nets
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend cells $cell
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets $next
+        lappend tree_nets {*}$next
+    }
+    return [list $cells $tree_nets]
+}
+foreach port {test_mode scan_en} {
+    lassign [buffer_tree $port] cells nets
+    set_dont_touch $cells
+    set_dont_touch $nets
+    puts "place: $port reaches its loads through [llength $cells] buffers"
+}
+
+# Setup at the slow corner
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -verbose
 
 # Legal sites, clear of the macros' halos
 detailed_placement
