@@ -108,8 +108,8 @@ port 3s + i is source i of slot s. Write port b writes all six copies of bank
 b with one address, one data word and one enable, and ``wmask`` is tied high.
 The instances are ``u_rf_b{bank}_c{copy}``.
 
-A bank-select table of 128 flops records the bank of each register's latest
-write. In stage R every read port looks up that bit and enables only the live
+A bank-select table of 126 flops (f2 to f127) records the bank of each
+register's latest write. In stage R every read port looks up that bit and enables only the live
 bank's copy. Reading both banks would keep three more macros enabled under
 the partial load (see Power).
 
@@ -139,10 +139,10 @@ not up. An empty group is never blocked.
 ``iss_stall`` comes from a flop, whose next value is high when the group in
 R is blocked at the end of the cycle and while a BIST drains or runs. The
 synchronized core reset is ORed onto the pin, so ``iss_stall`` is high in
-every cycle of a core reset, its first included, and no group is taken
-while the logic behind the issue port is in reset. The stall decision is only known in stage R, so the
-group presented in that cycle must still be taken, and the skid register
-holds it.
+every cycle of a core reset, its first included, and no group is taken while
+the logic behind the issue port is in reset. The stall decision is only
+known in stage R, so the group presented in that cycle must still be taken,
+and the skid register holds it.
 
 The bubble rule closes a hole in that scheme. While the group in R is
 blocked, the group presented in that cycle goes into the skid register even
@@ -188,12 +188,12 @@ entry one edge later from a register of their own.
 An entry is freed once both halves are written or cancelled, and several
 entries can be freed in one cycle. The block therefore counts owed credits
 and returns them on ``l2_credit`` one a cycle. An entry whose last half is
-cancelled by a newer half is free for a new transfer in the next cycle, but
-reaches the owed count one cycle later than a drained entry, because the
-target compares are registered first. The link comes up with a handshake on
-``l2_ready`` and ``l2_link_up``, and the block counts it up only after it
-has seen ``l2_link_up`` low while ``l2_ready`` was high. A transfer that
-arrives while the link is not up is dropped and recorded.
+cancelled by a newer half is free for a new transfer in the cycle after the
+arrival, but counts among the frees of that cycle rather than the arrival
+cycle, because the target compares are registered first. The link comes up
+with a handshake on ``l2_ready`` and ``l2_link_up``, and the block counts it
+up only after it has seen ``l2_link_up`` low while ``l2_ready`` was high. A
+transfer that arrives while the link is not up is dropped and recorded.
 
 Requests that meet on one register are resolved by order of presentation. A
 result cancels every LRB half to its register, a newer half cancels an older
@@ -285,11 +285,11 @@ around them as follows.
 * The sign and exponent array is written one edge after the macros from
   held write ports (see Storage).
 
-Two pins still reach gate enables, with more of the cycle left. Each result valid enables
-its own capture gate (563 ps input delay), and ``l2_link_up`` enters the
-read-stage gate last, for a load group that waits on the link. The two
-slot-valid flops of stage R are not gated, so a cycle with nothing presented
-clears them.
+Two pins still reach gate enables, with more of the cycle left. Each result
+valid enables its own capture gate (563 ps input delay), and ``l2_link_up``
+enters the read-stage gate last, for a load group that waits on the link.
+The two slot-valid flops of stage R are not gated, so a cycle with nothing
+presented clears them.
 
 These choices cost idle power. In an idle core with the link up, the 67
 flops of the read stage, the 164 data flops of the lowest free LRB entry and
