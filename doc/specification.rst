@@ -109,9 +109,9 @@ b with one address, one data word and one enable, and ``wmask`` is tied high.
 The instances are ``u_rf_b{bank}_c{copy}``.
 
 A bank-select table of 126 flops (f2 to f127) records the bank of each
-register's latest write. In stage R every read port looks up that bit and enables only the live
-bank's copy. Reading both banks would keep three more macros enabled under
-the partial load (see Power).
+register's latest write. In stage R every read port looks up that bit and
+enables only the live bank's copy. Reading both banks would keep three more
+macros enabled under the partial load (see Power).
 
 Sign and exponent sit in 126 registers of 18 flops, one clock gate each.
 They are written one edge after the macros, from write ports held for a
