@@ -362,7 +362,8 @@ the cycle of presentation.
      - Refused, with done and refused set and fail clear.
    * - BIST requests from APB and from the test pins
      - The later request joins the BIST already draining or running and
-       gets its result.
+       gets its result. A run from the test pins that APB does not join
+       leaves BIST_STATUS and BIST_FAIL unchanged.
    * - an APB access against ``presetn``
      - An access phase that meets the APB reset waits with ``apb_pready``
        low and completes in line 2 after the release, on the registers as
