@@ -189,7 +189,8 @@ A pending bit is set at the end of the cycle in which a LOAD or LOADPAIR
 leaves the read stage, for every target other than f0 and f1. It is cleared
 at the end of the cycle in which an accepted half with that target is
 presented. The value is then visible to a group that leaves the read stage
-one cycle later.
+one cycle later. A half accepted in the cycle in which a LOAD to its
+register leaves the read stage clears nothing, and the LOAD's bit is set.
 
 Example. A LOAD to f40 is taken in cycle 0, and an FMA reading f40 in
 cycle 1. Cycle 2 presents an empty group. The L2 returns f40 in cycle 8.
@@ -338,7 +339,9 @@ the cycle of presentation.
    * - halves of two transfers to one register
      - The newer stands, and the older is cancelled at the end of the newer
        one's cycle. An entry freed that way returns its credit one cycle
-       later than a drained one (see L2 credit link).
+       later than a drained one (see L2 credit link). An older half that
+       drains in the newer one's cycle is written and frees its entry as a
+       drain, and the newer half is written later.
    * - a result or a half to f0 or f1
      - Nothing is written, and f0 and f1 keep their values. A half still
        takes its entry and a drain.
