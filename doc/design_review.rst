@@ -11,9 +11,9 @@ names the bench run and step, directed replay case, Murphi model, timing
 report or sign-off check that exercises the case today. Whether it passes is
 recorded with the runs.
 
-Every bench run also compares each output in every cycle with the bench's
-own reference model, and ends by checking that the L2 holds all its credits
-again. The directed replay cases in ``tests/cases`` are replayed inside the
+Every bench run also compares each ``clk`` output in every cycle with the
+bench's own reference model, which lets ``iss_stall`` be high around a
+BIST, and ends by checking that the L2 holds all its credits again. The directed replay cases in ``tests/cases`` are replayed inside the
 run named beside them.
 
 .. list-table::
