@@ -265,10 +265,11 @@ Clock gating has two levels. Fine gates carry write enables, one per
 exponent register, per LRB entry and per pipeline stage, and are never
 forced. Each group of fine gates sits below a coarse gate that only saves
 power. There are six groups: exponent array, LRB, read pipeline, write path,
-tables and BIST. The issue capture, read-stage and result capture gates hang
-from ``clk`` itself. The override bits force the coarse gates on, so setting
-or clearing one in mid-traffic changes no state. Every gate's enable includes
-its domain's synchronized reset, so the synchronous reset reaches every flop.
+tables and BIST. The skid, read-stage and result capture gates hang from
+``clk`` itself. The override bits force the coarse gates on, so setting or
+clearing one in mid-traffic changes no state. Every gate's enable includes
+its domain's synchronized reset, so the synchronous reset reaches every
+flop.
 
 No issue valid and no L2 valid reaches a gate enable. They arrive 813 ps and
 625 ps into the cycle, and with gate enables behind them the trial
