@@ -490,8 +490,8 @@ pending table             270     126 table bits, 126 bits set by leaving
 LRB entries               1,780   10 x 2 x (7 + 82)
 LRB control               272     live bits, age order, registered
                                   compares, held targets and valids
-issue, stage R and skid   140     2 x (7 + 2 x 30), plus stall, skid and
-                                  slot-valid flags
+issue, stage R and skid   140     2 x (7 + 2 x 30), plus two skid valids
+                                  and the stall, skid and slot-valid flags
 stages M and O            764     6 x (33 + 82) for the read ports, plus
                                   64 slot fields and 10 valids
 write path                344     2 x (1 + 7 + 82 + 82), result capture
