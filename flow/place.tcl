@@ -144,6 +144,59 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_timing -setup -verbose
 
+# Clock-gate enables against a trial tree
+# A gate's clock pin lies high in the tree, often 250 ps ahead of the
+# registers, which ideal clocks do not show. A trial tree, taken back
+# afterwards, gives each late gate's slack; the gate's clock pin then gets
+# the latency that brings its ideal slack down to that, and setup is
+# repaired once more.
+set gate_enables [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+proc gate_slacks {enables} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -to $enables -path_delay max -group_path_count [llength $enables] \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+set ideal_slacks [gate_slacks $gate_enables]
+begin_trial
+set_wire_rc -clock -layer M5
+clock_tree_synthesis
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set tree_slacks [gate_slacks $gate_enables]
+end_trial -undo
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+source [file dirname [info script]]/settings.tcl
+# A latency on a gate's clock pin passes down its branch, so the registers'
+# clock pins are held at the ideal edge.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_clocks $pin
+    }
+}
+set_clock_latency 0 $register_clocks
+set early_gates 0
+dict for {pin slack} $tree_slacks {
+    if {$slack < 20 && [dict exists $ideal_slacks $pin]} {
+        set shift [expr {$slack - [dict get $ideal_slacks $pin]}]
+        if {$shift < 0} {
+            regsub {/ENA$} $pin /CLK clock_pin
+            set_clock_latency $shift [get_pins $clock_pin]
+            incr early_gates
+        }
+    }
+}
+puts "place: $early_gates clock gates timed at their trial-tree clock"
+if {$early_gates > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -verbose
+}
+
 # Legal sites, clear of the macros' halos
 detailed_placement
 check_placement
