@@ -197,6 +197,36 @@ if {$early_gates > 0} {
     repair_timing -setup -verbose
 }
 
+# Input buffers back at their pins
+# Setup repair rebuffers some wide input buses and leaves the buffer that
+# the port now meets up to 80 um inside. Such a buffer goes back beside its
+# pin, and setup is repaired without moving cells.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$pin xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$pin yCenter]))}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 10 * $dbu} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "place: $moved input buffers moved back to their pins"
+if {$moved > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -skip_cell_moves -verbose
+}
+
 # Legal sites, clear of the macros' halos
 detailed_placement
 check_placement
