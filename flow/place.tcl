@@ -182,7 +182,7 @@ foreach pin [all_registers -clock_pins] {
 set_clock_latency 0 $register_clocks
 set early_gates 0
 dict for {pin slack} $tree_slacks {
-    if {$slack < 20 && [dict exists $ideal_slacks $pin]} {
+    if {[dict exists $ideal_slacks $pin]} {
         set shift [expr {$slack - [dict get $ideal_slacks $pin]}]
         if {$shift < 0} {
             regsub {/ENA$} $pin /CLK clock_pin
