@@ -41,6 +41,9 @@ CTS_MAX_SKEW := 40
 MACRO_CLOCK_ADVANCE := 50
 SETUP_SLACK_MARGIN := 0
 HOLD_SLACK_MARGIN := 10
+# Percent of each slew limit kept in hand: sign-off's extraction read slews
+# up to 18% above the flow's own.
+SLEW_MARGIN := 20
 SDC_SHIFT := constraints/vireo_fprf_shift.sdc
 
 # Routing
@@ -57,7 +60,7 @@ GDS_ALLOW_EMPTY := fakeregfile_.*
 
 export SDC = $(SDC_FUNC)
 export MACRO_LIB CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PLACE_DENSITY
-export CTS_MAX_SKEW MACRO_CLOCK_ADVANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SDC_SHIFT ROUTING_ADJUSTMENT
+export CTS_MAX_SKEW MACRO_CLOCK_ADVANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN SDC_SHIFT ROUTING_ADJUSTMENT
 
 include tools/tools.mk
 -include tb/tb.mk
@@ -256,7 +259,7 @@ $(REPAIR_ODB): $(STAMPS)/repair
 	@grep -h "^repair:" $(BUILD)/repair.log
 
 $(STAMPS)/repair: $(CTS_ODB) flow/repair.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
-	$(call write_stamp,$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(THREADS))
+	$(call write_stamp,$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(THREADS))
 
 # Global route and repair on its wires
 $(GROUTE_ODB): $(STAMPS)/global_route
@@ -265,7 +268,7 @@ $(GROUTE_ODB): $(STAMPS)/global_route
 	@grep -h -E "^global route:|GRT-9010|GRT-01" $(BUILD)/global_route.log
 
 $(STAMPS)/global_route: $(REPAIR_ODB) flow/global_route.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
-	$(call write_stamp,$(ROUTING_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(THREADS))
+	$(call write_stamp,$(ROUTING_ADJUSTMENT) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(THREADS))
 
 $(CONGESTION_REPORT): $(GROUTE_ODB)
 

@@ -24,7 +24,7 @@ stage_report "global route: routed"
 global_route -start_incremental
 # Hold misses that the routes bring are mended first: a setup repair that
 # costs any hold slack is taken back whole, even where hold missed before.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

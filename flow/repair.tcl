@@ -13,7 +13,7 @@ estimate_parasitics -placement
 stage_report "repair: before"
 
 # Slew, load and fanout
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Setup, then hold
 # Both corners are loaded, so setup is judged at SS and hold at FF, where
