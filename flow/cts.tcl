@@ -10,17 +10,6 @@ source [file dirname [info script]]/stage_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Port buffers
-# Sign-off wants a buffer between every switching port and the logic. The
-# ports under case analysis are left out by buffer_ports and get theirs one
-# by one.
-set_opt_config -keep_port_buffers 1
-buffer_ports -inputs -outputs
-foreach name {test_mode scan_en} {
-    insert_buffer -net [[$block findBTerm $name] getNet] -buffer_cell BUFx2_ASAP7_75t_L \
-        -buffer_name ${name}_port_buffer -net_name ${name}_port
-}
-
 # Macro clock pins off the tree
 # The tree builder would balance the macros' clock pins against the
 # registers. They are taken off here and hung on the tree afterwards, early
