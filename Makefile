@@ -102,7 +102,7 @@ CLOCK_ARRIVALS := $(BUILD)/$(DESIGN)_clock_arrivals.tsv
 CLOCK_SUMMARY := $(BUILD)/$(DESIGN)_clocks.txt
 
 .PHONY: ci ci-function ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
-.PHONY: cts repair global-route route finish gds clocks pictures layout
+.PHONY: cts repair global-route route finish gds clocks pictures layout signoff
 
 ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
@@ -201,8 +201,8 @@ $(PLACED_ODB): $(STAMPS)/stitch
 		$(call run_layout,flow/stitch.tcl) > $(BUILD)/stitch.log 2>&1 || { tail -20 $(BUILD)/stitch.log; exit 1; })
 	@grep -h "^stitch:" $(BUILD)/stitch.log
 
-$(STAMPS)/stitch: $(GLOBAL_ODB) flow/stitch.tcl flow/libraries.tcl $(MACRO_LIB) FORCE
-	$(call write_stamp,)
+$(STAMPS)/stitch: $(GLOBAL_ODB) flow/stitch.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
+	$(call write_stamp,$(SLEW_MARGIN))
 
 # Timing at the slow corner
 $(TIMING_SUMMARY): $(STAMPS)/timing
@@ -313,6 +313,10 @@ $(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py
 # Constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# The whole sign-off of the routed layout
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD) $(MACRO_LIB)
