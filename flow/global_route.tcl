@@ -22,8 +22,50 @@ stage_report "global route: routed"
 
 # Repair on the routed wires
 global_route -start_incremental
-# Hold misses that the routes bring are mended first: a setup repair that
-# costs any hold slack is taken back whole, even where hold missed before.
+
+# Test trees
+# test_mode and scan_en reach their loads through buffer trees that the
+# placement built with the case analysis lifted and then kept as built.
+# Routed, their clock-gate SE pins read 322 ps at sign-off against 320, so
+# the trees are repaired once more on the global routes, with the case
+# analysis lifted, and kept again.
+proc test_tree {port} {
+    set cells {}
+    set nets [get_nets -of_objects [get_ports $port]]
+    set tree_nets $nets
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend cells $cell
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+        set nets $next
+        lappend tree_nets {*}$next
+    }
+    return [list $cells $tree_nets]
+}
+set test_ports {test_mode scan_en}
+unset_case_analysis [get_ports $test_ports]
+foreach port $test_ports {
+    lassign [test_tree $port] cells nets
+    unset_dont_touch $cells
+    unset_dont_touch $nets
+}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+foreach port $test_ports {
+    lassign [test_tree $port] cells nets
+    set_dont_touch $cells
+    set_dont_touch $nets
+}
+read_sdc $::env(SDC)
+
+# Slew, then hold, setup and hold again
+# Hold misses that the routes bring are mended before setup: a setup
+# repair that costs any hold slack is taken back whole, even where hold
+# missed before.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
