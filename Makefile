@@ -108,14 +108,14 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
 
 # Continuous integration, the README's test command: the bench with its
-# mutants, the flow through global placement with its checks, equivalence of
+# coverage and mutants, the flow through global placement with its checks, equivalence of
 # the placed netlist with the RTL, and the constraints and taps of the placed
 # design. Any failure stops it.
 ci: ci-function ci-flow eqcheck eqcheck-selftest early
-	@echo "ci: function, flow, floorplan, equivalence and early checks passed"
+	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence and early checks passed"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
