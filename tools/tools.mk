@@ -13,3 +13,8 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
 
 # Equivalence of the flow's last netlist with the RTL (eqcheck)
 -include tools/eqcheck/eqcheck.mk
+
+# Tool-neutral names for the Makefile
+.PHONY: equivalence equivalence-selftest
+equivalence: eqcheck
+equivalence-selftest: eqcheck-selftest
