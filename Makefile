@@ -111,7 +111,7 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 # coverage and mutants, the flow through global placement with its checks, equivalence of
 # the placed netlist with the RTL, and the constraints and taps of the placed
 # design. Any failure stops it.
-ci: ci-function ci-flow eqcheck eqcheck-selftest early
+ci: ci-function ci-flow equivalence equivalence-selftest early
 	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence and early checks passed"
 
 ci-function:
