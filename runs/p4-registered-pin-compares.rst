@@ -4,13 +4,13 @@ P4: registered pin compares, LRB depth 10
 Placement of the RTL at commit de8293f, timed as in P3, with the scan-chain
 ends buffered by hand in a trial copy of the stitching script.
 
-=============== ================ ================
-figure          LRB_DEPTH 8      LRB_DEPTH 10
-=============== ================ ================
-cells, synth    35,573           39,004
-cells, placed   39,886           43,573
-WNS / TNS at SS -13.9 ps / 0.07 ns  -103.9 ps / -1.0 ns
-=============== ================ ================
+=============== =================== ===================
+figure          LRB_DEPTH 8         LRB_DEPTH 10
+=============== =================== ===================
+cells, synth    35,573              39,004
+cells, placed   39,886              43,573
+WNS / TNS at SS -13.9 ps / -0.07 ns -103.9 ps / -1.0 ns
+=============== =================== ===================
 
 Depth 10 is the depth within 4 to 10 nearest the estimate of 50,000 cells,
 and it stays. The design is about 22% under the estimate at synthesis: the

@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run that decided something. Slack is at SS for setup and FF for hold,
+in func mode, in ps. Placement runs are timed with a trial clock tree on
+placement parasitics; routed runs on the flow's own extraction; sign-off runs
+by the sign-off command.
+
+=== ======= ============= ====== ====== ===== ======== === ====== =======================================
+run commit  stage reached WNS    TNS ns hold  overflow DRC cells  result
+=== ======= ============= ====== ====== ===== ======== === ====== =======================================
+P1  9f92bcf placement     -581.3 -18.6                     34,398 first full RTL; L2 gate enables
+P2  71d2a34 placement     -345.9 -21.0                     35,905 shorter L2 and rename paths
+P3  b8571b3 placement     -444.8 -28.1                     36,142 credit logic on the L2 pins
+R1  b8571b3 GDS                                        61  39,264 first route, router markers left
+S1  on R1   sign-off      -51.8         +2.7           61         15 checks passed, see record
+P4  de8293f placement     -103.9 -1.0                      43,573 registered pin compares, depth 10
+P5  90178d5 placement     +0.6   0                         43,986 repair at placement, chain ends
+R2  90178d5 GDS           +30.2  0      +10.0 none     0   47,396 first clean route
+S2  on R2   sign-off                                   0          stopped after its only miss, see record
+R3  0fc91ac GDS           +31.6  0      +10.2 none     0   47,358 scan-enable trees repaired again
+S3  on R3   sign-off      +34.2         +10.0 none     0   47,358 SIGNOFF PASS
+=== ======= ============= ====== ====== ===== ======== === ====== =======================================
+
+Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
+``p4-registered-pin-compares.rst``, ``p5-placement-repair.rst``,
+``r2-first-clean-route.rst``, ``s2-signoff-r2.rst``,
+``r3-scan-enable-repair.rst``, ``s3-signoff-r3.rst``. P1 and P2 were trial runs
+on RTL that was still changing; their figures come from the flow's timing
+summary and no report is kept. R1's DRC count is the sign-off DRC check of
+S1; its cells are the sign-off placement figure.
