@@ -199,36 +199,27 @@ SPEF            extracted parasitics for each corner
 SDC             constraints for the func, shift and capture modes
 =============== ============================================================
 
-No run has reached the hand-off yet, so the figures below are not yet
-measured. They are filled from the sign-off runs, and each names the run
-that made it.
+The figures below come from the routed layout of commit 0fc91ac (run R3 in
+``runs/``) and its whole sign-off run (S3). Power and drop rest on the
+macros' estimated 2.5 mW each, so they are estimates.
 
-========================================== ===================== ===========
+========================================== ===================== ======================
 Figure                                     Target                Measured
-========================================== ===================== ===========
-die size                                   W by 2W at 54% start  not yet
-                                                                 measured
-cells                                      100,000 at most       not yet
-                                                                 measured
-worst setup slack at SS, func              0 or more             not yet
-                                                                 measured
-worst hold slack at FF                     0 or more             not yet
-                                                                 measured
-full-load power (macros estimated)         reference             not yet
-                                                                 measured
-partial-load power                         60% of full at most   not yet
-                                                                 measured
-standard-cell idle power                   15% of full at most   not yet
-                                                                 measured
-static IR drop per rail                    2.4% at most          not yet
-                                                                 measured
-flops behind clock gates                   90% at least          not yet
-                                                                 measured
-SLVT share of cells                        25% at most           not yet
-                                                                 measured
-========================================== ===================== ===========
+========================================== ===================== ======================
+die size                                   W by 2W at 54% start  97.20 by 194.40 um,
+                                                                 53.9% (R3)
+cells                                      100,000 at most       47,358 (R3)
+worst setup slack at SS, all modes         0 or more             +34.2 ps (S3)
+worst hold slack at FF, all modes          0 or more             +10.0 ps (S3)
+full-load power (macros estimated)         reference             44.0 mW, 30.1 mW of it macros (S3)
+partial-load power                         60% of full at most   not measured
+standard-cell idle power                   15% of full at most   not measured
+static IR drop per rail                    2.4% at most          0.98% (6.9 mV) (S3)
+flops behind clock gates                   90% at least          98.6% of the RTL's
+                                                                 registers, counted
+SLVT share of cells                        25% at most           0% (R3)
+========================================== ===================== ======================
 
-For orientation, a trial placement of the RTL at commit de8293f, which is
-not a sign-off run, had 43,573 cells on a 97.2 by 194.4 um die. The
-specification derives 98.6% of flops behind clock gates from the same RTL
-(section Sizes and margins).
+The routed database, the GDS and the netlist are built by ``make layout``.
+The LEF abstract, the Liberty timing model and the per-corner SPEF are not
+yet built by make.
