@@ -21,6 +21,9 @@ APB and test on the south.
 The figures below come from the runs named in the table; `runs/` holds the
 record of each. The layout of R3 and S3 is built by `make layout` from commit
 `0fc91ac`; later commits change only documents, records and CI settings.
+The sign-off command passes on that layout, but the design is not yet signed
+off: the idle and partial-load power limits are unmeasured, and the
+project's own netlist checks listed in `signoff/pending` are not written.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
