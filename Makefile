@@ -65,10 +65,6 @@ export CTS_MAX_SKEW MACRO_CLOCK_ADVANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLE
 include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
--include tb/netlist.mk
--include scripts/checks.mk
--include signoff/power.mk
--include flow/views.mk
 
 # Checkpoints
 SYNTH_NETLIST := $(BUILD)/$(DESIGN)_synth.v
@@ -326,3 +322,9 @@ clean-flow:
 	rm -rf $(BUILD) $(MACRO_LIB)
 
 FORCE:
+
+# Own checks, power workloads and hand-off views, after the checkpoint names
+-include tb/netlist.mk
+-include scripts/checks.mk
+-include signoff/power.mk
+-include flow/views.mk
