@@ -2,6 +2,13 @@
 include = ["signoff/vireo_fprf.limits.toml", "signoff/vireo_fprf.power.toml"]
 design = "design.json"
 
+# Workload of the power check: workload (full load), partial or idle
+[vars]
+workload = "workload"
+
+[power]
+workload = "+test=$workload"
+
 [files]
 synth = "build/flow/vireo_fprf_synth.v"
 def = "build/flow/vireo_fprf_final.def"
