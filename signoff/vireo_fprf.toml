@@ -8,6 +8,8 @@ workload = "workload"
 
 [power]
 workload = "+test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [files]
 synth = "build/flow/vireo_fprf_synth.v"

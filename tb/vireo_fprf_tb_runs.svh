@@ -100,6 +100,15 @@
   // Workloads for power and throughput
   //--------------------------------------------------------------------------
 
+  // Power window in ns, around the steady traffic only
+  task automatic power_window_start();
+    $display("FIGURE power_from_ns %0d", $time);
+  endtask
+
+  task automatic power_window_end();
+    $display("FIGURE power_to_ns %0d", $time);
+  endtask
+
   task automatic full_load(input logic both, output longint operands, output longint writes, output longint span);
     longint start_ops;
     longint start_res;
@@ -110,10 +119,12 @@
     knob_pool_hi = 127;
     set_traffic(100, both ? 100 : 0, 1, 0, 0, 0);
     cycles(100);
+    power_window_start();
     start_ops = operand_slots;
     start_res = results_presented;
     start_cycle = cycle;
     cycles(3000);
+    power_window_end();
     operands = 3 * (operand_slots - start_ops);
     writes = results_presented - start_res;
     span = cycle - start_cycle;
@@ -143,7 +154,10 @@
   // Nothing valid anywhere after the reset, only clocks
   task automatic run_idle();
     bring_up();
-    cycles(3000);
+    cycles(100);
+    power_window_start();
+    cycles(2900);
+    power_window_end();
     if (operand_slots != 0) fail("operands appeared with nothing issued");
     expect_credits_home("idle");
   endtask
