@@ -11,6 +11,9 @@ SLVT_MAX_SHARE := 25
 .PHONY: gating-share vt-share checks-selftest own-checks
 
 own-checks: gating-share vt-share check-floorplan clocks
+	@grep -h -E "^(PASS|FAIL) (gating|SLVT) share" $(GATING_REPORT) $(VT_REPORT)
+	@tail -1 $(FLOORPLAN_CHECK)
+	@cat $(CLOCK_SUMMARY)
 
 gating-share: $(GATING_REPORT)
 vt-share: $(VT_REPORT)
