@@ -50,7 +50,7 @@ checks-selftest: $(FINAL_NETLIST) $(FINAL_DEF) scripts/gating_share.py scripts/v
 	$(call check_rejects,$(FINAL_NETLIST),ungated_exponents.v,$(GATING_CHECK),gating share)
 	perl -0pe 's/(\\u_exponent\.g_register\[2\]\.field\[0\]\S* +\(\.CLK\()[^)]*(\),\s*\.QN\(([^)]*)\))/$$1$$3$$2/' \
 		$(FINAL_NETLIST) > $(CHECKS)/selftest/clock_from_data.v
-	$(call check_rejects,$(FINAL_NETLIST),clock_from_data.v,$(GATING_CHECK),check could not run)
+	$(call check_rejects,$(FINAL_NETLIST),clock_from_data.v,$(GATING_CHECK),check could not run: CheckError: clock net .* is driven by)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/(_ASAP7_75t)_R /\1_SL /' \
 		$(FINAL_DEF) > $(CHECKS)/selftest/slvt_swap.def
 	$(call check_rejects,$(FINAL_DEF),slvt_swap.def,$(VT_CHECK),SLVT share)
