@@ -1,0 +1,44 @@
+# Scan flush simulation of the routed netlist: make scan-flush
+
+NETLIST_BUILD ?= build/netlist
+NETLIST_UNDER_TEST ?= $(FINAL_NETLIST)
+NETLIST_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
+NETLIST_KIT_MODELS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+NETLIST_KIT_FILES = $(wildcard $(NETLIST_KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(NETLIST_KIT_MODELS)/empty.v)
+NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
+
+SCAN_FLUSH_TB := tb/netlist/scan_flush_tb.sv
+
+.PHONY: scan-flush
+
+# Cell models
+# The kit models its RVT cells only. The LVT and SLVT cells of the netlist have the same functions, so the
+# models are repeated under their names. The primitives inside are guarded, so the repeats define none twice.
+$(NETLIST_CELLS): $(NETLIST_KIT_FILES)
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$^)" || { echo "no kit cell models in $(NETLIST_KIT_MODELS)"; exit 1; }
+	@mkdir -p $(@D)
+	for threshold in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $^; done > $@.part
+	mv $@.part $@
+
+netlist-present = @test -f $(1) || { echo "$(2): FAIL, no netlist $(1)"; exit 1; }
+
+# $(call scan_flush,NETLIST,DIR) traces every chain and shifts a pattern through all of them
+define scan_flush
+	rm -rf $(2)
+	mkdir -p $(2)
+	status=0; $(PYTHON) scripts/scan_chains.py $(1) --out $(2) > $(2)/trace.log 2>&1 || status=$$?; \
+	  echo $$status > $(2)/trace.status
+	$(call netlist_sim,scan_flush_tb,tb/netlist $(2),$(NETLIST_CELLS) $(NETLIST_MACRO_MODEL) $(1) $(SCAN_FLUSH_TB),,$(2)/simulation.log)
+endef
+
+# $(call verdict,COMMAND,REPORT) keeps the report and passes on the command's status
+verdict = status=0; $(1) > $(2) || status=$$?; cat $(2); exit $$status
+
+scan-flush: $(NETLIST_CELLS)
+	$(call netlist-present,$(NETLIST_UNDER_TEST),scan-flush)
+	@echo "scan flush of $(NETLIST_UNDER_TEST)"
+	$(call scan_flush,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/scan)
+	@$(call verdict,$(PYTHON) scripts/scan_flush_report.py $(NETLIST_BUILD)/scan,$(NETLIST_BUILD)/scan/report.txt)
+
+# The simulator command lines
+-include tools/netlist_sim.mk
