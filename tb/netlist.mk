@@ -1,4 +1,5 @@
-# Scan flush simulation of the routed netlist: make scan-flush
+# Scan flush and four-state reset simulations of the routed netlist:
+# make scan-flush | scan-flush-selftest
 
 NETLIST_BUILD ?= build/netlist
 NETLIST_UNDER_TEST ?= $(FINAL_NETLIST)
@@ -9,7 +10,11 @@ NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
 
 SCAN_FLUSH_TB := tb/netlist/scan_flush_tb.sv
 
-.PHONY: scan-flush
+# Broken copies for the self-tests
+SCAN_SELFTEST_CHAIN ?= 5
+SCAN_SELFTEST_GATE ?= u_bist.u_gate.u_icg
+
+.PHONY: scan-flush scan-flush-selftest
 
 # Cell models
 # The kit models its RVT cells only. The LVT and SLVT cells of the netlist have the same functions, so the
@@ -39,6 +44,28 @@ scan-flush: $(NETLIST_CELLS)
 	@echo "scan flush of $(NETLIST_UNDER_TEST)"
 	$(call scan_flush,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/scan)
 	@$(call verdict,$(PYTHON) scripts/scan_flush_report.py $(NETLIST_BUILD)/scan,$(NETLIST_BUILD)/scan/report.txt)
+
+# One cut link must fail its chain in the trace and in the simulation, and a clock gate whose test enable is
+# tied low must fail some of the chains clocked through it and no other
+scan-flush-selftest: $(NETLIST_CELLS)
+	$(call netlist-present,$(NETLIST_UNDER_TEST),scan-flush-selftest)
+	@mkdir -p $(NETLIST_BUILD)/scan_selftest
+	$(PYTHON) scripts/scan_break.py $(NETLIST_UNDER_TEST) --cut-chain $(SCAN_SELFTEST_CHAIN) \
+	  --out $(NETLIST_BUILD)/scan_selftest/cut_link.v
+	$(call scan_flush,$(NETLIST_BUILD)/scan_selftest/cut_link.v,$(NETLIST_BUILD)/scan_selftest/cut_link)
+	$(PYTHON) scripts/scan_break.py $(NETLIST_UNDER_TEST) --gate-test-enable-low '$(SCAN_SELFTEST_GATE)' \
+	  --out $(NETLIST_BUILD)/scan_selftest/gate_enable.v
+	$(call scan_flush,$(NETLIST_BUILD)/scan_selftest/gate_enable.v,$(NETLIST_BUILD)/scan_selftest/gate_enable)
+	@failed=0; \
+	$(PYTHON) scripts/scan_flush_report.py $(NETLIST_BUILD)/scan_selftest/cut_link \
+	  --expect-trace-fail $(SCAN_SELFTEST_CHAIN) --expect-sim-fail $(SCAN_SELFTEST_CHAIN) \
+	  > $(NETLIST_BUILD)/scan_selftest/cut_link/report.txt || failed=1; \
+	echo "cut link in chain $(SCAN_SELFTEST_CHAIN): $$(tail -n 1 $(NETLIST_BUILD)/scan_selftest/cut_link/report.txt)"; \
+	$(PYTHON) scripts/scan_flush_report.py $(NETLIST_BUILD)/scan_selftest/gate_enable \
+	  --expect-trace-fail none --expect-sim-fail-behind '$(SCAN_SELFTEST_GATE)' \
+	  > $(NETLIST_BUILD)/scan_selftest/gate_enable/report.txt || failed=1; \
+	echo "test enable of $(SCAN_SELFTEST_GATE) low: $$(tail -n 1 $(NETLIST_BUILD)/scan_selftest/gate_enable/report.txt)"; \
+	exit $$failed
 
 # The simulator command lines
 -include tools/netlist_sim.mk
