@@ -1,5 +1,5 @@
 # Scan flush and four-state reset simulations of the routed netlist:
-# make scan-flush | scan-flush-selftest
+# make scan-flush | scan-flush-selftest | four-state-reset
 
 NETLIST_BUILD ?= build/netlist
 NETLIST_UNDER_TEST ?= $(FINAL_NETLIST)
@@ -9,12 +9,14 @@ NETLIST_KIT_FILES = $(wildcard $(NETLIST_KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(wi
 NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
 
 SCAN_FLUSH_TB := tb/netlist/scan_flush_tb.sv
+FOUR_STATE_TB := tb/netlist/four_state_reset_tb.sv
+FOUR_STATE_RUNS ?= minimum together core_alone apb_alone apb_only
 
 # Broken copies for the self-tests
 SCAN_SELFTEST_CHAIN ?= 5
 SCAN_SELFTEST_GATE ?= u_bist.u_gate.u_icg
 
-.PHONY: scan-flush scan-flush-selftest
+.PHONY: scan-flush scan-flush-selftest four-state-reset
 
 # Cell models
 # The kit models its RVT cells only. The LVT and SLVT cells of the netlist have the same functions, so the
@@ -34,6 +36,15 @@ define scan_flush
 	status=0; $(PYTHON) scripts/scan_chains.py $(1) --out $(2) > $(2)/trace.log 2>&1 || status=$$?; \
 	  echo $$status > $(2)/trace.status
 	$(call netlist_sim,scan_flush_tb,tb/netlist $(2),$(NETLIST_CELLS) $(NETLIST_MACRO_MODEL) $(1) $(SCAN_FLUSH_TB),,$(2)/simulation.log)
+endef
+
+# $(call four_state,NETLIST,DIR,RUNS) runs the reset sequences from an unknown start
+define four_state
+	rm -rf $(2)
+	mkdir -p $(2)
+	for run in $(3); do \
+	  $(call netlist_sim,four_state_reset_tb,tb/netlist,$(NETLIST_CELLS) $(NETLIST_MACRO_MODEL) $(1) $(FOUR_STATE_TB),+reset=$$run,$(2)/$$run.log); \
+	done
 endef
 
 # $(call verdict,COMMAND,REPORT) keeps the report and passes on the command's status
@@ -66,6 +77,12 @@ scan-flush-selftest: $(NETLIST_CELLS)
 	  > $(NETLIST_BUILD)/scan_selftest/gate_enable/report.txt || failed=1; \
 	echo "test enable of $(SCAN_SELFTEST_GATE) low: $$(tail -n 1 $(NETLIST_BUILD)/scan_selftest/gate_enable/report.txt)"; \
 	exit $$failed
+
+four-state-reset: $(NETLIST_CELLS)
+	$(call netlist-present,$(NETLIST_UNDER_TEST),four-state-reset)
+	@echo "four-state reset runs of $(NETLIST_UNDER_TEST)"
+	$(call four_state,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/reset,$(FOUR_STATE_RUNS))
+	@$(call verdict,$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset $(FOUR_STATE_RUNS),$(NETLIST_BUILD)/reset/report.txt)
 
 # The simulator command lines
 -include tools/netlist_sim.mk
