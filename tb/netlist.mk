@@ -1,5 +1,5 @@
 # Scan flush and four-state reset simulations of the routed netlist:
-# make scan-flush | scan-flush-selftest | four-state-reset
+# make scan-flush | scan-flush-selftest | four-state-reset | four-state-reset-selftest
 
 NETLIST_BUILD ?= build/netlist
 NETLIST_UNDER_TEST ?= $(FINAL_NETLIST)
@@ -15,8 +15,11 @@ FOUR_STATE_RUNS ?= minimum together core_alone apb_alone apb_only
 # Broken copies for the self-tests
 SCAN_SELFTEST_CHAIN ?= 5
 SCAN_SELFTEST_GATE ?= u_bist.u_gate.u_icg
+FOUR_STATE_SELFTEST_OUTPUT ?= opd_s0_valid
+FOUR_STATE_SELFTEST_REGISTER ?= u_bist.state[0]$$_DFFE_PP_
+FOUR_STATE_SELFTEST_RUNS ?= together
 
-.PHONY: scan-flush scan-flush-selftest four-state-reset
+.PHONY: scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest
 
 # Cell models
 # The kit models its RVT cells only. The LVT and SLVT cells of the netlist have the same functions, so the
@@ -83,6 +86,26 @@ four-state-reset: $(NETLIST_CELLS)
 	@echo "four-state reset runs of $(NETLIST_UNDER_TEST)"
 	$(call four_state,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/reset,$(FOUR_STATE_RUNS))
 	@$(call verdict,$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset $(FOUR_STATE_RUNS),$(NETLIST_BUILD)/reset/report.txt)
+
+# The register of one control output, and the BIST state register behind iss_stall, each lose their reset in a
+# copy of their own, and each copy must show exactly the output behind it unknown
+four-state-reset-selftest: $(NETLIST_CELLS)
+	$(call netlist-present,$(NETLIST_UNDER_TEST),four-state-reset-selftest)
+	@mkdir -p $(NETLIST_BUILD)/reset_selftest
+	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --output $(FOUR_STATE_SELFTEST_OUTPUT) \
+	  --out $(NETLIST_BUILD)/reset_selftest/output_register.v
+	$(call four_state,$(NETLIST_BUILD)/reset_selftest/output_register.v,$(NETLIST_BUILD)/reset_selftest/output_register,$(FOUR_STATE_SELFTEST_RUNS))
+	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --register '$(FOUR_STATE_SELFTEST_REGISTER)' \
+	  --out $(NETLIST_BUILD)/reset_selftest/bist_state.v
+	$(call four_state,$(NETLIST_BUILD)/reset_selftest/bist_state.v,$(NETLIST_BUILD)/reset_selftest/bist_state,$(FOUR_STATE_SELFTEST_RUNS))
+	@failed=0; \
+	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_register $(FOUR_STATE_SELFTEST_RUNS) \
+	  --expect-unknown $(FOUR_STATE_SELFTEST_OUTPUT) > $(NETLIST_BUILD)/reset_selftest/output_register/report.txt || failed=1; \
+	echo "register of $(FOUR_STATE_SELFTEST_OUTPUT) without reset: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/output_register/report.txt)"; \
+	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/bist_state $(FOUR_STATE_SELFTEST_RUNS) \
+	  --expect-unknown iss_stall > $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt || failed=1; \
+	echo "BIST state register without reset: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt)"; \
+	exit $$failed
 
 # The simulator command lines
 -include tools/netlist_sim.mk
