@@ -1,7 +1,8 @@
 // L2 credit link.
 // l2_ready rises in the cycle after the core reset ends. The link is up while l2_ready and l2_link_up are both
-// high and l2_link_up has been seen low with l2_ready high since the reset, so a sender that missed the reset is
-// never counted. Freed entries add to an owed count that returns one credit a cycle while the link is up, and
+// high and the last drop of l2_link_up lasted two cycles or more, the last of them with l2_ready high. A sender
+// that missed the reset is never counted, and a load that left the read stage before a drop reaches the sender
+// while it is down. Freed entries add to an owed count that returns one credit a cycle while the link is up, and
 // while it is down the owed count is the number of free entries. Every free reaches the count from registers.
 module vireo_fprf_link #(
   parameter int LRB_DEPTH = 8
@@ -28,6 +29,7 @@ module vireo_fprf_link #(
   logic credit;
   logic credit_returned;
   logic was_up;
+  logic down_once;
   logic seen_down;
   logic link_up;
   logic transfer;
@@ -76,6 +78,12 @@ module vireo_fprf_link #(
   assign base_less = base_any ? (base - COUNT_BITS'(1)) : '0;
   assign owed_next = link_up ? base_less : free_count;
 
+  // Last cycle's link pin
+  // It has no reset, because the low cycles before l2_ready rises count towards the two.
+  always_ff @(posedge clk) begin
+    down_once <= !l2_link_up;
+  end
+
   // Link state, ungated
   // While the link is down nothing is accepted, so the settled occupancy is the one after the edge.
   always_ff @(posedge clk) begin
@@ -90,7 +98,10 @@ module vireo_fprf_link #(
       dropped_transfer <= 1'b0;
     end else begin
       ready <= 1'b1;
-      seen_down <= seen_down | (ready & !l2_link_up);
+      // A one-cycle drop disarms the link, and the second low cycle in a row arms it
+      if (!l2_link_up) begin
+        seen_down <= ready & down_once;
+      end
       credit <= link_ready & base_any;
       credit_returned <= link_ready & returned;
       was_up <= l2_link_up;
