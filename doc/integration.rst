@@ -82,18 +82,21 @@ The sender keeps these duties.
 * It holds its credit count at zero while ``l2_ready`` is low, and counts
   ``l2_credit`` only in cycles in which it drives ``l2_link_up`` high.
 * It drives ``l2_link_up`` low whenever ``l2_ready`` is low, and keeps it low
-  until it has discarded every request and every return made before.
+  until it has discarded every request and every return made before. Every
+  drop lasts at least two cycles.
 * It raises ``l2_link_up`` only in a cycle after one in which it saw
-  ``l2_ready`` high. The block counts the link up only after it has seen
-  ``l2_link_up`` low while ``l2_ready`` was high, so a sender that missed a
-  reset of the block is never counted up.
+  ``l2_ready`` high. The block counts the link up only after a drop of
+  ``l2_link_up`` of two cycles or more that ends with ``l2_ready`` high, so a
+  sender that missed a reset of the block is never counted up, and a drop of
+  one cycle leaves the link down until the next proper drop.
 * It puts the even target in half 0 and the odd one in half 1, and sends a
   half that carries no value with its valid low.
 
 The memory pipeline discards every request that it received before the link
 came back up. A LOAD that left the read stage just before the link went down
-still reaches the operand port up to two cycles later, and its request must
-not be sent to the new link.
+still reaches the operand port up to two cycles later. Because every drop
+lasts two cycles, its request arrives while the link is still down and is
+discarded, and never reaches the new link.
 
 A core reset alone drops ``l2_ready`` and ``l2_credit`` in cycle m2 of the
 reset, the first in which it acts. After the release, counted in lines as in
@@ -116,6 +119,14 @@ cycles and ``presetn`` for at least three ``pclk`` cycles. Either reset can
 be applied alone, and the interface specification says what each does. A
 BIST is never started by a reset.
 
+At power-up both resets are asserted together, and ``rst_n`` is released no
+earlier than three ``pclk`` cycles after ``presetn`` fell. The core reads
+the clock-gate overrides and the BIST request through synchronizers from APB
+registers, which have no defined value until ``presetn`` has acted. A
+four-state simulation of the routed netlist that released ``rst_n`` first
+showed ``iss_stall`` unknown for the rest of the run. The same order applies
+after scan patterns.
+
 Test
 ====
 
@@ -131,7 +142,8 @@ from the test pins then runs in capture mode.
 
 1. Hold ``test_mode`` high and ``scan_en`` low, with ``clk`` at 1.25 ns.
 2. With ``test_bist_start`` low, assert and release ``rst_n`` and
-   ``presetn``.
+   ``presetn``, releasing ``rst_n`` no earlier than three ``pclk`` cycles
+   after ``presetn`` fell.
 3. Keep the issue, result and L2 valids low.
 4. Raise ``test_bist_start`` in line 3 after the release of ``rst_n`` or
    later, and wait for ``test_bist_done``.

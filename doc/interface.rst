@@ -242,9 +242,14 @@ dropped. It takes no entry, writes nothing and returns no credit, except in
 a BIST run (below), and BIST_STATUS records it unless the core is in reset.
 
 The link is up in cycle k when ``l2_ready`` and ``l2_link_up`` are both high
-in k, and in some earlier cycle since the core's reset ``l2_ready`` was high
-while ``l2_link_up`` was low. This seen-down condition keeps a sender that
-never noticed a reset of the block from being counted up.
+in k, and the last drop of ``l2_link_up`` before k lasted at least two
+cycles, with ``l2_ready`` high in the last of them. The cycles of that drop
+may start inside the core reset, and a drop counts only if it ends after the
+release. This seen-down condition keeps a sender that never noticed a reset
+of the block from being counted up. A drop of a single cycle takes the link
+down until the next drop of two cycles or more, so that a LOAD that left the
+read stage just before a drop reaches the memory pipeline while the link is
+still down.
 
 An entry is freed when its last live half is written or cancelled, so never
 before the end of the cycle after it arrived. The frees of cycle k, which
@@ -278,7 +283,7 @@ Handshake. ``l2_ready`` is low in every cycle of the core reset and high
 from line 3 after its release (see Resets). The sender drops ``l2_link_up``
 while ``l2_ready`` is low, keeps it low until it has discarded every request
 and return made before, and raises it only in a cycle after it has seen
-``l2_ready`` high.
+``l2_ready`` high. Every drop lasts at least two cycles.
 The same rules hold whether the two ends are reset together, with skew, or
 alone.
 
@@ -304,7 +309,10 @@ Cycle l2_ready  l2_link_up   l2_credit  Event
 
 A sender that counts the credit of cycle 5 can send its first transfer in
 cycle 6. With ``l2_link_up`` raised in cycle 3, the seen-down condition
-fails and the link stays down until the sender lowers it for a cycle.
+fails and the link stays down until the sender lowers it for two cycles.
+The same holds after a drop of one cycle in mid-traffic. In the cycles after
+such a drop ``l2_credit`` stays low, the owed count follows the free
+entries, and LOAD groups wait in the read stage.
 
 A second example continues the first. Both result slots carry results in
 cycles 15 to 24, so no half drains. A single half 0 to f40 arrives in cycle
@@ -388,6 +396,12 @@ Resets
 Both resets are synchronized by two flops in their own domain and used
 synchronously. Each must be held low for at least three cycles of its clock.
 No port accepts a transfer while the logic behind it is in reset.
+
+At power-up both pins must be low together, and ``rst_n`` must stay low until
+``presetn`` has been low for three ``pclk`` cycles. The core reads the
+clock-gate overrides and the BIST request from APB registers through its
+synchronizers, and those registers hold no defined value until ``presetn``
+has acted. Later, either reset may be asserted alone.
 
 Release of ``rst_n``. Line 0 is the first clk cycle at whose end ``rst_n``
 is sampled high.

@@ -192,7 +192,8 @@ cancelled by a newer half is free for a new transfer in the cycle after the
 arrival, but counts among the frees of that cycle rather than the arrival
 cycle, because the target compares are registered first. The link comes up
 with a handshake on ``l2_ready`` and ``l2_link_up``, and the block counts it
-up only after it has seen ``l2_link_up`` low while ``l2_ready`` was high. A
+up only after a drop of ``l2_link_up`` of two cycles or more that ends with
+``l2_ready`` high. A
 transfer that arrives while the link is not up is dropped and recorded.
 
 Requests that meet on one register are resolved by order of presentation. A
@@ -259,7 +260,10 @@ capture  1         0       1.25 ns 10 ns   at-speed capture, and BIST from
 Each reset is synchronized by two flops in its own domain and used
 synchronously. A reset therefore acts two edges after its pin falls and is
 released two edges after its pin rises, and each pin must be held low for at
-least three cycles of its clock.
+least three cycles of its clock. At power-up ``rst_n`` stays low until
+``presetn`` has been low for three ``pclk`` cycles, so that the APB registers
+that the core synchronizes hold their reset values before the core reads
+them.
 
 Clock gating has two levels. Fine gates carry write enables, one per
 exponent register, per LRB entry and per pipeline stage, and are never
