@@ -2,8 +2,9 @@
 include = ["signoff/vireo_fprf.limits.toml", "signoff/vireo_fprf.power.toml"]
 design = "design.json"
 
-# Workload of the power check: workload (full load), partial or idle
+# Layout folder, and the workload of the power check: workload (full load), partial or idle
 [vars]
+build = "build/flow"
 workload = "workload"
 
 [power]
@@ -12,9 +13,9 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 [files]
-synth = "build/flow/vireo_fprf_synth.v"
-def = "build/flow/vireo_fprf_final.def"
-gds = "build/flow/vireo_fprf_final.gds"
+synth = "$build/vireo_fprf_synth.v"
+def = "$build/vireo_fprf_final.def"
+gds = "$build/vireo_fprf_final.gds"
 
 # Modes
 [[mode]]
