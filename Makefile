@@ -328,3 +328,4 @@ FORCE:
 -include scripts/checks.mk
 -include signoff/power.mk
 -include flow/views.mk
+-include signoff/ir_offsets.mk
