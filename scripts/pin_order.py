@@ -80,7 +80,7 @@ def closing(text, first, path):
 def port_bits(ports):
     """Every port bit in header order; a bus runs from its left index to its right one."""
     bits = []
-    for name, direction, msb, lsb in ports:
+    for name, _direction, msb, lsb in ports:
         if msb is None:
             bits.append(name)
             continue
