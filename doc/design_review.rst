@@ -306,9 +306,92 @@ RTL and the specification, and the bench step named below checks it.
        the lrb, bist_test and apb runs, where the reference model expects
        the three flags from the first cycle of the reset
 
-Several later changes alter the plan beyond these fixes: ``LRB_DEPTH`` of
-10, gate enables free of the issue and L2 valids, the sign and exponent
-write one edge after the macros, and the credit of an entry freed by a newer
-half counted one cycle later. They have not been through a review of their
-own. The bench runs above exercise them, and the credit-link Murphi model
-counts the later credit as the block does.
+Third review
+============
+
+Several later changes altered the plan beyond the fixes above: ``LRB_DEPTH``
+of 10, gate enables free of the issue and L2 valids, the sign and exponent
+write one edge after the macros, the credit of an entry freed by a newer half
+counted one cycle later, the bubble rule, the link-up rule with the clearing
+of pending bits, and the checkerboard bump map. A third review worked cases
+through the specification and the interface specification as they stood
+after those changes. It found no fault in the depth, the gate enables, the
+late exponent write or the bubble rule, and the four below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A LOAD to f40 leaves the read stage in cycle u, and ``l2_link_up``
+       is low in u + 1 only. f40's pending bit clears, the link counts as
+       up again in u + 2, and the LOAD's request reaches the memory pipeline
+       in u + 2, after the link came back, so it is sent. A second LOAD to
+       f40 is then satisfied by the first one's return.
+     - high
+     - Every drop of ``l2_link_up`` lasts two cycles or more, and the block
+       counts the link up only after such a drop. A one-cycle drop keeps
+       the link down until a proper one, so the request of a LOAD that left
+       before a drop always arrives while the link is down and is
+       discarded.
+     - resets run (a one-cycle drop right after a LOAD, then a second LOAD
+       to the same register), replay case one_cycle_drop, credit-link
+       Murphi model
+   * - T2
+     - An entry's half 1 is written at the end of cycle k, and its half 0 is
+       cancelled by a newer half that arrives in k. The two free rules of
+       the interface specification then put the entry's credit in k + 1 or
+       in k + 2, and a reading that applies both returns two credits.
+     - low
+     - The interface specification states the outcome (TBD).
+     - replay case (TBD)
+   * - T3
+     - The IR figure holds for one placement of the block on the chip's
+       50 um bump grid. At other offsets a rail can get a single bump up to
+       112 um from the far corner.
+     - medium
+     - The IR check is repeated at other offsets (TBD).
+     - sign-off IR check at the offsets (TBD)
+   * - T4
+     - BIST_STATUS.load_lost and dropped_transfer clear only at a core
+       reset. After a first lost load that software recovers from without
+       a core reset, a second loss cannot be seen.
+     - low
+     - No change to the block. The integration notes say that the bits
+       stay set until the next core reset, and that a recovery without one
+       must treat every later drop of the link as a loss.
+     - resets run (load_lost set by a sender reset alone, and no sticky bit
+       left after the next core reset)
+
+Found in sign-off
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D4
+     - At power-up both resets are held for their minimum widths and
+       ``rst_n`` is released first. The core leaves reset while the APB
+       registers still hold no defined value, and its synchronizers carry
+       the BIST request and clock-gate overrides in. In a four-state
+       simulation of the routed netlist ``iss_stall`` stayed unknown for
+       the rest of the run. In two states any constant request is harmless,
+       because a start needs the request seen low first, but no check
+       showed that.
+     - medium
+     - At power-up ``rst_n`` stays low until ``presetn`` has been low for
+       three ``pclk`` cycles, in the interface specification and the
+       integration notes, and after scan patterns as well.
+     - the four-state reset check of the routed netlist (power-up at the
+       minimum widths in that order, each reset alone, and after scan)

@@ -106,8 +106,10 @@ first transfer can follow in line 6. A sender reset alone lowers
 ``l2_link_up``, and while it is low the block clears every pending bit and
 sets BIST_STATUS.load_lost if any was set. The loads in flight are then lost
 and their registers read unspecified values until they are written again.
-Recovery in the core must read that bit. LOAD groups wait in the read stage
-until the link is up again, and other groups go on.
+Recovery in the core must read that bit. The bit stays set until the next
+core reset, so a recovery that goes on without one cannot see a second loss
+and must treat every later drop of the link as a loss. LOAD groups wait in
+the read stage until the link is up again, and other groups go on.
 
 Resets
 ======
