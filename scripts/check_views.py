@@ -639,6 +639,31 @@ def read_gds(path, top):
     return box, labels
 
 
+# Die of the layout
+
+def read_die(path):
+    """Width and height in um from the DEF's DIEAREA, which must be a rectangle at the origin."""
+    units = None
+    with open(path) as handle:
+        for raw in handle:
+            line = raw.strip()
+            match = re.fullmatch(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+            if match:
+                units = int(match.group(1))
+                continue
+            match = re.fullmatch(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
+            if match:
+                if units is None:
+                    raise ViewError(f"{path}: DIEAREA before UNITS")
+                x1, y1, x2, y2 = (int(value) for value in match.groups())
+                if (x1, y1) != (0, 0):
+                    raise ViewError(f"{path}: the die starts at ({x1} {y1}), not at the origin")
+                return x2 / units, y2 / units
+            if line.startswith("COMPONENTS"):
+                break
+    raise ViewError(f"{path}: no rectangular DIEAREA in the header")
+
+
 # The checks
 
 class Report:
@@ -693,7 +718,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--layout", type=Path, required=True, help="DEF of the routed layout, for its die")
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE",
                         help="timing model of a corner, from the slowest to the fastest")
@@ -710,7 +735,6 @@ def main():
     parser.add_argument("--sample-load", type=float, default=4.0, help="output load of the sample arcs, fF")
     args = parser.parse_args()
     report = Report()
-    width, height = args.die
     tolerance = 0.0005
 
     # Every file must be there
@@ -720,7 +744,7 @@ def main():
             sys.exit(f"check_views: --liberty {entry} is not CORNER=FILE")
         corner, path = entry.split("=", 1)
         corners.append((corner, Path(path)))
-    files = [args.rtl, args.lef, args.netlist, args.physical_netlist, args.spef, args.gds, args.sdc_dir] + \
+    files = [args.rtl, args.layout, args.lef, args.netlist, args.physical_netlist, args.spef, args.gds, args.sdc_dir] + \
         [path for _corner, path in corners]
     missing = [str(path) for path in files if not path.exists()]
     report.result("files", [f"missing {path}" for path in missing], f"{len(files)} views present")
@@ -737,6 +761,13 @@ def main():
         for bit in port_bits([(name, direction, msb, lsb)]):
             direction_of[bit] = direction
     report.result("rtl", [], f"{len(ports)} ports, {len(bits)} bits in {args.rtl}")
+
+    width, height = 0.0, 0.0
+    try:
+        width, height = read_die(args.layout)
+        report.result("die", [], f"{width:g} x {height:g} um in {args.layout}")
+    except (ViewError, OSError) as error:
+        report.result("die", [str(error)], "")
 
     # Constraints of the views
     clocks = set()
