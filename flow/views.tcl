@@ -3,7 +3,7 @@
 read_db $::env(IN_ODB)
 
 # One corner a session
-# With two corners loaded, the fast model took the slow corner's
+# With several corners loaded, the fast model can take the slow corner's
 # clock-to-output delays, so each corner's model gets a session of its own.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -32,4 +32,4 @@ set_thread_count $::env(THREADS)
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name vireo_fprf_$corner -cell_name vireo_fprf $::env(OUT_LIB)
-puts "views: $corner model written, [llength [get_ports *]] ports"
+puts "views: $corner model written"
