@@ -46,6 +46,7 @@ class Sender:
         self.down = []
         self.load_latency = None
         self.last_ready = 0
+        self.strays = set()
 
     def transfer(self, earliest, half0=None, half1=None):
         self.queue.append({"earliest": earliest, "made": earliest, "halves": [half0, half1]})
@@ -64,10 +65,13 @@ class Sender:
         if not self.up:
             return
         ready = [item for item in self.queue if item["earliest"] <= cycle]
-        if ready and self.credits > 0:
+        # A stray transfer is sent without a credit, as a sender that broke the link rules would
+        stray = cycle in self.strays
+        if ready and (self.credits > 0 or stray):
             item = min(ready, key=lambda entry: entry["earliest"])
             self.queue.remove(item)
-            self.credits -= 1
+            if not stray:
+                self.credits -= 1
             for h, half in enumerate(item["halves"]):
                 if half is not None:
                     inputs[f"l2_h{h}_valid"] = 1
@@ -113,6 +117,7 @@ class Bench:
         self.trace = []
         self.transfers_sent = 0
         self.stall_cycles = 0
+        self.short_drops = False
 
     def fresh(self):
         value = self.random.getrandbits(fprf.WIDTH)
@@ -185,6 +190,15 @@ class Bench:
                         self.result(cycle + self.fma_latency, s, outputs[f"opd_s{s}_pdst"])
         if self.groups:
             raise ValueError(f"{self.name}: {len(self.groups)} groups never taken")
+        # Every drop of the sender lasts two cycles or more, unless the case breaks that rule on purpose
+        low = 0
+        for row in self.trace:
+            if row["inputs"]["l2_link_up"]:
+                if low == 1 and not self.short_drops:
+                    raise ValueError(f"{self.name}: l2_link_up dropped for one cycle before cycle {row['cycle']}")
+                low = 0
+            else:
+                low += 1
         pending_results = [c for c in self.results if c >= cycles]
         if pending_results:
             raise ValueError(f"{self.name}: results scheduled after the last cycle")
@@ -452,6 +466,77 @@ def case_link_down_clear():
     return bench
 
 
+def case_one_cycle_drop():
+    bench = Bench("one_cycle_drop", "a one-cycle drop of l2_link_up right after a LOAD leaves the read stage keeps the link down until a drop of two cycles")
+    start = bench.preload([40, 41], start=7)
+    bench.sender.load_latency = 4
+    bench.short_drops = True
+    bench.idle(start - 3)
+    load_cycle = start
+    bench.issue(group(load(44)))
+    bench.issue(group(store(40)))
+    bench.idle(1)
+    bench.issue(group(load(44)))
+    bench.issue(group(store(44), fma(60, 44, 40, 41)))
+    bench.idle(4)
+    # The old request reaches the sender after the short drop, and its return comes with no credit
+    short = load_cycle + 2
+    bench.sender.down.append((short, short + 1))
+    stray = load_cycle + 3 + bench.sender.load_latency
+    bench.sender.strays.add(stray)
+    proper = load_cycle + 12
+    bench.sender.down.append((proper, proper + 2))
+    bench.run(proper + 24)
+    trace = bench.trace
+    bench.require(trace[load_cycle]["outputs"]["iss_stall"] == 0 and trace[load_cycle]["inputs"]["iss_s0_op"] == fprf.LOAD,
+                  "first LOAD taken")
+    bench.require(44 in trace[short]["pending"], "f44 pending when the link drops")
+    down = [row for row in trace if short < row["cycle"] < proper + 2]
+    bench.require(not any(row["link"] for row in down), "link down from the short drop to the end of the long one")
+    bench.require(not any(row["outputs"]["l2_credit"] for row in down), "no credit while the link is down")
+    bench.require(trace[stray]["inputs"]["l2_h0_valid"] and trace[stray]["inputs"]["l2_h0_tgt"] == 44,
+                  "old return presented while the link is down")
+    bench.require(trace[stray + 1]["lrb"] == 0 and 44 not in trace[stray + 1]["pending"], "old return dropped")
+    bench.require(all(row["stall"] for row in trace[stray:proper + 2]), "second LOAD waits in the read stage")
+    bench.require(trace[proper + 2]["link"] and trace[proper + 3]["outputs"]["l2_credit"], "link up after the long drop")
+    returns = [row for row in trace if row["cycle"] > proper + 2 and row["inputs"]["l2_h0_valid"]]
+    bench.require(len(returns) == 1 and returns[0]["inputs"]["l2_h0_tgt"] == 44, "one new return to f44")
+    stores = [row for row in trace if row["cycle"] > returns[0]["cycle"] and row["outputs"]["opd_s0_valid"]
+              and row["outputs"]["opd_s0_op"] == fprf.STORE]
+    bench.require(stores and stores[0]["outputs"]["opd_s0_src0"] == returns[0]["inputs"]["l2_h0_data"],
+                  "STORE of f44 reads the new return")
+    bench.require(bench.model.load_lost and bench.model.dropped_transfer, "load lost and transfer dropped")
+    return bench
+
+
+def case_halves_drain_and_cancel():
+    bench = Bench("halves_drain_and_cancel", "an entry whose one half drains or is cancelled by a result at the edge at which a newer half cancels the other returns one credit, one cycle late")
+    # Port 1 is free in cycle 21 only and drains the odd half of the transfer of cycle 20, while the transfer of
+    # cycle 21 cancels its even half at the same edge
+    for cycle in range(19, 25):
+        bench.result(cycle, 0, 50)
+        if cycle != 20:
+            bench.result(cycle, 1, 51)
+    bench.sender.transfer(20, (40, bench.fresh()), (41, bench.fresh()))
+    bench.sender.transfer(21, (40, bench.fresh()), None)
+    # A result presented in cycle 32 cancels the odd half at the end of 33, and the transfer of 33 the even half
+    for cycle in range(31, 38):
+        bench.result(cycle, 0, 52)
+        bench.result(cycle, 1, 43 if cycle == 32 else 53)
+    bench.sender.transfer(32, (42, bench.fresh()), (43, bench.fresh()))
+    bench.sender.transfer(33, (42, bench.fresh()), None)
+    bench.idle(40)
+    bench.issue(group(store(40), store(41)))
+    bench.issue(group(store(42), store(43)))
+    bench.idle(4)
+    bench.run(50)
+    trace = bench.trace
+    credits = [row["cycle"] for row in trace if row["cycle"] > 15 and row["outputs"]["l2_credit"]]
+    bench.require(trace[21]["drains"] == [41], "port 1 drains the odd half of the first transfer in cycle 21")
+    bench.require(credits == [23, 27, 35, 40], "one credit for each entry, the cancelled ones one cycle late")
+    return bench
+
+
 def case_credit_return():
     bench = Bench("credit_return", "credit timing of full, single-half and split transfers")
     bench.preload([40, 41, 42, 43], start=7)
@@ -563,6 +648,7 @@ CASES = [
     case_result_cancels_drain,
     case_transfer_halves_one_register,
     case_halves_two_transfers,
+    case_halves_drain_and_cancel,
     case_constant_registers,
     case_read_in_write_cycle,
     case_rotation_wrap,
@@ -570,6 +656,7 @@ CASES = [
     case_write_after_write_stall,
     case_same_group_load,
     case_link_down_clear,
+    case_one_cycle_drop,
     case_credit_return,
     case_several_frees,
     case_lrb_full,

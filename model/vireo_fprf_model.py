@@ -210,6 +210,8 @@ class FprfModel:
         self.dropped_transfer = False
         self.last_frees = 0
         self.last_drains = []
+        # The last cycle's l2_link_up level has no reset, so low cycles inside the core reset count towards a drop
+        self.down_once = True
         self._reset_control()
         # rst_n has been low long enough when the model starts
         self.sync = [0, 0]
@@ -431,7 +433,10 @@ class FprfModel:
         for register in lost:
             self.known[register] = False
 
-        next_seen_down = self.seen_down or bool(self.l2_ready and not inputs["l2_link_up"])
+        # A drop arms the link at its second low cycle in a row with l2_ready high, and a drop of one cycle disarms it
+        next_seen_down = self.seen_down
+        if not inputs["l2_link_up"]:
+            next_seen_down = bool(self.l2_ready and self.down_once)
         next_stall = 1 if (rst or blocked) else 0
 
         # Register update
@@ -442,6 +447,7 @@ class FprfModel:
         self.owed = next_owed
         self.arrival_frees = late_frees
         self.seen_down = next_seen_down
+        self.down_once = not inputs["l2_link_up"]
         self.iss_stall = next_stall
         self.l2_credit = next_credit
         self.l2_ready = 0 if rst else 1
