@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a netlist in which the register behind one output loses its synchronous reset."""
+"""Write a copy of a netlist in which the register behind one output loses its synchronous reset, or
+toggles from whatever state it held."""
 
 import argparse
 import sys
@@ -69,6 +70,8 @@ def main():
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument("--output", help="output port whose register loses its reset")
     target.add_argument("--register", help="register that loses its reset")
+    parser.add_argument("--toggle", action="store_true",
+                        help="feed the register its own QN instead, so that it never takes a reset value")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -79,6 +82,17 @@ def main():
             raise SystemExit(f"reset_break: no register {args.register}")
     else:
         register = output_register(netlist, args.output)
+
+    # A toggling register carries its state from before the reset through it, and stays unknown from an
+    # unknown start
+    if args.toggle:
+        output = netlist.pin(register, "QN")
+        if output is None:
+            raise SystemExit(f"reset_break: {register} has no QN net")
+        expression = output + " " if output.startswith("\\") else output
+        Path(args.out).write_text(reconnect(netlist.text, netlist.cell(register), register, "D", expression))
+        print(f"{args.output or 'register'}: {register} toggles, D = {output}")
+        return 0
 
     # Only cells that feed this register alone are touched, so no other register loses its reset
     resets = reset_nets(netlist)

@@ -10,14 +10,17 @@ NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
 
 SCAN_FLUSH_TB := tb/netlist/scan_flush_tb.sv
 FOUR_STATE_TB := tb/netlist/four_state_reset_tb.sv
-FOUR_STATE_RUNS ?= minimum together core_alone apb_alone apb_only
+FOUR_STATE_RUNS ?= power_up_minimum together core_alone apb_alone apb_only after_scan
+# Reported, but outside the specification's power-up order and so not in the verdict
+FOUR_STATE_OUTSIDE_RUNS ?= power_up_core_first
 
 # Broken copies for the self-tests
 SCAN_SELFTEST_CHAIN ?= 5
 SCAN_SELFTEST_GATE ?= u_bist.u_gate.u_icg
 FOUR_STATE_SELFTEST_OUTPUT ?= opd_s0_valid
 FOUR_STATE_SELFTEST_REGISTER ?= u_bist.state[0]$$_DFFE_PP_
-FOUR_STATE_SELFTEST_RUNS ?= together
+FOUR_STATE_SELFTEST_RUNS ?= together power_up_minimum
+FOUR_STATE_SELFTEST_SCAN_RUNS ?= together after_scan
 
 .PHONY: scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest
 
@@ -42,11 +45,14 @@ define scan_flush
 endef
 
 # $(call four_state,NETLIST,DIR,RUNS) runs the reset sequences from an unknown start
+# The scan run takes its load length from a trace of the same netlist. A failed trace leaves that run to fail.
 define four_state
 	rm -rf $(2)
 	mkdir -p $(2)
+	status=0; $(PYTHON) scripts/scan_chains.py $(1) --out $(2) > $(2)/trace.log 2>&1 || status=$$?; \
+	  echo $$status > $(2)/trace.status
 	for run in $(3); do \
-	  $(call netlist_sim,four_state_reset_tb,tb/netlist,$(NETLIST_CELLS) $(NETLIST_MACRO_MODEL) $(1) $(FOUR_STATE_TB),+reset=$$run,$(2)/$$run.log); \
+	  $(call netlist_sim,four_state_reset_tb,tb/netlist $(2),$(NETLIST_CELLS) $(NETLIST_MACRO_MODEL) $(1) $(FOUR_STATE_TB),+reset=$$run,$(2)/$$run.log); \
 	done
 endef
 
@@ -84,11 +90,13 @@ scan-flush-selftest: $(NETLIST_CELLS)
 four-state-reset: $(NETLIST_CELLS)
 	$(call netlist-present,$(NETLIST_UNDER_TEST),four-state-reset)
 	@echo "four-state reset runs of $(NETLIST_UNDER_TEST)"
-	$(call four_state,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/reset,$(FOUR_STATE_RUNS))
-	@$(call verdict,$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset $(FOUR_STATE_RUNS),$(NETLIST_BUILD)/reset/report.txt)
+	$(call four_state,$(NETLIST_UNDER_TEST),$(NETLIST_BUILD)/reset,$(FOUR_STATE_RUNS) $(FOUR_STATE_OUTSIDE_RUNS))
+	@$(call verdict,$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset $(FOUR_STATE_RUNS) \
+	  $(addprefix --outside ,$(FOUR_STATE_OUTSIDE_RUNS)),$(NETLIST_BUILD)/reset/report.txt)
 
 # The register of one control output, and the BIST state register behind iss_stall, each lose their reset in a
-# copy of their own, and each copy must show exactly the output behind it unknown
+# copy of their own, and each copy must show exactly the output behind it unknown. In a third copy the register
+# of that output toggles from whatever it held, which the scan run must find as a difference between its loads.
 four-state-reset-selftest: $(NETLIST_CELLS)
 	$(call netlist-present,$(NETLIST_UNDER_TEST),four-state-reset-selftest)
 	@mkdir -p $(NETLIST_BUILD)/reset_selftest
@@ -98,13 +106,20 @@ four-state-reset-selftest: $(NETLIST_CELLS)
 	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --register '$(FOUR_STATE_SELFTEST_REGISTER)' \
 	  --out $(NETLIST_BUILD)/reset_selftest/bist_state.v
 	$(call four_state,$(NETLIST_BUILD)/reset_selftest/bist_state.v,$(NETLIST_BUILD)/reset_selftest/bist_state,$(FOUR_STATE_SELFTEST_RUNS))
+	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --output $(FOUR_STATE_SELFTEST_OUTPUT) --toggle \
+	  --out $(NETLIST_BUILD)/reset_selftest/output_toggle.v
+	$(call four_state,$(NETLIST_BUILD)/reset_selftest/output_toggle.v,$(NETLIST_BUILD)/reset_selftest/output_toggle,$(FOUR_STATE_SELFTEST_SCAN_RUNS))
 	@failed=0; \
 	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_register $(FOUR_STATE_SELFTEST_RUNS) \
-	  --expect-unknown $(FOUR_STATE_SELFTEST_OUTPUT) > $(NETLIST_BUILD)/reset_selftest/output_register/report.txt || failed=1; \
+	  --expect-fail $(FOUR_STATE_SELFTEST_OUTPUT) > $(NETLIST_BUILD)/reset_selftest/output_register/report.txt || failed=1; \
 	echo "register of $(FOUR_STATE_SELFTEST_OUTPUT) without reset: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/output_register/report.txt)"; \
 	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/bist_state $(FOUR_STATE_SELFTEST_RUNS) \
-	  --expect-unknown iss_stall > $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt || failed=1; \
+	  --expect-fail iss_stall > $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt || failed=1; \
 	echo "BIST state register without reset: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt)"; \
+	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_toggle $(FOUR_STATE_SELFTEST_SCAN_RUNS) \
+	  --expect-fail $(FOUR_STATE_SELFTEST_OUTPUT) --expect-differs \
+	  > $(NETLIST_BUILD)/reset_selftest/output_toggle/report.txt || failed=1; \
+	echo "register of $(FOUR_STATE_SELFTEST_OUTPUT) toggling: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/output_toggle/report.txt)"; \
 	exit $$failed
 
 # The simulator command lines
