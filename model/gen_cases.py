@@ -47,6 +47,8 @@ class Sender:
         self.load_latency = None
         self.last_ready = 0
         self.strays = set()
+        # A sender that missed a reset of the block raises l2_link_up without waiting for l2_ready
+        self.ignore_ready = False
 
     def transfer(self, earliest, half0=None, half1=None):
         self.queue.append({"earliest": earliest, "made": earliest, "halves": [half0, half1]})
@@ -60,7 +62,7 @@ class Sender:
             self.credits = 0
             self.queue = [item for item in self.queue if item["made"] >= cycle]
         else:
-            self.up = bool(self.last_ready)
+            self.up = bool(self.last_ready) or self.ignore_ready
         inputs["l2_link_up"] = 1 if self.up else 0
         if not self.up:
             return
@@ -537,6 +539,46 @@ def case_halves_drain_and_cancel():
     return bench
 
 
+def link_held_down(bench, first, last):
+    rows = bench.trace[first:last + 1]
+    bench.require(not any(row["link"] or row["outputs"]["l2_credit"] for row in rows), "link down with no credit")
+
+
+def case_link_raised_early():
+    bench = Bench("link_raised_early", "l2_link_up low until line 2 and high from line 3, before the sender saw l2_ready, keeps the link down until a drop of two cycles")
+    bench.sender.ignore_ready = True
+    bench.sender.load_latency = 4
+    bench.sender.down.append((0, 3))
+    bench.sender.down.append((20, 22))
+    start = bench.preload([40, 41], start=7)
+    bench.idle(start - 3)
+    bench.issue(group(load(44), store(40)))
+    bench.issue(group(store(44), store(41)))
+    bench.idle(4)
+    bench.run(40)
+    link_held_down(bench, 0, 21)
+    bench.require(all(row["stall"] for row in bench.trace[start + 2:22]), "LOAD waits in the read stage")
+    bench.require(bench.trace[22]["link"] and bench.trace[23]["outputs"]["l2_credit"], "link up after the drop")
+    return bench
+
+
+def case_link_up_through_reset():
+    bench = Bench("link_up_through_reset", "a sender that missed the reset keeps l2_link_up high, the link stays down until a drop of two cycles")
+    bench.sender.ignore_ready = True
+    bench.sender.load_latency = 4
+    bench.sender.down.append((20, 22))
+    start = bench.preload([40, 41], start=7)
+    bench.idle(start - 3)
+    bench.issue(group(load(44), store(40)))
+    bench.issue(group(store(44), store(41)))
+    bench.idle(4)
+    bench.run(40)
+    bench.require(all(row["inputs"]["l2_link_up"] for row in bench.trace[:20]), "l2_link_up high from line 0")
+    link_held_down(bench, 0, 21)
+    bench.require(bench.trace[22]["link"] and bench.trace[23]["outputs"]["l2_credit"], "link up after the drop")
+    return bench
+
+
 def case_credit_return():
     bench = Bench("credit_return", "credit timing of full, single-half and split transfers")
     bench.preload([40, 41, 42, 43], start=7)
@@ -657,6 +699,8 @@ CASES = [
     case_same_group_load,
     case_link_down_clear,
     case_one_cycle_drop,
+    case_link_raised_early,
+    case_link_up_through_reset,
     case_credit_return,
     case_several_frees,
     case_lrb_full,
