@@ -268,6 +268,8 @@ module vireo_fprf_tb;
   half_t [1:0] sender_direct;
   logic sender_direct_on;
   logic sender_rogue;
+  logic sender_blip;
+  int sender_low;
   logic sample_ready;
   logic sample_credit;
   longint pairs_sent;
@@ -312,6 +314,7 @@ module vireo_fprf_tb;
   stage_t m_o;
   logic [127:0] m_pend;
   logic m_seen_down;
+  logic m_down_once;
   int m_owed;
   int m_late_frees;
   logic [MAX_LRB-1:0] lrb_used;
@@ -515,10 +518,15 @@ module vireo_fprf_tb;
     int slot_free;
     logic [127:0] pend_next;
     logic [6:0] t;
+    logic down_last;
 
     in_reset = !model_rst_d2;
     model_rst_d2 = model_rst_d1;
     model_rst_d1 = rst_n;
+
+    // The last cycle's link level has no reset, so low cycles inside a core reset count towards a drop
+    down_last = m_down_once;
+    m_down_once = !l2_link_up;
 
     if (in_reset) begin
       model_reset();
@@ -721,7 +729,8 @@ module vireo_fprf_tb;
     end
 
     // Advance
-    if (m_ready && !l2_link_up) m_seen_down = 1'b1;
+    // The second low cycle in a row with l2_ready high arms the link, and a drop of one cycle disarms it
+    if (!l2_link_up) m_seen_down = m_ready && down_last;
     m_o = m_m;
     m_m = leaving;
     m_r = next_r;
@@ -966,7 +975,12 @@ module vireo_fprf_tb;
       sender_credits++;
       if (sender_credits > depth) fail($sformatf("the L2 holds %0d credits for %0d entries", sender_credits, depth));
     end
-    if (sender_reset || !sample_ready) begin
+    if (sender_blip && sender_up) begin
+      sender_up = 1'b0;
+      sender_credits = 0;
+      sender_wait = knob_sender_delay;
+      sender_discard();
+    end else if (sender_reset || !sample_ready) begin
       sender_up = 1'b0;
       sender_credits = 0;
       sender_wait = 0;
@@ -1014,6 +1028,15 @@ module vireo_fprf_tb;
     end
     l2_half = xfer;
     l2_link_up = sender_up;
+
+    // Every drop of the sender's own lasts two cycles or more, unless a step asked for one of a single cycle
+    if (!sender_up) begin
+      sender_low++;
+    end else begin
+      if (sender_low == 1 && !sender_blip) fail("the L2 sender dropped l2_link_up for a single cycle");
+      sender_low = 0;
+      sender_blip = 1'b0;
+    end
   endfunction
 
   // Requests seen on the operand port
@@ -1261,6 +1284,8 @@ module vireo_fprf_tb;
     sender_direct = '0;
     sender_direct_on = 1'b0;
     sender_rogue = 1'b0;
+    sender_blip = 1'b0;
+    sender_low = 0;
     sample_ready = 1'b0;
     sample_credit = 1'b0;
     pairs_sent = 0;
@@ -1291,6 +1316,7 @@ module vireo_fprf_tb;
     m_stall = 1'b1;
     m_ready = 1'b0;
     m_credit = 1'b0;
+    m_down_once = 1'b1;
     m_taken = 0;
     for (int e = 0; e < MAX_LRB; e++) lrb_age[e] = 0;
     lrb_tgt = '0;

@@ -727,6 +727,96 @@
     sticky_expect("link resets");
   endtask
 
+  // No credit crosses a one-cycle drop
+  task automatic expect_link_held(input int span, input string what);
+    for (int i = 0; i < span; i++) begin
+      cycles(1);
+      if (now_out.credit) fail($sformatf("%s: l2_credit high after a one-cycle drop", what));
+      if (sender_credits != 0) fail($sformatf("%s: the L2 holds %0d credits after a one-cycle drop", what,
+                                              sender_credits));
+    end
+  endtask
+
+  // The sender breaks its two-cycle rule here on purpose, with sender_blip
+  task automatic link_short_drops();
+    int n;
+    longint taken_before;
+
+    step("One-cycle drop right after a LOAD leaves the read stage, then a new LOAD to the same register");
+    quiesce();
+    preload(32, 127);
+    push_group(load(90), none());
+    n = 0;
+    while (!m_pend[90] && n < 50) begin
+      cycles(1);
+      n++;
+    end
+    if (n >= 50) fail("the LOAD of f90 never left the read stage");
+    sender_blip = 1'b1;
+    push_group(load(90), none());
+    push_group(store(90), fma(91, 90, 32, 33));
+    cycles(1);
+    if (l2_link_up) fail("the one-cycle drop did not reach l2_link_up");
+    expect_link_held(4, "LOAD before the drop");
+
+    // The old request reached the sender after the drop. Its return is put on the link without a credit.
+    n = 0;
+    while (sender_q.size() == 0 && n < 10) begin
+      cycles(1);
+      n++;
+    end
+    if (sender_q.size() != 1 || sender_q[0].tgt0 != 7'd90) fail("the old request of f90 did not reach the sender");
+    sender_direct = '0;
+    sender_direct[0] = {1'b1, 7'd90, random82()};
+    sender_rogue = 1'b1;
+    expect_link_held(16, "old return");
+    if (!now_out.stall || m_pend[90]) fail("the new LOAD of f90 did not wait in the read stage");
+
+    // A drop of two cycles discards the old request and brings the link up
+    @(posedge clk);
+    sender_reset = 1'b1;
+    cycles(1);
+    sender_reset = 1'b0;
+    wait_directed();
+    quiesce();
+    expect_credits_home("one-cycle drop after a LOAD");
+
+    step("One-cycle drop in mid-traffic with no load in flight");
+    random_mix();
+    knob_pool_hi = 95;
+    knob_inject_hi = 95;
+    set_traffic(80, 80, 6, 2, 0, 0);
+    cycles(60);
+    n = 0;
+    while ((sender_q.size() != 0 || m_pend != '0 || lrb_used != '0) && n < 200) begin
+      cycles(1);
+      n++;
+    end
+    if (n >= 200) fail("loads still in flight before the one-cycle drop");
+    @(posedge clk);
+    sender_blip = 1'b1;
+    cycles(2);
+    taken_before = m_taken;
+    expect_link_held(10, "mid-traffic");
+    sender_direct = '0;
+    sender_direct[1] = {1'b1, 7'd101, random82()};
+    sender_rogue = 1'b1;
+    expect_link_held(10, "mid-traffic transfer");
+    if (m_taken - taken_before < 10) fail("groups without loads stopped after a one-cycle drop");
+    push_group(load(102), none());
+    push_group(store(101), store(102));
+    expect_link_held(10, "mid-traffic LOAD");
+    if (!now_out.stall) fail("a LOAD did not wait in the read stage after a one-cycle drop");
+    @(posedge clk);
+    sender_reset = 1'b1;
+    cycles(1);
+    sender_reset = 1'b0;
+    wait_directed();
+    quiesce();
+    expect_credits_home("one-cycle drop in mid-traffic");
+    sticky_expect("one-cycle drops");
+  endtask
+
   task automatic run_lrb();
     bring_up();
     lrb_directed();
@@ -1297,6 +1387,7 @@
     cycles(300);
     quiesce();
     expect_credits_home("L2 reset");
+    link_short_drops();
 
     step("Core reset while a BIST runs: aborted, and no new start after the reset");
     preload(2, 127);
@@ -1398,7 +1489,7 @@
 
   // Each case is replayed in the run that matches its subject
   function automatic string case_run(input string name);
-    if (has_word(name, "reset")) return "resets";
+    if (has_word(name, "reset") || has_word(name, "drop")) return "resets";
     if (has_word(name, "rotation")) return "rotation";
     if (has_word(name, "loads") || has_word(name, "pipe")) return "loads";
     if (has_word(name, "lrb") || has_word(name, "credit") || has_word(name, "frees") || has_word(name, "link") ||
@@ -1569,7 +1660,8 @@
     while ($fgets(text, fd) > 0) begin
       name = "";
       for (int i = 0; i < text.len(); i++) begin
-        if (text[i] != " " && text[i] != "\n" && text[i] != "\r" && text[i] != "\t") name = {name, string'(text[i])};
+        // Compare byte codes, because the four-state simulator reads the escape in "\r" as a plain r
+        if (text[i] > 8'd32) name = {name, string'(text[i])};
       end
       if (name.len() == 0 || name[0] == "#") continue;
       if (case_run(name) == run) begin
