@@ -58,11 +58,16 @@ should go into the interface specification.
   issued, so this only decides what a stray half does.
 * A half that an arriving half cancels in the same cycle can still be the one drained in that cycle, since
   only results remove a half from the drain candidates.
+* When one half of an entry is written or cancelled by a result at the end of cycle k, and its other half is
+  cancelled by a newer half that arrived in k, the entry counts once, among the frees of k + 1, so its credit
+  shows in k + 2 at the earliest. The RTL does the same in the replay case ``halves_drain_and_cancel``.
 * Operand fields that were never driven since reset are unspecified, because the operand registers are not
   reset.
 * The L2 sender in the cases counts a credit in the cycle after it sees ``l2_credit`` and raises
   ``l2_link_up`` one cycle after it sees ``l2_ready`` high. These are choices of the testbench's sender,
-  not rules of the block.
+  not rules of the block. Its drops of ``l2_link_up`` last two cycles or more, as the interface asks, and the
+  generator stops on a drop of one cycle in any case other than ``one_cycle_drop``, which breaks the rule on
+  purpose.
 
 Directed cases
 --------------
@@ -89,6 +94,9 @@ result_cancels_drain            a result cancels the half that its port's neighb
 transfer_halves_one_register    both halves of one transfer to one register, half 1 stands
 halves_two_transfers            two halves to one register in different transfers, the newer stands and
                                 the older entry frees by cancel
+halves_drain_and_cancel         an entry whose odd half drains, or is cancelled by a result, at the edge at
+                                which a newer half cancels its even half returns exactly one credit, in
+                                k + 2 (cycles 23 and 35 of the case)
 constant_registers              f0 and f1 as sources, as result targets and as LOAD and LOADPAIR targets
 read_in_write_cycle             a group reading registers written by results and a transfer two cycles
                                 before, one cycle before, in and after its issue cycle
@@ -99,6 +107,15 @@ write_after_write_stall         an FMA whose target waits on a load
 same_group_load                 a slot that reads the register the other slot of its group loads
 link_down_clear                 ``l2_link_up`` falls with three loads pending, pending bits clear, the lost
                                 registers read unspecified, and a LOAD waits in R for the link
+one_cycle_drop                  ``l2_link_up`` is low for one cycle right after a LOAD to f44 leaves R. The
+                                link stays down, a second LOAD to f44 waits in R with ``l2_credit`` low, and
+                                the first LOAD's return, sent without a credit, is dropped. A drop of two
+                                cycles then brings the link up, and a STORE of f44 reads the new return
+link_raised_early               a sender raises ``l2_link_up`` in line 3, before it has seen ``l2_ready``
+                                high. The drop ended with ``l2_ready`` low, so the link stays down until a
+                                drop of two cycles
+link_up_through_reset           a sender that missed the reset holds ``l2_link_up`` high from line 0, and
+                                the link stays down until a drop of two cycles
 credit_return                   credit timing of a pair, a single half 0, a single half 1, and a pair whose
                                 halves drain in different cycles
 several_frees                   two entries freed in one cycle, owed credits returned one a cycle
@@ -113,21 +130,37 @@ Credit-link model
 
 ``model/murphi/credit_link.m`` takes one rule per ``clk`` cycle. The rule's parameters are the environment's
 choices for that cycle: the block's synchronized reset, a sender reset, whether the sender sends a single
-half or a pair, when the sender raises or drops ``l2_link_up``, and how many halves of each LRB entry are
-written or cancelled. The block side holds ``l2_ready``, ``l2_credit``, the seen-down flag, the owed count and
-the LRB entries. The sender holds its credit count and a flag for returns made before the last reset of
+half or a pair, when the sender raises or drops ``l2_link_up``, how many halves of each LRB entry are
+written or cancelled, whether a LOAD leaves the read stage, how soon its request reaches the sender, and
+whether a transfer carries that request's return. The block side holds ``l2_ready``, ``l2_credit``, the
+seen-down flag with the last cycle's ``l2_link_up`` level, the owed count and the LRB entries. The sender
+holds its credit count, the return of one request, and a flag for returns made before the last reset of
 either end, which it may still put on the link while ``l2_link_up`` is low.
 
 Any mix of block reset alone, sender reset alone, both, and either released first is reachable, and a
-sender may drop ``l2_link_up`` one or two cycles after ``l2_ready`` falls. These messages are errors: a
-transfer that finds no free entry, a credit that would give the sender more than ``LRB_DEPTH``, and an
-accepted transfer made before a reset. While the link is up, the sender's credits, the credit on the wire,
-the owed count and the occupied entries must add up to ``LRB_DEPTH``, and from every state a state must be
-reachable in which the sender holds every credit.
+sender may drop ``l2_link_up`` one or two cycles after ``l2_ready`` falls. A sender reset followed at once by
+raising ``l2_link_up`` gives a drop of one cycle. The interface forbids such a drop, and the model keeps it
+reachable to check that the link stays down after it.
+
+The model follows one LOAD request at a time. The LOAD leaves the read stage only in a cycle in which the
+link is up, and its request reaches the sender one or two cycles later (two through the operand port, one
+for a memory pipeline that is a cycle faster). The sender keeps the request only if it arrives while
+``l2_link_up`` is high, and discards it when it drops the link. A request turns stale when ``l2_link_up`` is
+low or the block resets while it is on its way, because the block clears the LOAD's pending bit then, and a
+later LOAD to the same register may already be waiting for its own return.
+
+These messages are errors: a transfer that finds no free entry, a credit that would give the sender more
+than ``LRB_DEPTH``, an accepted transfer made before a reset, and an accepted return of a request made before
+the last drop. While the link is up, the sender's credits, the credit on the wire, the owed count and the
+occupied entries must add up to ``LRB_DEPTH``, and from every state a state must be reachable in which the
+sender holds every credit.
 
 It runs at ``LRB_DEPTH`` 2, where two entries can free in one cycle and the buffer can fill, and again at 3.
 It leaves out the halves' targets and data, which the pipeline model covers, and the BIST, which drops
-transfers and returns their credits.
+transfers and returns their credits. It has one request in flight at a time and gives it no register, so the
+second LOAD that a stale return would satisfy is not modelled, and the stale return itself is the error. A
+request that reaches the sender more than two cycles after its LOAD left the read stage is outside the model,
+and a drop of two cycles would not guard it.
 
 Pipeline model
 --------------
@@ -167,6 +200,7 @@ rule removed and requires that each fails with the expected message:
 Rule removed                         Failure reported
 ==================================== ============================================================
 seen-down rule of the link           a transfer made before a reset was accepted
+two-cycle drop rule of the link      a return for a request made before the last drop was accepted
 owed-credit count                    credits conserved while the link is up
 write-port bypass in stage M         operand is not the last value written
 LRB compare in stage R               operand is not the last value written
@@ -176,9 +210,15 @@ bubble rule (empty group in skid)    a group leaves R other than one taken cycle
 Findings
 --------
 
-Neither model found a fault in the plan or its working rules at the sizes above, so no counterexample of
-the full models has become a case. The removed-rule runs give the counterexamples that the rules exist
-for. The seen-down counterexample needs a block reset that keeps ``l2_ready`` low for one cycle and a
+With the request path the credit-link model fails under the earlier link rule, in which any cycle of
+``l2_link_up`` low with ``l2_ready`` high armed the link. Its counterexample takes eight cycles after the
+start state. The link comes up, and a LOAD leaves the read stage in the cycle in which the sender resets.
+The sender raises ``l2_link_up`` again after one low cycle, the request arrives after the drop and is kept,
+the block counts the link up and returns a credit, and the sender spends it on the stale return, which is
+accepted. The replay case ``one_cycle_drop`` and the two one-cycle-drop steps of the testbench's resets run
+come from it. Under the rule of two low cycles both models pass at the sizes above, and no other
+counterexample of the full models has become a case. The removed-rule runs give the counterexamples that
+the rules exist for. The seen-down counterexample needs a block reset that keeps ``l2_ready`` low for one cycle and a
 sender that drops ``l2_link_up`` a cycle late, which then spends an old credit on an old return in the
 first cycle ``l2_ready`` is high again. The case format has no reset column, so that trace is not a replay
 case, and the testbench's resets run is where it belongs. The bubble-rule counterexample is the replay case
@@ -195,9 +235,11 @@ of CI. One run of the target gave these figures:
 ======================== ============= ============= ========
 Model                    States        Rules fired   Time
 ======================== ============= ============= ========
-credit_link, depth 2     102           3,128         under 1 s
-credit_link, depth 3     320           20,448        1 s
-pipeline                 7,285,980     13,108,300    129 s
+credit_link, depth 2     482           42,400        3 s
+credit_link, depth 3     1,674         284,952       56 s
+pipeline                 7,285,980     13,108,300    65 s
 ======================== ============= ============= ========
 
-The five removed-rule runs together took 51 s, including the credit-link runs.
+The six removed-rule runs together took 21 s, their compiles included. The request path made the
+credit-link model about fifty times slower at depth 3, because every cycle now also chooses a LOAD and
+its request's timing.
