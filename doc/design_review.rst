@@ -340,16 +340,21 @@ late exponent write or the bubble rule, and the four below.
        before a drop always arrives while the link is down and is
        discarded.
      - resets run (a one-cycle drop right after a LOAD, then a second LOAD
-       to the same register), replay case one_cycle_drop, credit-link
-       Murphi model
+       to the same register, and a one-cycle drop in mid-traffic; both
+       failed on the RTL before the fix), replay cases one_cycle_drop,
+       link_raised_early and link_up_through_reset, credit-link Murphi
+       model with a request path (its run with the one-cycle rule fails)
    * - T2
      - An entry's half 1 is written at the end of cycle k, and its half 0 is
        cancelled by a newer half that arrives in k. The two free rules of
        the interface specification then put the entry's credit in k + 1 or
        in k + 2, and a reading that applies both returns two credits.
      - low
-     - The interface specification states the outcome (TBD).
-     - replay case (TBD)
+     - No change to the block, which counts such an entry once, among the
+       frees of k + 1. The interface specification now says so.
+     - replay case halves_drain_and_cancel (a drain and, in a second
+       variant, a result's cancel at the same edge as a newer half's
+       cancel)
    * - T3
      - The IR figure holds for one placement of the block on the chip's
        50 um bump grid. At other offsets a rail can get a single bump up to

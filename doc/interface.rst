@@ -262,7 +262,10 @@ feed the credit count, are these:
 
 An entry cancelled by a half that arrives in k can take a new transfer from
 k + 1, but it counts among the frees of k + 1, so its credit shows in k + 2
-at the earliest. The block keeps a count of owed credits.
+at the earliest. An entry whose last two live halves end at the same edge,
+at the end of k, one written or cancelled by a result and the other
+cancelled by a newer half that arrived in k, counts once, among the frees of
+k + 1. The block keeps a count of owed credits.
 
 * When the link is up in k, ``l2_credit`` is high in k + 1 exactly when the
   owed count plus the frees of k is above zero, and that sum less the
