@@ -102,7 +102,7 @@ CLOCK_ARRIVALS := $(BUILD)/$(DESIGN)_clock_arrivals.tsv
 CLOCK_SUMMARY := $(BUILD)/$(DESIGN)_clocks.txt
 
 .PHONY: ci ci-function ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
-.PHONY: cts repair global-route route finish gds clocks pictures layout signoff
+.PHONY: cts repair global-route route finish gds clocks pictures layout signoff power-sources power-sources-check
 
 ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
@@ -314,9 +314,32 @@ $(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# The whole sign-off of the routed layout
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# IR feed points
+# The committed feed points are generated from the routed DEF and must match
+# the layout that is signed off.
+POWER_SOURCES := signoff/$(DESIGN).power.toml
+
+power-sources: $(FINAL_DEF) signoff/power_sources.py
+	$(PYTHON) signoff/power_sources.py $(FINAL_DEF) $(POWER_SOURCES)
+
+power-sources-check: $(FINAL_DEF) signoff/power_sources.py
+	$(PYTHON) signoff/power_sources.py $(FINAL_DEF) $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	  { echo "power-sources-check: $(POWER_SOURCES) does not match $(FINAL_DEF); run make power-sources"; exit 1; }
+
+# The whole sign-off of the routed layout, then the project's own checks of
+# what the command does not measure, each with its self-test
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
+	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views views-check views-check-selftest
+
+signoff: layout power-sources-check
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed"; \
+	else echo "signoff: a check failed, see above"; fi; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD) $(MACRO_LIB)

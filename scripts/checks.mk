@@ -1,6 +1,6 @@
 # Own checks of the final layout, for the targets that sign-off does not measure
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 GATING_REPORT := $(CHECKS)/gating_share.txt
 VT_REPORT := $(CHECKS)/vt_share.txt
 

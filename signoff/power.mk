@@ -1,6 +1,6 @@
 # Power of the three workloads, macro enable duty, the specification's ratios and the summary
 
-POWER_BUILD := build/power
+POWER_BUILD := $(BUILD)/power
 POWER_WORKLOADS := workload partial idle
 POWER_JOBS ?= 4
 POWER_CHECKS ?= power,ir
@@ -24,7 +24,7 @@ power-workloads:
 	@mkdir -p $(POWER_BUILD)
 	@for workload in $(POWER_WORKLOADS); do \
 	  ( start=$$(date +%s); \
-	    signoff run $(SIGNOFF_CONFIG) --only $(POWER_CHECKS) -D workload=$$workload -j $(POWER_JOBS) \
+	    signoff run $(SIGNOFF_CONFIG) --only $(POWER_CHECKS) -D build=$(BUILD) -D workload=$$workload -j $(POWER_JOBS) \
 	      --out $(POWER_BUILD)/$$workload > $(POWER_BUILD)/$$workload.log 2>&1 && status=0 || status=$$?; \
 	    echo "$$status $$(( $$(date +%s) - start ))" > $(POWER_BUILD)/$$workload.status ) & \
 	done; \

@@ -1,7 +1,7 @@
 # Scan flush and four-state reset simulations of the routed netlist:
 # make scan-flush | scan-flush-selftest | four-state-reset | four-state-reset-selftest
 
-NETLIST_BUILD ?= build/netlist
+NETLIST_BUILD ?= $(BUILD)/netlist
 NETLIST_UNDER_TEST ?= $(FINAL_NETLIST)
 NETLIST_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
 NETLIST_KIT_MODELS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
