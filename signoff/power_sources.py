@@ -2,12 +2,13 @@
 """Write the IR analysis feed points of vireo_fprf from a placed DEF."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
 BUMP_PITCH = 50.0
-BUMP_ORIGIN = 25.0
+BUMP_OFFSET = (25.0, 25.0)
 PAD_SIZE = 16.0
 POINT_STEP = 2.0
 LAYER = "M9"
@@ -88,16 +89,23 @@ def read_wires(statement, scale):
     return rectangles
 
 
-def bump_sites(outline):
-    """Checkerboard sites whose centre lies on the die: (rail, x, y)."""
+def bump_sites(outline, offset, rails, whole_pads):
+    """Checkerboard sites whose pad overlaps the die: (rail, x, y, pad clipped to the die)."""
     left, bottom, right, top = outline
+    half = PAD_SIZE / 2
+    first_column = math.ceil((-half - offset[0]) / BUMP_PITCH)
+    first_row = math.ceil((-half - offset[1]) / BUMP_PITCH)
     sites = []
-    row = 0
-    while bottom + BUMP_ORIGIN + row * BUMP_PITCH < top:
-        column = 0
-        while left + BUMP_ORIGIN + column * BUMP_PITCH < right:
-            rail = RAILS[(row + column) % 2]
-            sites.append((rail, left + BUMP_ORIGIN + column * BUMP_PITCH, bottom + BUMP_ORIGIN + row * BUMP_PITCH))
+    row = first_row
+    while bottom + offset[1] + row * BUMP_PITCH - half < top:
+        y = bottom + offset[1] + row * BUMP_PITCH
+        column = first_column
+        while left + offset[0] + column * BUMP_PITCH - half < right:
+            x = left + offset[0] + column * BUMP_PITCH
+            pad = (max(x - half, left), max(y - half, bottom), min(x + half, right), min(y + half, top))
+            whole = pad == (x - half, y - half, x + half, y + half)
+            if pad[0] < pad[2] and pad[1] < pad[3] and (whole or not whole_pads):
+                sites.append((rails[(row + column) % 2], x, y, pad))
             column += 1
         row += 1
     return sites
@@ -113,20 +121,20 @@ def steps(low, high):
     return values
 
 
-def feed_points(x, y, rectangles):
-    """Points on the centre line of each strap under the pad around (x, y)."""
-    half = PAD_SIZE / 2
+def feed_points(pad, rectangles):
+    """Points on the centre line of each strap under the pad."""
+    pad_left, pad_bottom, pad_right, pad_top = pad
     points = []
     for x0, y0, x1, y1 in rectangles:
         if x1 - x0 <= y1 - y0:
             centre = (x0 + x1) / 2
-            low, high = max(y0, y - half), min(y1, y + half)
-            if abs(centre - x) <= half and low <= high:
+            low, high = max(y0, pad_bottom), min(y1, pad_top)
+            if pad_left <= centre <= pad_right and low <= high:
                 points.extend((centre, value) for value in steps(low, high))
         else:
             centre = (y0 + y1) / 2
-            low, high = max(x0, x - half), min(x1, x + half)
-            if abs(centre - y) <= half and low <= high:
+            low, high = max(x0, pad_left), min(x1, pad_right)
+            if pad_bottom <= centre <= pad_top and low <= high:
                 points.extend((value, centre) for value in steps(low, high))
     return sorted(set((round(px, 3), round(py, 3)) for px, py in points))
 
@@ -135,6 +143,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
     parser.add_argument("output", type=Path)
+    parser.add_argument("--offset", type=float, nargs=2, default=BUMP_OFFSET, metavar=("X", "Y"),
+                        help="bump grid origin from the die's lower-left corner, um")
+    parser.add_argument("--swap-rails", action="store_true", help="VSS on the even sites, VDD on the odd ones")
+    parser.add_argument("--whole-pads", action="store_true", help="leave out the sites whose pad is partly off the die")
     args = parser.parse_args()
 
     outline, straps = read_def(args.def_file)
@@ -142,31 +154,48 @@ def main():
         if not straps[rail]:
             fail(f"{args.def_file}: {rail} has no {LAYER} wires")
 
-    sites = bump_sites(outline)
-    counts = {rail: sum(1 for site in sites if site[0] == rail) for rail in RAILS}
-    if min(counts.values()) == 0:
-        fail(f"die {outline} holds no site for one rail: {counts}")
-
+    # A pad that hangs over the die edge feeds only the straps under its
+    # on-die part. A site with no strap of its rail there feeds nothing and
+    # is left out, but every rail must keep at least one site.
+    rails = RAILS[::-1] if args.swap_rails else RAILS
     sources = {rail: [] for rail in RAILS}
-    for rail, x, y in sites:
-        points = feed_points(x, y, straps[rail])
+    counts = {rail: 0 for rail in RAILS}
+    partial = {rail: 0 for rail in RAILS}
+    skipped = []
+    for rail, x, y, pad in bump_sites(outline, args.offset, rails, args.whole_pads):
+        points = feed_points(pad, straps[rail])
         if not points:
-            fail(f"no {rail} {LAYER} strap under the pad at ({x}, {y}) um")
+            skipped.append(f"{rail} ({x:g}, {y:g})")
+            continue
+        counts[rail] += 1
+        if pad[2] - pad[0] < PAD_SIZE or pad[3] - pad[1] < PAD_SIZE:
+            partial[rail] += 1
         sources[rail].extend(points)
+    for rail in RAILS:
+        if not sources[rail]:
+            fail(f"die {outline} with the grid at {args.offset[0]:g}, {args.offset[1]:g} um has no {rail} site over a {rail} strap")
 
     width = outline[2] - outline[0]
     height = outline[3] - outline[1]
     lines = [
         f"# Generated by signoff/power_sources.py from {args.def_file.name}, die {width:g} by {height:g} um",
         f"# Bump sites: VDD {counts['VDD']}, VSS {counts['VSS']}",
-        "[power]",
     ]
+    if tuple(args.offset) != BUMP_OFFSET or args.swap_rails or args.whole_pads:
+        lines.append(f"# Grid origin: {args.offset[0]:g}, {args.offset[1]:g} um, VDD on {'odd' if args.swap_rails else 'even'} sites"
+                     + (", whole pads only" if args.whole_pads else ""))
+    if any(partial.values()):
+        lines.append(f"# Pads partly on the die: VDD {partial['VDD']}, VSS {partial['VSS']}")
+    if skipped:
+        lines.append(f"# Sites without a strap of their rail: {', '.join(skipped)}")
+    lines.append("[power]")
     for rail in RAILS:
         entries = ", ".join(f'["{LAYER}", {px:g}, {py:g}]' for px, py in sources[rail])
         lines.append(f"sources.{rail} = [{entries}]")
     args.output.write_text("\n".join(lines) + "\n")
     print(f"power_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps, "
-          f"{len(sources['VDD'])} and {len(sources['VSS'])} feed points")
+          f"{len(sources['VDD'])} and {len(sources['VSS'])} feed points"
+          + (f", {len(skipped)} sites without a strap" if skipped else ""))
 
 
 if __name__ == "__main__":
