@@ -330,12 +330,14 @@ power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 # The whole sign-off of the routed layout, then the project's own checks of
 # what the command does not measure, each with its self-test
 SIGNOFF_OUT = $(BUILD)/signoff
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
 	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views views-check views-check-selftest
 
 signoff: layout power-sources-check
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed"; \
 	else echo "signoff: a check failed, see above"; fi; \
