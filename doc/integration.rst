@@ -198,42 +198,79 @@ the block's ``clk`` pin and must not rebalance the tree inside it.
 Hand-off
 ========
 
-The hand-off holds the views below. The abstract and the timing model list
-the pins in the order of the module header, inputs first and then outputs,
-each by interface (issue, results, L2, APB, test).
+``make views`` writes the hand-off views of the routed block into
+``build/views/handoff/``, and ``make views-check`` compares them with each
+other and with the RTL. The routed database itself is
+``build/flow/vireo_fprf_final.odb``.
 
-=============== ============================================================
-View            Contents
-=============== ============================================================
-GDS             routed layout, merged with the cells and the macros
-LEF             abstract with pins on M4 to M7 and power on M8 and M9
-Liberty         timing model at SS, TT and FF
-netlist         routed Verilog with the scan chains stitched
-SPEF            extracted parasitics for each corner
-SDC             constraints for the func, shift and capture modes
-=============== ============================================================
+=========================== ====================================================
+File                        Contents
+=========================== ====================================================
+``vireo_fprf.gds``          routed layout merged with the cells' layouts (the
+                            macros are abstracts without drawn layout)
+``vireo_fprf.lef``          abstract of the outline, signal pins on M4 to M7 at
+                            its edge, VDD and VSS on M8 and M9, and every layer
+                            from M1 to M9 obstructed over it
+``vireo_fprf_ss.lib``       timing model at SS, 0.63 V and 100 C
+``vireo_fprf_tt.lib``       timing model at TT, 0.70 V and 25 C
+``vireo_fprf_ff.lib``       timing model at FF, 0.77 V and 0 C
+``vireo_fprf.v``            routed netlist without fill, taps and supplies, for
+                            simulation and timing
+``vireo_fprf_physical.v``   routed netlist with fill, taps, VDD and VSS, for
+                            layout-versus-schematic at the chip
+``vireo_fprf.spef``         parasitics of the routed wires, for every corner
+``sdc/modes/``              func, shift and capture constraints of the block
+``sdc/views/``              constraints from which the timing models were written
+``doc/power_summary.rst``   the one-page power and IR summary (in the repository)
+=========================== ====================================================
 
-The figures below come from the routed layout of commit 0fc91ac (run R3 in
-``runs/``) and its whole sign-off run (S3). Power and drop rest on the
-macros' estimated 2.5 mW each, so they are estimates.
+The abstract and the timing models list the pins in the order of the module
+header, each bus from its most significant bit, with the supplies last. The
+netlists keep the writer's alphabetical port list and connect by name.
 
-========================================== ===================== ======================
-Figure                                     Target                Measured
-========================================== ===================== ======================
-die size                                   W by 2W at 54% start  97.20 by 194.40 um,
-                                                                 53.9% (R3)
-cells                                      100,000 at most       47,358 (R3)
-worst setup slack at SS, all modes         0 or more             +34.2 ps (S3)
-worst hold slack at FF, all modes          0 or more             +10.0 ps (S3)
-full-load power (macros estimated)         reference             44.0 mW, 30.1 mW of it macros (S3)
-partial-load power                         60% of full at most   not measured
-standard-cell idle power                   15% of full at most   not measured
-static IR drop per rail                    2.4% at most          0.98% (6.9 mV) (S3)
-flops behind clock gates                   90% at least          98.6% of the RTL's
-                                                                 registers, counted
-SLVT share of cells                        25% at most           0% (R3)
-========================================== ===================== ======================
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, on parasitics extracted from the routed wires. It comes
+from the functional constraints with two changes. The driving cell on the
+ports is removed, because the model would count it into every arc and the
+chip would then count its own driver twice. The case analysis on
+``test_mode`` and ``scan_en`` is removed, so that one model also carries the
+test pins' arcs. The other arcs are the same as in a functional model. The
+arcs include the block's clock tree, which the model also gives as minimum
+and maximum clock tree paths, and the 5% on-chip variation of the
+constraints with 10% on the macros. The chip must not derate the model
+again. The figures below come from ``make views`` on layout R5 (ideal
+slews, 4 fF load).
 
-The routed database, the GDS and the netlist are built by ``make layout``.
-The LEF abstract, the Liberty timing model and the per-corner SPEF are not
-yet built by make.
+=================================== ======== ======== ========
+Arc                                 SS       TT       FF
+=================================== ======== ======== ========
+setup of ``iss_s0_src0``, worst bit -6.5 ps  -29.6 ps -39.4 ps
+hold of ``iss_s0_src0``, worst bit  188.6 ps 152.0 ps 131.4 ps
+``clk`` to ``opd_s0_valid``, late   427.9 ps 305.6 ps 237.3 ps
+``clk`` to ``opd_s0_valid``, early  404.8 ps 291.9 ps 227.3 ps
+=================================== ======== ======== ========
+
+Known limits of the views:
+
+* The macros have a typical view only. Their arcs at SS and FF are the
+  typical ones derated by 10%, so timing through them is an estimate.
+* The models carry timing only. Chip power uses the figures in Power and IR
+  and the power summary.
+* The kit has one set of extraction rules, so the SPEF and all three models
+  share one set of parasitics. There is no separate minimum or maximum
+  capacitance corner.
+* ``apb_prdata`` bits 12 to 16, 18, 19, 21, 23 and 28 to 31 are tied low, and
+  ``apb_paddr[1:0]`` and ``apb_pwdata[31:6]`` drive nothing. These pins have
+  no arcs.
+* ``rst_n``, ``presetn`` and ``test_bist_start`` have setup arcs only, to the
+  first stage of their synchronizers. Their hold is waived by the
+  constraints.
+* ``scan_en`` has a setup of about 1 ns to ``clk`` at SS, because its net is
+  buffered for the 10 ns shift clock. It is static in functional and capture
+  mode.
+* The abstract has no antenna data (the kit has no antenna rules).
+* The mode constraints take their port budgets from the sign-off
+  installation's ``at_mean_arrival`` helper and read only where it is
+  installed.
+* OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs.
+  Timing through the models works.
