@@ -44,6 +44,12 @@ set margin [expr {8 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
 set width [expr {round($width / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze, so a later netlist keeps the die and
+# the floorplan check judges its utilization.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    set width $::env(DIE_WIDTH)
+}
 set height [expr {2.0 * $width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
