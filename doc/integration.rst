@@ -178,7 +178,7 @@ match or the analysis is repeated.
 * VDD and VSS bumps alternate on one 50 um array, as a checkerboard.
 * Sites lie at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
   VDD where i + j is even and VSS where it is odd.
-* On the 97.2 by 194.4 um die of the trial placement that gives eight
+* On the 96.12 by 192.24 um die of layout R5 that gives eight
   sites, four for each rail, and bumps of one rail about 71 um apart on the
   diagonal.
 * Each bump feeds the M9 straps under a 16 um pad.

@@ -415,7 +415,7 @@ as a checkerboard, so bumps of one rail are about 71 um apart on the
 diagonal and both rails get the same number over the block. For the analysis
 the sites are (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD
 where i + j is even and VSS where it is odd, and a site counts only if its
-whole pad lies on the die. A 97.2 by 194.4 um die holds eight sites, four
+whole pad lies on the die. A 96.12 by 192.24 um die holds eight sites, four
 for each rail. Each bump is modelled as feed points on the M9
 straps under a 16 um pad.
 
@@ -481,7 +481,7 @@ muxes of 126 inputs, the LRB search and forwarding, the exponent write
 muxes, the LRB drain selection, the bypass and the BIST compare (768 bits).
 
 The flops at depth 10 follow from the storage and the pipeline. The total
-matches the 6,155 flops of the trial synthesis.
+matches the 6,156 flops of the synthesized netlist of layout R5.
 
 ========================= ======= =========================================
 Group                     Flops   Derivation
@@ -500,14 +500,14 @@ stages M and O            764     6 x (33 + 82) for the read ports, plus
                                   64 slot fields and 10 valids
 write path                344     2 x (1 + 7 + 82 + 82), result capture
                                   and hold register
-others                    139     link and credit 11, BIST 71, APB 41,
+others                    140     link and credit 12, BIST 71, APB 41,
                                   reset and override synchronizers 16
-total                     6,155
+total                     6,156
 ========================= ======= =========================================
 
-86 flops are ungated: the APB block (41), the reset, override and BIST
+87 flops are ungated: the APB block (41), the reset, override and BIST
 synchronizers (20), the BIST handshake levels (10), the link and credit
-state (11) and the stall, skid and slot-valid flags (4). That puts 98.6% of
+state (12) and the stall, skid and slot-valid flags (4). That puts 98.6% of
 flops behind clock gates, against the required 90%. The share counts
 structure only, and several gates are open in every cycle of an idle core
 (see Clocking). Split over 16 chains, the 6,112 ``clk`` flops give chains of
@@ -521,20 +521,22 @@ Area and outline
 Item                Value          Derivation
 =================== ============== ========================================
 macro area          3,371 um2      12 x 8.36 x 33.6 um
-cell area           6,147 um2      scan netlist of the trial run at depth
-                                   10, 6,155 SDFH flops included
-core area           17,626 um2     (6,147 + 3,371) / 0.54
-die                 97.2 x 194.4   (W - 4.32)(2W - 4.32) = 17,626, W
-                    um             rounded to 360 rows
-core                92.9 x 190.1   2.16 um margin on every side
+cell area           5,950 um2      scan netlist of layout R5 at depth 10,
+                                   6,156 SDFH flops included
+core area           17,262 um2     (5,950 + 3,371) / 0.54
+die                 96.12 x 192.24 (W - 4.32)(2W - 4.32) = 17,262, W
+                    um             rounded to 356 rows
+core                91.8 x 187.9   2.16 um margin on every side
                     um
-utilization         53.9%          9,518 / 17,655
-macro share         19%            3,371 / 17,655
-cell density        43%            6,147 / (17,655 - 3,371), beside the
+utilization         54.0%          9,321 / 17,251
+macro share         20%            3,371 / 17,251
+cell density        43%            5,950 / (17,251 - 3,371), beside the
                                    macros
 =================== ============== ========================================
 
-The floorplan of the trial run derives the same die and reports 53.9%.
+The floorplan of layout R5 derives the same die and reports 54.0%. The
+outline is fixed with the RTL at its freeze (see the README), since the die
+follows the synthesized cell area.
 
 Stage budgets at SS
 -------------------
