@@ -342,8 +342,8 @@ enabled by the write. Reading both banks would enable nine macros, 22.8 mW or
 76% of full load, which is why the bank-select table exists.
 
 The partial-load limit leaves the standard cells 0.6 (30 + S) - 15.6 mW,
-where S is their full-load power. With S near 30 mW (estimate) that is
-20.4 mW, 68% of S. Idle standard-cell power is the clock tree down to the
+where S is their full-load power. With the measured S of 14.1 mW that is
+10.9 mW, 77% of S. Idle standard-cell power is the clock tree down to the
 coarse gates, the ungated flops, the flops that clock every cycle while the
 link is up (see Clocking) and leakage.
 
@@ -351,9 +351,13 @@ The three workloads are bench runs. Full load (``+test=workload``) issues
 three-source FMAs on both slots and returns both results every cycle with
 random data and no loads. Partial load (``+test=partial``) does the same on
 slot 0 and ``res_w0`` only. Idle (``+test=idle``) presents no valid anywhere
-while the clocks run. Sign-off gives the power of one workload per run, so
-our own script runs all three and adds the macro power from the simulated
-enable duty. No power figure has been measured yet.
+while the clocks run. Each run prints the window of steady traffic that the
+power check averages over. Sign-off gives the power of one workload per run,
+so ``make power-workloads power-ratios`` runs all three and adds the macro
+power from the enable duty that a probe counts in the same window of the
+same runs. The measured figures are in the README and the power summary.
+In the partial run three bank 1 macros are still read in about 1.5% of
+cycles, for registers that the preload left in bank 1.
 
 Floorplan
 =========
@@ -609,3 +613,12 @@ Figure                                      Run                       Target
                                             operands less stalled     most
                                             cycles
 =========================================== ========================= ======
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8c05251, the two-cycle rule for drops of the L2
+link that the third review called for. Coverage runs in CI from then on, and
+the outline is fixed with the RTL at 96.12 by 192.24 um. A later change to
+the RTL needs a reason from a report, a review or a failing test, named in
+its commit message.
