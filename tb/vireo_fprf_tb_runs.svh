@@ -931,6 +931,34 @@
     bist_release("BIST requested again at once");
     quiesce();
 
+    // A core reset clears the core's result bits at the edge that drops its done level. The synchronized done
+    // stays high on the pclk side for two more edges, and the result must not be taken again then.
+    step("A core reset keeps the last result in BIST_STATUS, and a request cleared during it starts nothing");
+    preload(2, 127);
+    load_and_hold(84);
+    bist_window = 1'b1;
+    apb_write(ADDR_BIST_CTRL, 32'h1);
+    bist_wait_done(status, fail_bits, "refused BIST before a core reset");
+    if (!status[ST_REFUSED] || status[ST_FAIL] || status[ST_ABORTED]) begin
+      fail($sformatf("a BIST with f84 pending before a core reset reads status %h", status));
+    end
+    fork
+      core_reset(120);
+      begin
+        repeat (6) @(posedge pclk);
+        status_expect(32'h11F, 32'h10A, "refused result with the core in reset");
+        apb_write(ADDR_BIST_CTRL, 32'h0);
+      end
+    join
+    bist_window = 1'b0;
+    sender_hold_tgt = -1;
+    wait_link();
+    repeat (6) @(posedge pclk);
+    status_expect(32'h11F, 32'h00A, "refused result after the core reset");
+    apb_expect(ADDR_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after the core reset");
+    cycles(40);
+    status_expect(32'h11F, 32'h00A, "refused result once the core has settled");
+
     step("Normal traffic after the BIST");
     preload(2, 127);
     random_mix();
