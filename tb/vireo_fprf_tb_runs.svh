@@ -217,6 +217,12 @@
     knob_waw_pct = 0;
     knob_split = 1'b0;
     set_traffic(100, 0, 0, 0, 0, 1);
+
+    // Hold the L2 back until it has more pairs queued than its latency spread. A pair then falls due in every
+    // cycle, so a gap in the window comes from the block (credits or a stall) and not from the latency draw.
+    knob_holdback = depth;
+    cycles(4 + knob_lat_max + 2);
+    knob_holdback = holdback;
     cycles(100);
     start_pairs = pairs_sent;
     start_cycle = cycle;
