@@ -2,17 +2,19 @@ name,figure,value
 vireo_fprf,bench_load_pairs_per_cycle_x100,100
 vireo_fprf,bench_operand_latency_cycles,3
 vireo_fprf,bench_operands_per_cycle_x100,600
+vireo_fprf,bench_power_from_ns,301
+vireo_fprf,bench_power_to_ns,4051
 vireo_fprf,bench_writes_per_cycle_x100,200
-vireo_fprf,cell_area_um2,6955.97
-vireo_fprf,core_area_um2,17654.6
-vireo_fprf,die_area_um2,18895.7
+vireo_fprf,cell_area_um2,6856.89
+vireo_fprf,core_area_um2,17251.1
+vireo_fprf,die_area_um2,18478.1
 vireo_fprf,excepted_endpoints,174
 vireo_fprf,exceptions,14
-vireo_fprf,hold_slack_ns,0.009959
+vireo_fprf,hold_slack_ns,0.012287
 vireo_fprf,max_delays_ns,1.25
 vireo_fprf,period_ns,1.25
-vireo_fprf,power_mw,43.9667
-vireo_fprf,setup_slack_ns,0.034243
-vireo_fprf,synth_cells,38992
-vireo_fprf,timed_endpoints,42049
-vireo_fprf,wire_length_um,546371
+vireo_fprf,power_mw,44.2262
+vireo_fprf,setup_slack_ns,0.054953
+vireo_fprf,synth_cells,37977
+vireo_fprf,timed_endpoints,42055
+vireo_fprf,wire_length_um,587119
