@@ -7,9 +7,11 @@ source [file dirname [info script]]/libraries.tcl
 set block [ord::get_db_block]
 set clk_chains 16
 
-# Clock domain of a register: follow its clock pin back through buffers,
-# inverters and clock gates to a clock port.
-proc clock_port {iterm} {
+# Clock domain of a register and its branch: follow its clock pin back
+# through buffers, inverters and clock gates to a clock port. The branch is
+# the first clock gate on the way, or the port for an ungated register.
+proc clock_source {iterm} {
+    set branch ""
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -17,7 +19,10 @@ proc clock_port {iterm} {
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                if {$branch eq ""} {
+                    set branch [$bterm getName]
+                }
+                return [list [$bterm getName] $branch]
             }
         }
         set driver ""
@@ -31,6 +36,9 @@ proc clock_port {iterm} {
             return ""
         }
         set inst [$driver getInst]
+        if {$branch eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+            set branch [$inst getName]
+        }
         set next [$inst findITerm CLK]
         if {$next eq "NULL"} {
             set next [$inst findITerm A]
@@ -44,15 +52,17 @@ proc clock_port {iterm} {
 }
 
 set domains [dict create clk {} pclk {}]
+set branches [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set port [clock_port [$inst findITerm CLK]]
+    lassign [clock_source [$inst findITerm CLK]] port gate
     if {![dict exists $domains $port]} {
         error "stitch: [$inst getName] is clocked from '$port', neither clk nor pclk"
     }
     dict lappend domains $port $inst
+    dict set branches [$inst getName] $gate
 }
 
 proc centre {inst} {
@@ -74,18 +84,47 @@ proc split_by {insts count axis} {
     return $groups
 }
 
-# Order within a chain: rows of about 5 um, alternately west to east and back.
-proc snake {insts} {
+# Place along the snake: rows of about 5 um, alternately west to east and back
+proc snake_key {x y} {
     global block
     set band [expr {5 * [$block getDbUnitsPerMicron]}]
-    set keyed {}
-    foreach inst $insts {
-        lassign [centre $inst] x y
-        set row [expr {$y / $band}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $inst $row $along]
-    }
+    set row [expr {$y / $band}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc snake {insts} {
+    set keyed [lmap inst $insts {list $inst {*}[snake_key {*}[centre $inst]]}]
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+}
+
+# Order within a chain by clock branch
+# Neighbours under different clock gates see their clocks up to 100 ps apart
+# after the tree, and shift-mode hold repair then pads the link between them.
+# The chain's registers are therefore grouped by branch, the groups follow
+# the snake by their centres, and each group is snaked on its own.
+proc by_branch {insts} {
+    global branches
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [dict get $branches [$inst getName]] $inst
+    }
+    set keyed {}
+    dict for {branch members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [centre $inst] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $members]
+        lappend keyed [list $members {*}[snake_key [expr {$x / $count}] [expr {$y / $count}]]]
+    }
+    set chain {}
+    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+        lappend chain {*}[snake [lindex $item 0]]
+    }
+    return $chain
 }
 
 # The chain must not end on a synchronizer's first stage (the registers named
@@ -138,7 +177,7 @@ proc beside_pin {bterm} {
 
 # The tie cell that held scan_out low goes once nothing else reads it.
 proc stitch {chain index} {
-    global block pin_buffer end_driver far_end
+    global block pin_buffer end_driver far_end branches
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set net [$scan_in getNet]
@@ -172,18 +211,24 @@ proc stitch {chain index} {
         odb::dbNet_destroy $tied
         odb::dbInst_destroy $tie
     }
-    puts [format "stitch: chain %d, %d flops, last flop %.0f um from scan_out" $index [llength $chain] \
-        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    set changes 0
+    foreach previous [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+        if {[dict get $branches [$previous getName]] ne [dict get $branches [$next getName]]} {
+            incr changes
+        }
+    }
+    puts [format "stitch: chain %d, %d flops, %d branch changes, last flop %.0f um from scan_out" $index \
+        [llength $chain] $changes [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Sixteen clk chains over four columns of four bands; pclk in one chain
 set chains {}
 foreach column [split_by [dict get $domains clk] 4 0] {
     foreach band [split_by $column [expr {$clk_chains / 4}] 1] {
-        lappend chains [safe_end [snake $band]]
+        lappend chains [safe_end [by_branch $band]]
     }
 }
-lappend chains [safe_end [snake [dict get $domains pclk]]]
+lappend chains [safe_end [by_branch [dict get $domains pclk]]]
 
 set index 0
 foreach chain $chains {
