@@ -77,9 +77,13 @@ def main():
 
     netlist = Netlist(args.netlist)
     if args.register:
-        register = args.register if args.register in netlist.instances else "\\" + args.register
-        if register not in netlist.instances or not SCAN_FLOP.match(netlist.cell(register)):
-            raise SystemExit(f"reset_break: no register {args.register}")
+        # Synthesis appends the register's kind to its RTL name ($_DFF_P_, $_DFFE_PP_ and so on), and the kind
+        # can change between netlists, so the RTL name alone selects it
+        names = [name for name in netlist.instances
+                 if name.lstrip("\\").split("$", 1)[0] == args.register and SCAN_FLOP.match(netlist.cell(name))]
+        if len(names) != 1:
+            raise SystemExit(f"reset_break: {len(names)} registers named {args.register}")
+        register = names[0]
     else:
         register = output_register(netlist, args.output)
 

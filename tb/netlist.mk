@@ -18,7 +18,7 @@ FOUR_STATE_OUTSIDE_RUNS ?= power_up_core_first
 SCAN_SELFTEST_CHAIN ?= 5
 SCAN_SELFTEST_GATE ?= u_bist.u_gate.u_icg
 FOUR_STATE_SELFTEST_OUTPUT ?= opd_s0_valid
-FOUR_STATE_SELFTEST_REGISTER ?= u_bist.state[0]$$_DFFE_PP_
+FOUR_STATE_SELFTEST_REGISTER ?= u_bist.state[0]
 FOUR_STATE_SELFTEST_RUNS ?= together power_up_minimum
 FOUR_STATE_SELFTEST_SCAN_RUNS ?= together after_scan
 
