@@ -19,13 +19,22 @@ IR_OFFSET_x0_y0_swapped_whole := 0 0 --swap-rails --whole-pads
 IR_OFFSET_x25_y0_whole := 25 0 --whole-pads
 IR_OFFSET_x0_y25_whole := 0 25 --whole-pads
 
+# Near the edges of the ranges with two whole columns of pads and with one,
+# where one rail has a single strap under each of its pads
+IR_OFFSET_x12.5_y0_whole := 12.5 0 --whole-pads
+IR_OFFSET_x41_y25_whole := 41 25 --whole-pads
+IR_OFFSET_x7.9_y25_whole := 7.9 25 --whole-pads
+IR_OFFSET_x8.5_y0_whole := 8.5 0 --whole-pads
+IR_OFFSET_x39_y0_whole := 39 0 --whole-pads
+IR_OFFSET_x39_y45_whole := 39 45 --whole-pads
+
 IR_OFFSET_NAMES := x25_y25 x0_y0 x0_y0_swapped x25_y0 x0_y25 x12.5_y12.5 x0_y0_whole x0_y0_swapped_whole \
-	x25_y0_whole x0_y25_whole
+	x25_y0_whole x0_y25_whole x12.5_y0_whole x41_y25_whole x7.9_y25_whole x8.5_y0_whole x39_y0_whole x39_y45_whole
 
 IR_OFFSET_REPORTS := $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name)/signoff/report.json)
 
 .PHONY: ir-offsets ir-offset-runs ir-offsets-selftest
-.SECONDARY: $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name)/power.toml $(IR_OFFSET_BUILD)/$(name)/$(DESIGN).toml)
+.PRECIOUS: $(IR_OFFSET_BUILD)/%/power.toml $(IR_OFFSET_BUILD)/%/$(DESIGN).toml
 
 ir-offsets:
 	$(MAKE) -j $(IR_OFFSET_JOBS) ir-offset-runs
