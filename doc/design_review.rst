@@ -360,8 +360,12 @@ late exponent write or the bubble rule, and the four below.
        50 um bump grid. At other offsets a rail can get a single bump up to
        112 um from the far corner.
      - medium
-     - The IR check is repeated at other offsets (TBD).
-     - sign-off IR check at the offsets (TBD)
+     - No change to the grid. The IR check was repeated at sixteen offsets:
+       every run with x between 12.5 and 38 um met the limit (1.93% at
+       most), a rail with a single bump missed it (3.45% at (0, 0)). The
+       integration notes require the chip to place the block in that range.
+     - ``make ir-offsets`` (the sign-off power and IR checks with the feed
+       points of each offset, on layout R3, and at (0, 0) on R5)
    * - T4
      - BIST_STATUS.load_lost and dropped_transfer clear only at a core
        reset. After a first lost load that software recovers from without

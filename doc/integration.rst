@@ -183,6 +183,58 @@ match or the analysis is repeated.
   diagonal.
 * Each bump feeds the M9 straps under a 16 um pad.
 
+Bump grid offset
+----------------
+
+The IR figure above holds for the bump grid at (25, 25) um from the block's
+lower-left corner. On the chip that offset depends on where each core is
+placed, and the 32 cores share one offset only if the core pitch is a
+multiple of 50 um in both directions. We write the offset as (x, y), the
+position of any bump site from the lower-left corner modulo 50 um, and count
+a bump only if its whole 16 um pad lies on the block, as the specification
+does.
+
+The power and IR checks of the sign-off command were run at the offsets
+below (``make ir-offsets``) on layout R3 (97.2 by 194.4 um, the same grid
+as the final layout on a die 1.1 um wider and 2.2 um taller) at the
+full-load power of 44.2 mW. The macros' power is estimated, so these
+figures are estimates. The limit is 2.4% per rail.
+
+============ ====== ========= ======== ========
+Offset x, y  VDD on Bumps     VDD drop VSS drop
+(um)         sites  VDD / VSS
+============ ====== ========= ======== ========
+25, 25       even   4 / 4     0.96%    0.98%
+12.5, 12.5   even   4 / 4     1.53%    1.13%
+25, 0        even   3 / 3     1.28%    1.45%
+12.5, 0      even   3 / 3     1.40%    1.71%
+39, 0        even   3 / 3     1.53%    1.45%
+39, 45       even   3 / 3     1.23%    1.93%
+8.5, 0       even   3 / 3     1.09%    2.38%
+0, 25        even   2 / 2     1.94%    1.57%
+41, 25       even   2 / 2     2.31%    1.74%
+7.9, 25      even   2 / 2     2.08%    2.40%
+0, 0         even   2 / 1     1.50%    3.45%
+0, 0         odd    1 / 2     3.04%    1.62%
+============ ====== ========= ======== ========
+
+The chip must place every instance with x between 12.5 and 38 um, where
+every run stayed at 1.93% or less. The runs in that range took y at 0,
+12.5, 25 and 45 um, which covers both three and four rows of bumps over the
+block. The range is sampled, not swept. Near x = 8 um, or with a single
+column of whole pads, the drop reached 2.31 to 2.40% and the block has no
+margin left. Where one rail keeps a single bump the block misses the limit,
+at 3.0 to 3.5% (3.22% at (0, 0) on layout R5). A bump whose pad lies partly
+on the block is left out above. Where the chip joins such a bump to the
+block's M9 straps under the part of its pad on the block, every offset run
+that way met the limit at 1.53% or less, but the block's figure does not
+rely on that.
+
+Straps of 2.0 um every 3.0 um on M8 and M9, in place of 1.6 um every 5 um,
+would cover every pad with at least two straps of its rail and are
+estimated to bring the single-bump case to about 2.2%. That needs a new
+grid, layout and sign-off and has not been done.
+
 M8 and M9 inside the block carry power only, and no chip signal may cross
 the block on them.
 
