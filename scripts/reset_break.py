@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist in which the register behind one output loses its synchronous reset, or
-toggles from whatever state it held."""
+holds whatever state it had."""
 
 import argparse
 import sys
@@ -70,8 +70,8 @@ def main():
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument("--output", help="output port whose register loses its reset")
     target.add_argument("--register", help="register that loses its reset")
-    parser.add_argument("--toggle", action="store_true",
-                        help="feed the register its own QN instead, so that it never takes a reset value")
+    parser.add_argument("--hold", action="store_true",
+                        help="feed the register its own Q instead, so that it never takes a reset value")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -87,15 +87,18 @@ def main():
     else:
         register = output_register(netlist, args.output)
 
-    # A toggling register carries its state from before the reset through it, and stays unknown from an
-    # unknown start
-    if args.toggle:
+    # A holding register carries its state from before the reset through it, and stays unknown from an
+    # unknown start. We feed back Q and not QN because a toggling register can skip an edge where its own
+    # output closes its clock gate (as opd_valid does), and then both scan loads fall into step. Whether that
+    # happens depends on the bits that the scan order puts into the rest of the enable, while a held value
+    # stays complementary between the loads whatever the gate does.
+    if args.hold:
         output = netlist.pin(register, "QN")
         if output is None:
             raise SystemExit(f"reset_break: {register} has no QN net")
-        expression = output + " " if output.startswith("\\") else output
+        expression = "~" + (output + " " if output.startswith("\\") else output)
         Path(args.out).write_text(reconnect(netlist.text, netlist.cell(register), register, "D", expression))
-        print(f"{args.output or 'register'}: {register} toggles, D = {output}")
+        print(f"{args.output or 'register'}: {register} holds its state, D = {expression.strip()}")
         return 0
 
     # Only cells that feed this register alone are touched, so no other register loses its reset

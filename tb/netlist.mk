@@ -96,7 +96,7 @@ four-state-reset: $(NETLIST_CELLS)
 
 # The register of one control output, and the BIST state register behind iss_stall, each lose their reset in a
 # copy of their own, and each copy must show exactly the output behind it unknown. In a third copy the register
-# of that output toggles from whatever it held, which the scan run must find as a difference between its loads.
+# of that output holds whatever it had, which the scan run must find as a difference between its loads.
 four-state-reset-selftest: $(NETLIST_CELLS)
 	$(call netlist-present,$(NETLIST_UNDER_TEST),four-state-reset-selftest)
 	@mkdir -p $(NETLIST_BUILD)/reset_selftest
@@ -106,9 +106,9 @@ four-state-reset-selftest: $(NETLIST_CELLS)
 	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --register '$(FOUR_STATE_SELFTEST_REGISTER)' \
 	  --out $(NETLIST_BUILD)/reset_selftest/bist_state.v
 	$(call four_state,$(NETLIST_BUILD)/reset_selftest/bist_state.v,$(NETLIST_BUILD)/reset_selftest/bist_state,$(FOUR_STATE_SELFTEST_RUNS))
-	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --output $(FOUR_STATE_SELFTEST_OUTPUT) --toggle \
-	  --out $(NETLIST_BUILD)/reset_selftest/output_toggle.v
-	$(call four_state,$(NETLIST_BUILD)/reset_selftest/output_toggle.v,$(NETLIST_BUILD)/reset_selftest/output_toggle,$(FOUR_STATE_SELFTEST_SCAN_RUNS))
+	$(PYTHON) scripts/reset_break.py $(NETLIST_UNDER_TEST) --output $(FOUR_STATE_SELFTEST_OUTPUT) --hold \
+	  --out $(NETLIST_BUILD)/reset_selftest/output_hold.v
+	$(call four_state,$(NETLIST_BUILD)/reset_selftest/output_hold.v,$(NETLIST_BUILD)/reset_selftest/output_hold,$(FOUR_STATE_SELFTEST_SCAN_RUNS))
 	@failed=0; \
 	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_register $(FOUR_STATE_SELFTEST_RUNS) \
 	  --expect-fail $(FOUR_STATE_SELFTEST_OUTPUT) > $(NETLIST_BUILD)/reset_selftest/output_register/report.txt || failed=1; \
@@ -116,10 +116,10 @@ four-state-reset-selftest: $(NETLIST_CELLS)
 	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/bist_state $(FOUR_STATE_SELFTEST_RUNS) \
 	  --expect-fail iss_stall > $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt || failed=1; \
 	echo "BIST state register without reset: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/bist_state/report.txt)"; \
-	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_toggle $(FOUR_STATE_SELFTEST_SCAN_RUNS) \
+	$(PYTHON) scripts/reset_report.py $(NETLIST_BUILD)/reset_selftest/output_hold $(FOUR_STATE_SELFTEST_SCAN_RUNS) \
 	  --expect-fail $(FOUR_STATE_SELFTEST_OUTPUT) --expect-differs \
-	  > $(NETLIST_BUILD)/reset_selftest/output_toggle/report.txt || failed=1; \
-	echo "register of $(FOUR_STATE_SELFTEST_OUTPUT) toggling: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/output_toggle/report.txt)"; \
+	  > $(NETLIST_BUILD)/reset_selftest/output_hold/report.txt || failed=1; \
+	echo "register of $(FOUR_STATE_SELFTEST_OUTPUT) holding its state: $$(tail -n 1 $(NETLIST_BUILD)/reset_selftest/output_hold/report.txt)"; \
 	exit $$failed
 
 # The simulator command lines
