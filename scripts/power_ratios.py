@@ -55,7 +55,7 @@ def check_items(report, check, path):
     return {item.get("name"): item.get("text", "") for item in entry.get("items", [])}
 
 
-def load_report(name, path):
+def load_report(name, path, layout_def=LAYOUT_DEF):
     if not path.is_file():
         raise InputError(f"{path}: no such report")
     try:
@@ -81,9 +81,9 @@ def load_report(name, path):
     if run != f"+test={name}":
         raise InputError(f"{path}: given as {name}, but it is the power check of {run}")
 
-    layout = report.get("inputs", {}).get(LAYOUT_DEF)
+    layout = report.get("inputs", {}).get(str(layout_def))
     if not layout:
-        raise InputError(f"{path}: does not name the routed layout {LAYOUT_DEF}")
+        raise InputError(f"{path}: does not name the routed layout {layout_def}")
     return {"path": path, "figures": values, "run": run, "mode": mode, "corner": corner, "layout": layout,
             "activity": load_activity(path.parent / "activity" / "activity.tcl")}
 
@@ -211,9 +211,9 @@ def macro_power_by_duty(duty):
                for counts in duty["macros"].values())
 
 
-def evaluate(report_paths, duty_paths):
+def evaluate(report_paths, duty_paths, layout_def=LAYOUT_DEF):
     """Loads every input and returns the rows and both ratios; raises InputError on a bad input."""
-    reports = {name: load_report(name, report_paths[name]) for name in WORKLOADS}
+    reports = {name: load_report(name, report_paths[name], layout_def) for name in WORKLOADS}
     duties = {name: load_duty(name, duty_paths[name]) for name in WORKLOADS}
     layouts = {reports[name]["layout"] for name in WORKLOADS}
     if len(layouts) != 1:
@@ -255,12 +255,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", action="append", default=[], metavar="WORKLOAD=REPORT_JSON")
     parser.add_argument("--duty", action="append", default=[], metavar="WORKLOAD=DUTY_LOG")
+    parser.add_argument("--layout-def", default=LAYOUT_DEF, help="the routed DEF that the reports must name")
     args = parser.parse_args()
 
     try:
         report_paths = parse_pairs(args.report, "report")
         duty_paths = parse_pairs(args.duty, "duty")
-        reports, duties, rows, ratios = evaluate(report_paths, duty_paths)
+        reports, duties, rows, ratios = evaluate(report_paths, duty_paths, args.layout_def)
     except InputError as error:
         print(f"ERROR {error}")
         return 2

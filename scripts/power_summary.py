@@ -193,7 +193,7 @@ def main():
     try:
         report_paths = power_ratios.parse_pairs(args.report, "report")
         duty_paths = power_ratios.parse_pairs(args.duty, "duty")
-        reports, duties, rows, ratios = power_ratios.evaluate(report_paths, duty_paths)
+        reports, duties, rows, ratios = power_ratios.evaluate(report_paths, duty_paths, str(args.layout_def))
         rails = power_ratios.load_ir(report_paths["workload"])
         layout_hash = reports["workload"]["layout"]
         if not args.layout_def.is_file() or sha256(args.layout_def) != layout_hash:

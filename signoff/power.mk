@@ -14,7 +14,7 @@ DUTY_LOGS := $(foreach workload,$(POWER_WORKLOADS),$(DUTY_BUILD)/$(workload).log
 include tools/power_sim.mk
 
 RATIO_INPUTS = $(foreach workload,$(POWER_WORKLOADS),--report $(workload)=$(POWER_BUILD)/$(workload)/report.json \
-	--duty $(workload)=$(DUTY_BUILD)/$(workload).log)
+	--duty $(workload)=$(DUTY_BUILD)/$(workload).log) --layout-def $(FINAL_DEF)
 
 .PHONY: power-workloads power-duty power-ratios power-ratios-selftest power-summary
 
