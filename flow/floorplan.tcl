@@ -221,9 +221,9 @@ tapcell -distance 25 \
     -halo_width_x $halo -halo_width_y $halo
 
 # Power grid
-# Bumps on one 50 um array: VDD at (12.5 + 50i, 12.5 + 50j) um and VSS at
-# (37.5 + 50i, 37.5 + 50j) um. M8 and M9 straps alternate every 5 um with
-# VDD first at 2.5 um, so a strap of each bump's own net runs under it.
+# VDD and VSS bumps alternate on one 50 um array as a checkerboard, at
+# (25 + 50i, 25 + 50j) um. M8 and M9 straps alternate every 5 um with VDD
+# first at 2.5 um, so straps of both nets run under every 16 um pad.
 # pdngen counts the offset from the core's corner to the strap's centre line.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
