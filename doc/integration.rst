@@ -242,7 +242,8 @@ Clock tree
 ==========
 
 The twelve macros' clock pins are taken off the tree before clock tree
-synthesis and hung on it afterwards, about 50 ps ahead of the registers.
+synthesis and hung on it afterwards, about 50 ps ahead of the registers
+(43 ps at SS and 40 ps at FF in layout R6).
 That early clock meets the macros' 50 ps input hold without delay cells. It
 lies inside the block and is part of its timing model, so chip timing uses
 the block's ``clk`` pin and must not rebalance the tree inside it.
@@ -253,7 +254,8 @@ Hand-off
 ``make views`` writes the hand-off views of the routed block into
 ``build/views/handoff/``, and ``make views-check`` compares them with each
 other and with the RTL. The routed database itself is
-``build/flow/vireo_fprf_final.odb``.
+``build/flow/vireo_fprf_final.odb``, and the layout handed over is R6
+(commit 3471702).
 
 =========================== ====================================================
 File                        Contents
@@ -276,6 +278,24 @@ File                        Contents
 ``doc/power_summary.rst``   the one-page power and IR summary (in the repository)
 =========================== ====================================================
 
+The main figures of the handed-over layout come from its sign-off run S6.
+Power and IR rest on the macros' estimated power, so they are estimates.
+
+========================================== ===================================
+Figure                                     Value
+========================================== ===================================
+outline                                    96.12 by 192.24 um (18,478 um2),
+                                           54.0% utilization at the floorplan
+cells after routing                        46,086, 59.3% utilization
+worst setup slack at SS, all modes         +74.1 ps
+worst hold slack at FF, all modes          +9.6 ps
+clock insertion at SS, skew at registers   320 ps mean, 45 ps
+full-load power at TT                      44.2 mW, 30.1 mW of it macros
+idle and partial load against full load    10.6% and 57.1%
+static IR drop, worst rail                 1.00% (7.0 mV) at the planned
+                                           bump offset
+========================================== ===================================
+
 The abstract and the timing models list the pins in the order of the module
 header, each bus from its most significant bit, with the supplies last. The
 netlists keep the writer's alphabetical port list and connect by name.
@@ -290,16 +310,16 @@ test pins' arcs. The other arcs are the same as in a functional model. The
 arcs include the block's clock tree, which the model also gives as minimum
 and maximum clock tree paths, and the 5% on-chip variation of the
 constraints with 10% on the macros. The chip must not derate the model
-again. The figures below come from ``make views`` on layout R5 (ideal
+again. The figures below come from ``make views`` on layout R6 (ideal
 slews, 4 fF load).
 
 =================================== ======== ======== ========
 Arc                                 SS       TT       FF
 =================================== ======== ======== ========
-setup of ``iss_s0_src0``, worst bit -6.5 ps  -29.6 ps -39.4 ps
-hold of ``iss_s0_src0``, worst bit  188.6 ps 152.0 ps 131.4 ps
-``clk`` to ``opd_s0_valid``, late   427.9 ps 305.6 ps 237.3 ps
-``clk`` to ``opd_s0_valid``, early  404.8 ps 291.9 ps 227.3 ps
+setup of ``iss_s0_src0``, worst bit -11.9 ps -33.2 ps -41.0 ps
+hold of ``iss_s0_src0``, worst bit  182.2 ps 149.8 ps 129.7 ps
+``clk`` to ``opd_s0_valid``, late   447.2 ps 318.7 ps 245.9 ps
+``clk`` to ``opd_s0_valid``, early  425.8 ps 305.2 ps 236.5 ps
 =================================== ======== ======== ========
 
 Known limits of the views:

@@ -20,12 +20,25 @@ R2  90178d5 GDS           +30.2  0      +10.0 none     0   47,396 first clean ro
 S2  on R2   sign-off                                   0          stopped after its only miss, see record
 R3  0fc91ac GDS           +31.6  0      +10.2 none     0   47,358 scan-enable trees repaired again
 S3  on R3   sign-off      +34.2         +10.0 none     0   47,358 SIGNOFF PASS
+R4  317045b GDS           +31.6  0      +10.2 none     0   47,358 R3 rebuilt on a new machine, the same
+W1  on R4   power                                             idle 10.3%, partial 57.3%
+N1  on R4   own checks                                        four-state run fails: reset order
+R5  81a8d00 GDS           +34.4  0      +12.5 none     0   47,684 two-cycle link rule, new outline
+S4  on R5   sign-off      +55.0         +12.3 none     0   47,684 all but record, whose figures moved
+S5  40b6273 sign-off      +55.0         +12.3 none     0   47,684 fresh checkout: PASS, one self-test
+                                                              crashed
+R6  3471702 GDS           +47.8  0      +10.1 none     0   46,086 scan chains by clock branch
+S6  on R6   sign-off      +74.1         +9.6  none     0   46,086 SIGNOFF PASS, own checks pass
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
 ``p4-registered-pin-compares.rst``, ``p5-placement-repair.rst``,
 ``r2-first-clean-route.rst``, ``s2-signoff-r2.rst``,
-``r3-scan-enable-repair.rst``, ``s3-signoff-r3.rst``. P1 and P2 were trial runs
+``r3-scan-enable-repair.rst``, ``s3-signoff-r3.rst``,
+``r4-w1-n1-rebuild-power-netlist.rst``, ``r5-s4-s5-two-cycle-link.rst``,
+``r6-s6-scan-order.rst``. P1 and P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of
-S1; its cells are the sign-off placement figure.
+S1; its cells are the sign-off placement figure. W1 and N1 are the power
+workloads and the own netlist checks on R4; S5 and S6 ran them too, with the
+hand-off views, as part of ``make signoff``.

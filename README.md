@@ -11,95 +11,134 @@ block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
-The picture is the routed layout of run R3, supply nets and the top power
+The picture is the routed layout of run R6, supply nets and the top power
 layers left out: the twelve macros in three rows of facing pairs, issue on
 the north edge, operands and results on the east, the L2 link on the west,
 APB and test on the south.
 
 ## Status
 
-The figures below come from the runs named in the table; `runs/` holds the
-record of each. The layout of R3 and S3 is built by `make layout` from commit
-`0fc91ac`; later commits change only documents, records and CI settings.
-The sign-off command passes on that layout, but the design is not yet signed
-off: the idle and partial-load power limits are unmeasured, and the
-project's own netlist checks listed in `signoff/pending` are not written.
+The design is signed off on layout R6, built by `make layout` from commit
+`3471702`: `make signoff` on it (run S6) gave SIGNOFF PASS, and every own
+check of what the command does not measure passed with its self-test.
+Two of those scripts stopped in S6 on the layout folder and on a broken
+copy that the new scan order no longer exposed; both were mended and run
+again on R6 (see the S6 record). A whole `make signoff` from a fresh checkout (S5, the layout before
+the scan chains were ordered by clock branch) rebuilt the same layout as the
+working build, stage by stage. Later commits change only documents, records
+and own-check scripts, and a comment in the floorplan script, whose floorplan
+is the same byte for byte. The RTL is frozen at commit `8c05251` (see the
+specification, section RTL freeze), and the outline with it. `runs/` holds
+the record of every run named below.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +34.2 ps | S3 |
-| hold at FF, 8 ps uncertainty | 0 or better | +10.0 ps | S3 |
-| operands per cycle x100 (workload run) | 600 | 600 | bench, S3 |
-| register writes per cycle x100 (workload run) | 200 | 200 | bench, S3 |
-| load pairs per cycle x100 (loads run) | 100 | 100 | bench, S3 |
-| operand latency, cycles less stalls | 5 at most | 3 | bench, S3 |
-| static IR drop at the workload's power | 2.4% | 0.98% (6.9 mV) | S3 |
-| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 44.0 mW, 30.1 mW of it macros | S3 |
-| idle standard-cell power against full load | 15% | not measured | open |
-| one pipe, no loads, against full load | 60% | not measured | open |
-| flops behind clock gates | 90% | 98.6% by count of the RTL, no netlist script yet | open |
-| SLVT share of cells | 25% | 0% (no SLVT cell) | R3 |
-| outline, W by 2W at 54% | 54% | 97.20 x 194.40 um (18,896 um2), 53.9% at the floorplan | R3 |
-| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check passes; routing check passes | R3, S3 |
-| cells (estimate 50,000, ceiling 100,000) | 100,000 | 38,992 synthesized, 47,358 after routing, at LRB depth 10 | S3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | S3 |
+| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +74.1 ps | S6 |
+| hold at FF, 8 ps uncertainty | 0 or better | +9.6 ps | S6 |
+| operands per cycle x100 (workload run) | 600 | 600 | bench, S6 |
+| register writes per cycle x100 (workload run) | 200 | 200 | bench, S6 |
+| load pairs per cycle x100 (loads run) | 100 | 100 | bench, S6 |
+| operand latency, cycles less stalls | 5 at most | 3 | bench, S6 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 1.00% (7.0 mV), worst rail | S6 |
+| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 44.2 mW, 30.1 mW of it macros | S6 |
+| idle standard-cell power against full load | 15% | 10.6% (1.49 of 14.06 mW) | S6 |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.1% (25.2 of 44.1 mW) | S6 |
+| flops behind clock gates | 90% | 98.6% (6,069 of 6,156 flops of the routed netlist) | S6 |
+| SLVT share of cells | 25% | 0% of 46,086 cells | S6 |
+| outline, W by 2W at 54% | 54% | 96.12 x 192.24 um (18,478 um2), 54.0% at the floorplan | R5, R6 |
+| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass | S6 |
+| cells (estimate 50,000, ceiling 100,000) | 100,000 | 37,977 synthesized, 46,086 after routing, at LRB depth 10 | S6 |
+| scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S6 |
+| no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S6 |
+| memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | S6 |
 
 Closed:
 
 - Specification, interface, integration notes and the design review table
-  (`doc/`), with the second review's five cases folded in.
-- The Python port model with 20 directed cases replayed by the bench, and two
-  Murphi models (`make model`) that check the credit link with its resets and
-  the pipeline's tables, stalls and bypass.
+  (`doc/`): the first two reviews, a third review of the late architecture
+  changes (four findings, one of them high: a one-cycle drop of the L2 link,
+  fixed in the RTL), and the faults found in design and sign-off.
+- The Python port model with 24 directed cases replayed by the bench, and two
+  Murphi models (`make model`) that check the credit link with its resets
+  and a LOAD request's path, and the pipeline's tables, stalls and bypass.
 - The whole RTL at full size, LRB depth 10 (the depth within 4 to 10 nearest
-  the cell estimate; the design is 22% under it at synthesis, and nothing was
-  added for size).
+  the cell estimate; the design is 24% under it at synthesis, and nothing
+  was added for size), frozen at `8c05251`.
 - The testbench: twelve runs in about 5 s, all passing, every figure at its
-  target, 100% line and branch coverage, 28 of 30 mutants and 19 of 20
-  control mutants caught (S3), and a faulty macro model caught by the BIST from
-  APB and from the test pins (`make bist-fault`).
+  target, 100% line and branch coverage (in CI), 29 of 30 mutants and 19 of
+  20 control mutants caught (S6), and faulty macro models caught by the BIST
+  from APB and from the test pins (`make bist-fault`).
 - Constraints for func, shift and capture; CI through global placement with
   the floorplan and scan check, equivalence of the placed netlist and the
   early sign-off check.
-- Placed timing at SS met (P5, +0.6 ps), then a routed layout with no
-  overflow and no router marker (R3), with scan chains stitched (16 on clk,
-  one on pclk), the macro clock pins hung 59 ps early on the tree, and the
-  power grid to M9 fed at checkerboard bumps.
-- The whole sign-off command passes on that layout (S3) in func, shift and
-  capture at SS, TT and FF: timing, clocks, electrical rules, routing, DRC,
-  LVS, equivalence with the synthesized netlist and the RTL, crossings, the
-  bench on the synthesized and final netlists (BIST from APB and from the
-  test pins included), power and static IR drop.
+- The routed layout (R6): no overflow, no router marker, 16 scan chains on
+  clk and one on pclk ordered by clock branch, the macro clock pins hung
+  43 ps early on the tree, and the power grid to M9 fed at checkerboard
+  bumps.
+- The whole sign-off (S6) in func, shift and capture at SS, TT and FF:
+  timing, clocks, electrical rules, routing, DRC, LVS, equivalence with the
+  synthesized netlist and the RTL, crossings, the bench on the synthesized
+  and final netlists (BIST from APB and from the test pins included), power
+  and static IR drop.
+- The own checks (S6, on R6): scan flush of all 17 chains, four-state reset,
+  clock-gating and SLVT shares, the floorplan check, clock skew and
+  insertion, and the power ratios of the three workloads, each seen to fail
+  on a broken input by its self-test.
+- The hand-off views (`make views`, S6, on R6): GDS, LEF abstract, timing models
+  at SS, TT and FF written one corner a session, SPEF, netlists and SDC,
+  with the pins in the RTL's order, checked against each other and the RTL
+  (`make views-check`), and a one-page power and IR summary
+  (`doc/power_summary.rst`).
 
-Open:
+Open, and what is known to be weak:
 
-- The power ratios: no script yet runs the three workloads and adds the
-  macros by their enable duty, so the idle (15%) and partial-load (60%)
-  limits are unmeasured. The read stage and the LRB's lowest free entry now
-  clock in every idle cycle, which costs idle power.
-- The project's own netlist checks: scan shift through every chain, a
-  four-state run after reset, and the clock-gating share on the netlist.
-  They stand in `signoff/pending`.
-- RTL freeze is not declared. The late changes (LRB depth, clock-gate
-  enables off the pins, the late exponent write, the delayed credit of a
-  cancelled entry) have had no design review of their own.
-- About 2,600 hold buffers, half of them on scan links; no scan reorder.
-- The hand-off views (LEF, Liberty timing model, SPEF) are not built by make
-  yet; the routed database, GDS and netlist are.
+- The partial-load ratio rests on the requirement's macro estimate (2.5 mW
+  enabled, 0.1 mW disabled), like every macro-based figure, and has less
+  than three points of margin.
+- The IR figure holds for the planned placement of the block on the chip's
+  50 um bump grid. At sixteen other offsets (`make ir-offsets`, on layout
+  R3) every run with the grid's x offset between 12.5 and 38 um met 2.4%
+  (1.93% at most), but a placement that leaves one rail a single bump
+  misses it (3.45% at (0, 0)). The integration notes require the chip to
+  place the block in that range; a denser M8 and M9 grid would widen it and
+  was not tried.
+- Two mutants survive: a read port's M-stage clock-gate enable stuck at 1,
+  and a read enable that reads both banks. Both only cost power, and no
+  test at the ports can see them.
+- The four-state run that releases `rst_n` before `presetn` has acted at
+  power-up leaves `iss_stall` unknown. The specification now forbids that
+  order (design review D4), and the check prints that run outside its
+  verdict. Two-state runs of it from 12 random starts were clean, which is
+  no proof. The check's comparison after scan loads misses a register
+  without reset that gates its own clock; the power-up runs find it.
+- 2,250 cells are hold buffers, 650 of them on scan links alone. Ordering
+  the chains by clock branch (R6) took them down from 3,925 and lengthened
+  the scan wiring from 12.4 to 27.6 mm.
+- The sign-off DRC runs the kit's deck on 40 of the die's 200 windows, as
+  the command does for every design; the router's own check covers the
+  whole die with 0 markers.
+- The mode constraints take their port budgets from the sign-off
+  installation's helper and read only where it is installed.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (about 17 minutes on a fresh clone) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (about 15 minutes on a fresh clone) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, then the whole sign-off run |
+| `make signoff` | `make layout`, the whole sign-off run, then every own check with its self-test (about 90 minutes on eight cores) |
+| `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
+| `make power-workloads power-ratios` | the power check on the three workloads and the ratios of the specification |
+| `make scan-flush four-state-reset own-checks` | the own netlist and layout checks |
 
 Build products go to `build/`, which may be a link to a cache folder.
+`make signoff BUILD=build/other` builds and signs off a layout in another
+folder, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 The flow needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
@@ -111,13 +150,13 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file, in the order of `rtl/rtl.f` |
-| `tb/` | the self-checking testbench and the macro models |
+| `tb/` | the self-checking testbench, the macro models, the duty probe and the netlist benches (scan flush, four-state reset) |
 | `model/` | the Python port model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases generated from the Python model |
-| `doc/` | specification, interface, integration notes, design review, models |
+| `doc/` | specification, interface, integration notes, design review, models, power and IR summary |
 | `constraints/` | the SDC of each mode (func, shift, capture) |
 | `flow/` | the layout scripts, one per stage |
-| `scripts/` | Python for the macro view, checks, clock report and pictures |
+| `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configuration, the specification's limits, the IR feed points and the power make file |
 | `runs/` | the table of runs, their records and pictures |
