@@ -19,17 +19,17 @@ APB and test on the south.
 ## Status
 
 The design is signed off on layout R6, built by `make layout` from commit
-`3471702`: `make signoff` on it (run S6) gave SIGNOFF PASS, and every own
-check of what the command does not measure passed with its self-test.
-Two of those scripts stopped in S6 on the layout folder and on a broken
-copy that the new scan order no longer exposed; both were mended and run
-again on R6 (see the S6 record). A whole `make signoff` from a fresh checkout (S5, the layout before
-the scan chains were ordered by clock branch) rebuilt the same layout as the
-working build, stage by stage. Later commits change only documents, records
-and own-check scripts, and a comment in the floorplan script, whose floorplan
-is the same byte for byte. The RTL is frozen at commit `8c05251` (see the
-specification, section RTL freeze), and the outline with it. `runs/` holds
-the record of every run named below.
+`3471702`. `make signoff` on it (run S6) gave SIGNOFF PASS, and every own
+check of what the command does not measure passed with its self-test. Two
+of those scripts stopped in S6, one on the layout folder and one on a broken
+copy that the new scan order no longer exposed. Both were mended and run
+again on R6 (see the S6 record). A whole `make signoff` from a fresh
+checkout (S5, on the layout before the scan chains were ordered by clock
+branch) rebuilt the same layout as the working build, stage by stage. Later
+commits change only documents, records, own-check scripts and a comment in
+the floorplan script, whose floorplan is the same byte for byte. The RTL is
+frozen at commit `8c05251` (see the specification, section RTL freeze), and
+the outline with it. `runs/` holds the record of every run named below.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -85,8 +85,9 @@ Closed:
   clock-gating and SLVT shares, the floorplan check, clock skew and
   insertion, and the power ratios of the three workloads, each seen to fail
   on a broken input by its self-test.
-- The hand-off views (`make views`, S6, on R6): GDS, LEF abstract, timing models
-  at SS, TT and FF written one corner a session, SPEF, netlists and SDC,
+- The hand-off views of R6 (`make views`, run in S6): GDS, LEF abstract,
+  timing models at SS, TT and FF written one corner a session, SPEF,
+  netlists and SDC,
   with the pins in the RTL's order, checked against each other and the RTL
   (`make views-check`), and a one-page power and IR summary
   (`doc/power_summary.rst`).
@@ -115,9 +116,9 @@ Open, and what is known to be weak:
 - 2,250 cells are hold buffers, 650 of them on scan links alone. Ordering
   the chains by clock branch (R6) took them down from 3,925 and lengthened
   the scan wiring from 12.4 to 27.6 mm.
-- The sign-off DRC runs the kit's deck on 40 of the die's 200 windows, as
-  the command does for every design; the router's own check covers the
-  whole die with 0 markers.
+- The sign-off DRC ran the deck on 40 of the die's 200 windows, which the
+  command draws (`--seed` draws others). The router's own check covers the
+  whole die, with 0 markers.
 - The mode constraints take their port budgets from the sign-off
   installation's helper and read only where it is installed.
 
@@ -135,6 +136,7 @@ Open, and what is known to be weak:
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
 | `make power-workloads power-ratios` | the power check on the three workloads and the ratios of the specification |
 | `make scan-flush four-state-reset own-checks` | the own netlist and layout checks |
+| `make ir-offsets` | the power and IR checks at sixteen placements on the chip's bump grid (about 1 h 45 min) |
 
 Build products go to `build/`, which may be a link to a cache folder.
 `make signoff BUILD=build/other` builds and signs off a layout in another
