@@ -43,7 +43,7 @@ endef
 GATING_CHECK = $(PYTHON) scripts/gating_share.py --min-share $(GATING_MIN_SHARE)
 VT_CHECK = $(PYTHON) scripts/vt_share.py --max-slvt $(SLVT_MAX_SHARE)
 
-checks-selftest: $(FINAL_NETLIST) $(FINAL_DEF) scripts/gating_share.py scripts/vt_share.py
+checks-selftest: $(FINAL_NETLIST) $(FINAL_DEF) $(CLOCK_ARRIVALS) scripts/gating_share.py scripts/vt_share.py scripts/clock_report.py
 	@mkdir -p $(CHECKS)/selftest
 	sed -E '/^ *SDFH\S* \\u_exponent\.g_register\[/ s/\(\.CLK\([^)]*\)/(.CLK(clk)/' \
 		$(FINAL_NETLIST) > $(CHECKS)/selftest/ungated_exponents.v
@@ -57,4 +57,11 @@ checks-selftest: $(FINAL_NETLIST) $(FINAL_DEF) scripts/gating_share.py scripts/v
 	sed -E '0,/ TAPCELL_ASAP7_75t_L / s// TAPCELL_ASAP7_75t_SRAM /' \
 		$(FINAL_DEF) > $(CHECKS)/selftest/unknown_cell.def
 	$(call check_rejects,$(FINAL_DEF),unknown_cell.def,$(VT_CHECK),unknown cells)
-	@echo "checks-selftest: ungated exponent array, clock from a data net, RVT swapped to SLVT and a cell of no counted Vt rejected"
+	awk 'BEGIN { FS = OFS = "\t" } $$3 == "register" && !done { $$5 = "none"; done = 1 } { print }' \
+		$(CLOCK_ARRIVALS) > $(CHECKS)/selftest/unclocked_pin.tsv
+	@! cmp -s $(CLOCK_ARRIVALS) $(CHECKS)/selftest/unclocked_pin.tsv || { echo "checks-selftest: unclocked_pin.tsv is not altered"; exit 1; }
+	@if $(PYTHON) scripts/clock_report.py $(CHECKS)/selftest/unclocked_pin.tsv > $(CHECKS)/selftest/unclocked_pin.txt; then \
+		echo "checks-selftest: the clock report passed unclocked_pin.tsv"; exit 1; \
+	fi
+	@grep "^clock_report: 1 clock pins see no rising clock" $(CHECKS)/selftest/unclocked_pin.txt
+	@echo "checks-selftest: ungated exponent array, clock from a data net, RVT swapped to SLVT, a cell of no counted Vt and an unclocked register rejected"
