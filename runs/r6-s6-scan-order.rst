@@ -59,7 +59,20 @@ coverage                            100% of lines and branches
 =================================== =========================================
 
 The next setup paths are ``l2_h0_tgt[4]`` (+76.3 ps), ``iss_s0_src0[6]``
-(+77.0 ps) and read port 1's operand bits (+78.3 ps).
+(+77.0 ps) and read port 1's operand bits (+78.3 ps). Worst slack by mode
+and corner, setup / hold in ps:
+
+======= ============ ============ ============
+mode    SS           TT           FF
+======= ============ ============ ============
+func    74.1 / 25.6  186.0 / 17.4 243.8 / 9.6
+capture 74.1 / 25.6  186.0 / 17.4 243.8 / 9.6
+shift   786.2 / 25.6 920.2 / 17.4 994.5 / 9.6
+======= ============ ============ ============
+
+At FF the worst setup path is ``iss_s0_src0[6]`` into the issue capture
+register ``u_issue.slot[27]``, and at SS the worst hold path is
+``u_link.extra`` into read port 1's ``m_half[2]``.
 
 The own checks that ``make signoff`` runs after the command: the scan flush
 passed on all 17 chains (16 of 382 or 383 flops on ``clk``, 43 on
