@@ -299,9 +299,10 @@ presented clears them.
 These choices cost idle power. In an idle core with the link up, the 67
 flops of the read stage, the 164 data flops of the lowest free LRB entry and
 the 272 flops under the LRB control gate clock every cycle, about 500 flops
-or 8% of the total at depth 10 (counted from the RTL). Idle power has not
-been measured yet, and the idle run will show what this costs against the
-15% limit.
+or 8% of the total at depth 10 (counted from the RTL). On the routed layout
+the idle run draws 1.49 mW in the standard cells, 10.6% of full load against
+the 15% limit: 0.9 mW in the clock tree and about 0.56 mW in the flops that
+clock every idle cycle.
 
 The macro clock pins are taken off the tree before clock tree synthesis and
 hung on it afterwards, about 50 ps early. Every macro input needs 50 ps of
