@@ -27,7 +27,7 @@ setup at SS, routed and extracted   +34.4 ps       +47.8 ps
 hold at FF, routed and extracted    +12.5 ps       +10.1 ps
 scan links flop to flop             12.4 mm        27.6 mm
 routed signal wire                  587 mm         602 mm
-router markers, overflow            0, none       0, none
+router markers, overflow            0, none        0, none
 macro clock pins ahead, SS / FF     50.0 / 43.5 ps 43.4 / 40.2 ps
 =================================== ============== ==============
 

@@ -21,12 +21,11 @@ S2  on R2   sign-off                                   0          stopped after 
 R3  0fc91ac GDS           +31.6  0      +10.2 none     0   47,358 scan-enable trees repaired again
 S3  on R3   sign-off      +34.2         +10.0 none     0   47,358 SIGNOFF PASS
 R4  317045b GDS           +31.6  0      +10.2 none     0   47,358 R3 rebuilt on a new machine, the same
-W1  on R4   power                                             idle 10.3%, partial 57.3%
-N1  on R4   own checks                                        four-state run fails: reset order
+W1  on R4   power                                                 idle 10.3%, partial 57.3%
+N1  on R4   own checks                                            four-state run fails: reset order
 R5  81a8d00 GDS           +34.4  0      +12.5 none     0   47,684 two-cycle link rule, new outline
 S4  on R5   sign-off      +55.0         +12.3 none     0   47,684 all but record, whose figures moved
-S5  40b6273 sign-off      +55.0         +12.3 none     0   47,684 fresh checkout: PASS, one self-test
-                                                              crashed
+S5  40b6273 sign-off      +55.0         +12.3 none     0   47,684 fresh checkout: PASS, a self-test crashed
 R6  3471702 GDS           +47.8  0      +10.1 none     0   46,086 scan chains by clock branch
 S6  on R6   sign-off      +74.1         +9.6  none     0   46,086 SIGNOFF PASS, own checks pass
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
