@@ -101,6 +101,19 @@ The ordering saved 0.05 mW at full load in the sign-off figure, less than
 expected, because few of the removed buffers sat behind flops that switch
 every cycle.
 
-Not run on R6: a rebuild from a fresh checkout (S5 did that for R5, whose
-stages up to placement R6 shares byte for byte), and the IR study at other
-bump offsets (run on R3 and, at one offset, on R5).
+S7 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh checkout of commit
+4703480, with the mended scripts. It rebuilt R6 stage by stage with the
+same figures (46,086 cells, setup +47.8 ps and hold +10.1 ps on the flow's
+extraction), and ended with::
+
+  SIGNOFF PASS vireo_fprf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  PASS idle 10.6% (limit 15%): standard-cell power, idle / full load
+  PASS partial 57.1% (limit 60%): total with macros by duty, partial / full load
+  signoff: the command and every own check passed
+
+Its sign-off figures equal S6's, so ``signoff.csv`` did not change. ``lock``
+was not applicable only because the fresh checkout had no lock folder
+beside it; it passed in S6.
+
+Not run on R6: the IR study at other bump offsets (run on R3 and, at one
+offset, on R5).

@@ -28,6 +28,7 @@ S4  on R5   sign-off      +55.0         +12.3 none     0   47,684 all but record
 S5  40b6273 sign-off      +55.0         +12.3 none     0   47,684 fresh checkout: PASS, a self-test crashed
 R6  3471702 GDS           +47.8  0      +10.1 none     0   46,086 scan chains by clock branch
 S6  on R6   sign-off      +74.1         +9.6  none     0   46,086 SIGNOFF PASS, own checks pass
+S7  4703480 sign-off      +74.1         +9.6  none     0   46,086 fresh checkout: PASS, every own check
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,

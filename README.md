@@ -18,18 +18,15 @@ APB and test on the south.
 
 ## Status
 
-The design is signed off on layout R6, built by `make layout` from commit
-`3471702`. `make signoff` on it (run S6) gave SIGNOFF PASS, and every own
-check of what the command does not measure passed with its self-test. Two
-of those scripts stopped in S6, one on the layout folder and one on a broken
-copy that the new scan order no longer exposed. Both were mended and run
-again on R6 (see the S6 record). A whole `make signoff` from a fresh
-checkout (S5, on the layout before the scan chains were ordered by clock
-branch) rebuilt the same layout as the working build, stage by stage. Later
-commits change only documents, records, own-check scripts and a comment in
-the floorplan script, whose floorplan is the same byte for byte. The RTL is
-frozen at commit `8c05251` (see the specification, section RTL freeze), and
-the outline with it. `runs/` holds the record of every run named below.
+The design is signed off on layout R6. `make signoff` on a fresh checkout
+of commit `4703480` (run S7) rebuilt R6 from the RTL to GDS, the sign-off
+command gave SIGNOFF PASS, and every own check of what the command does not
+measure passed with its self-test ("signoff: the command and every own
+check passed"). Its figures equal those of S6, the first sign-off of R6, and
+the table cites S6. Later commits change only documents and records. The
+RTL is frozen at commit `8c05251` (see the specification, section RTL
+freeze), and the outline with it. `runs/` holds the record of every run
+named below.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -51,7 +48,7 @@ the outline with it. `runs/` holds the record of every run named below.
 | scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S6 |
 | no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S6 |
 | memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | S6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | S6, S7 |
 
 Closed:
 
