@@ -129,7 +129,7 @@ Open, and what is known to be weak:
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, the whole sign-off run, then every own check with its self-test (about 90 minutes on eight cores) |
+| `make signoff` | `make layout`, the whole sign-off run, then every own check with its self-test (about an hour on eight cores from a fresh checkout) |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
 | `make power-workloads power-ratios` | the power check on the three workloads and the ratios of the specification |
 | `make scan-flush four-state-reset own-checks` | the own netlist and layout checks |
