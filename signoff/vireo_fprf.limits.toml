@@ -3,6 +3,7 @@
 # Each fakeregfile_128x64 is taken at its estimated 2.5 mW (all twelve are enabled at full load).
 # Port budgets count from the mean clock arrival, in func and capture; test ports are the project's.
 # Every port, clocks included, in every mode: driven by a BUFx2 and loaded with 4 fF.
+# Outline, fixed at RTL freeze: 96.12 x 192.24 um, twice as tall as wide, 54% utilization at the floorplan.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the estimate of 50,000 cells
@@ -100,3 +101,14 @@ max = 5
 [[goal]]
 figure = "macro_area_um2"
 min = 3370
+
+[[goal]]
+figure = "die_area_um2"
+min = 18470
+max = 18490
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.99
+max = 2.01
