@@ -309,8 +309,8 @@ $(CLOCK_SUMMARY): $(FINAL_ODB) scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $(CLOCK_ARRIVALS) | tee $@.new
 	@mv $@.new $@
 
-$(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) --hide Layers/M8 --hide Layers/M9 --hide Nets/Power --hide Nets/Ground $(FINAL_DEF) $@
+$(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py scripts/congestion_map.py
+	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) $(FINAL_DEF) $@
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_ODB)

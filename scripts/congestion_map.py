@@ -56,7 +56,7 @@ def read_report(path):
     return entries
 
 
-def write_png(path, width, height, pixels):
+def write_png(path, width, height, pixels, comment=None):
     rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
     def chunk(kind, data):
@@ -65,6 +65,8 @@ def write_png(path, width, height, pixels):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        if comment:
+            handle.write(chunk(b"tEXt", b"Comment\0" + comment.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         handle.write(chunk(b"IEND", b""))
 
