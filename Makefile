@@ -177,7 +177,7 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan
 		$(call run_layout,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; })
 	@grep -h "^floorplan:" $(BUILD)/floorplan.log
 
-$(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(CORE_UTILIZATION) $(DIE_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
 
 # Scan flops
@@ -315,6 +315,29 @@ $(FINAL_PNG): $(FINAL_ODB) scripts/layout_picture.py scripts/congestion_map.py
 # Constraints and taps of the placed design, by the sign-off command
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# Grid estimate
+# Each rail's static drop at placements on the bump grid, solved by the router
+# on the routed database with the instance power of a sign-off power run. An
+# estimate for the grid's design: GRID="M8/M9 width, spacing, M7 width, pitch"
+# rebuilds the grid with other straps. Sign-off's IR check is the measurement.
+GRID ?=
+GRID_ESTIMATE_POWER ?= $(BUILD)/signoff/power/instances.tsv
+GRID_ESTIMATE_OFFSETS ?= 25,25 0,0 0,0,swapped 38.2,34.3 38.2,34.3,swapped 7.9,7.9 7.9,7.9,swapped \
+	38.2,7.9 38.2,7.9,swapped 7.9,34.3 7.9,34.3,swapped
+
+empty :=
+space := $(empty) $(empty)
+GRID_ESTIMATE_OUT = $(BUILD)/grid_estimate/$(if $(GRID),grid_$(subst $(space),_,$(GRID)),layout)
+
+.PHONY: grid-estimate
+grid-estimate: $(FINAL_ODB) $(FINAL_DEF) scripts/grid_estimate.py flow/grid_estimate.tcl flow/power_grid.tcl
+	@test -f $(GRID_ESTIMATE_POWER) || { echo "grid-estimate: no instance power report $(GRID_ESTIMATE_POWER)"; exit 1; }
+	@mkdir -p $(dir $(GRID_ESTIMATE_OUT))
+	$(PYTHON) scripts/grid_estimate.py --tool "$(call run_layout,)" --script flow/grid_estimate.tcl \
+		--odb $(FINAL_ODB) --def $(FINAL_DEF) --power $(GRID_ESTIMATE_POWER) --grid "$(GRID)" \
+		--out $(GRID_ESTIMATE_OUT) --jobs 4 --threads 2 $(GRID_ESTIMATE_OFFSETS) > $(GRID_ESTIMATE_OUT).txt
+	@cat $(GRID_ESTIMATE_OUT).txt
 
 # IR feed points
 # The committed feed points are generated from the routed DEF and must match

@@ -221,45 +221,7 @@ tapcell -distance 25 \
     -halo_width_x $halo -halo_width_y $halo
 
 # Power grid
-# VDD and VSS bumps alternate on one 50 um array as a checkerboard, at
-# (25 + 50i, 25 + 50j) um. M8 and M9 straps alternate every 5 um with VDD
-# first at 2.5 um, so straps of both nets run under every 16 um pad.
-# pdngen counts the offset from the core's corner to the strap's centre line.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-set top_width 1.6
-set top_pitch 10.0
-set top_offset [expr {2.5 - $margin}]
-define_pdn_grid -name core -pins {M9} -starts_with POWER
-add_pdn_stripe -layer M1 -width 0.018 -followpins
-add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
-add_pdn_stripe -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.5
-add_pdn_stripe -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 0.5
-add_pdn_stripe -layer M8 -width $top_width -pitch $top_pitch -offset $top_offset -extend_to_boundary
-add_pdn_stripe -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset -extend_to_boundary
-add_pdn_connect -layers {M1 M2}
-add_pdn_connect -layers {M2 M5}
-add_pdn_connect -layers {M5 M6}
-# Vias above M6 get explicit cut pitches, as the stock arrays break the
-# kit's via spacing there.
-add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -layers {M7 M8}
-add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
-
-# Macros: M5 straps across the M4 supply stripes, with via arrays on each
-# The macro grid's halo is half the rows' keep-out, so the core straps still
-# reach the rails at the edge of the cut rows.
-set grid_halo [expr {$halo / 2.0}]
-define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-
-pdngen
+source [file dirname [info script]]/power_grid.tcl
 
 # Checkpoint
 write_db $::env(OUT_ODB)

@@ -4,32 +4,35 @@ IR_OFFSET_BUILD ?= build/ir_offsets
 IR_OFFSET_JOBS ?= 3
 IR_OFFSET_THREADS ?= 4
 
-# Grid origin from the die's lower-left corner (x y, um), and the rail order
-IR_OFFSET_x25_y25 := 25 25
-IR_OFFSET_x0_y0 := 0 0
-IR_OFFSET_x0_y0_swapped := 0 0 --swap-rails
-IR_OFFSET_x25_y0 := 25 0
-IR_OFFSET_x0_y25 := 0 25
-IR_OFFSET_x12.5_y12.5 := 12.5 12.5
+# Grid origin from the die's lower-left corner (x y, um), and the rail order.
+# Only whole pads over the die count, as in the specification. The planned
+# placement comes first. With a single column of whole pads (x below 8 or
+# above 38.12 um) and three rows (y below 8 or above 34.24 um) one rail keeps
+# a single pad, near the middle of the block. The four corners of that range
+# are run with either rail on the single pad.
+IR_OFFSET_x25_y25 := 25 25 --whole-pads
+IR_OFFSET_x38.2_y34.3 := 38.2 34.3 --whole-pads
+IR_OFFSET_x38.2_y34.3_swapped := 38.2 34.3 --swap-rails --whole-pads
+IR_OFFSET_x7.9_y7.9 := 7.9 7.9 --whole-pads
+IR_OFFSET_x7.9_y7.9_swapped := 7.9 7.9 --swap-rails --whole-pads
+IR_OFFSET_x38.2_y7.9 := 38.2 7.9 --whole-pads
+IR_OFFSET_x38.2_y7.9_swapped := 38.2 7.9 --swap-rails --whole-pads
+IR_OFFSET_x7.9_y34.3 := 7.9 34.3 --whole-pads
+IR_OFFSET_x7.9_y34.3_swapped := 7.9 34.3 --swap-rails --whole-pads
 
-# The same offsets without the pads that hang over the die edge, which is how
-# the specification counts sites
-IR_OFFSET_x0_y0_whole := 0 0 --whole-pads
-IR_OFFSET_x0_y0_swapped_whole := 0 0 --swap-rails --whole-pads
-IR_OFFSET_x25_y0_whole := 25 0 --whole-pads
-IR_OFFSET_x0_y25_whole := 0 25 --whole-pads
+# The single pad at the middle of the die, the worst case of the earlier grid
+IR_OFFSET_x0_y0 := 0 0 --whole-pads
+IR_OFFSET_x0_y0_swapped := 0 0 --swap-rails --whole-pads
 
-# Near the edges of the ranges with two whole columns of pads and with one,
-# where one rail has a single strap under each of its pads
-IR_OFFSET_x12.5_y0_whole := 12.5 0 --whole-pads
-IR_OFFSET_x41_y25_whole := 41 25 --whole-pads
-IR_OFFSET_x7.9_y25_whole := 7.9 25 --whole-pads
-IR_OFFSET_x8.5_y0_whole := 8.5 0 --whole-pads
-IR_OFFSET_x39_y0_whole := 39 0 --whole-pads
-IR_OFFSET_x39_y45_whole := 39 45 --whole-pads
+# Two pads a rail in one column, and four pads a rail at the edges of the
+# two-column range
+IR_OFFSET_x7.9_y25 := 7.9 25 --whole-pads
+IR_OFFSET_x41_y25 := 41 25 --whole-pads
+IR_OFFSET_x8_y8 := 8 8 --whole-pads
+IR_OFFSET_x38.1_y34.2 := 38.1 34.2 --whole-pads
 
-IR_OFFSET_NAMES := x25_y25 x0_y0 x0_y0_swapped x25_y0 x0_y25 x12.5_y12.5 x0_y0_whole x0_y0_swapped_whole \
-	x25_y0_whole x0_y25_whole x12.5_y0_whole x41_y25_whole x7.9_y25_whole x8.5_y0_whole x39_y0_whole x39_y45_whole
+IR_OFFSET_NAMES := x25_y25 x38.2_y34.3 x38.2_y34.3_swapped x7.9_y7.9 x7.9_y7.9_swapped x38.2_y7.9 x38.2_y7.9_swapped \
+	x7.9_y34.3 x7.9_y34.3_swapped x0_y0 x0_y0_swapped x7.9_y25 x41_y25 x8_y8 x38.1_y34.2
 
 IR_OFFSET_REPORTS := $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name)/signoff/report.json)
 
@@ -109,7 +112,7 @@ ir-offsets-selftest:
 	$(call ir_offsets_must_fail,no_rail,no drop/VSS item,$(IR_OFFSET_LAYOUT))
 	cp $(IR_OFFSET_BUILD)/x0_y0/power.toml $(IR_OFFSET_GOOD)/run.status $(IR_OFFSET_SELFTEST)/other_points/
 	cp $(IR_OFFSET_GOOD)/signoff/report.json $(IR_OFFSET_SELFTEST)/other_points/signoff/
-	$(call ir_offsets_must_fail,other_points,VDD fed at 72 points,$(IR_OFFSET_LAYOUT))
+	$(call ir_offsets_must_fail,other_points,VDD fed at [0-9]* points,$(IR_OFFSET_LAYOUT))
 	cp $(IR_OFFSET_GOOD)/power.toml $(IR_OFFSET_GOOD)/run.status $(IR_OFFSET_SELFTEST)/other_layout/
 	cp $(IR_OFFSET_GOOD)/signoff/report.json $(IR_OFFSET_SELFTEST)/other_layout/signoff/
 	sed 's/^[0-9a-f]*/0000/' $(IR_OFFSET_LAYOUT) > $(IR_OFFSET_SELFTEST)/other_layout.sha256
