@@ -239,7 +239,10 @@ check-floorplan-selftest: $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 	$(call expect_failure,rotated_macro,macro orientation)
 	sed '0,/ SI ) + USE SIGNAL ;/ s/( [^ ]* SI ) + USE SIGNAL ;/+ USE SIGNAL ;/' $(PLACED_DEF) > $(BUILD)/selftest/cut_chain.def
 	$(call expect_failure,cut_chain,scan chains)
-	@echo "selftest: rotated macro and cut chain rejected"
+	sed -E '/^ *- VDD \( PIN VDD \)/,/^ *- VSS \( PIN VSS \)/{/ M9 [0-9]+ \+ SHAPE STRIPE \( (1[7-9]|2[0-9]|3[0-2])[0-9]{3} 0 \)/d}' \
+		$(PLACED_DEF) > $(BUILD)/selftest/bare_pad.def
+	$(call expect_failure,bare_pad,bump straps VDD M9)
+	@echo "selftest: rotated macro, cut chain and VDD pad without M9 straps rejected"
 
 # Back end
 # Each stage reads the last checkpoint and both corners, and writes its own.

@@ -417,43 +417,73 @@ Power grid
 Signals use M1 to M7, with pins on M4 to M7. M8 and M9 carry power only,
 from bumps over the block. VDD and VSS bumps alternate on one 50 um array,
 as a checkerboard, so bumps of one rail are about 71 um apart on the
-diagonal and both rails get the same number over the block. For the analysis
-the sites are (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD
-where i + j is even and VSS where it is odd, and a site counts only if its
-whole pad lies on the die. A 96.12 by 192.24 um die holds eight sites, four
-for each rail. Each bump is modelled as feed points on the M9
-straps under a 16 um pad.
-
-Inside the array no point is more than 50 um from a bump of its rail. The
-die corners are the worst points, about 76 um from the nearest VDD bump at
-the south-east corner and 79 um from the nearest VSS bump at the south-west
-corner. The south edge holds the quiet APB and test logic, which helps.
-
-M8 and M9 are filled with wide, interleaved VDD and VSS straps over the
-whole block. M7 carries straps to join M6 to M8, M5 and M6 straps are dense,
-and every macro gets M5 straps with via arrays onto each of its M4 supply
-stripes.
+diagonal. A site counts only if its whole 16 um pad lies on the die, and
+each pad feeds the M9 straps under it.
 
 The requirement allows 3% per rail at 1.25 times full-load power. Static
 drop scales with current, so that is 2.4% at the workload power that
 sign-off measures, 16.8 mV of a 0.7 V supply. It counts from the bump feed
-points, and drops above the bumps are the chip's. We split it as follows.
+points, and drops above the bumps are the chip's.
 
-================ ========================================== ===============
-Part             Path                                       Budget
-================ ========================================== ===============
-bump mesh        bump feed points through M9 and M8 to the  1.0% (7.0 mV)
-                 M8 to M7 vias
-lower grid       M7 down to the cell rails and the macros'  1.4% (9.8 mV)
-                 M4 stripes
-================ ========================================== ===============
+Bump placement
+--------------
 
-The bump mesh gets the smaller share because M8 and M9 are filled and the
-longest path to a bump is under 80 um. The lower grid carries the density
-peak over the macros, about 9 W/mm2 (2.5 mW on 281 um2) against 3.3 W/mm2
-on average (about 60 mW on 18,000 um2, an estimate). The split
-is a budget, not a measurement. IR is first measured on the first placed
-run, and the split is revisited then.
+The chip places 32 cores, so the block cannot choose where the bump array
+falls on it. We write the placement as the offset (x, y) of any site from
+the die's lower-left corner, modulo 50 um. A 96.12 um wide die holds two
+columns of whole pads only for x from 8 to 38.12 um, and the 192.24 um height
+holds four rows only for y from 8 to 34.24 um. The planned offset (25, 25)
+gives four pads to each rail.
+
+With one column and three rows the rails get two pads and one. The single
+pad then sits in the middle row, with its centre between x = 38.12 and 58 um
+and y = 84.24 and 108 um, so the far corner of the die is up to 58 by 108 um
+away. This is the worst placement. The whole current of one rail (about
+63 mA at the workload's 44.2 mW) enters through one pad and spreads over the
+block, and the drop of that spread grows with the sheet resistance of the
+grid, roughly as (R I / 2 pi) ln(r / r0) for a sheet of R ohms per square
+from a pad of radius r0 = 8 um out to r. With r about 120 um that is
+0.43 R I, or 27 mV for each ohm per square, so the grid must give each rail
+well under 0.6 ohm per square, counting every layer that runs in the
+direction of the spread.
+
+Grid
+----
+
+The layers' sheet resistance is 0.40 ohm per square on M7 to M9, 0.38 on M6
+and 0.46 on M5. A rail that covers a fraction f of a layer gets 0.40 / f
+ohm per square from it.
+
+=========== ======================== =========== ====================
+Layer       Straps, each rail        Direction   Ohm per square, rail
+=========== ======================== =========== ====================
+M9          2.0 um every 6.0 um      north-south 1.2
+M8          2.0 um every 6.0 um      east-west   1.2
+M7          0.64 um every 3.6 um     north-south 2.3
+M6          0.288 um every 2.7 um    east-west   3.6
+M5          0.12 um every 2.7 um     north-south 10
+=========== ======================== =========== ====================
+
+M8 and M9 are as dense as the kit allows. A strap may be 2 um wide at most,
+and straps of that width need 1 um of space, so VDD and VSS alternate every
+3 um and each rail covers a third of the layer. M7 takes the longer
+north-south spread under them, with straps at its widest (0.64 um). North
+to south the rail then has about 0.75 ohm per square, and east to west
+about 0.9.
+
+The estimate above is pessimistic, because the cells draw current close to
+the pad too, so the grid was sized with the router's own solver on the cells
+and power of layout R6 (``make grid-estimate``). It gave 5.9% at the worst
+placement for the first grid (1.6 um M8 and M9 straps every 10 um a rail, M7
+0.544 um every 5.4 um), 2.6% with M8 and M9 at their densest, and 2.35% with
+M7 as well. The solver reads about 15% above sign-off on the same layout
+(1.21% against 1.00% at the planned offset on R6). The figures measured by
+sign-off at each placement are in the integration notes.
+
+Every macro gets M5 straps across its M4 supply stripes, with via arrays on
+each. M6 and M7 are joined with a cut pitch that keeps the kit's via
+spacing, and so are M8 and M9. The lower grid carries the density peak over
+the macros, about 9 W/mm2 (2.5 mW on 281 um2) against 2.4 W/mm2 on average.
 
 Sizes and margins
 =================

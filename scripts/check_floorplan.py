@@ -17,7 +17,9 @@ CELL_LEFS = [
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 BUMP_PITCH = 50.0
-BUMP_OFFSET = {"VDD": 12.5, "VSS": 37.5}
+BUMP_OFFSET = 25.0
+PAD_SIZE = 16.0
+STRAPS_UNDER_PAD = 2
 MAX_CHAIN_BUFFERS = 8
 
 # Edge of each interface, by port name
@@ -307,17 +309,35 @@ def check_layers(report, design, args):
         pins = [p for p in design["pins"].values() if p["use"] in ("POWER", "GROUND") and args.supply_layer in p["layers"]]
         report.result(bool(pins), f"supply pins {net}", f"{len(pins)} supply pins on {args.supply_layer}")
 
-    # A strap of each rail's own net must run under its bumps on both top layers.
-    for net, offset in BUMP_OFFSET.items():
+    # Every planned pad must cover straps of its own rail on both top layers.
+    # Sites lie on the checkerboard at 25 + 50k um, VDD where the row and
+    # column numbers add up to an even number.
+    x0, y0, x1, y1 = design["die"]
+    half = PAD_SIZE / 2
+    columns = [x0 + BUMP_OFFSET + k * BUMP_PITCH for k in range(int((x1 - x0) // BUMP_PITCH) + 1)]
+    rows = [y0 + BUMP_OFFSET + k * BUMP_PITCH for k in range(int((y1 - y0) // BUMP_PITCH) + 1)]
+    columns = [c for c in columns if c - half >= x0 and c + half <= x1]
+    rows = [r for r in rows if r - half >= y0 and r + half <= y1]
+    for net in ("VDD", "VSS"):
         for layer, axis in (("M9", 0), ("M8", 1)):
-            centres = [(s[1] + s[3]) / 2 if axis == 0 else (s[2] + s[4]) / 2
-                       for s in design["supply"][net] if s[0] == layer and
-                       ((axis == 0 and s[1] == s[3]) or (axis == 1 and s[2] == s[4]))]
-            aligned = any(abs((c - offset) % BUMP_PITCH) < 0.05 or abs((c - offset) % BUMP_PITCH - BUMP_PITCH) < 0.05
-                          for c in centres)
-            report.result(aligned, f"bump straps {net} {layer}",
-                          f"{len(centres)} straps, one at {offset} + 50k um" if aligned
-                          else f"{len(centres)} straps, none at {offset} + 50k um")
+            straps = [s for s in design["supply"][net] if s[0] == layer and
+                      ((axis == 0 and s[1] == s[3]) or (axis == 1 and s[2] == s[4]))]
+            fewest = None
+            for row_index, row in enumerate(rows):
+                for column_index, column in enumerate(columns):
+                    if ("VDD" if (row_index + column_index) % 2 == 0 else "VSS") != net:
+                        continue
+                    count = 0
+                    for strap in straps:
+                        centre = strap[1] if axis == 0 else strap[2]
+                        low, high = (strap[2], strap[4]) if axis == 0 else (strap[1], strap[3])
+                        across, along = (column, row) if axis == 0 else (row, column)
+                        if abs(centre - across) <= half and min(low, high) <= along - half and max(low, high) >= along + half:
+                            count += 1
+                    fewest = count if fewest is None else min(fewest, count)
+            report.result(fewest is not None and fewest >= STRAPS_UNDER_PAD, f"bump straps {net} {layer}",
+                          f"{len(straps)} straps, at least {fewest} under each planned pad, "
+                          f"{STRAPS_UNDER_PAD} required")
 
 
 def clock_source(design, outputs, component, depth=0):
