@@ -34,8 +34,8 @@ endef
 
 # $(call tb_run,DIR,TEST)
 define tb_run
-	$(1)/obj/$(TB_TOP) +verilator+quiet +test=$(2) +period_ns=$(TB_PERIOD_NS) > $(1)/$(2).log 2>&1; \
-	status=$$?; \
+	status=0; $(1)/obj/$(TB_TOP) +verilator+quiet +test=$(2) +period_ns=$(TB_PERIOD_NS) > $(1)/$(2).log 2>&1 \
+	  || status=$$?; \
 	$(call tb_verdict,$$status,$(1)/$(2).log)
 endef
 
@@ -43,7 +43,7 @@ endef
 define tb_report
 	printf '%-10s %-4s %6d ms  %s\n' $(2) $$result $$(( ($$(date +%s%N) - $(3)) / 1000000 )) \
 	  "$$(grep '^FIGURE' $(1)/$(2).log | tr '\n' ' ')"; \
-	if [ $$result != pass ]; then failed=1; grep -m 5 'BENCH FAIL' $(1)/$(2).log; fi
+	if [ $$result != pass ]; then failed=1; grep -m 5 -e 'BENCH FAIL' -e '%Error' -e '^ERROR' $(1)/$(2).log || true; fi
 endef
 
 .PHONY: sim sim-build bist-fault
