@@ -27,7 +27,10 @@ Each instance takes its bank and copy from its name ``u_rf_b{bank}_c{copy}``
 and records its read enable at the falling edge of the clock. At the rising
 edge, the bank 0 instance of each copy stops the run with an error when both
 copies were enabled and not all twelve macros were. An instance whose name
-does not fit fails at time zero, so that the check cannot go quiet.
+does not fit fails at time zero, so that the check cannot go quiet. A
+scratch top with one instance named ``u_other`` stopped that way (``macro
+top.u_other is not one of u_rf_b{0,1}_c{0..5}, so its reads cannot be
+checked``, exit status 1).
 
 Mutant 107 was written into a copy of the RTL in the build folder (port 1's
 ``read_enable[0]`` without ``!bank``), and ``make sim`` with that copy
