@@ -42,8 +42,7 @@ first lines of the workload run::
   %Error: tb/models/fakeregfile_128x64.sv:68: Verilog $stop
 
 The four-state simulator failed the same copy in the workload, partial and
-bist_apb runs (``ERROR: tb/models/fakeregfile_128x64.sv:68: both banks of
-copy 1 read in one cycle outside a BIST run``, exit status 1). On the
+bist_apb runs, with the model's message and exit status 1. On the
 unchanged RTL all 12 runs pass in both simulators, the two BIST runs
 included. These failures are the check's own demonstration that it fires
 on a bad input. The 12 runs took 2.9 to 3.8 s with the check and 3.1 to
@@ -66,8 +65,8 @@ Mutant 15 still survives, and no check at the ports or in the models can
 see it. The stage M registers of a read port reach the operand only through
 the operand register, whose enable is the port's ``m_read``. That bit is
 set only in the cycle after the port read and its group left the read
-stage, and in that cycle's edge the stage M gate was open in the design
-too. The extra loads of the mutant are therefore never used, and with scan
+stage, and the stage M gate of the design was open at the edge that ended
+that read. The extra loads of the mutant are therefore never used, and with scan
 enable low nothing else reads these registers. Every bench run compared
 every output in every cycle and passed with the mutant in a copy of the RTL.
 This is reasoning on the RTL, not a proof, and the sign-off command's own
