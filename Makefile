@@ -361,7 +361,8 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
-	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views views-check views-check-selftest
+	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views views-check views-check-selftest \
+	views-sdc-check views-sdc-check-selftest
 
 signoff: layout power-sources-check
 	@status=0; \

@@ -273,8 +273,10 @@ File                        Contents
 ``vireo_fprf_physical.v``   routed netlist with fill, taps, VDD and VSS, for
                             layout-versus-schematic at the chip
 ``vireo_fprf.spef``         parasitics of the routed wires, for every corner
-``sdc/modes/``              func, shift and capture constraints of the block
-``sdc/views/``              constraints from which the timing models were written
+``sdc/modes/``              func, shift and capture constraints of the block,
+                            each standalone
+``sdc/views/``              standalone copy of the constraints from which the
+                            timing models were written
 ``doc/power_summary.rst``   the one-page power and IR summary (in the repository)
 =========================== ====================================================
 
@@ -295,6 +297,38 @@ idle and partial load against full load    10.6% and 57.1%
 static IR drop, worst rail                 1.00% (7.0 mV) at the planned
                                            bump offset
 ========================================== ===================================
+
+The mode constraints in the repository take their port budgets from the
+sign-off installation's ``at_mean_arrival`` helper, which finds the register
+nearest the mean clock arrival on the routed layout and counts the port
+delays from its clock pin. The hand-off constraints stand alone, so that any
+timer reads them. A timer session on the routed layout (``flow/views_sdc.tcl``)
+loads SS, TT and FF, evaluates the helper once for ``clk`` and once for
+``pclk`` on the functional constraints, and then runs each mode file with
+the constraint commands recording themselves. Every variable, loop and
+sourced file is resolved, and each command keeps the comment that heads its
+group in the mode file. The resulting file has no Tcl beyond the constraint
+commands and ``get_*`` queries, and gives each port delay as a number with
+``-reference_pin`` on the chosen register. Its header names the layout (by
+the SHA-256 of the routed DEF) and gives each clock's mean arrival at every
+corner, for a timer that cannot take a reference pin. On layout R6 the
+chosen registers lie within 0.1 ps of the mean at every corner.
+
+``make views-sdc-check`` times each mode and the view constraints at SS, TT
+and FF twice, once from the mode files with the helper and once from the
+standalone file, and compares the arrival, required time and slack at every
+port and the worst slacks. On layout R6 all 12 pairs agreed within 0.25 ps
+(limit 0.5 ps). The comparison is made without clock reconvergence credit,
+because that credit depends on the reference register, which the helper
+picks anew for each corner. With the credit, outputs launched by registers
+that share clock buffers with one of the reference registers differ by up to
+23.5 ps (``scan_out`` at SS) and 5.1 ps (``iss_stall``, ``l2_credit``,
+``l2_ready``, ``test_bist_*`` and the APB outputs), mostly with the smaller
+slack from the standalone file. All inputs, the operand outputs and the
+worst slacks agree within 0.5 ps with the credit too. ``make
+views-sdc-check-selftest`` shows that the check rejects an operand budget
+13 ps short, a lost bound on ``presetn`` and a timing dump with lines
+missing.
 
 The abstract and the timing models list the pins in the order of the module
 header, each bus from its most significant bit, with the supplies last. The
@@ -341,8 +375,7 @@ Known limits of the views:
   buffered for the 10 ns shift clock. It is static in functional and capture
   mode.
 * The abstract has no antenna data (the kit has no antenna rules).
-* The mode constraints take their port budgets from the sign-off
-  installation's ``at_mean_arrival`` helper and read only where it is
-  installed.
+* The standalone constraints fix the reference register of each clock for
+  one layout, and must be written again for any other layout.
 * OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs.
   Timing through the models works.

@@ -9,9 +9,13 @@ PIN_LAYERS := M4 M5 M6 M7
 SUPPLY_PIN_LAYERS := M8 M9
 BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
+MODE_NAMES := func shift capture
 MODE_SDC_DIR := $(HANDOFF)/sdc/modes
 VIEW_SDC_DIR := $(HANDOFF)/sdc/views
-VIEW_SDC := $(VIEW_SDC_DIR)/$(DESIGN)_views.sdc
+HANDOFF_MODE_SDCS := $(foreach mode,$(MODE_NAMES),$(MODE_SDC_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEW_SDC := $(VIEW_SDC_DIR)/$(DESIGN)_views.sdc
+VIEW_SOURCE_SDC_DIR := $(VIEW_WORK)/sdc
+VIEW_SDC := $(VIEW_SOURCE_SDC_DIR)/$(DESIGN)_views.sdc
 HANDOFF_LEF := $(HANDOFF)/$(DESIGN).lef
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEF := $(HANDOFF)/$(DESIGN).spef
@@ -19,35 +23,76 @@ HANDOFF_NETLIST := $(HANDOFF)/$(DESIGN).v
 HANDOFF_PHYSICAL_NETLIST := $(HANDOFF)/$(DESIGN)_physical.v
 HANDOFF_GDS := $(HANDOFF)/$(DESIGN).gds
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) \
-	$(HANDOFF_SPEF) $(VIEW_SDC)
+	$(HANDOFF_SPEF) $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC)
 VIEWS_CHECK := $(VIEWS)/views_check.txt
 
-.PHONY: views views-check views-check-selftest
+# Name of the layout in each view's first line
+LAYOUT_NAME := $(VIEW_WORK)/layout.txt
+
+$(LAYOUT_NAME): $(FINAL_DEF)
+	@mkdir -p $(@D)
+	echo "$(notdir $(FINAL_DEF)) sha256 $$(sha256sum $< | cut -c1-12)" > $@.new
+	@mv $@.new $@
+
+.PHONY: views views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
 views: $(HANDOFF)/MANIFEST.sha256
 	@cat $<
 
+
 views-check: $(VIEWS_CHECK)
 
-# Constraints
-# The mode files go over as they are. The view files are the functional
-# ones with two changes: no set_driving_cell, since the model would count
-# the driver into every arc, and no case analysis on test_mode and scan_en,
-# so that one model also carries the test pins' arcs. Both edits must find
-# their lines.
+# Constraints for the timing models
+# These are the functional ones with two changes: no set_driving_cell, since
+# the model would count the driver into every arc, and no case analysis on
+# test_mode and scan_en, so that one model also carries the test pins' arcs.
+# Both edits must find their lines.
 $(VIEW_SDC): $(SDC_FILES)
-	@mkdir -p $(MODE_SDC_DIR) $(VIEW_SDC_DIR)
-	cp $(SDC_FILES) $(MODE_SDC_DIR)/
+	@mkdir -p $(@D)
 	grep -q '^set_driving_cell' constraints/vireo_fprf_ports.sdc
 	grep -q '^set_case_analysis .*test_mode' $(SDC_FUNC)
 	grep -q '^set_case_analysis .*scan_en' $(SDC_FUNC)
-	sed '/^set_driving_cell/d' constraints/vireo_fprf_ports.sdc > $(VIEW_SDC_DIR)/vireo_fprf_ports.sdc
-	cp constraints/vireo_fprf_clocks.sdc constraints/vireo_fprf_crossings.sdc $(VIEW_SDC_DIR)/
+	sed '/^set_driving_cell/d' constraints/vireo_fprf_ports.sdc > $(@D)/vireo_fprf_ports.sdc
+	cp constraints/vireo_fprf_clocks.sdc constraints/vireo_fprf_crossings.sdc $(@D)/
 	sed -e '1s/.*/# Timing views of vireo_fprf: functional constraints with the test pins free and no port drivers/' \
 		-e '/^# Test logic off/d' -e '/^# Scan flops take/d' -e '/^set_case_analysis .*\(test_mode\|scan_en\)/d' \
 		$(SDC_FUNC) > $@.new
-	! grep -n 'set_driving_cell\|set_case_analysis' $(VIEW_SDC_DIR)/*.sdc $@.new
+	! grep -n 'set_driving_cell\|set_case_analysis' $(@D)/*.sdc $@.new
 	@mv $@.new $@
+
+# Sequential cells with free clock gates
+# The kit's clock gate passes no rising edge while its SE is held high, so
+# in the test modes the timer would leave the gated registers unclocked and
+# the mean clock arrival would count only the others. These copies drop the
+# gate's condition, as the sign-off timing does.
+SEQ_LIB_DIR := $(VIEW_WORK)/liberty
+SEQ_LIBS := $(foreach vt,LVT RVT,$(foreach corner,SS TT FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+$(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	grep -q '^ *$(GATE_CONDITION)$$' $<
+	sed 's/^\( *\)$(GATE_CONDITION)$$/\1/' $< > $@.new
+	! grep -q '(ENA) + (!ENA' $@.new
+	@mv $@.new $@
+
+# Standalone constraints, one file a mode
+# The mode files take their port budgets from the sign-off installation's
+# helper. A timer session on the routed layout resolves it, and every mode
+# is written out with its numbers, loops and sourced files resolved.
+STANDALONE_SOURCES := $(foreach mode,$(MODE_NAMES),constraints/$(DESIGN)_$(mode).sdc) $(VIEW_SDC)
+
+$(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) &: $(FINAL_ODB) $(LAYOUT_NAME) $(SDC_FILES) $(VIEW_SDC) flow/views_sdc.tcl \
+		$(SEQ_LIBS) $(MACRO_LIB)
+	@mkdir -p $(MODE_SDC_DIR) $(VIEW_SDC_DIR) $(VIEW_WORK)/standalone
+	$(call timed,views sdc,IN_ODB=$(FINAL_ODB) SEQ_LIB_DIR=$(SEQ_LIB_DIR) REFERENCE_SDC=$(SDC_FUNC) \
+		MODE_SDCS="$(STANDALONE_SOURCES)" OUT_DIR=$(VIEW_WORK)/standalone LAYOUT="$$(cat $(LAYOUT_NAME))" \
+		THREADS=$(VIEW_THREADS) $(call run_layout,flow/views_sdc.tcl) > $(VIEW_WORK)/views_sdc.log 2>&1 \
+		|| { tail -20 $(VIEW_WORK)/views_sdc.log; exit 1; })
+	@grep -h "^views_sdc: .*reference" $(VIEW_WORK)/views_sdc.log
+	cp $(foreach mode,$(MODE_NAMES),$(VIEW_WORK)/standalone/$(DESIGN)_$(mode).sdc) $(MODE_SDC_DIR)/
+	cp $(VIEW_WORK)/standalone/$(notdir $(VIEW_SDC)) $(HANDOFF_VIEW_SDC)
+	! grep -n '^ *\(source\|set\|for\|if\|proc\) \|at_mean_arrival' $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC)
 
 # Timing model, one session a corner
 $(VIEW_WORK)/$(DESIGN)_%.lib: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl flow/settings.tcl $(MACRO_LIB)
@@ -86,6 +131,74 @@ $(HANDOFF)/MANIFEST.sha256: $(HANDOFF_FILES)
 	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.new
 	@mv $@.new $@
 	@cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs ls -l | awk '{print "views:", $$5, $$9}'
+
+# Standalone constraints against the mode files
+# Each mode is timed at every corner twice, once from its own files with the
+# helper and once from the standalone copy, and every port's arrival,
+# required time and slack must agree within half a picosecond.
+SDC_CHECK_CORNERS := ss tt ff
+SDC_CHECK_MODES := $(MODE_NAMES) views
+PORT_TIMING := $(VIEW_WORK)/port_timing
+SDC_CHECK := $(VIEWS)/views_sdc_check.txt
+SDC_CHECK_PAIRS := $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),$(mode)-$(corner)))
+
+# $(call original_sdc,MODE)
+original_sdc = $(if $(filter views,$(1)),$(VIEW_SDC),constraints/$(DESIGN)_$(1).sdc)
+# $(call standalone_sdc,MODE)
+standalone_sdc = $(if $(filter views,$(1)),$(HANDOFF_VIEW_SDC),$(MODE_SDC_DIR)/$(DESIGN)_$(1).sdc)
+# $(call port_timing,SDC,CORNER,TSV,LOG)
+port_timing = IN_ODB=$(FINAL_ODB) SEQ_LIB_DIR=$(SEQ_LIB_DIR) SDC=$(1) CORNER=$(2) OUT_TSV=$(3).new THREADS=$(VIEW_THREADS) \
+	$(call run_layout,flow/port_timing.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; mv $(3).new $(3)
+
+$(PORT_TIMING)/original/%.tsv: $(FINAL_ODB) $(SDC_FILES) $(VIEW_SDC) flow/port_timing.tcl $(SEQ_LIBS) $(MACRO_LIB)
+	@mkdir -p $(@D)
+	$(call port_timing,$(call original_sdc,$(word 1,$(subst -, ,$*))),$(word 2,$(subst -, ,$*)),$@,$(@D)/$*.log)
+
+$(PORT_TIMING)/standalone/%.tsv: $(FINAL_ODB) $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) flow/port_timing.tcl $(SEQ_LIBS) \
+		$(MACRO_LIB)
+	@mkdir -p $(@D)
+	$(call port_timing,$(call standalone_sdc,$(word 1,$(subst -, ,$*))),$(word 2,$(subst -, ,$*)),$@,$(@D)/$*.log)
+
+views-sdc-check: $(SDC_CHECK)
+
+$(SDC_CHECK): $(foreach pair,$(SDC_CHECK_PAIRS),$(PORT_TIMING)/original/$(pair).tsv $(PORT_TIMING)/standalone/$(pair).tsv) \
+		scripts/compare_port_timing.py
+	@status=0; for pair in $(SDC_CHECK_PAIRS); do \
+		$(PYTHON) scripts/compare_port_timing.py --label $$pair $(PORT_TIMING)/original/$$pair.tsv \
+			$(PORT_TIMING)/standalone/$$pair.tsv || status=1; \
+	done | tee $@.new; \
+	! grep -q '^FAIL' $@.new && [ $$(grep -c '^PASS' $@.new) = $(words $(SDC_CHECK_PAIRS)) ]
+	@mv $@.new $@
+
+# The check must reject a standalone file with one operand budget 13 ps
+# short, one that lost the bound on presetn, and a timing dump that lost a
+# hundred lines.
+SELFTEST_SDC := $(VIEWS)/selftest_sdc
+FUNC_STANDALONE := $(MODE_SDC_DIR)/$(DESIGN)_func.sdc
+
+# $(call expect_sdc_failure,CASE,ORIGINAL_TSV,TSV,MESSAGE)
+define expect_sdc_failure
+	@if $(PYTHON) scripts/compare_port_timing.py --label $(1) $(2) $(3) > $(SELFTEST_SDC)/$(1).txt; then \
+		echo "views sdc selftest: the check passed $(1)"; exit 1; \
+	fi
+	@grep -m 1 "^FAIL $(1): .*$(4)" $(SELFTEST_SDC)/$(1).txt
+endef
+
+views-sdc-check-selftest: $(PORT_TIMING)/original/func-ss.tsv $(HANDOFF_MODE_SDCS) flow/port_timing.tcl \
+		scripts/compare_port_timing.py $(SEQ_LIBS) $(MACRO_LIB)
+	@mkdir -p $(SELFTEST_SDC)
+	sed 's/^\(set_output_delay .* -max \)813 \(\[get_ports {opd_\*}\]\)$$/\1800 \2/' $(FUNC_STANDALONE) \
+		> $(SELFTEST_SDC)/short_budget.sdc
+	! cmp -s $(FUNC_STANDALONE) $(SELFTEST_SDC)/short_budget.sdc
+	$(call port_timing,$(SELFTEST_SDC)/short_budget.sdc,ss,$(SELFTEST_SDC)/short_budget.tsv,$(SELFTEST_SDC)/short_budget.log)
+	$(call expect_sdc_failure,short_budget,$(PORT_TIMING)/original/func-ss.tsv,$(SELFTEST_SDC)/short_budget.tsv,opd_)
+	sed '/^set_max_delay .* \[get_ports presetn\]$$/d' $(FUNC_STANDALONE) > $(SELFTEST_SDC)/lost_bound.sdc
+	! cmp -s $(FUNC_STANDALONE) $(SELFTEST_SDC)/lost_bound.sdc
+	$(call port_timing,$(SELFTEST_SDC)/lost_bound.sdc,ss,$(SELFTEST_SDC)/lost_bound.tsv,$(SELFTEST_SDC)/lost_bound.log)
+	$(call expect_sdc_failure,lost_bound,$(PORT_TIMING)/original/func-ss.tsv,$(SELFTEST_SDC)/lost_bound.tsv,presetn)
+	sed '300,399d' $(PORT_TIMING)/original/func-ss.tsv > $(SELFTEST_SDC)/cut_dump.tsv
+	$(call expect_sdc_failure,cut_dump,$(PORT_TIMING)/original/func-ss.tsv,$(SELFTEST_SDC)/cut_dump.tsv,missing)
+	@echo "views sdc selftest: short operand budget, lost presetn bound and shortened timing dump rejected"
 
 # Views against each other and the RTL
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl $(TOP_RTL) --top $(DESIGN) --layout $(FINAL_DEF) \
