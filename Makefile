@@ -361,12 +361,15 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
-	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views views-check views-check-selftest \
+	own-checks checks-selftest power-workloads power-ratios power-ratios-selftest views-check views-check-selftest \
 	views-sdc-check views-sdc-check-selftest
 
-signoff: layout power-sources-check
+# The views are built first, since the sign-off run compares them with the
+# committed ones.
+signoff: layout power-sources-check views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D views=$(VIEWS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed"; \
 	else echo "signoff: a check failed, see above"; fi; \

@@ -280,6 +280,19 @@ File                        Contents
 ``doc/power_summary.rst``   the one-page power and IR summary (in the repository)
 =========================== ====================================================
 
+The abstract, the three timing models and the three mode constraints are
+also kept in the repository under ``views/``, as generated files. The first
+line of each names its generator and the layout, by the first 12 digits of
+the SHA-256 of the routed DEF (``9f49ec314bd4`` for R6). After a new layout,
+``make views-update`` copies the views just built into ``views/``.
+``make signoff`` builds the views before it runs the sign-off command, and
+the command's ``rebuilt`` check compares every committed view with the one
+built from the layout being signed off (Liberty figures within 1% or
+0.5 ps). The views folder follows ``VIEWS``, which ``make signoff`` passes
+to the command. Make judges the views by file times only, so a layout
+folder other than the default needs a views folder of its own (for example
+``BUILD=build/r7 VIEWS=build/r7/views``).
+
 The main figures of the handed-over layout come from its sign-off run S6.
 Power and IR rest on the macros' estimated power, so they are estimates.
 

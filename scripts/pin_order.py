@@ -298,12 +298,26 @@ def order_liberty(text, ports, cell):
     return result
 
 
+def replace_first_line(text, first_line, liberty):
+    """TEXT with its leading comment line, if any, replaced by FIRST_LINE as a comment."""
+    comment = f"/* {first_line} */" if liberty else f"# {first_line}"
+    if "*/" in first_line or "\n" in first_line:
+        raise OrderError("the first line must be a single line without a comment end")
+    lines = text.split("\n", 1)
+    head = lines[0].strip()
+    is_comment = head.startswith("/*") and head.endswith("*/") if liberty else head.startswith("#")
+    if is_comment:
+        return comment + "\n" + (lines[1] if len(lines) > 1 else "")
+    return comment + "\n" + text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=Path, required=True, help="top-level RTL file")
     parser.add_argument("--top", required=True, help="module, LEF macro and Liberty cell name")
     parser.add_argument("--lef", action="store_true", help="the input is a LEF abstract")
     parser.add_argument("--liberty", action="store_true", help="the input is a Liberty timing model")
+    parser.add_argument("--first-line", help="comment that replaces the writer's first line")
     parser.add_argument("source", type=Path)
     parser.add_argument("output", type=Path)
     args = parser.parse_args()
@@ -319,6 +333,8 @@ def main():
                 raise OrderError("reordering changed the content of the LEF file")
         else:
             result = order_liberty(text, ports, args.top)
+        if args.first_line is not None:
+            result = replace_first_line(result, args.first_line, args.liberty)
     except OrderError as error:
         sys.exit(f"pin_order: {args.source}: {error}")
 

@@ -2,9 +2,11 @@
 include = ["signoff/vireo_fprf.limits.toml", "signoff/vireo_fprf.power.toml"]
 design = "design.json"
 
-# Layout folder, and the workload of the power check: workload (full load), partial or idle
+# Layout folder, the folder of its hand-off views, and the workload of the
+# power check: workload (full load), partial or idle
 [vars]
 build = "build/flow"
+views = "build/views"
 workload = "workload"
 
 [power]
@@ -196,3 +198,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Hand-off views
+# The committed abstract, timing models and standalone constraints must be
+# the ones that make views writes for the layout being signed off.
+[[rebuilt]]
+committed = "views/vireo_fprf.lef"
+built = "$views/handoff/vireo_fprf.lef"
+
+[[rebuilt]]
+committed = "views/vireo_fprf_*.lib"
+built = "$views/handoff/vireo_fprf_*.lib"
+
+[[rebuilt]]
+committed = "views/vireo_fprf_*.sdc"
+built = "$views/handoff/sdc/modes/vireo_fprf_*.sdc"
