@@ -355,10 +355,16 @@ chip would then count its own driver twice. The case analysis on
 ``test_mode`` and ``scan_en`` is removed, so that one model also carries the
 test pins' arcs. The other arcs are the same as in a functional model. The
 arcs include the block's clock tree, which the model also gives as minimum
-and maximum clock tree paths, and the 5% on-chip variation of the
-constraints with 10% on the macros. The chip must not derate the model
-again. The figures below come from ``make views`` on layout R6 (ideal
-slews, 4 fF load).
+and maximum clock tree paths. The setup and hold arcs include the 5%
+on-chip variation of the constraints with 10% on the macros, and the chip
+must not derate them again. The clock-to-output arcs carry no on-chip
+variation, so the chip must give the model's instance its 5% cell delay
+derate (``set_timing_derate -cell_delay``, early 0.95 and late 1.05), which
+leaves the setup and hold arcs alone. The chip must also time the model
+with ``clk`` propagated. With an ideal clock the timer took the model's
+clock tree paths as a negative latency, and every slack moved by 230 to
+313 ps at SS. The figures below come from ``make views`` on layout R6
+(ideal slews, 4 fF load).
 
 =================================== ======== ======== ========
 Arc                                 SS       TT       FF
@@ -369,6 +375,64 @@ hold of ``iss_s0_src0``, worst bit  182.2 ps 149.8 ps 129.7 ps
 ``clk`` to ``opd_s0_valid``, early  425.8 ps 305.2 ps 236.5 ps
 =================================== ======== ======== ========
 
+Timing models against the block
+-------------------------------
+
+``make views-compare`` times a few ports of each interface on the routed
+netlist, with the standalone view constraints, and again on a top whose
+only cell is the model of the same corner. The model's top gets the same
+budgets, counted from the clock arrival at the reference register, the
+same uncertainty and load, and a propagated ``clk``. Each model is timed
+twice, as written and with the 5% cell delay derate on its instance. The
+table below was made on layout R6 with the sign-off run's parasitics
+(``make views-compare COMPARE_PARASITICS=signoff BUILD=... VIEWS=...``,
+which writes ``views_compare_signoff.rst`` into the views folder). Slacks
+are in ps, for the worst bit of each port, and the differences are the
+largest of any bit, positive where the model is optimistic. The reference
+register's clock arrival was 259 to 303 ps at SS, 192 to 224 ps at TT and
+155 to 180 ps at FF.
+
+====== ========================= ===== ===== ===== ============= ============= ===============
+Corner Port                      Check Block Model Derated model Model - block Derated - block
+====== ========================= ===== ===== ===== ============= ============= ===============
+SS     ``iss_s0_src0 (7 bits)``  setup 107.6 105.8 105.8         -2.8          -2.8
+SS     ``iss_s0_src0 (7 bits)``  hold  67.0  68.6  68.6          +1.9          +1.9
+SS     ``res_w0_data (82 bits)`` setup 307.7 290.7 290.7         -17.1         -17.1
+SS     ``res_w0_data (82 bits)`` hold  38.3  46.4  46.4          +12.6         +12.6
+SS     ``opd_s0_src0 (82 bits)`` setup 194.0 207.1 184.7         +13.5         -10.9
+SS     ``opd_s0_src0 (82 bits)`` hold  70.1  81.0  61.4          +13.9         -9.2
+SS     ``iss_stall``             setup 340.6 353.7 329.2         +13.1         -11.5
+SS     ``iss_stall``             hold  123.0 137.0 114.6         +14.0         -8.4
+TT     ``iss_s0_src0 (7 bits)``  setup 207.5 206.0 206.0         -2.2          -2.2
+TT     ``iss_s0_src0 (7 bits)``  hold  33.2  34.7  34.7          +1.5          +1.5
+TT     ``res_w0_data (82 bits)`` setup 409.6 397.7 397.7         -11.9         -11.9
+TT     ``res_w0_data (82 bits)`` hold  38.4  46.2  46.2          +10.2         +10.2
+TT     ``opd_s0_src0 (82 bits)`` setup 259.7 269.7 253.8         +10.3         -7.0
+TT     ``opd_s0_src0 (82 bits)`` hold  44.8  51.7  37.5          +9.0          -7.4
+TT     ``iss_stall``             setup 418.4 428.2 410.7         +9.8          -7.7
+TT     ``iss_stall``             hold  80.9  90.4  74.3          +9.5          -6.6
+FF     ``iss_s0_src0 (7 bits)``  setup 259.0 257.7 257.7         -1.8          -1.8
+FF     ``iss_s0_src0 (7 bits)``  hold  16.0  17.3  17.3          +1.3          +1.3
+FF     ``res_w0_data (82 bits)`` setup 466.9 457.3 457.3         -9.6          -9.6
+FF     ``res_w0_data (82 bits)`` hold  27.9  27.6  27.6          +8.9          +8.9
+FF     ``opd_s0_src0 (82 bits)`` setup 296.3 304.7 292.3         +8.6          -4.7
+FF     ``opd_s0_src0 (82 bits)`` hold  29.1  33.8  22.7          +6.2          -6.6
+FF     ``iss_stall``             setup 463.1 470.8 457.3         +7.6          -5.8
+FF     ``iss_stall``             hold  55.4  62.5  50.0          +7.1          -5.5
+====== ========================= ===== ===== ===== ============= ============= ===============
+
+With the hand-off parasitics, from which the models were written (``make
+views-compare``), the input slacks of model and block agree within 0.05 ps
+at every corner. The input differences above therefore come from the
+sign-off extraction, which gives the vias other resistances. On single bits
+of ``res_w0_data`` the model is up to 17.1 ps pessimistic in setup and up to
+12.6 ps optimistic in hold at SS (8.9 ps at FF), although its worst-bit
+hold slack at FF is within 0.3 ps of the block's. The output arcs as
+written are 6 to 14 ps optimistic, since they carry no on-chip variation.
+With the derate they are 4.7 to 11.5 ps pessimistic, which is the block's
+reconvergence credit against its reference register, a credit that the
+chip's own clock paths do not give.
+
 Known limits of the views:
 
 * The macros have a typical view only. Their arcs at SS and FF are the
@@ -377,7 +441,11 @@ Known limits of the views:
   and the power summary.
 * The kit has one set of extraction rules, so the SPEF and all three models
   share one set of parasitics. There is no separate minimum or maximum
-  capacitance corner.
+  capacitance corner. The models are written from the flow's extraction,
+  whose via resistances differ from the sign-off run's, which moves single
+  input bits by up to 17 ps in setup and 13 ps in hold (table above).
+* The clock-to-output arcs carry no on-chip variation, and the chip must
+  derate them as described above.
 * ``apb_prdata`` bits 12 to 16, 18, 19, 21, 23 and 28 to 31 are tied low, and
   ``apb_paddr[1:0]`` and ``apb_pwdata[31:6]`` drive nothing. These pins have
   no arcs.

@@ -38,7 +38,7 @@ $(LAYOUT_NAME): $(FINAL_DEF)
 	echo "$(notdir $(FINAL_DEF)) sha256 $$(sha256sum $< | cut -c1-12)" > $@.new
 	@mv $@.new $@
 
-.PHONY: views views-check views-check-selftest views-update views-sdc-check views-sdc-check-selftest
+.PHONY: views views-check views-check-selftest views-update views-sdc-check views-sdc-check-selftest views-compare
 
 views: $(HANDOFF)/MANIFEST.sha256
 	@cat $<
@@ -209,6 +209,46 @@ views-sdc-check-selftest: $(PORT_TIMING)/original/func-ss.tsv $(HANDOFF_MODE_SDC
 	sed '300,399d' $(PORT_TIMING)/original/func-ss.tsv > $(SELFTEST_SDC)/cut_dump.tsv
 	$(call expect_sdc_failure,cut_dump,$(PORT_TIMING)/original/func-ss.tsv,$(SELFTEST_SDC)/cut_dump.tsv,missing)
 	@echo "views sdc selftest: short operand budget, lost presetn bound and shortened timing dump rejected"
+
+# Timing models against the block
+# A few ports of each interface are timed at each corner twice: on the
+# routed netlist with the hand-off parasitics and standalone view
+# constraints, and on a top whose one cell is the model, with the same
+# budgets counted from the same clock arrival. The table goes into the
+# integration notes. COMPARE_PARASITICS=signoff takes the sign-off run's
+# extraction in place of the hand-off one.
+COMPARE_PARASITICS ?= flow
+COMPARE_SPEF = $(if $(filter signoff,$(COMPARE_PARASITICS)),$(SIGNOFF_OUT)/parasitics/SS.spef,$(HANDOFF_SPEF))
+COMPARE_DIR = $(VIEW_WORK)/compare_$(COMPARE_PARASITICS)
+VIEWS_COMPARE = $(VIEWS)/views_compare_$(COMPARE_PARASITICS).rst
+
+$(COMPARE_DIR)/model_top.v: $(TOP_RTL) scripts/compare_views.py scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/compare_views.py wrapper --rtl $(TOP_RTL) --top $(DESIGN) $@
+
+$(COMPARE_DIR)/block-%.tsv: $(FINAL_ODB) $(COMPARE_SPEF) $(HANDOFF_VIEW_SDC) flow/compare_views.tcl $(MACRO_LIB)
+	@mkdir -p $(@D)
+	KIND=block CORNER=$* IN_ODB=$(FINAL_ODB) SPEF=$(COMPARE_SPEF) SDC=$(HANDOFF_VIEW_SDC) OUT_TSV=$@.new \
+		THREADS=$(VIEW_THREADS) $(call run_layout,flow/compare_views.tcl) > $(@D)/block-$*.log 2>&1 \
+		|| { tail -20 $(@D)/block-$*.log; exit 1; }
+	@mv $@.new $@
+
+$(COMPARE_DIR)/model-%.tsv: $(COMPARE_DIR)/block-%.tsv $(HANDOFF)/$(DESIGN)_%.lib $(COMPARE_DIR)/model_top.v \
+		flow/compare_views.tcl $(MACRO_LIB)
+	KIND=model CORNER=$* MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib WRAPPER=$(COMPARE_DIR)/model_top.v \
+		WRAPPER_TOP=$(DESIGN)_model_top OUT_TSV=$@.new \
+		REFERENCE_LATENCY="$$(awk -F '\t' '$$2 == "latency" { print $$3 }' $<)" \
+		$(call run_layout,flow/compare_views.tcl) > $(@D)/model-$*.log 2>&1 || { tail -20 $(@D)/model-$*.log; exit 1; }
+	@mv $@.new $@
+
+views-compare: $(VIEWS_COMPARE)
+
+$(VIEWS_COMPARE): $(foreach corner,$(VIEW_CORNERS),$(COMPARE_DIR)/block-$(corner).tsv $(COMPARE_DIR)/model-$(corner).tsv) \
+		scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py table \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/block-$(corner).tsv $(COMPARE_DIR)/model-$(corner).tsv) \
+		| tee $@.new
+	@mv $@.new $@
 
 # Views against each other and the RTL
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl $(TOP_RTL) --top $(DESIGN) --layout $(FINAL_DEF) \
