@@ -17,9 +17,10 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Setup, then hold
 # Both corners are loaded, so setup is judged at SS and hold at FF, where
-# each binds.
+# each binds. Hold repair pads only the ends that miss the margin; the
+# repairs on the routes take up what the wires change.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 estimate_parasitics -placement
 stage_report "repair: functional mode"
@@ -29,7 +30,7 @@ stage_report "repair: functional mode"
 # are read over the functional ones and hold is repaired once more, so that
 # the chains also meet hold with scan_en high and both clocks at 10 ns.
 read_sdc $::env(SDC_SHIFT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement

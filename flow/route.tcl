@@ -68,7 +68,8 @@ if {$markers == 0} {
     extract_parasitics -for_timing -ext_model_file $rules
     stage_report "route: routed"
     repair_routed_timing -extract_args [list -ext_model_file $rules -for_timing] \
-        -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+        -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -hold_args -hold_missed_only
     set markers [mend]
 } else {
     puts "route: no repair on extracted wires, $markers markers left"
