@@ -35,8 +35,9 @@ with far more slack than the 10 ps margin: a median of 51 ps on the inputs
 and 58 ps on the outputs. The macro classes hold none. With the macro
 clock pins 40 ps ahead at FF, the worst macro input meets hold by 62 ps
 and the macro's read data arrive 196 ps after its clock, so the advance of
-50 ps costs no hold buffers either way. The crossings have none. Of the 2,250, 631 came from the repair after the
-clock tree and 1,621 from the repair on the global routes.
+50 ps costs no hold buffers either way. The crossings have none. Of the
+2,250, 631 came from the repair after the clock tree and 1,621 from the
+repair on the global routes.
 
 Causes
 ------
@@ -61,11 +62,11 @@ hold slack of 9.8 ps against the margin of 10 ps and added 498 buffers.
 
 *Input ports.* The port budgets count from the clock pin nearest the
 registers' mean arrival, with a minimum input delay of 0. At FF the
-budget starts from that pin's early arrival (171 ps at sign-off), while
-the capturing register is timed at its late arrival (208 ps, median).
-About 28 ps of that gap is the spread between early and late arrival
-on an insertion delay of 186 ps (the 5% derate, and slews), and 8 ps is
-the capture registers' place in the tree. With 8 ps of uncertainty, a
+budget starts from that pin's early arrival (169 ps at sign-off in R6),
+while the capturing register is timed at its late arrival (205 ps,
+median). About 28 ps of that gap is the spread between early and late
+arrival on an insertion delay of 183 ps (the 5% derate, and slews), and
+8 ps is the capture registers' place in the tree. With 8 ps of uncertainty, a
 hold time of about 4 ps and the margin, an unbuffered path of 25 to 60 ps
 from the pin (median 38 ps) needs one or two buffers. This class is
 set by the budgets and the insertion delay, so it stays.
