@@ -190,8 +190,10 @@ Not done
 
 The classes above are from func mode, in which the scan links are timed
 too; in shift mode the same buffers fall into the same classes, in R6 and
-in h3. Capture mode was judged by sign-off's worst slacks only. Power, DRC, LVS and the rest of sign-off were not run on h3; the
-clock check was started on it (see below). The input-port class was not
+in h3. Capture mode was judged by sign-off's worst slacks only. Power, DRC, LVS and the rest of sign-off were not run on h3. Its clock
+check (``--only clocks``, own ``--out``) passed 24 of 24 items, with a
+clock skew of 49.4 ps (45.0 ps in S6) and a port skew of 27.8 ps (25.6 ps,
+limit 62.5 ps). The input-port class was not
 changed: registers that capture inputs would need an earlier clock, or
 the tree a shorter insertion delay, and the port skew limit leaves room
 for the first (25.6 ps of 62.5 ps used in S6). The flow still reads the
