@@ -18,3 +18,6 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
 .PHONY: equivalence equivalence-selftest
 equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
+
+# Procedures for the steps that the layout tool runs with commands of its own
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
