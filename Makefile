@@ -194,7 +194,7 @@ $(GLOBAL_ODB): $(STAMPS)/place
 	$(call timed,place,IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
 		$(call run_layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; })
 
-$(STAMPS)/place: $(SCAN_ODB) flow/place.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
+$(STAMPS)/place: $(SCAN_ODB) flow/place.tcl $(LAYOUT_HOOKS) flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(PLACE_DENSITY) $(THREADS))
 
 # Scan chains by location: the placed design
@@ -246,7 +246,7 @@ check-floorplan-selftest: $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 
 # Back end
 # Each stage reads the last checkpoint and both corners, and writes its own.
-BACK_END_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/stage_report.tcl
+BACK_END_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/stage_report.tcl $(LAYOUT_HOOKS)
 
 # Clock trees, with the macro clocks hung on the clk tree early
 $(CTS_ODB): $(STAMPS)/cts

@@ -1,6 +1,7 @@
 # Fill, supplies and the final database of vireo_fprf
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,9 +25,7 @@ report_design_area
 
 # Final timing on extracted wires
 set rules $platform_dir/rcx_patterns.rules
-# Extracted wires go to the timer only with -for_timing; a plain
-# extraction leaves every net unannotated.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 stage_report "finish: extracted"
 
 set report $::env(TIMING_REPORT)

@@ -1,6 +1,7 @@
 # Global route of vireo_fprf, with timing repaired on the routed wires
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -23,7 +24,7 @@ puts "global route: no overflow"
 # 13 ps worse than extracted. From the rules they read within 2 ps. The
 # rules must come after set_wire_rc, which would replace them.
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+estimate_from_rules $platform_dir/rcx_patterns.rules
 estimate_parasitics -global_routing
 stage_report "global route: routed"
 
@@ -76,9 +77,9 @@ read_sdc $::env(SDC)
 # Left to itself it also pads ends that meet the margin narrowly, which
 # took 950 buffers for 195 failing ends in layout R6.
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_hold_missed 0
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 puts "global route: no overflow after repair"

@@ -1,6 +1,7 @@
 # Timing-driven global placement of vireo_fprf
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/libraries.tcl
 read_sdc $::env(SDC)
 source [file dirname [info script]]/settings.tcl
@@ -160,14 +161,14 @@ proc gate_slacks {enables} {
     return $slacks
 }
 set ideal_slacks [gate_slacks $gate_enables]
-begin_trial
+trial_begin
 set_wire_rc -clock -layer M5
 clock_tree_synthesis
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set tree_slacks [gate_slacks $gate_enables]
-end_trial -undo
+trial_undo
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source [file dirname [info script]]/settings.tcl

@@ -1,6 +1,7 @@
 # Port timing of the routed vireo_fprf under one constraint file at one corner
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -14,7 +15,7 @@ foreach vt {LVT RVT} {
 }
 read_liberty $::env(MACRO_LIB)
 set_thread_count $::env(THREADS)
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

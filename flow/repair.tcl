@@ -1,6 +1,7 @@
 # Timing repair of vireo_fprf after the clock tree: setup at SS, hold at FF
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -20,7 +21,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 # each binds. Hold repair pads only the ends that miss the margin; the
 # repairs on the routes take up what the wires change.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 stage_report "repair: functional mode"
@@ -30,7 +31,7 @@ stage_report "repair: functional mode"
 # are read over the functional ones and hold is repaired once more, so that
 # the chains also meet hold with scan_en high and both clocks at 10 ns.
 read_sdc $::env(SDC_SHIFT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

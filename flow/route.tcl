@@ -1,6 +1,7 @@
 # Detailed route of vireo_fprf
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -65,11 +66,9 @@ for {set pass 0} {$pass < 2 && $markers > 0} {incr pass} {
 set rules $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer M5
 if {$markers == 0} {
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract_for_timing $rules
     stage_report "route: routed"
-    repair_routed_timing -extract_args [list -ext_model_file $rules -for_timing] \
-        -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -hold_args -hold_missed_only
+    repair_on_routes $rules $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
     set markers [mend]
 } else {
     puts "route: no repair on extracted wires, $markers markers left"
@@ -93,7 +92,5 @@ write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
 report_design_area
 
-# Extracted wires go to the timer only with -for_timing; a plain
-# extraction leaves every net unannotated.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 stage_report "route: repaired, extracted"

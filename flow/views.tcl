@@ -1,6 +1,7 @@
 # Timing model of the routed vireo_fprf at one corner
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 
 # One corner a session
 # With several corners loaded, the fast model can take the slow corner's
@@ -29,7 +30,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 
 # Routed wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name vireo_fprf_$corner -cell_name vireo_fprf $::env(OUT_LIB)
 puts "views: $corner model written"

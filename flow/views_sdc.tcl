@@ -1,6 +1,7 @@
 # Standalone constraints of the routed vireo_fprf, one file a mode
 
 read_db $::env(IN_ODB)
+source $::env(LAYOUT_HOOKS)
 
 # Three corners, clock gates free
 # The reference register must be the one nearest the mean arrival at every
@@ -24,7 +25,7 @@ foreach corner $corners {
     read_liberty -corner $corner $::env(MACRO_LIB)
 }
 set_thread_count $::env(THREADS)
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 # Reference registers
 # The mode files take their port budgets from the mean clock arrival, which

@@ -1,5 +1,7 @@
 # Worst hold path of every endpoint and through every hold buffer, at one corner
 
+source $::env(LAYOUT_HOOKS)
+
 foreach name {HOLD_DB HOLD_SDC HOLD_OUT} {
     if {![info exists ::env($name)]} {
         error "hold_paths: $name is not set"
@@ -32,12 +34,12 @@ if {[info exists ::env(HOLD_SPEF)]} {
     source $flow_dir/settings.tcl
     set_wire_rc -clock -layer M5
     if {[info exists ::env(HOLD_RULES)]} {
-        set_extraction_rules_file $platform_dir/rcx_patterns.rules
+        estimate_from_rules $platform_dir/rcx_patterns.rules
     }
     switch $::env(HOLD_PARASITICS) {
         placement { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
-        extract { extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules }
+        extract { extract_for_timing $platform_dir/rcx_patterns.rules }
         default { error "hold_paths: unknown HOLD_PARASITICS $::env(HOLD_PARASITICS)" }
     }
 }
