@@ -26,6 +26,11 @@ proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
+# Mending of the markers left on a routed design; returns the count left
+proc mend_markers {} {
+    return [finish_route]
+}
+
 # Setup and hold repair on routed wires, which routes its changes and
 # extracts again
 proc repair_on_routes {rules setup_margin hold_margin} {
