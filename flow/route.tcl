@@ -13,7 +13,7 @@ source [file dirname [info script]]/stage_report.tcl
 # Wires that cross a macro on M6 and drop to its pins at the edge jam there,
 # at a pitch of three M4 tracks a pin. V5 is closed to signals on a strip
 # along each pin edge, so the drops land in the channel and the wires
-# enter the pins on M4. The strips go again once the route is done.
+# enter the pins on M4.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip 1.0
@@ -38,14 +38,23 @@ foreach inst [$block getInsts] {
 # Route
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
 
+# The strips go before the markers are mended. The last markers sit at the
+# pin edges, and mending them with the strips in place had left 58 in a
+# trial of layout R8; without the strips it closed every one.
+foreach obstruction [$block getObstructions] {
+    if {[lsearch -exact $standing $obstruction] < 0} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # Markers left by the router
 # The router stops where markers sit at fixed pins and straps. Rounds of
 # mending reroute the wires around them, and a further route goes on from
 # the wires that stand, which closed the last few in trials.
 proc mend {} {
-    set markers [finish_route]
+    set markers [mend_markers]
     for {set round 1} {$round < 6 && $markers > 0} {incr round} {
-        set left [finish_route]
+        set left [mend_markers]
         if {$left >= $markers} {
             return $left
         }
@@ -74,11 +83,6 @@ if {$markers == 0} {
     puts "route: no repair on extracted wires, $markers markers left"
 }
 
-foreach obstruction [$block getObstructions] {
-    if {[lsearch -exact $standing $obstruction] < 0} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
 detailed_route -check_only -output_drc $::env(DRC_REPORT)
 set handle [open $::env(DRC_REPORT)]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
