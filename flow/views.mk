@@ -93,6 +93,7 @@ STANDALONE_SOURCES := $(foreach mode,$(MODE_NAMES),constraints/$(DESIGN)_$(mode)
 $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) &: $(FINAL_ODB) $(LAYOUT_NAME) $(SDC_FILES) $(VIEW_SDC) flow/views_sdc.tcl \
 		$(SEQ_LIBS) $(MACRO_LIB)
 	@mkdir -p $(MODE_SDC_DIR) $(VIEW_SDC_DIR) $(VIEW_WORK)/standalone
+	rm -f $(MODE_SDC_DIR)/*.sdc
 	$(call timed,views sdc,IN_ODB=$(FINAL_ODB) SEQ_LIB_DIR=$(SEQ_LIB_DIR) REFERENCE_SDC=$(SDC_FUNC) \
 		MODE_SDCS="$(STANDALONE_SOURCES)" OUT_DIR=$(VIEW_WORK)/standalone LAYOUT="$$(cat $(LAYOUT_NAME))" \
 		THREADS=$(VIEW_THREADS) $(call run_layout,flow/views_sdc.tcl) > $(VIEW_WORK)/views_sdc.log 2>&1 \
