@@ -17,8 +17,36 @@ read_liberty $::env(MACRO_LIB)
 set_thread_count $::env(THREADS)
 extract_for_timing $platform_dir/rcx_patterns.rules
 
+# Reference register of the mode files' helper
+# The helper picks the register nearest the mean arrival anew in each
+# session, and two registers within 0.1 ps of the mean can differ by a
+# picosecond in their early arrival (layout R8). For the comparison the
+# pick is pinned to the register that the standalone file names, so that
+# the rest of the constraints is compared exactly.
+if {[info exists ::env(REFERENCE_PINS)] && $::env(REFERENCE_PINS) ne ""} {
+    proc pin_reference {args} {
+        if {[info procs at_mean_arrival] eq "" || [info procs helper_mean_arrival] ne ""} {
+            return
+        }
+        rename at_mean_arrival helper_mean_arrival
+        proc at_mean_arrival {clock args} {
+            set words [helper_mean_arrival $clock {*}$args]
+            set at [lsearch -exact $words -reference_pin]
+            if {$at < 0 || ![dict exists $::env(REFERENCE_PINS) $clock]} {
+                error "port_timing: no reference register to pin for $clock"
+            }
+            lset words [expr {$at + 1}] [get_pins [dict get $::env(REFERENCE_PINS) $clock]]
+            return $words
+        }
+    }
+    trace add execution source leave pin_reference
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {[info exists ::env(REFERENCE_PINS)] && $::env(REFERENCE_PINS) ne "" && [info procs helper_mean_arrival] eq ""} {
+    error "port_timing: the constraints never defined the helper whose pick was to be pinned"
+}
 
 # Arrival at each input, required time at each output, slack at both
 # The check compares these with clock reconvergence credit off, because the

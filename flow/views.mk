@@ -157,13 +157,18 @@ SDC_CHECK_PAIRS := $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(SDC_CHEC
 original_sdc = $(if $(filter views,$(1)),$(VIEW_SDC),constraints/$(DESIGN)_$(1).sdc)
 # $(call standalone_sdc,MODE)
 standalone_sdc = $(if $(filter views,$(1)),$(HANDOFF_VIEW_SDC),$(MODE_SDC_DIR)/$(DESIGN)_$(1).sdc)
-# $(call port_timing,SDC,CORNER,TSV,LOG)
+# $(call port_timing,SDC,CORNER,TSV,LOG[,REFERENCE_PINS])
 port_timing = IN_ODB=$(FINAL_ODB) SEQ_LIB_DIR=$(SEQ_LIB_DIR) SDC=$(1) CORNER=$(2) OUT_TSV=$(3).new THREADS=$(VIEW_THREADS) \
-	$(call run_layout,flow/port_timing.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; mv $(3).new $(3)
+	REFERENCE_PINS="$(5)" $(call run_layout,flow/port_timing.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; mv $(3).new $(3)
 
-$(PORT_TIMING)/original/%.tsv: $(FINAL_ODB) $(SDC_FILES) $(VIEW_SDC) flow/port_timing.tcl $(SEQ_LIBS) $(MACRO_LIB)
+# Reference register of each clock in a standalone file, as a Tcl dictionary
+# $(call reference_pins,SDC)
+reference_pins = $$(sed -n 's/.*-clock \([a-z]*\) -reference_pin \[get_pins {\([^}]*\)}\].*/\1 {\2}/p' $(1) | sort -u | tr '\n' ' ')
+
+$(PORT_TIMING)/original/%.tsv: $(FINAL_ODB) $(SDC_FILES) $(VIEW_SDC) $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) \
+		flow/port_timing.tcl $(SEQ_LIBS) $(MACRO_LIB)
 	@mkdir -p $(@D)
-	$(call port_timing,$(call original_sdc,$(word 1,$(subst -, ,$*))),$(word 2,$(subst -, ,$*)),$@,$(@D)/$*.log)
+	$(call port_timing,$(call original_sdc,$(word 1,$(subst -, ,$*))),$(word 2,$(subst -, ,$*)),$@,$(@D)/$*.log,$(call reference_pins,$(call standalone_sdc,$(word 1,$(subst -, ,$*)))))
 
 $(PORT_TIMING)/standalone/%.tsv: $(FINAL_ODB) $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) flow/port_timing.tcl $(SEQ_LIBS) \
 		$(MACRO_LIB)
