@@ -3,6 +3,8 @@
 
 import argparse
 import hashlib
+import json
+import re
 import subprocess
 import sys
 import textwrap
@@ -59,7 +61,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def render(reports, duties, rows, ratios, rails, commit, changed, layout_hash):
+def render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash):
     full = rows["workload"]
     short = commit[:7]
     text = []
@@ -149,6 +151,20 @@ def render(reports, duties, rows, ratios, rails, commit, changed, layout_hash):
                      f"{drop['limit_pct']:.1f}%", f"{drop['at']} ({drop['x_um']:.1f}, {drop['y_um']:.1f})"])
     text.append(table(["rail", "drop", "drop (mV)", "limit", "worst point, instance (x, y in um)"], body))
     text.append("")
+    if placements:
+        text.append(
+            "The chip may place the block at any offset to its bump array, and a bump counts only if its whole "
+            "16 um pad lies on the block. The table gives the planned offset and the worst ones, where one rail "
+            "keeps a single pad, from the same power check fed at those pads.")
+        text.append("")
+        body = [["25, 25 (planned)", "4 / 4", f"{rails['VDD']['pct']:.2f}% {ESTIMATE}",
+                 f"{rails['VSS']['pct']:.2f}% {ESTIMATE}"]]
+        for placement in placements:
+            body.append([placement["origin"], placement["pads"],
+                         f"{placement['rails']['VDD']['pct']:.2f}% {ESTIMATE}",
+                         f"{placement['rails']['VSS']['pct']:.2f}% {ESTIMATE}"])
+        text.append(table(["offset x, y (um)", "pads VDD / VSS", "VDD drop", "VSS drop"], body))
+        text.append("")
 
     text.append("Runs")
     text.append("----")
@@ -174,6 +190,32 @@ def render(reports, duties, rows, ratios, rails, commit, changed, layout_hash):
     return "\n".join(wrap(line) for line in text) + "\n"
 
 
+PLACEMENT_SITES = re.compile(r"^# Bump sites: VDD (\d+), VSS (\d+)$", re.MULTILINE)
+PLACEMENT_ORIGIN = re.compile(r"^# Grid origin: ([-\d.]+), ([-\d.]+) um, VDD on (even|odd) sites, whole pads only$",
+                              re.MULTILINE)
+
+
+def load_placement(folder, layout_def, layout_hash):
+    """Offset, pad counts and drops of an IR offset run on the same layout."""
+    folder = Path(folder)
+    sources = folder / "power.toml"
+    report_path = folder / "signoff" / "report.json"
+    if not sources.is_file():
+        raise InputError(f"{sources}: missing")
+    header = sources.read_text()
+    sites = PLACEMENT_SITES.search(header)
+    origin = PLACEMENT_ORIGIN.search(header)
+    if not sites or not origin:
+        raise InputError(f"{sources}: no bump sites or grid origin of whole pads in its header")
+    if not report_path.is_file():
+        raise InputError(f"{report_path}: missing")
+    report = json.loads(report_path.read_text())
+    if report.get("inputs", {}).get(layout_def) != layout_hash:
+        raise InputError(f"{report_path}: not a run on the layout of the workload reports")
+    return {"origin": f"{origin.group(1)}, {origin.group(2)}", "pads": f"{sites.group(1)} / {sites.group(2)}",
+            "rails": power_ratios.load_ir(report_path)}
+
+
 def wrap(line):
     """Fills prose lines to 100 columns and leaves headings, tables and comments as they are."""
     if len(line) <= 100 or line.startswith(("=", ".. ", "   ")):
@@ -185,6 +227,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", action="append", default=[], metavar="WORKLOAD=REPORT_JSON")
     parser.add_argument("--duty", action="append", default=[], metavar="WORKLOAD=DUTY_LOG")
+    parser.add_argument("--placement", action="append", default=[], metavar="FOLDER",
+                        help="an IR offset run (power.toml and signoff/report.json) of the same layout")
     parser.add_argument("--layout-stamps", required=True, type=Path)
     parser.add_argument("--layout-def", default=power_ratios.LAYOUT_DEF, type=Path)
     parser.add_argument("--output", required=True, type=Path)
@@ -198,12 +242,13 @@ def main():
         layout_hash = reports["workload"]["layout"]
         if not args.layout_def.is_file() or sha256(args.layout_def) != layout_hash:
             raise InputError(f"the reports are not of the layout in {args.layout_def}")
+        placements = [load_placement(folder, str(args.layout_def), layout_hash) for folder in args.placement]
         commit, changed = layout_commit(args.layout_stamps)
     except InputError as error:
         print(f"ERROR {error}")
         return 2
 
-    args.output.write_text(render(reports, duties, rows, ratios, rails, commit, changed, layout_hash))
+    args.output.write_text(render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash))
     print(f"{args.output}: layout {commit[:7]}, full load {rows['workload']['total']:.2f} mW, "
           f"idle {ratios['idle']['value']:.1f}%, partial {ratios['partial']['value']:.1f}%")
     return 0

@@ -108,5 +108,9 @@ power-ratios-selftest: $(DUTY_LOGS) scripts/power_ratios.py
 	@echo "power-ratios-selftest: every bad input rejected"
 
 # One-page power and IR summary for chip integration, generated
+# SUMMARY_PLACEMENTS names IR offset runs of the same layout (make ir-offsets)
+# whose drops join the summary, such as the worst placements.
+SUMMARY_PLACEMENTS ?=
 power-summary: $(DUTY_LOGS) scripts/power_summary.py scripts/power_ratios.py
-	$(PYTHON) scripts/power_summary.py $(RATIO_INPUTS) --layout-stamps $(STAMPS) --output $(POWER_SUMMARY)
+	$(PYTHON) scripts/power_summary.py $(RATIO_INPUTS) $(addprefix --placement ,$(SUMMARY_PLACEMENTS)) \
+		--layout-stamps $(STAMPS) --output $(POWER_SUMMARY)
