@@ -363,12 +363,14 @@ late exponent write or the bubble rule, and the four below.
        50 um bump grid. At other offsets a rail can get a single bump up to
        112 um from the far corner.
      - medium
-     - No change to the grid. The IR check was repeated at sixteen offsets:
-       every run with x between 12.5 and 38 um met the limit (1.93% at
-       most), a rail with a single bump missed it (3.45% at (0, 0)). The
-       integration notes require the chip to place the block in that range.
+     - The grid was designed for the worst placement, a rail with a single
+       pad near the middle of the block: M8 and M9 straps of 2 um every
+       3 um, M7 straps of 0.64 um every 1.8 um (specification, section Power
+       grid). Every placement on the grid meets the limit, 2.08% at worst
+       on layout R7, and the chip needs no placement rule.
      - ``make ir-offsets`` (the sign-off power and IR checks with the feed
-       points of each offset, on layout R3, and at (0, 0) on R5)
+       points of fifteen offsets, the four corners of the single-pad range
+       with either rail on the pad among them, on layout R7)
    * - T4
      - BIST_STATUS.load_lost and dropped_transfer clear only at a core
        reset. After a first lost load that software recovers from without
@@ -407,3 +409,18 @@ Found in sign-off
        integration notes, and after scan patterns as well.
      - the four-state reset check of the routed netlist (power-up at the
        minimum widths in that order, each reset alone, and after scan)
+   * - D5
+     - Mutant checks of the sign-off command (S6): a read port that enables
+       the copies of both banks, and a read port's stage M clock gate held
+       open. Both only cost power, and the bench passed with either.
+     - low
+     - No change to the design. The bench's macro model now stops a run
+       when both banks of one read copy are enabled in a cycle in which not
+       all twelve macros read (a BIST), which the specification rules out.
+       The stage M gate enable stays a survivor: its registers reach the
+       operand only through the operand register, whose enable follows
+       in the next cycle, so the extra loads are never used, and no port
+       and no model sees them. It costs about 0.04 mW.
+     - the macro model's check (eleven of the twelve bench runs fail on the
+       first mutant, control mutants 20 of 20); the second stays listed in
+       the README

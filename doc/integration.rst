@@ -129,6 +129,18 @@ four-state simulation of the routed netlist that released ``rst_n`` first
 showed ``iss_stall`` unknown for the rest of the run. The same order applies
 after scan patterns.
 
+APB
+===
+
+The APB port runs on ``pclk`` with zero wait states and holds five
+registers, whose fields the interface specification gives (section APB
+registers). Software needs three of them: CG_OVERRIDE (0x004) forces a
+coarse clock gate on, for debug only since it costs power, BIST_CTRL
+(0x008) starts a memory BIST, and BIST_STATUS (0x00C) gives its result and
+the sticky bits ``dropped transfer`` and ``load lost`` of the L2 link. ID
+(0x000) reads 0x0F52_010A, and BIST_FAIL (0x010) names the failing macros.
+Any other address answers with ``apb_pslverr``.
+
 Test
 ====
 
@@ -172,81 +184,87 @@ does. Every macro-based power and IR figure is an estimate.
 
 The block's static IR budget is 2.4% per rail at the workload power, counted
 from the bumps down. Drops in the package and above the bumps are the
-chip's. The analysis assumes this bump map, which the chip's bump plan must
-match or the analysis is repeated.
+chip's. The analysis assumes this bump map.
 
 * VDD and VSS bumps alternate on one 50 um array, as a checkerboard.
-* Sites lie at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
-  VDD where i + j is even and VSS where it is odd.
-* On the 96.12 by 192.24 um die of layout R5 that gives eight
-  sites, four for each rail, and bumps of one rail about 71 um apart on the
-  diagonal.
-* Each bump feeds the M9 straps under a 16 um pad.
-
-Bump grid offset
-----------------
-
-The IR figure above holds for the bump grid at (25, 25) um from the block's
-lower-left corner. On the chip that offset depends on where each core is
-placed, and the 32 cores share one offset only if the core pitch is a
-multiple of 50 um in both directions. We write the offset as (x, y), the
-position of any bump site from the lower-left corner modulo 50 um, and count
-a bump only if its whole 16 um pad lies on the block, as the specification
-does.
-
-The power and IR checks of the sign-off command were run at the offsets
-below (``make ir-offsets``) on layout R3 (97.2 by 194.4 um, the same grid
-as the final layout on a die 1.1 um wider and 2.2 um taller) at the
-full-load power of 44.2 mW. The macros' power is estimated, so these
-figures are estimates. The limit is 2.4% per rail.
-
-============ ====== ========= ======== ========
-Offset x, y  VDD on Bumps     VDD drop VSS drop
-(um)         sites  VDD / VSS
-============ ====== ========= ======== ========
-25, 25       even   4 / 4     0.96%    0.98%
-12.5, 12.5   even   4 / 4     1.53%    1.13%
-25, 0        even   3 / 3     1.28%    1.45%
-12.5, 0      even   3 / 3     1.40%    1.71%
-39, 0        even   3 / 3     1.53%    1.45%
-39, 45       even   3 / 3     1.23%    1.93%
-8.5, 0       even   3 / 3     1.09%    2.38%
-0, 25        even   2 / 2     1.94%    1.57%
-41, 25       even   2 / 2     2.31%    1.74%
-7.9, 25      even   2 / 2     2.08%    2.40%
-0, 0         even   2 / 1     1.50%    3.45%
-0, 0         odd    1 / 2     3.04%    1.62%
-============ ====== ========= ======== ========
-
-The chip must place every instance with x between 12.5 and 38 um, where
-every run stayed at 1.93% or less. The runs in that range took y at 0,
-12.5, 25 and 45 um, which covers both three and four rows of bumps over the
-block. The range is sampled, not swept. Near x = 8 um, or with a single
-column of whole pads, the drop reached 2.31 to 2.40% and the block has no
-margin left. Where one rail keeps a single bump the block misses the limit,
-at 3.0 to 3.5% (3.22% at (0, 0) on layout R5). A bump whose pad lies partly
-on the block is left out above. Where the chip joins such a bump to the
-block's M9 straps under the part of its pad on the block, every offset run
-that way met the limit at 1.53% or less, but the block's figure does not
-rely on that.
-
-Straps of 2.0 um every 3.0 um on M8 and M9, in place of 1.6 um every 5 um,
-would cover every pad with at least two straps of its rail and are
-estimated to bring the single-bump case to about 2.2%. That needs a new
-grid, layout and sign-off and has not been done.
+* Each bump feeds the M9 straps under its 16 um pad, and a bump counts for
+  the block only if its whole pad lies on the block.
+* The planned placement puts sites at (25 + 50i, 25 + 50j) um from the
+  block's lower-left corner, VDD where i + j is even. That gives four
+  sites to each rail on the 96.12 by 192.24 um die.
 
 M8 and M9 inside the block carry power only, and no chip signal may cross
 the block on them.
 
-Clock tree
-==========
+Bump placement
+--------------
+
+The chip may place the block at any offset to the bump array. We write the
+offset as (x, y), the position of any site from the block's lower-left
+corner modulo 50 um. The grid is designed for the worst offset, where one
+rail keeps a single whole pad near the middle of the block (specification,
+section Power grid), so the chip needs no placement rule.
+
+The power and IR checks of the sign-off command were run at the offsets
+below (``make ir-offsets``) on layout R7, which has the final grid, at the
+full-load power of 44.3 mW. The first nine rows are the planned offset and
+the four corners of the range in which a rail keeps a single pad, each
+with either rail on it. The macros' power is estimated, so these figures
+are estimates. The limit is 2.4% per rail.
+
+============ ====== ========= ======== ========
+Offset x, y  VDD on Pads      VDD drop VSS drop
+(um)         sites  VDD / VSS
+============ ====== ========= ======== ========
+25, 25       even   4 / 4     0.57%    0.62%
+38.2, 34.3   even   2 / 1     0.92%    2.08%
+38.2, 34.3   odd    1 / 2     1.79%    1.04%
+7.9, 7.9     even   2 / 1     0.95%    1.90%
+7.9, 7.9     odd    1 / 2     1.67%    0.97%
+38.2, 7.9    even   1 / 2     1.63%    1.06%
+38.2, 7.9    odd    2 / 1     0.90%    1.98%
+7.9, 34.3    even   1 / 2     1.85%    0.97%
+7.9, 34.3    odd    2 / 1     0.95%    1.94%
+0, 0         even   2 / 1     0.84%    1.88%
+0, 0         odd    1 / 2     1.54%    0.92%
+7.9, 25      even   2 / 2     1.07%    0.99%
+41, 25       even   2 / 2     0.95%    0.92%
+8, 8         even   4 / 4     0.57%    0.75%
+38.1, 34.2   even   4 / 4     0.61%    0.82%
+============ ====== ========= ======== ========
+
+The worst case is 2.08% (14.6 mV), on VSS with its single pad at
+(38.2, 84.3) um. On the earlier grid (1.6 um M8 and M9 straps every 10 um
+a rail) a single pad read 3.45% at (0, 0) on layout R3, and the router's
+solver estimated 5.9% at the worst offset.
+
+Clocks
+======
+
+The block has two clocks, each entering at one pin and buffered by the
+block's own tree. Chip timing uses those pins and must not rebalance the
+trees inside the block.
+
+======== ==================================== ========== =========================
+Clock    Pin                                  Period     Insertion at registers,
+                                                         SS / FF (layout R8)
+======== ==================================== ========== =========================
+``clk``  middle of the north edge, on M7      1.25 ns    316 / 182 ps mean,
+                                                         33 / 26 ps spread
+``pclk`` west end of the south edge, with     10 ns      146 / 85 ps mean
+         the APB pins, on M5
+======== ==================================== ========== =========================
+
+``pclk`` is asynchronous to ``clk``. Every crossing between them goes
+through the block's two-flop synchronizers. In scan shift both run at
+10 ns with ``test_mode`` and ``scan_en`` high, and capture uses the
+functional periods.
 
 The twelve macros' clock pins are taken off the tree before clock tree
 synthesis and hung on it afterwards, about 50 ps ahead of the registers
-(43 ps at SS and 40 ps at FF in layout R6).
-That early clock meets the macros' 50 ps input hold without delay cells. It
-lies inside the block and is part of its timing model, so chip timing uses
-the block's ``clk`` pin and must not rebalance the tree inside it.
+(46 ps at SS and 41 ps at FF in layout R8). That early clock meets the
+macros' 50 ps input hold without delay cells. It lies inside the block and
+is part of its timing model.
 
 Hand-off
 ========
@@ -254,8 +272,8 @@ Hand-off
 ``make views`` writes the hand-off views of the routed block into
 ``build/views/handoff/``, and ``make views-check`` compares them with each
 other and with the RTL. The routed database itself is
-``build/flow/vireo_fprf_final.odb``, and the layout handed over is R6
-(commit 3471702).
+``build/flow/vireo_fprf_final.odb``, and the layout handed over is R8
+(commit 3423dc6), release 1.0 (see the release notes).
 
 =========================== ====================================================
 File                        Contents
@@ -283,17 +301,19 @@ File                        Contents
 The abstract, the three timing models and the three mode constraints are
 also kept in the repository under ``views/``, as generated files. The first
 line of each names its generator and the layout, by the first 12 digits of
-the SHA-256 of the routed DEF (``9f49ec314bd4`` for R6). After a new layout,
+the SHA-256 of the routed DEF (``e2f6b38cfc43`` for R8). After a new layout,
 ``make views-update`` copies the views just built into ``views/``.
 ``make signoff`` builds the views before it runs the sign-off command, and
 the command's ``rebuilt`` check compares every committed view with the one
 built from the layout being signed off (Liberty figures within 1% or
 0.5 ps). The views folder follows ``VIEWS``, which ``make signoff`` passes
-to the command. Make judges the views by file times only, so a layout
-folder other than the default needs a views folder of its own (for example
-``BUILD=build/r7 VIEWS=build/r7/views``).
+to the command. Make judges the views by file times only, so after a
+switch between layout folders the views of the newer layout must be built
+again (``make views BUILD=...``). ``VIEWS`` also holds the run-time macro
+view that synthesis reads, and the synthesized netlist changes with that
+file's path, so a build that must repeat a layout keeps the default.
 
-The main figures of the handed-over layout come from its sign-off run S6.
+The main figures of the handed-over layout come from its sign-off run S9.
 Power and IR rest on the macros' estimated power, so they are estimates.
 
 ========================================== ===================================
@@ -301,14 +321,15 @@ Figure                                     Value
 ========================================== ===================================
 outline                                    96.12 by 192.24 um (18,478 um2),
                                            54.0% utilization at the floorplan
-cells after routing                        46,086, 59.3% utilization
-worst setup slack at SS, all modes         +74.1 ps
-worst hold slack at FF, all modes          +9.6 ps
-clock insertion at SS, skew at registers   320 ps mean, 45 ps
-full-load power at TT                      44.2 mW, 30.1 mW of it macros
-idle and partial load against full load    10.6% and 57.1%
-static IR drop, worst rail                 1.00% (7.0 mV) at the planned
-                                           bump offset
+cells after routing                        44,594, 58.6% utilization
+worst setup slack at SS, all modes         +38.3 ps
+worst hold slack at FF, all modes          +9.8 ps
+clock insertion at SS, skew at registers   316 ps mean, 36 ps
+full-load power at TT                      43.9 mW, 30.1 mW of it macros
+idle and partial load against full load    10.7% and 57.2%
+static IR drop, worst rail                 0.63% (4.4 mV) at the planned
+                                           bump offset, 2.07% at the
+                                           worst one
 ========================================== ===================================
 
 The mode constraints in the repository take their port budgets from the
@@ -324,24 +345,21 @@ group in the mode file. The resulting file has no Tcl beyond the constraint
 commands and ``get_*`` queries, and gives each port delay as a number with
 ``-reference_pin`` on the chosen register. Its header names the layout (by
 the SHA-256 of the routed DEF) and gives each clock's mean arrival at every
-corner, for a timer that cannot take a reference pin. On layout R6 the
-chosen registers lie within 0.1 ps of the mean at every corner.
+corner, for a timer that cannot take a reference pin.
 
 ``make views-sdc-check`` times each mode and the view constraints at SS, TT
 and FF twice, once from the mode files with the helper and once from the
 standalone file, and compares the arrival, required time and slack at every
-port and the worst slacks. On layout R6 all 12 pairs agreed within 0.25 ps
-(limit 0.5 ps). The comparison is made without clock reconvergence credit,
-because that credit depends on the reference register, which the helper
-picks anew for each corner. With the credit, outputs launched by registers
-that share clock buffers with one of the reference registers differ by up to
-23.5 ps (``scan_out`` at SS) and 5.1 ps (``iss_stall``, ``l2_credit``,
-``l2_ready``, ``test_bist_*`` and the APB outputs), mostly with the smaller
-slack from the standalone file. All inputs, the operand outputs and the
-worst slacks agree within 0.5 ps with the credit too. ``make
-views-sdc-check-selftest`` shows that the check rejects an operand budget
-13 ps short, a lost bound on ``presetn`` and a timing dump with lines
-missing.
+port and the worst slacks, with and without clock reconvergence credit
+(limit 0.5 ps). The helper picks its register anew in each session, and on
+layout R8 two registers within 0.1 ps of the mean differed by 1.1 ps in
+their early arrival, which an open comparison showed as about 2,000 ports
+out by up to 1.1 ps. The check therefore pins the helper's pick to the
+register that the standalone file names, and compares everything else. On
+layout R8 all 12 pairs agreed to 0.001 ps, with and without the credit.
+``make views-sdc-check-selftest`` shows that the check rejects an operand
+budget 13 ps short, a lost bound on ``presetn`` and a timing dump with
+lines missing.
 
 The abstract and the timing models list the pins in the order of the module
 header, each bus from its most significant bit, with the supplies last. The
@@ -363,16 +381,16 @@ derate (``set_timing_derate -cell_delay``, early 0.95 and late 1.05), which
 leaves the setup and hold arcs alone. The chip must also time the model
 with ``clk`` propagated. With an ideal clock the timer took the model's
 clock tree paths as a negative latency, and every slack moved by 230 to
-313 ps at SS. The figures below come from ``make views`` on layout R6
-(ideal slews, 4 fF load).
+313 ps at SS (layout R6). The figures below come from ``make views`` on
+layout R8 (ideal slews, 4 fF load).
 
 =================================== ======== ======== ========
 Arc                                 SS       TT       FF
 =================================== ======== ======== ========
-setup of ``iss_s0_src0``, worst bit -11.9 ps -33.2 ps -41.0 ps
-hold of ``iss_s0_src0``, worst bit  182.2 ps 149.8 ps 129.7 ps
-``clk`` to ``opd_s0_valid``, late   447.2 ps 318.7 ps 245.9 ps
-``clk`` to ``opd_s0_valid``, early  425.8 ps 305.2 ps 236.5 ps
+setup of ``iss_s0_src0``, worst bit -24.3 ps -40.2 ps -45.1 ps
+hold of ``iss_s0_src0``, worst bit  220.7 ps 170.5 ps 143.6 ps
+``clk`` to ``opd_s0_valid``, late   482.6 ps 346.3 ps 268.4 ps
+``clk`` to ``opd_s0_valid``, early  459.6 ps 331.8 ps 258.8 ps
 =================================== ======== ======== ========
 
 Timing models against the block
@@ -384,54 +402,64 @@ only cell is the model of the same corner. The model's top gets the same
 budgets, counted from the clock arrival at the reference register, the
 same uncertainty and load, and a propagated ``clk``. Each model is timed
 twice, as written and with the 5% cell delay derate on its instance. The
-table below was made on layout R6 with the sign-off run's parasitics
+table below was made on layout R8 with the sign-off run's parasitics
 (``make views-compare COMPARE_PARASITICS=signoff BUILD=... VIEWS=...``,
 which writes ``views_compare_signoff.rst`` into the views folder). Slacks
 are in ps, for the worst bit of each port, and the differences are the
 largest of any bit, positive where the model is optimistic. The reference
-register's clock arrival was 259 to 303 ps at SS, 192 to 224 ps at TT and
-155 to 180 ps at FF.
+register's clock arrival was 261 to 302 ps at SS, 194 to 224 ps at TT and
+156 to 179 ps at FF.
 
 ====== ========================= ===== ===== ===== ============= ============= ===============
 Corner Port                      Check Block Model Derated model Model - block Derated - block
 ====== ========================= ===== ===== ===== ============= ============= ===============
-SS     ``iss_s0_src0 (7 bits)``  setup 107.6 105.8 105.8         -2.8          -2.8
-SS     ``iss_s0_src0 (7 bits)``  hold  67.0  68.6  68.6          +1.9          +1.9
-SS     ``res_w0_data (82 bits)`` setup 307.7 290.7 290.7         -17.1         -17.1
-SS     ``res_w0_data (82 bits)`` hold  38.3  46.4  46.4          +12.6         +12.6
-SS     ``opd_s0_src0 (82 bits)`` setup 194.0 207.1 184.7         +13.5         -10.9
-SS     ``opd_s0_src0 (82 bits)`` hold  70.1  81.0  61.4          +13.9         -9.2
-SS     ``iss_stall``             setup 340.6 353.7 329.2         +13.1         -11.5
-SS     ``iss_stall``             hold  123.0 137.0 114.6         +14.0         -8.4
-TT     ``iss_s0_src0 (7 bits)``  setup 207.5 206.0 206.0         -2.2          -2.2
-TT     ``iss_s0_src0 (7 bits)``  hold  33.2  34.7  34.7          +1.5          +1.5
-TT     ``res_w0_data (82 bits)`` setup 409.6 397.7 397.7         -11.9         -11.9
-TT     ``res_w0_data (82 bits)`` hold  38.4  46.2  46.2          +10.2         +10.2
-TT     ``opd_s0_src0 (82 bits)`` setup 259.7 269.7 253.8         +10.3         -7.0
-TT     ``opd_s0_src0 (82 bits)`` hold  44.8  51.7  37.5          +9.0          -7.4
-TT     ``iss_stall``             setup 418.4 428.2 410.7         +9.8          -7.7
-TT     ``iss_stall``             hold  80.9  90.4  74.3          +9.5          -6.6
-FF     ``iss_s0_src0 (7 bits)``  setup 259.0 257.7 257.7         -1.8          -1.8
-FF     ``iss_s0_src0 (7 bits)``  hold  16.0  17.3  17.3          +1.3          +1.3
-FF     ``res_w0_data (82 bits)`` setup 466.9 457.3 457.3         -9.6          -9.6
-FF     ``res_w0_data (82 bits)`` hold  27.9  27.6  27.6          +8.9          +8.9
-FF     ``opd_s0_src0 (82 bits)`` setup 296.3 304.7 292.3         +8.6          -4.7
-FF     ``opd_s0_src0 (82 bits)`` hold  29.1  33.8  22.7          +6.2          -6.6
-FF     ``iss_stall``             setup 463.1 470.8 457.3         +7.6          -5.8
-FF     ``iss_stall``             hold  55.4  62.5  50.0          +7.1          -5.5
+SS     ``iss_s0_src0 (7 bits)``  setup 117.7 119.0 119.0         +1.7          +1.7
+SS     ``iss_s0_src0 (7 bits)``  hold  33.1  32.0  32.0          -2.0          -2.0
+SS     ``res_w0_data (82 bits)`` setup 357.8 349.1 349.1         -11.7         -11.7
+SS     ``res_w0_data (82 bits)`` hold  1.9   1.0   1.0           +7.3          +7.3
+SS     ``opd_s0_src0 (82 bits)`` setup 243.1 223.6 201.9         -26.1         -47.0
+SS     ``opd_s0_src0 (82 bits)`` hold  92.4  80.4  60.9          -18.3         -37.9
+SS     ``iss_stall``             setup 307.8 320.2 294.0         +12.4         -13.9
+SS     ``iss_stall``             hold  153.3 171.0 146.9         +17.7         -6.4
+TT     ``iss_s0_src0 (7 bits)``  setup 213.1 213.6 213.6         +0.8          +0.8
+TT     ``iss_s0_src0 (7 bits)``  hold  15.6  15.0  15.0          -1.3          -1.3
+TT     ``res_w0_data (82 bits)`` setup 452.2 446.5 446.5         -7.5          -7.5
+TT     ``res_w0_data (82 bits)`` hold  3.0   3.0   3.0           +5.4          +5.4
+TT     ``opd_s0_src0 (82 bits)`` setup 293.0 279.6 264.0         -18.2         -33.2
+TT     ``opd_s0_src0 (82 bits)`` hold  59.9  50.9  36.8          -13.3         -27.6
+TT     ``iss_stall``             setup 397.3 406.3 387.7         +9.0          -9.6
+TT     ``iss_stall``             hold  102.0 114.0 96.7          +12.0         -5.3
+FF     ``iss_s0_src0 (7 bits)``  setup 262.4 262.9 262.9         +0.8          +0.8
+FF     ``iss_s0_src0 (7 bits)``  hold  4.6   4.2   4.2           -0.8          -0.8
+FF     ``res_w0_data (82 bits)`` setup 502.5 499.7 499.7         -5.0          -5.0
+FF     ``res_w0_data (82 bits)`` hold  0.3   -0.3  -0.3          +4.4          +4.4
+FF     ``opd_s0_src0 (82 bits)`` setup 322.1 312.0 300.0         -13.8         -25.5
+FF     ``opd_s0_src0 (82 bits)`` hold  40.8  33.5  22.5          -10.4         -21.6
+FF     ``iss_stall``             setup 447.5 454.5 440.1         +6.9          -7.4
+FF     ``iss_stall``             hold  71.4  80.4  67.1          +9.1          -4.3
 ====== ========================= ===== ===== ===== ============= ============= ===============
 
 With the hand-off parasitics, from which the models were written (``make
 views-compare``), the input slacks of model and block agree within 0.05 ps
 at every corner. The input differences above therefore come from the
 sign-off extraction, which gives the vias other resistances. On single bits
-of ``res_w0_data`` the model is up to 17.1 ps pessimistic in setup and up to
-12.6 ps optimistic in hold at SS (8.9 ps at FF), although its worst-bit
-hold slack at FF is within 0.3 ps of the block's. The output arcs as
-written are 6 to 14 ps optimistic, since they carry no on-chip variation.
-With the derate they are 4.7 to 11.5 ps pessimistic, which is the block's
-reconvergence credit against its reference register, a credit that the
-chip's own clock paths do not give.
+of ``res_w0_data`` the model is up to 11.7 ps pessimistic in setup and up
+to 7.3 ps optimistic in hold at SS (4.4 ps at FF). At an ideal input edge
+the worst ``res_w0_data`` bit keeps only 0.3 ps of hold at FF in the block
+and reads -0.3 ps in the model. The hold repair pads inputs to its 10 ps
+margin with the constraints' ``BUFx2`` driver, whose slew the view
+constraints leave out, so the chip's own driver decides this margin, and
+sign-off found +9.8 ps with that driver.
+
+The output arcs differ by more, and not in one direction. ``iss_stall`` is
+6.9 to 17.7 ps optimistic as written, since the arcs carry no on-chip
+variation, and 4.3 to 13.9 ps pessimistic with the derate. The operand
+outputs are pessimistic already as written (10.4 to 26.1 ps, and by as
+much on the hand-off parasitics) and more so with the derate. The block's own timing
+takes reconvergence credit against the reference register of the budgets,
+which the model cannot carry, and that credit differs between the operand
+registers and the stall register. This was not looked into further; the
+chip errs on the safe side with the derate on every output.
 
 Known limits of the views:
 
@@ -443,7 +471,7 @@ Known limits of the views:
   share one set of parasitics. There is no separate minimum or maximum
   capacitance corner. The models are written from the flow's extraction,
   whose via resistances differ from the sign-off run's, which moves single
-  input bits by up to 17 ps in setup and 13 ps in hold (table above).
+  input bits by up to 12 ps in setup and 7 ps in hold (table above).
 * The clock-to-output arcs carry no on-chip variation, and the chip must
   derate them as described above.
 * ``apb_prdata`` bits 12 to 16, 18, 19, 21, 23 and 28 to 31 are tied low, and

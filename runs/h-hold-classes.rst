@@ -107,16 +107,16 @@ Fix
 Two changes to the flow scripts, with the margin left at 10 ps:
 
 - The global-route stage estimates from the extraction rules
-  (commit 8964d65).
+  (commit 7398a88).
 - Every hold repair pads only the endpoints that miss its margin, after
   the clock tree, on the global routes and after detailed routing
-  (commit eb19ba0).
+  (commit 4277207).
 
 Trial h3 is ``make layout BUILD=build/h3`` of those scripts (their
 comments were reworded before the commit), and its sign-off timing
 ``signoff run signoff/vireo_fprf.toml --only timing -D build=build/h3
 --out build/h3-timing``. Trial h4, ``make layout BUILD=build/h4`` at
-commit eb19ba0, gave the same final DEF byte for byte. Synthesis,
+commit 4277207, gave the same final DEF byte for byte. Synthesis,
 floorplan, scan, placement, stitching and the clock tree are the same as
 R6's.
 

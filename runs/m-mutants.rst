@@ -87,13 +87,13 @@ Figures
 -------
 
 A partial sign-off run (design, bench, coverage, mutants) on commit
-f4cba46, with the same draw of mutants as S6, gave::
+2716161, with the same draw of mutants as S6, gave::
 
   PASS  mutants      2 of 2 items passed, 207 s
           note: survivor 15 (all): rtl/vireo_fprf_cg.sv:9: u_read.g_port[0].u_port.u_m_gate.enable stuck at 1 at pin ENA of u_read.g_port[0].u_port.u_m_gate.u_icg
 
 ================= ======================== ========================
-figure            S6 (R6)                  partial run, f4cba46
+figure            S6 (R6)                  partial run, 2716161
 ================= ======================== ========================
 mutants, all      29 of 30, 15 survives    29 of 30, 15 survives
 mutants, control  19 of 20, 107 survives   20 of 20, 107 caught by

@@ -29,6 +29,14 @@ S5  40b6273 sign-off      +55.0         +12.3 none     0   47,684 fresh checkout
 R6  3471702 GDS           +47.8  0      +10.1 none     0   46,086 scan chains by clock branch
 S6  on R6   sign-off      +74.1         +9.6  none     0   46,086 SIGNOFF PASS, own checks pass
 S7  4703480 sign-off      +74.1         +9.6  none     0   46,086 fresh checkout: PASS, every own check
+R7  2942a7e GDS           +43.3  0      +13.7 none     0   46,111 grid for every bump placement
+S8  on R7   sign-off      +60.0         +13.5 none     0   46,111 all but record; IR 0.62%
+I1  on R7   IR offsets                                            15 offsets, worst 2.08%
+M1  2716161 bench                                                 control mutants 20 of 20
+H1  trial   sign-off      +48.6         +8.2  none     0   44,776 no hold repair on global routes
+H3  trial   sign-off      +42.4         +9.3  none     0   44,499 hold fixes: 787 hold buffers
+R8  3423dc6 GDS           +28.0  0      +10.1 none     0   44,594 grid and hold fixes; 731 hold buffers
+S9  on R8   sign-off      +38.3         +9.8  none     0   44,594 SIGNOFF PASS; SDC check mended after
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -36,7 +44,10 @@ Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
 ``r2-first-clean-route.rst``, ``s2-signoff-r2.rst``,
 ``r3-scan-enable-repair.rst``, ``s3-signoff-r3.rst``,
 ``r4-w1-n1-rebuild-power-netlist.rst``, ``r5-s4-s5-two-cycle-link.rst``,
-``r6-s6-scan-order.rst``. P1 and P2 were trial runs
+``r6-s6-scan-order.rst``, ``r7-s8-power-grid.rst`` (with I1),
+``m-mutants.rst`` (M1), ``h-hold-classes.rst`` (H1 and H3, trial layouts of
+the hold fixes on R6's grid, whose sign-off ran the timing group only) and
+``r8-s9-hold-repair.rst``. P1 and P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of
 S1; its cells are the sign-off placement figure. W1 and N1 are the power

@@ -5,16 +5,17 @@ vireo_fprf,bench_operands_per_cycle_x100,600
 vireo_fprf,bench_power_from_ns,301
 vireo_fprf,bench_power_to_ns,4051
 vireo_fprf,bench_writes_per_cycle_x100,200
-vireo_fprf,cell_area_um2,6742.75
+vireo_fprf,cell_area_um2,6607.45
 vireo_fprf,core_area_um2,17251.1
 vireo_fprf,die_area_um2,18478.1
+vireo_fprf,die_aspect_ratio,2
 vireo_fprf,excepted_endpoints,174
 vireo_fprf,exceptions,14
-vireo_fprf,hold_slack_ns,0.009557
+vireo_fprf,hold_slack_ns,0.009753
 vireo_fprf,max_delays_ns,1.25
 vireo_fprf,period_ns,1.25
-vireo_fprf,power_mw,44.1787
-vireo_fprf,setup_slack_ns,0.074092
+vireo_fprf,power_mw,43.9264
+vireo_fprf,setup_slack_ns,0.038317
 vireo_fprf,synth_cells,37977
 vireo_fprf,timed_endpoints,42055
-vireo_fprf,wire_length_um,602292
+vireo_fprf,wire_length_um,606551

@@ -11,51 +11,53 @@ block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
-The picture is the routed layout of run R6, supply nets and the top power
-layers left out: the twelve macros in three rows of facing pairs, issue on
-the north edge, operands and results on the east, the L2 link on the west,
-APB and test on the south.
+The picture is drawn from the routed DEF of layout R8: the twelve macros in
+dark blue in three rows of facing pairs (a light stripe marks each pin
+edge), the standard-cell rows in cream shading to tan with cell density, and
+the pins as ticks on the die edge by interface. Issue is orange (north),
+operands red and results purple (east), the L2 link green (west), APB teal
+and scan and test ochre (south), clocks and resets black. Routing and
+supply are left out.
 
 ## Status
 
-The design is signed off on layout R6. `make signoff` on a fresh checkout
-of commit `4703480` (run S7) rebuilt R6 from the RTL to GDS, the sign-off
-command gave SIGNOFF PASS, and every own check of what the command does not
+Release 1.0 is layout R8, and the design is signed off on it. `make signoff` on R8 in a working checkout (run S9) gave
+SIGNOFF PASS, and every own check of what the sign-off command does not
 measure passed with its self-test ("signoff: the command and every own
-check passed"). Its figures equal those of S6, the first sign-off of R6, and
-the table cites S6. Later commits change only documents and records. The
-RTL is frozen at commit `8c05251` (see the specification, section RTL
-freeze), and the outline with it. `runs/` holds the record of every run
-named below.
+check passed"), once the standalone constraints check had been mended
+(see the R8 record). The table cites S9. The RTL is frozen
+at commit `8c05251` (see the specification, section RTL freeze), and the
+outline with it. `runs/` holds the record of every run named below, and
+`doc/release.rst` describes the hand-over.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +74.1 ps | S6 |
-| hold at FF, 8 ps uncertainty | 0 or better | +9.6 ps | S6 |
-| operands per cycle x100 (workload run) | 600 | 600 | bench, S6 |
-| register writes per cycle x100 (workload run) | 200 | 200 | bench, S6 |
-| load pairs per cycle x100 (loads run) | 100 | 100 | bench, S6 |
-| operand latency, cycles less stalls | 5 at most | 3 | bench, S6 |
-| static IR drop at the workload's power, bumps as planned | 2.4% | 1.00% (7.0 mV), worst rail | S6 |
-| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 44.2 mW, 30.1 mW of it macros | S6 |
-| idle standard-cell power against full load | 15% | 10.6% (1.49 of 14.06 mW) | S6 |
-| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.1% (25.2 of 44.1 mW) | S6 |
-| flops behind clock gates | 90% | 98.6% (6,069 of 6,156 flops of the routed netlist) | S6 |
-| SLVT share of cells | 25% | 0% of 46,086 cells | S6 |
-| outline, W by 2W at 54% | 54% | 96.12 x 192.24 um (18,478 um2), 54.0% at the floorplan | R5, R6 |
-| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass | S6 |
-| cells (estimate 50,000, ceiling 100,000) | 100,000 | 37,977 synthesized, 46,086 after routing, at LRB depth 10 | S6 |
-| scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S6 |
-| no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S6 |
-| memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, 6 not applicable) | S6, S7 |
+| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +38.3 ps | S9 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.8 ps | S9 |
+| operands per cycle x100 (workload run) | 600 | 600 | bench, S9 |
+| register writes per cycle x100 (workload run) | 200 | 200 | bench, S9 |
+| load pairs per cycle x100 (loads run) | 100 | 100 | bench, S9 |
+| operand latency, cycles less stalls | 5 at most | 3 | bench, S9 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.63% (4.4 mV), worst rail | S9 |
+| static IR drop at the worst bump placement (one rail on a single pad) | 2.4% | 2.07% (VSS) on R8; 2.08% worst of 15 placements on R7 | R8 offsets, I1 |
+| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 43.9 mW, 30.1 mW of it macros | S9 |
+| idle standard-cell power against full load | 15% | 10.7% | S9 |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S9 |
+| flops behind clock gates | 90% | 98.6% of the 6,156 flops of the routed netlist | S9 |
+| SLVT share of cells | 25% | 0% of 44,594 cells | S9 |
+| outline, W by 2W at 54% | 18,470 to 18,490 um2, aspect 1.99 to 2.01 | 96.12 x 192.24 um (18,478 um2), 54.0% at the floorplan | S9 |
+| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass | S9 |
+| cells (estimate 50,000, ceiling 100,000) | 100,000 | 37,977 synthesized, 44,594 after routing, at LRB depth 10 | S9 |
+| scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S9 |
+| no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S9 |
+| memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S9 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) | S9 |
 
 Closed:
 
 - Specification, interface, integration notes and the design review table
-  (`doc/`): the first two reviews, a third review of the late architecture
-  changes (four findings, one of them high: a one-cycle drop of the L2 link,
-  fixed in the RTL), and the faults found in design and sign-off.
+  (`doc/`): three reviews of the plan and its later changes, and the faults
+  found in design and sign-off.
 - The Python port model with 24 directed cases replayed by the bench, and two
   Murphi models (`make model`) that check the credit link with its resets
   and a LOAD request's path, and the pipeline's tables, stalls and bypass.
@@ -63,30 +65,37 @@ Closed:
   the cell estimate; the design is 24% under it at synthesis, and nothing
   was added for size), frozen at `8c05251`.
 - The testbench: twelve runs in about 5 s, all passing, every figure at its
-  target, 100% line and branch coverage (in CI), 29 of 30 mutants and 19 of
-  20 control mutants caught (S6), and faulty macro models caught by the BIST
-  from APB and from the test pins (`make bist-fault`).
+  target, 100% line and branch coverage (in CI), 29 of 30 mutants and 20 of
+  20 control mutants caught (S9), faulty macro models caught by the BIST
+  from APB and from the test pins (`make bist-fault`), and a check in the
+  macro model that a read port enables only the copy of one bank.
 - Constraints for func, shift and capture; CI through global placement with
   the floorplan and scan check, equivalence of the placed netlist and the
   early sign-off check.
-- The routed layout (R6): no overflow, no router marker, 16 scan chains on
+- The power grid, designed for the worst placement of the block on the
+  chip's bump array (specification, section Power grid): every placement
+  meets the IR limit, and the chip needs no placement rule (R7, I1).
+- Hold repair at its causes: estimates from the extraction rules at global
+  route and repair of the ends that miss the margin only took the hold
+  buffers from 2,250 (R6) to 731 (R8), hold still met in every mode.
+- The routed layout R8: no overflow, no router marker, 16 scan chains on
   clk and one on pclk ordered by clock branch, the macro clock pins hung
-  43 ps early on the tree, and the power grid to M9 fed at checkerboard
-  bumps.
-- The whole sign-off (S6) in func, shift and capture at SS, TT and FF:
+  46 ps early on the tree.
+- The whole sign-off (S9) in func, shift and capture at SS, TT and FF:
   timing, clocks, electrical rules, routing, DRC, LVS, equivalence with the
   synthesized netlist and the RTL, crossings, the bench on the synthesized
-  and final netlists (BIST from APB and from the test pins included), power
-  and static IR drop.
-- The own checks (S6, on R6): scan flush of all 17 chains, four-state reset,
+  and final netlists (BIST from APB and from the test pins included), power,
+  static IR drop, and the committed hand-off views against the rebuilt ones.
+- The own checks (S9, on R8): scan flush of all 17 chains, four-state reset,
   clock-gating and SLVT shares, the floorplan check, clock skew and
-  insertion, and the power ratios of the three workloads, each seen to fail
-  on a broken input by its self-test.
-- The hand-off views of R6 (`make views`, run in S6): GDS, LEF abstract,
-  timing models at SS, TT and FF written one corner a session, SPEF,
-  netlists and SDC,
-  with the pins in the RTL's order, checked against each other and the RTL
-  (`make views-check`), and a one-page power and IR summary
+  insertion, the power ratios of the three workloads, the hand-off views and
+  the standalone constraints, each seen to fail on a broken input by its
+  self-test.
+- The hand-off views of R8: GDS, LEF abstract, timing models at SS, TT and
+  FF written one corner a session, SPEF, netlists and one standalone SDC a
+  mode, with the pins in the RTL's order; the abstract, the models and the
+  constraints committed in `views/`; the models compared with the block's
+  own timing (integration notes); the one-page power and IR summary
   (`doc/power_summary.rst`).
 
 Open, and what is known to be weak:
@@ -94,30 +103,36 @@ Open, and what is known to be weak:
 - The partial-load ratio rests on the requirement's macro estimate (2.5 mW
   enabled, 0.1 mW disabled), like every macro-based figure, and has less
   than three points of margin.
-- The IR figure holds for the planned placement of the block on the chip's
-  50 um bump grid. At sixteen other offsets (`make ir-offsets`, on layout
-  R3) every run with the grid's x offset between 12.5 and 38 um met 2.4%
-  (1.93% at most), but a placement that leaves one rail a single bump
-  misses it (3.45% at (0, 0)). The integration notes require the chip to
-  place the block in that range; a denser M8 and M9 grid would widen it and
-  was not tried.
-- Two mutants survive: a read port's M-stage clock-gate enable stuck at 1,
-  and a read enable that reads both banks. Both only cost power, and no
-  test at the ports can see them.
+- The IR drop at the worst placement is 2.07% of 2.4%, an estimate through
+  the macro power.
+- One mutant survives: a read port's stage M clock-gate enable stuck at 1.
+  It only costs power (about 0.04 mW), and no check at the ports or in the
+  models can see it (design review, D5).
 - The four-state run that releases `rst_n` before `presetn` has acted at
-  power-up leaves `iss_stall` unknown. The specification now forbids that
-  order (design review D4), and the check prints that run outside its
-  verdict. Two-state runs of it from 12 random starts were clean, which is
-  no proof. The check's comparison after scan loads misses a register
-  without reset that gates its own clock; the power-up runs find it.
-- 2,250 cells are hold buffers, 650 of them on scan links alone. Ordering
-  the chains by clock branch (R6) took them down from 3,925 and lengthened
-  the scan wiring from 12.4 to 27.6 mm.
-- The sign-off DRC ran the deck on 40 of the die's 200 windows, which the
-  command draws (`--seed` draws others). The router's own check covers the
-  whole die, with 0 markers.
+  power-up leaves `iss_stall` unknown. The specification forbids that order
+  (design review D4), and the check prints that run outside its verdict.
+  Two-state runs of it from 12 random starts were clean, which is no proof.
+  The check's comparison after scan loads misses a register without reset
+  that gates its own clock; the power-up runs find it.
+- 681 of the 731 hold buffers sit on input-port paths. The port budgets
+  count from the early clock of the reference register and the capture
+  registers are timed late, so these stay unless the tree gives the capture
+  registers an earlier clock. Setup at SS fell from +74.1 to +38.3 ps with
+  the hold fixes.
+- The timing models' clock-to-output arcs carry no on-chip variation, and
+  the chip must derate the model's instance (integration notes). Against
+  the block's own timing the operand outputs read 10 to 26 ps pessimistic
+  and `iss_stall` 7 to 18 ps optimistic as written; the cause of the
+  difference between them was not looked into.
+- The sign-off DRC samples the die: the command's draw and two more
+  (`--seed 1` and `--seed 2`) each ran the deck on 40 of the die's 200
+  windows on R8, with no marker judged; which windows overlap was not
+  worked out. The router's own check covers the whole die, with 0 markers.
 - The mode constraints take their port budgets from the sign-off
-  installation's helper and read only where it is installed.
+  installation's helper and read only where it is installed; the
+  hand-off constraints in `views/` stand alone.
+- Synthesis output depends on the path of the run-time macro view, so a
+  build that must repeat a layout keeps the default `VIEWS`.
 
 ## Using the repository
 
@@ -129,11 +144,15 @@ Open, and what is known to be weak:
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, the whole sign-off run, then every own check with its self-test (about an hour on eight cores from a fresh checkout) |
+| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test (about an hour on eight cores from a fresh checkout); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
+| `make views-update` | copies the abstract, timing models and standalone constraints of a new layout into `views/` |
+| `make views-sdc-check views-compare` | the standalone constraints against the mode files, and the timing models against the block's own timing |
+| `make power-summary` | regenerates `doc/power_summary.rst` from the power runs (`SUMMARY_PLACEMENTS` adds IR offset runs) |
 | `make power-workloads power-ratios` | the power check on the three workloads and the ratios of the specification |
 | `make scan-flush four-state-reset own-checks` | the own netlist and layout checks |
-| `make ir-offsets` | the power and IR checks at sixteen placements on the chip's bump grid (about 1 h 45 min) |
+| `make ir-offsets` | the power and IR checks at fifteen placements on the chip's bump grid (about 1 h 45 min with two at a time) |
+| `make grid-estimate` | each rail's drop at placements on the bump grid by the router's solver, a quick estimate for the grid's design (`GRID=` tries other straps) |
 
 Build products go to `build/`, which may be a link to a cache folder.
 `make signoff BUILD=build/other` builds and signs off a layout in another
@@ -152,10 +171,11 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | `tb/` | the self-checking testbench, the macro models, the duty probe and the netlist benches (scan flush, four-state reset) |
 | `model/` | the Python port model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases generated from the Python model |
-| `doc/` | specification, interface, integration notes, design review, models, power and IR summary |
+| `doc/` | specification, interface, integration notes, design review, models, power and IR summary, release notes |
 | `constraints/` | the SDC of each mode (func, shift, capture) |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | the sign-off configuration, the specification's limits, the IR feed points and the power make file |
+| `views/` | the committed hand-off abstract, timing models and standalone constraints of the release layout, generated |
 | `runs/` | the table of runs, their records and pictures |
