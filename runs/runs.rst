@@ -37,6 +37,9 @@ H1  trial   sign-off      +48.6         +8.2  none     0   44,776 no hold repair
 H3  trial   sign-off      +42.4         +9.3  none     0   44,499 hold fixes: 787 hold buffers
 R8  3423dc6 GDS           +28.0  0      +10.1 none     0   44,594 grid and hold fixes; 731 hold buffers
 S9  on R8   sign-off      +38.3         +9.8  none     0   44,594 SIGNOFF PASS; SDC check mended after
+D1  on R8   DRC                                        0          deck on 40 more windows, seed 1
+D2  on R8   DRC                                        0          deck on 40 more windows, seed 2
+S10 f50db8a sign-off      +38.3         +9.8  none     0   44,594 release 1.0: fresh checkout, --release
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -47,7 +50,8 @@ Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
 ``r6-s6-scan-order.rst``, ``r7-s8-power-grid.rst`` (with I1),
 ``m-mutants.rst`` (M1), ``h-hold-classes.rst`` (H1 and H3, trial layouts of
 the hold fixes on R6's grid, whose sign-off ran the timing group only) and
-``r8-s9-hold-repair.rst``. P1 and P2 were trial runs
+``r8-s9-hold-repair.rst`` and ``s10-release.rst`` (with D1 and D2). P1 and
+P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of
 S1; its cells are the sign-off placement figure. W1 and N1 are the power

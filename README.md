@@ -21,37 +21,41 @@ supply are left out.
 
 ## Status
 
-Release 1.0 is layout R8, and the design is signed off on it. `make signoff` on R8 in a working checkout (run S9) gave
-SIGNOFF PASS, and every own check of what the sign-off command does not
-measure passed with its self-test ("signoff: the command and every own
-check passed"), once the standalone constraints check had been mended
-(see the R8 record). The table cites S9. The RTL is frozen
-at commit `8c05251` (see the specification, section RTL freeze), and the
-outline with it. `runs/` holds the record of every run named below, and
+Release 1.0 is layout R8, built by commit `f50db8a`, and the design is
+signed off on it. `make signoff SIGNOFF_FLAGS=--release` on a fresh
+checkout of `f50db8a` with an empty build folder (run S10) rebuilt R8 byte
+for byte from the RTL to GDS and the hand-off views, the sign-off command
+gave SIGNOFF PASS under the release bars with nothing open, and every own
+check of what the command does not measure passed with its self-test
+("signoff: the command and every own check passed"). Its figures equal
+those of S9, the first sign-off of R8, and the table cites both. Later
+commits change only documents and records. The RTL is frozen at commit
+`8c05251` (see the specification, section RTL freeze), and the outline
+with it. `runs/` holds the record of every run named below, and
 `doc/release.rst` describes the hand-over.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +38.3 ps | S9 |
-| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.8 ps | S9 |
+| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +38.3 ps | S9, S10 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.8 ps | S9, S10 |
 | operands per cycle x100 (workload run) | 600 | 600 | bench, S9 |
 | register writes per cycle x100 (workload run) | 200 | 200 | bench, S9 |
 | load pairs per cycle x100 (loads run) | 100 | 100 | bench, S9 |
 | operand latency, cycles less stalls | 5 at most | 3 | bench, S9 |
-| static IR drop at the workload's power, bumps as planned | 2.4% | 0.63% (4.4 mV), worst rail | S9 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.63% (4.4 mV), worst rail | S9, S10 |
 | static IR drop at the worst bump placement (one rail on a single pad) | 2.4% | 2.07% (VSS) on R8; 2.08% worst of 15 placements on R7 | R8 offsets, I1 |
-| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 43.9 mW, 30.1 mW of it macros | S9 |
-| idle standard-cell power against full load | 15% | 10.7% | S9 |
-| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S9 |
-| flops behind clock gates | 90% | 98.6% of the 6,156 flops of the routed netlist | S9 |
-| SLVT share of cells | 25% | 0% of 44,594 cells | S9 |
-| outline, W by 2W at 54% | 18,470 to 18,490 um2, aspect 1.99 to 2.01 | 96.12 x 192.24 um (18,478 um2), 54.0% at the floorplan | S9 |
-| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass | S9 |
-| cells (estimate 50,000, ceiling 100,000) | 100,000 | 37,977 synthesized, 44,594 after routing, at LRB depth 10 | S9 |
-| scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S9 |
-| no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S9 |
-| memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S9 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) | S9 |
+| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 43.9 mW, 30.1 mW of it macros | S9, S10 |
+| idle standard-cell power against full load | 15% | 10.7% | S9, S10 |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S9, S10 |
+| flops behind clock gates | 90% | 98.6% of the 6,156 flops of the routed netlist | S9, S10 |
+| SLVT share of cells | 25% | 0% of 44,594 cells | S9, S10 |
+| outline, W by 2W at 54% | 18,470 to 18,490 um2, aspect 1.99 to 2.01 | 96.12 x 192.24 um (18,478 um2), 54.0% at the floorplan | S9, S10 |
+| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass | S9, S10 |
+| cells (estimate 50,000, ceiling 100,000) | 100,000 | 37,977 synthesized, 44,594 after routing, at LRB depth 10 | S9, S10 |
+| scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S9, S10 |
+| no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S9, S10 |
+| memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S9, S10 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; under the release bars 30 checks passed, 4 not applicable | S9, S10 |
 
 Closed:
 
@@ -125,9 +129,9 @@ Open, and what is known to be weak:
   and `iss_stall` 7 to 18 ps optimistic as written; the cause of the
   difference between them was not looked into.
 - The sign-off DRC samples the die: the command's draw and two more
-  (`--seed 1` and `--seed 2`) each ran the deck on 40 of the die's 200
-  windows on R8, with no marker judged; which windows overlap was not
-  worked out. The router's own check covers the whole die, with 0 markers.
+  (`--seed 1` and `--seed 2`, runs D1 and D2) each ran the deck on 40 of
+  the die's 200 windows on R8, with no marker judged; which windows overlap
+  was not worked out. The router's own check covers the whole die, with 0 markers.
 - The mode constraints take their port budgets from the sign-off
   installation's helper and read only where it is installed; the
   hand-off constraints in `views/` stand alone.
