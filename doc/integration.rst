@@ -273,7 +273,11 @@ Hand-off
 ``build/views/handoff/``, and ``make views-check`` compares them with each
 other and with the RTL. The routed database itself is
 ``build/flow/vireo_fprf_final.odb``, and the layout handed over is R8
-(commit 3423dc6), release 1.0 (see the release notes).
+(release 1.0, commit f50db8a; see the release notes). Every view is
+rebuilt from a checkout of that commit by ``make layout views`` (about
+15 minutes on eight cores), or by ``make signoff``, which also signs them
+off. The flow repeats itself exactly: a fresh checkout gave R8's final DEF
+byte for byte (run S10).
 
 =========================== ====================================================
 File                        Contents
