@@ -386,3 +386,4 @@ FORCE:
 -include signoff/power.mk
 -include flow/views.mk
 -include signoff/ir_offsets.mk
+-include eco/eco1.mk

@@ -292,8 +292,8 @@ alone.
 
 Link down. In every cycle in which ``l2_link_up`` is low and the core is out
 of reset, every pending bit is cleared at the end of the cycle. If any was
-set, BIST_STATUS.load_lost is set and stays set until the next core reset.
-The registers whose loads were lost read unspecified values until written.
+set, BIST_STATUS.load_lost is set and stays set until the next core reset
+or, from revision 0x02, a clear by software. The registers whose loads were lost read unspecified values until written.
 LOAD and LOADPAIR groups wait in the read stage until the link is up again,
 other groups go on.
 
@@ -490,20 +490,23 @@ registers are ignored without an error, and any other address answers with
 ======= =========== ====== ========== ========================================
 Address Name        Access Reset      Fields
 ======= =========== ====== ========== ========================================
-0x000   ID          RO     see below  [31:16] 0x0F52, [15:8] revision 0x01,
+0x000   ID          RO     see below  [31:16] 0x0F52, [15:8] revision,
                                       [7:0] ``LRB_DEPTH``
 0x004   CG_OVERRIDE RW     0          [5:0] force coarse gate on. Bit 0
                                       exponent array, 1 LRB, 2 read pipeline,
                                       3 write path, 4 tables, 5 BIST
 0x008   BIST_CTRL   RW     0          [0] request
-0x00C   BIST_STATUS RO     0          [0] busy, [1] done, [2] fail, [3]
-                                      refused, [4] aborted, [8] core in reset,
-                                      [9] dropped transfer, [10] load lost
+0x00C   BIST_STATUS RO,    0          [0] busy, [1] done, [2] fail, [3]
+                    W1C               refused, [4] aborted, [8] core in reset,
+                                      [9] dropped transfer, [10] load lost.
+                                      Bits 9 and 10 are write-one-to-clear
+                                      from revision 0x02
 0x010   BIST_FAIL   RO     0          [11:0] one bit per macro, bit 6 x bank
                                       + copy
 ======= =========== ====== ========== ========================================
 
-With ``LRB_DEPTH`` = 10, ID reads 0x0F52_010A. ``busy`` is the request and
+The revision is 0x02 in release 1.1 and 0x01 in release 1.0, so with
+``LRB_DEPTH`` = 10 ID reads 0x0F52_020A (0x0F52_010A in 1.0). ``busy`` is the request and
 not ``done``. ``done``, ``fail``, ``refused``, ``aborted`` and BIST_FAIL are
 cleared by the rising edge of the request and set when the core's done level
 rises. That level rises only for a run that APB took part in, by starting it
@@ -512,10 +515,63 @@ the last such run. A run started from the test pins alone leaves them as
 they are. ``core in reset``, ``dropped transfer`` and ``load lost`` are
 levels from the core seen through two ``pclk`` flops. After ``presetn`` they
 show the core's state from line 4, and before that ``core in reset`` reads 1
-and the other two read 0. The two sticky bits clear
-only with a core reset. Dropped transfer is set by an L2 transfer dropped
+and the other two read 0. Dropped transfer is set by an L2 transfer dropped
 while the link is not up, and by a result or transfer dropped during a BIST
-run.
+run. Load lost is set when the link goes down with a register pending (see
+L2 credit link). Both are sticky. A core reset clears them, and from
+revision 0x02 software can clear them too (below). In revision 0x01 only a
+core reset clears them.
+
+Clearing the sticky bits
+------------------------
+
+From revision 0x02 a write to BIST_STATUS clears dropped transfer where bit 9
+of the written data is 1 and load lost where bit 10 is 1. A 0 leaves the bit
+as it is, the other bits of the register stay read-only, and the write
+completes without an error like any other.
+
+The clear is timed from the ``pclk`` edge P that opens the write's access
+phase. At P the block raises a request level for each bit to be cleared,
+and holds it until the transfer completes. ``clk`` samples the level
+through two flops, and the clear acts in the ``clk`` cycle in which the
+second of them first shows it high. That is the third or, when the first
+flop misses the edge, the fourth ``clk`` cycle that ends after P, so it ends
+no later than 5 ns after P. An event of the bit's kind (a dropped transfer
+or result, a lost pending load) in that ``clk`` cycle or any later one sets
+the bit again. Events in earlier cycles are cleared.
+
+The ``pclk`` side first samples the core's bits at the edge that ends the
+access phase, at least 5 ns after the clear has acted. There is therefore
+no read in between. The first read of BIST_STATUS after the write, even in
+the next transfer, returns 0 for a cleared bit unless an event came after the
+clear acted, and every later read does the same until the next event. A
+clear never hides an event that came after the write. The timing rests on
+``clk`` running at least four times as fast as ``pclk``, as it does at the
+specified 800 and 100 MHz. In the test modes the request flops are in scan
+chains and a clear is unspecified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result
+   * - Back-to-back clears
+     - Each write raises its own request at its own P, at least one
+       ``pclk`` cycle after the last one fell, and each clears as above.
+   * - Clear written while the core is in reset
+     - Acts in the core reset, where both bits are held clear anyway, and
+       changes nothing. The bits are 0 after the release until an event.
+   * - ``rst_n`` alone with a clear in flight
+     - The ``clk`` flops of the request have no reset, so the clear acts at
+       its usual cycle or inside the reset. The reset clears both bits and
+       makes no clear of its own.
+   * - ``presetn`` alone with a clear in flight
+     - The request flops have no reset, so ``presetn`` moves no request. A
+       clear already raised acts as usual, and the reset makes no clear, so
+       the core keeps its sticky bits as the reset table says. A write that
+       waits in its access phase while the ``pclk`` domain is in reset raised
+       its request at P and clears once.
 
 Memory BIST
 ===========
