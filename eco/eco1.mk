@@ -3,7 +3,7 @@
 # sources under build/eco1/src, and the ECO layout starts from the routed
 # database of $(BUILD).
 
-ECO1 := build/eco1
+ECO1 ?= build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BASE_FILES := $(shell find rtl tb model tests design.json -type f 2>/dev/null | sort)
@@ -27,6 +27,7 @@ $(ECO1_DESIGN): $(ECO1)/stamps/source
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -N -d $(ECO1_SRC) < $$patch; done
 	sed -i -E 's@^(rtl/)@$(ECO1_SRC)/\1@' $(ECO1_RTL_LIST)
 	sed -i -E 's@"(rtl|tb|model|tests)/@"$(ECO1_SRC)/\1/@g; s@"inc": \["tb"\]@"inc": ["$(ECO1_SRC)/tb"]@' $@
+	sed -i -E 's@"tests/cases/@"$(ECO1_SRC)/tests/cases/@g' $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/tb/*.svh
 	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
 
 $(ECO1)/stamps/source: $(ECO1_PATCHES) $(ECO1_BASE_FILES) eco/eco1.mk FORCE
@@ -42,3 +43,6 @@ $(ECO1_SYNTH): RTL_LIST = $(ECO1_RTL_LIST)
 # The source stamp stands for the patched RTL, which follows from its content.
 $(ECO1)/stamps/synth: $(ECO1)/stamps/source $(ECO1_DESIGN) tools/synth.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(THREADS))
+
+# The ECO layout
+-include eco/eco1_layout.mk

@@ -2,11 +2,13 @@
 # (sticky status bits cleared by software, revision 0x02). The design is the
 # patched copy of the sources that make eco1-source writes.
 include = ["signoff/vireo_fprf_eco1.limits.toml", "signoff/vireo_fprf.power.toml"]
-design = "build/eco1/src/design.json"
+design = "$eco/src/design.json"
 
-# Layout folder of release 1.0 (the ECO's start), the ECO's layout folder,
-# the folder of its hand-off views, and the workload of the power check
+# Folder of the patched sources and their synthesis, layout folder of release
+# 1.0 (the ECO's start), the ECO's layout folder, the folder of its hand-off
+# views, and the workload of the power check
 [vars]
+eco = "build/eco1"
 base = "build/flow"
 build = "build/eco1/layout"
 views = "build/eco1/views"
@@ -18,7 +20,7 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 [files]
-synth = "build/eco1/synth/vireo_fprf_synth.v"
+synth = "$eco/synth/vireo_fprf_synth.v"
 def = "$build/vireo_fprf_eco1.def"
 gds = "$build/vireo_fprf_eco1.gds"
 
