@@ -110,14 +110,16 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
 
 # Continuous integration, the README's test command: the bench with its
-# coverage and mutants, the flow through global placement with its checks, equivalence of
+# coverage and mutants, on the block's sources and on the patched copy of
+# functional ECO 1, the flow through global placement with its checks, equivalence of
 # the placed netlist with the RTL, and the constraints and taps of the placed
 # design. Any failure stops it.
 ci: ci-function ci-flow equivalence equivalence-selftest early
 	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence and early checks passed"
 
-ci-function:
+ci-function: eco1-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1-function
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -356,7 +358,8 @@ power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 	  { echo "power-sources-check: $(POWER_SOURCES) does not match $(FINAL_DEF); run make power-sources"; exit 1; }
 
 # The whole sign-off of the routed layout, then the project's own checks of
-# what the command does not measure, each with its self-test
+# what the command does not measure, each with its self-test, and then the
+# same for the layout of functional ECO 1 built on it (eco/eco1.mk)
 SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -371,7 +374,8 @@ signoff: layout power-sources-check views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D views=$(VIEWS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed"; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on both layouts"; \
 	else echo "signoff: a check failed, see above"; fi; \
 	exit $$status
 

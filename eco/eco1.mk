@@ -45,4 +45,77 @@ $(ECO1)/stamps/synth: $(ECO1)/stamps/source $(ECO1_DESIGN) tools/synth.tcl $(SDC
 	$(call write_stamp,$(THREADS))
 
 # The ECO layout
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_ODB := $(ECO1_LAYOUT)/vireo_fprf_eco1.odb
+ECO1_DEF := $(ECO1_LAYOUT)/vireo_fprf_eco1.def
+ECO1_NETLIST := $(ECO1_LAYOUT)/vireo_fprf_eco1.v
+ECO1_GDS := $(ECO1_LAYOUT)/vireo_fprf_eco1.gds
+ECO1_VIEWS := $(ECO1)/views
+ECO1_CONFIG := signoff/vireo_fprf_eco1.toml
+ECO1_SIGNOFF_OUT := $(ECO1)/signoff
+
 -include eco/eco1_layout.mk
+
+# Checks of the ECO layout
+# The block's own checks, views and power runs are made again with the ECO's
+# layout, sources and configuration in place of the block's. The layout
+# files and the block's scan-stage database are taken as they are (-o), so
+# this never starts a stage of the block's flow.
+ECO1_BASE := $(BUILD)
+ECO1_TB_RTL = $(filter-out %fakeregfile_128x64.sv,$(shell grep -v '^\s*\(#\|//\)' $(ECO1_RTL_LIST) 2>/dev/null))
+ECO1_MAKE = $(MAKE) --no-print-directory \
+	-o $(ECO1_ODB) -o $(ECO1_DEF) -o $(ECO1_NETLIST) -o $(ECO1_GDS) \
+	-o $(ECO1_BASE)/vireo_fprf_scan.odb -o $(ECO1_BASE)/vireo_fprf_scan.def \
+	BUILD=$(ECO1_LAYOUT) VIEWS=$(ECO1_VIEWS) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+	FINAL_ODB=$(ECO1_ODB) FINAL_DEF=$(ECO1_DEF) FINAL_NETLIST=$(ECO1_NETLIST) FINAL_GDS=$(ECO1_GDS) \
+	PLACED_ODB=$(ECO1_ODB) PLACED_DEF=$(ECO1_DEF) \
+	SCAN_ODB=$(ECO1_BASE)/vireo_fprf_scan.odb SCAN_DEF=$(ECO1_BASE)/vireo_fprf_scan.def \
+	COMMITTED_VIEWS=views/eco1 TOP_RTL=$(ECO1_SRC)/rtl/vireo_fprf.sv \
+	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(ECO1_SRC)/tb/vireo_fprf_tb.sv TB_INCLUDE=$(ECO1_SRC)/tb \
+	DUTY_PROBE=$(ECO1_SRC)/tb/vireo_fprf_duty_probe.sv \
+	FOUR_STATE_TB=$(ECO1_SRC)/tb/netlist/four_state_reset_tb.sv \
+	SCAN_FLUSH_TB=$(ECO1_SRC)/tb/netlist/scan_flush_tb.sv
+
+ECO1_OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
+	gating-share vt-share check-floorplan power-workloads power-ratios power-ratios-selftest \
+	views-check views-check-selftest views-sdc-check views-sdc-check-selftest
+
+.PHONY: eco1 eco1-views eco1-views-update eco1-own-checks eco1-signoff eco1-lef-pins eco1-lef-pins-selftest
+
+# The ECO alone, from an existing layout of the block: make eco1 BUILD=build/r8
+eco1: eco1-layout eco1-views
+
+eco1-views: $(ECO1_DEF) $(ECO1_GDS) $(ECO1_DESIGN)
+	$(ECO1_MAKE) views
+
+eco1-views-update: eco1-views
+	$(ECO1_MAKE) views-update
+
+eco1-own-checks: $(ECO1_DESIGN)
+	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS)
+
+# The abstract of the ECO layout must have the pins of release 1.0's.
+ECO1_LEF := $(ECO1_VIEWS)/handoff/vireo_fprf.lef
+
+eco1-lef-pins: eco1-views scripts/compare_lef_pins.py
+	$(PYTHON) scripts/compare_lef_pins.py views/vireo_fprf.lef $(ECO1_LEF)
+
+eco1-lef-pins-selftest: eco1-views scripts/compare_lef_pins.py
+	@mkdir -p $(ECO1_VIEWS)/selftest
+	perl -pe 'if (!$$moved && s/^(\s*RECT\s+)([0-9.]+)/$$1 . ($$2 + 0.1)/e) { $$moved = 1 }' \
+		$(ECO1_LEF) > $(ECO1_VIEWS)/selftest/moved_pin.lef
+	! cmp -s $(ECO1_LEF) $(ECO1_VIEWS)/selftest/moved_pin.lef
+	@if $(PYTHON) scripts/compare_lef_pins.py views/vireo_fprf.lef $(ECO1_VIEWS)/selftest/moved_pin.lef \
+		> $(ECO1_VIEWS)/selftest/moved_pin.txt; then echo "eco1-lef-pins-selftest: a moved pin passed"; exit 1; fi
+	@grep -m 1 '^FAIL' $(ECO1_VIEWS)/selftest/moved_pin.txt
+
+# Sign-off of the ECO layout: the command, then the own checks
+eco1-signoff: eco1 $(ECO1_DESIGN)
+	@status=0; \
+	signoff run $(ECO1_CONFIG) -D eco=$(ECO1) -D base=$(BUILD) -D build=$(ECO1_LAYOUT) -D views=$(ECO1_VIEWS) \
+		-j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-lef-pins eco1-lef-pins-selftest || status=1; \
+	if [ $$status = 0 ]; then echo "eco1 signoff: the command and every own check passed"; \
+	else echo "eco1 signoff: a check failed, see above"; fi; \
+	exit $$status
