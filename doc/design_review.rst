@@ -424,3 +424,199 @@ Found in sign-off
      - the macro model's check (eleven of the twelve bench runs fail on the
        first mutant, control mutants 20 of 20); the second stays listed in
        the README
+
+Functional ECO 1
+================
+
+Revision 0x02 makes BIST_STATUS.dropped transfer and load lost
+write-one-to-clear, which answers T4 for release 1.1. We worked the cases
+below through the patched RTL and the interface specification (section
+Clearing the sticky bits), cycle by cycle. A short simulation of the patched
+RTL at 800 and 100 MHz, kept out of the repository, confirmed the clear
+cycle, events in each of the first 13 ``clk`` cycles after P for both bits,
+the two resets with a clear in flight, and that a copy without the new
+table-gate term keeps load lost set. No case broke the specification at the
+specified clocks. The bench tests named in the last column are still to be
+added to the apb and resets runs, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - E1
+     - The request rises at P, and the clear acts in the ``clk`` cycle that
+       ends on the third ``clk`` edge after P, or the fourth if the first
+       flop misses. The ``pclk`` synchronizer takes the cleared bit at the
+       edge that ends the access phase, so a read in the next transfer
+       returns 0. No read can fall in between, because the write holds the
+       bus. In the simulation the clear acted in the third cycle and a read
+       chained to the write with ``apb_psel`` held returned 0.
+     - low
+     - Stated in the interface specification.
+     - bench test with an APB read in every cycle from the write to the
+       settled value, ``apb_psel`` held from the write into the first read
+   * - E2
+     - An event in the clear cycle or later sets the bit again. An event in
+       the two or three ``clk`` cycles between P and the clear cycle is
+       cleared, although it comes during the write's access phase. The
+       sentence "A clear never hides an event that came after the write"
+       holds only if "after the write" means after the clear acted, and
+       the integration notes repeat it.
+     - low
+     - Open. The sentence should say that an event after the clear acts,
+       which is before the write completes, is never hidden.
+     - bench test with a clear in the same ``clk`` cycle as an event and
+       the cycles around it, starting in the first ``clk`` cycle after P
+   * - E3
+     - The synchronized request stays high for about eight ``clk`` cycles.
+       A clear on the level would hide every event in those cycles, so the
+       RTL clears only in the cycle in which ``clear_sync`` is high and
+       ``clear_seen`` is low.
+     - medium
+     - Fixed in the ECO's RTL patch.
+     - bench test with a clear in the same ``clk`` cycle as an event and
+       the cycles around it. It must go on to the cycle after the
+       synchronized request falls (about 11 ``clk`` cycles after P at
+       800 MHz), or a clear on the level survives as a mutant.
+   * - E4
+     - Between back-to-back clears the request is low for exactly one
+       ``pclk`` cycle (eight ``clk`` cycles, four at the slowest allowed
+       ``clk``), so each write gives its own rising edge. The sign-off
+       crossing check does not judge pulse widths.
+     - low
+     - Stated in the interface specification.
+     - bench test of back-to-back clears, with an event between the two
+       clears
+   * - E5
+     - Each bit has its own request and synchronizer. A write of 0 raises
+       none, and a write of bit 9 or bit 10 alone clears only that bit. A
+       write of both bits can clear them one ``clk`` cycle apart, when one
+       first flop misses the edge and the other does not.
+     - low
+     - Stated in the interface specification, which times each bit's
+       clear on its own synchronizer.
+     - bench tests of a write of 0 and of one bit at a time
+   * - E6
+     - The other fields of BIST_STATUS, ``apb_pslverr`` and the read data
+       of the other registers are untouched by the patch. The apb run's
+       write of all ones to BIST_STATUS comes while every bit reads 0, so
+       it cannot show that done, fail, refused, aborted and core in reset
+       survive a write.
+     - low
+     - Stated in the interface specification.
+     - needs a test that is not in the planned list: a write of all ones
+       to BIST_STATUS with done, fail or refused, aborted and core in
+       reset set, which must clear only bits 9 and 10
+   * - E7
+     - The row "Clear written while the core is in reset" says the clear
+       acts in the reset and changes nothing. A write whose P falls in line
+       0 or 1 of the release, the last two cycles of the core reset, clears
+       in line 2, 3 or 4, and a clear in line 3 or 4 removes a transfer
+       dropped and recorded in line 2. Software cannot aim a write inside
+       the reset, because core in reset reads about two ``pclk`` cycles
+       late.
+     - low
+     - Open. The behaviour follows the general rule, but the row should
+       say that a clear acting after the release clears events of lines 2
+       and later up to it.
+     - bench test of a clear during a core reset, with P swept over the
+       release and a transfer dropped in line 2
+   * - E8
+     - Neither ``status_clear_request`` nor the three ``clk`` flops have a
+       reset, so neither reset alone makes a rising edge. ``rst_n`` clears
+       both bits. ``presetn`` alone keeps them in the core (BIST_STATUS
+       reads them as 0 until line 4), and a write held in its access phase
+       by the APB reset raises its request at P and clears once, long
+       before it completes. The simulation showed all three.
+     - medium
+     - Stated in the interface specification.
+     - bench tests of ``presetn`` alone and ``rst_n`` alone with a clear in
+       flight, each with a bit set before and an event after
+   * - E9
+     - The crossing is a ``pclk`` flop driving ``clear_meta`` and
+       ``clear_sync``, with ``clear_seen`` after the last stage, which fits
+       the synchroniser entry of the ECO's sign-off configuration. The
+       existing ``pclk`` to ``clk`` maximum delay of 1250 ps covers the new
+       path. The sign-off crossing check has not run on the ECO, because
+       its bench fails first (E14).
+     - medium
+     - Open until the ECO's sign-off crossing check passes.
+     - sign-off crossing check of the ECO's netlist
+   * - E10
+     - "The timing rests on ``clk`` running at least four times as fast as
+       ``pclk``" is not shown by the specification's own bound. At a ratio
+       of exactly four that bound puts the end of the fourth ``clk`` cycle
+       after P on the edge that ends the access phase, and with both
+       crossing paths at their 1250 ps bound the bit can reach the ``pclk``
+       synchronizer no earlier than that edge, so the first read can return
+       the old 1. At 800 and 100 MHz it arrives at least 3.75 ns before.
+     - low
+     - Open. The specification should ask for four ``clk`` periods plus
+       the ``clk`` to ``pclk`` crossing delay to fit in one ``pclk``
+       period.
+     - needs a test that is not in the planned list. A simulation without
+       wire delays cannot show it, so it rests on sign-off timing of the
+       crossing bounds at 800 and 100 MHz.
+   * - E11
+     - Full scan needs the eight new flops in the chains, and the
+       specification says the request flops are in them. The ECO layout is
+       not written yet. Stitching changes the lengths of chain 16 and one
+       ``clk`` chain, no chain may end on ``clear_meta``, and the eight new
+       clock sinks conflict with ``clock_tree`` in the keep list of the
+       ECO's frozen check.
+     - medium
+     - Open until the ECO layout stitches the flops and its frozen,
+       crossing and scan checks pass.
+     - needs checks that are not in the planned list: the scan flush
+       simulation of the ECO netlist and the sign-off frozen and crossing
+       checks
+   * - E12
+     - The new flops start unknown. In silicon a random start can make one
+       clear, which acts inside the core reset. Under the power-up order the
+       request is 0 from the first ``pclk`` edge with ``apb_psel`` low, and
+       the ``clk`` flops follow within three cycles, long before the core
+       leaves reset. The same holds after scan. Until then
+       ``clear_load_lost`` is unknown in four states and reaches both table
+       gate enables, so the record of a release of ``rst_n`` before
+       ``presetn`` acts can change.
+     - low
+     - Stated in the interface specification (power-up order).
+     - four-state reset check of the ECO netlist, covering the new flops,
+       after power-up and after scan
+   * - E13
+     - Load lost sits behind ``u_table_gate`` and ``u_pending.u_gate``,
+       which are closed while no register is pending, as they usually are
+       once the bit is set. The patch opens both for the clear cycle. The
+       extra edge loads ``arrived``, ``arrived_target`` and ``link_lost``
+       with values that nothing reads while no bit is held, the table and
+       set flops keep their zeros, and the bank-select table stays behind
+       its own closed gate. A copy without the new term kept load lost set
+       in the simulation.
+     - medium
+     - Fixed in the ECO's RTL patch.
+     - bench test of a second load lost after a clear, the clear written
+       while no register is pending and no LOAD is in the read stage
+   * - E14
+     - The RTL reads ID 0x0F52_020A, but the ECO's copy of the bench still
+       expects revision 0x01 when it brings the block up and in four steps
+       of the apb run. All twelve runs stopped at cycle 53 on "ID register
+       reads 0f52020a" in a bench check of the ECO. The reference model of
+       the sticky bits does not know the clear either.
+     - high
+     - Open. A bench patch beside the RTL patch must expect revision 0x02
+       and model the clears.
+     - every bench run (bring-up) and the ID steps of the apb run
+   * - E15
+     - The integration notes give the use "reads BIST_STATUS, handles what
+       it shows, and writes back the bits that it handled". A second loss
+       during the recovery is then cleared unseen, and its registers are
+       not recovered.
+     - medium
+     - Open. The integration notes should clear the bits first and then
+       handle them, so that a later event sets the bit again.
+     - no bench test, because the order is software's
