@@ -468,8 +468,9 @@ added to the apb and resets runs, and none of them has run yet.
        holds only if "after the write" means after the clear acted, and
        the integration notes repeat it.
      - low
-     - Open. The sentence should say that an event after the clear acts,
-       which is before the write completes, is never hidden.
+     - Stated in the interface specification, which now says that events
+       in the cycles between P and the clear are cleared, and that the
+       clear acts before the write completes.
      - bench test with a clear in the same ``clk`` cycle as an event and
        the cycles around it, starting in the first ``clk`` cycle after P
    * - E3
@@ -521,9 +522,8 @@ added to the apb and resets runs, and none of them has run yet.
        the reset, because core in reset reads about two ``pclk`` cycles
        late.
      - low
-     - Open. The behaviour follows the general rule, but the row should
-       say that a clear acting after the release clears events of lines 2
-       and later up to it.
+     - Stated in the interface specification's row for a clear written in
+       a core reset.
      - bench test of a clear during a core reset, with P swept over the
        release and a transfer dropped in line 2
    * - E8
@@ -556,9 +556,9 @@ added to the apb and resets runs, and none of them has run yet.
        synchronizer no earlier than that edge, so the first read can return
        the old 1. At 800 and 100 MHz it arrives at least 3.75 ns before.
      - low
-     - Open. The specification should ask for four ``clk`` periods plus
-       the ``clk`` to ``pclk`` crossing delay to fit in one ``pclk``
-       period.
+     - Stated in the interface specification, which now asks for four
+       ``clk`` periods and the crossing bound to fit in one ``pclk`` period
+       with margin (3.75 ns at 800 and 100 MHz).
      - needs a test that is not in the planned list. A simulation without
        wire delays cannot show it, so it rests on sign-off timing of the
        crossing bounds at 800 and 100 MHz.
@@ -617,6 +617,6 @@ added to the apb and resets runs, and none of them has run yet.
        during the recovery is then cleared unseen, and its registers are
        not recovered.
      - medium
-     - Open. The integration notes should clear the bits first and then
-       handle them, so that a later event sets the bit again.
+     - Stated in the integration notes, which now clear the bits first
+       and then recover.
      - no bench test, because the order is software's

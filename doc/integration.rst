@@ -106,10 +106,13 @@ first transfer can follow in line 6. A sender reset alone lowers
 ``l2_link_up``, and while it is low the block clears every pending bit and
 sets BIST_STATUS.load_lost if any was set. The loads in flight are then lost
 and their registers read unspecified values until they are written again.
-Recovery in the core must read that bit. The bit stays set until the next
-core reset, so a recovery that goes on without one cannot see a second loss
-and must treat every later drop of the link as a loss. LOAD groups wait in
-the read stage until the link is up again, and other groups go on.
+Recovery in the core must read that bit. From revision 0x02 (release 1.1)
+software clears it by writing BIST_STATUS with bit 10 set before it
+recovers, and a later loss sets it again. In revision 0x01
+(release 1.0) the bit stays set until the next core reset, so a recovery
+that goes on without one cannot see a second loss and must treat every
+later drop of the link as a loss. LOAD groups wait in the read stage until
+the link is up again, and other groups go on.
 
 Resets
 ======
@@ -138,8 +141,19 @@ registers). Software needs three of them: CG_OVERRIDE (0x004) forces a
 coarse clock gate on, for debug only since it costs power, BIST_CTRL
 (0x008) starts a memory BIST, and BIST_STATUS (0x00C) gives its result and
 the sticky bits ``dropped transfer`` and ``load lost`` of the L2 link. ID
-(0x000) reads 0x0F52_010A, and BIST_FAIL (0x010) names the failing macros.
-Any other address answers with ``apb_pslverr``.
+(0x000) reads 0x0F52_020A in release 1.1 and 0x0F52_010A in release 1.0,
+and BIST_FAIL (0x010) names the failing macros. Any other address answers
+with ``apb_pslverr``.
+
+From revision 0x02 a write to BIST_STATUS with bit 9 or bit 10 set clears
+``dropped transfer`` or ``load lost``. Software should read the revision
+first, because a revision 0x01 block ignores the write. The clear acts in
+the core before the write's access phase ends, so the next read already
+shows it, and an event after the write always sets the bit again (interface
+specification, section Clearing the sticky bits). Software should clear a
+bit before it handles the event, so that an event during the handling
+shows in the next read. A typical use reads BIST_STATUS, writes back the
+bits 9 and 10 that it found set, and then recovers.
 
 Test
 ====

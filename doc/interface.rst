@@ -535,20 +535,25 @@ phase. At P the block raises a request level for each bit to be cleared,
 and holds it until the transfer completes. ``clk`` samples the level
 through two flops, and the clear acts in the ``clk`` cycle in which the
 second of them first shows it high. That is the third or, when the first
-flop misses the edge, the fourth ``clk`` cycle that ends after P, so it ends
-no later than 5 ns after P. An event of the bit's kind (a dropped transfer
-or result, a lost pending load) in that ``clk`` cycle or any later one sets
-the bit again. Events in earlier cycles are cleared.
+flop misses the edge, the fourth ``clk`` cycle that ends after P, so at
+800 MHz it ends no later than 5 ns after P. An event of the bit's kind (a
+dropped transfer or result, a lost pending load) in that ``clk`` cycle or
+any later one sets the bit again. Events in earlier cycles are cleared,
+including those in the two or three ``clk`` cycles after P, which come
+during the write's own access phase. The clear therefore acts before the
+write completes, and never hides an event that comes after it.
 
-The ``pclk`` side first samples the core's bits at the edge that ends the
-access phase, at least 5 ns after the clear has acted. There is therefore
-no read in between. The first read of BIST_STATUS after the write, even in
-the next transfer, returns 0 for a cleared bit unless an event came after the
-clear acted, and every later read does the same until the next event. A
-clear never hides an event that came after the write. The timing rests on
-``clk`` running at least four times as fast as ``pclk``, as it does at the
-specified 800 and 100 MHz. In the test modes the request flops are in scan
-chains and a clear is unspecified.
+The two ``pclk`` flops that carry the core's bits take the cleared value at
+the edge that ends the access phase. The value reaches them at most four
+``clk`` periods and the crossing's delay bound of one more after P, so
+3.75 ns before that edge. No read can fall in between, since the write
+holds the bus. The first read of
+BIST_STATUS after the write, even in the next transfer, returns 0 for a
+cleared bit unless an event came after the clear acted, and every later read
+does the same until the next event. The timing rests on four ``clk``
+periods and that crossing bound fitting into one ``pclk`` period with
+margin, as they do at the specified 800 and 100 MHz. In the test modes the
+request flops are in scan chains and a clear is unspecified.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +566,11 @@ chains and a clear is unspecified.
        ``pclk`` cycle after the last one fell, and each clears as above.
    * - Clear written while the core is in reset
      - Acts in the core reset, where both bits are held clear anyway, and
-       changes nothing. The bits are 0 after the release until an event.
+       changes nothing. When P falls in the last two ``clk`` cycles of the
+       reset, the clear acts in the first cycles after the release and, by
+       the rule above, also clears an event of those cycles (a transfer
+       dropped in line 2). Software cannot aim a write that closely, since
+       core in reset reads about two ``pclk`` cycles late.
    * - ``rst_n`` alone with a clear in flight
      - The ``clk`` flops of the request have no reset, so the clear acts at
        its usual cycle or inside the reset. The reset clears both bits and
