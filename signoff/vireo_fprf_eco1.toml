@@ -209,6 +209,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# ECO size
+# Bounds from the patch's estimate (scripts/eco_cones.py on R8's synthesized
+# and final netlists against the synthesis of the patched RTL): 25 gates and
+# 8 registers to add, 8 gates left dead, 41 nets of R8 with changed pins and
+# 33 new nets. On top of that, 44 repair and hold buffers at most (one for
+# each of the 16 new scan links, two for each of the 14 new or changed
+# endpoints), fillers under the new cells (345 sites of the patch and 220 of
+# those buffers, mostly two-site fillers, plus one cut at an end of each of
+# the 77 cells) and refilled single sites at both ends of each cell and in
+# the 8 cells' old sites. Every unchanged cell is locked, so none moves.
+# Routing redoes the clock leaf, the scan-enable net and one chain link of
+# each new register (24), two nets for each buffer (88), and two neighbours
+# for each placed cell (154).
+[[goal]]
+figure = "cells_added"
+max = 270
+
+[[goal]]
+figure = "cells_removed"
+max = 380
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
+
 # ECO
 [frozen]
 start = "$base/vireo_fprf_final.def"
