@@ -37,3 +37,9 @@ proc repair_on_routes {rules setup_margin hold_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules -for_timing] \
         -setup_margin $setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only
 }
+
+# Setup repair that moves no cell of the layout, for an ECO on a routed
+# database
+proc repair_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+}
