@@ -242,5 +242,11 @@ max = 350
 [frozen]
 start = "$base/vireo_fprf_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled by the ECO stage"
+# The gates of the old cones that the ECO left dead and removed, and its new
+# registers, which are new sinks of the clk and pclk trees. Its added gates
+# and the changed scan links change nothing that is kept here (placement
+# counts the start's cells only, and the netlist is not kept), and the
+# check refuses a name that matches no change, so they are not listed.
+except = ["_38245_", "_38248_", "_69110_", "_69111_", "_69113_", "_69114_", "_69115_", "_69116_",
+    "clear_meta*", "clear_sync*", "clear_seen*", "u_apb.status_clear_request*"]
+reason = "functional ECO 1 (sticky status bits cleared from APB) removes the 8 gates of the old cones of u_link.dropped_transfer, u_pending.load_lost and apb_prdata[8] and [9] that nothing reads any more, and hangs its 6 clear registers on the free clk tree and its 2 request registers on the pclk tree"
