@@ -78,9 +78,10 @@ global_route -start_incremental
 set new_insts {}
 set new_nets [dict create]
 set old_endpoint_nets {}
+set port_buffers {}
 
 proc port_net {name} {
-    global block
+    global block db prefix new_insts port_buffers
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
         error "eco1: no port $name"
@@ -91,6 +92,19 @@ proc port_net {name} {
         $bterm connect $net
     }
     set loads [$net getITerms]
+
+    # An input that nothing read gets its own buffer beside the pin, as
+    # every other input has.
+    if {[llength $loads] == 0} {
+        set label [string map {[ _ ] _} $name]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}${label}_buffer]
+        set buffered [odb::dbNet_create $block ${prefix}${label}_buffered]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        lappend new_insts $buffer
+        lappend port_buffers [list $buffer $bterm]
+        return $buffered
+    }
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
         if {[string match BUF* [[$buffer getMaster] getName]]} {
@@ -334,7 +348,17 @@ proc relax {insts positions} {
     }
     return $positions
 }
-set positions [relax $new_insts [dict create]]
+
+# Input buffers stay beside their pins.
+proc at_pins {positions} {
+    global port_buffers
+    foreach entry $port_buffers {
+        lassign $entry buffer bterm
+        dict set positions $buffer [bterm_centre $bterm]
+    }
+    return $positions
+}
+set positions [at_pins [relax $new_insts [dict create]]]
 
 # Scan
 # Each new register joins a chain of its own clock between two neighbours,
@@ -504,7 +528,7 @@ foreach inst [$block getInsts] {
         dict lappend leaves $root [list $inst $output]
     }
 }
-set positions [relax $new_insts $positions]
+set positions [at_pins [relax $new_insts $positions]]
 foreach entry $new_registers {
     lassign $entry inst clock
     set place [dict get $positions $inst]
