@@ -129,17 +129,20 @@ diff -ru a/tb/vireo_fprf_tb_runs.svh b/tb/vireo_fprf_tb_runs.svh
      presetn_hold(1'b0, 12'h014, 32'h0, 1'b1, 32'h0);
      presetn_hold(1'b1, 12'h030, 32'h3F, 1'b1, 32'h0);
      presetn_hold(1'b0, ADDR_CG, 32'h0, 1'b0, 32'h0);
-@@ -1334,6 +1334,9 @@
+@@ -1334,6 +1334,12 @@
      toggle_overrides(10);
      quiesce();
      expect_credits_home("apb");
 +    sticky_clears();
 +    quiesce();
 +    expect_credits_home("sticky bits");
++    status_fields_kept();
++    quiesce();
++    expect_credits_home("BIST_STATUS written with every field set");
      n = 0;
      repeat (8) begin
        @(negedge pclk);
-@@ -1343,6 +1346,224 @@
+@@ -1343,6 +1349,289 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -360,11 +363,76 @@ diff -ru a/tb/vireo_fprf_tb_runs.svh b/tb/vireo_fprf_tb_runs.svh
 +    sticky_read(1'b0, 1'b0, "sticky bits at the end");
 +  endtask
 +
++  // A write of all ones to BIST_STATUS and the read that follows it
++  task automatic status_write_ones(input logic [31:0] want, input string what);
++    logic [31:0] rdata;
++    logic error;
++    apb_access(1'b1, ADDR_BIST_STATUS, 32'hFFFF_FFFF, rdata, error);
++    if (error || rdata !== 32'h0) begin
++      fail($sformatf("a write of all ones to BIST_STATUS %s gave prdata %h, pslverr %b", what, rdata, error));
++    end
++    apb_read(ADDR_BIST_STATUS, rdata);
++    if (rdata !== want) fail($sformatf("BIST_STATUS reads %h after a write of all ones %s, expected %h", rdata, what,
++                                       want));
++    if (drop_seen || load_lost_seen) fail($sformatf("%s: the model holds %b and %b", what, drop_seen, load_lost_seen));
++  endtask
++
++  // Done and refused come from a BIST refused with a load pending. The request stays high through the core reset
++  // that follows, so the core then reports aborted as well, which sets done and aborted and leaves refused alone.
++  task automatic status_fields_kept();
++    logic [31:0] status;
++    logic [31:0] fail_bits;
++    int n;
++
++    step("BIST_STATUS: a write of all ones with done, refused, aborted and both sticky bits set");
++    load_and_hold(86);
++    bist_window = 1'b1;
++    apb_write(ADDR_BIST_CTRL, 32'h1);
++    bist_wait_done(status, fail_bits, "refused BIST before a write of all ones");
++    if (!status[ST_REFUSED] || status[ST_FAIL] || status[ST_ABORTED]) begin
++      fail($sformatf("a BIST with f86 pending reads status %h", status));
++    end
++    core_reset(4);
++    bist_window = 1'b0;
++    sender_hold_tgt = -1;
++    wait_link();
++    n = 0;
++    status = '0;
++    while (!status[ST_ABORTED] && n < 20) begin
++      apb_read(ADDR_BIST_STATUS, status);
++      n++;
++    end
++    if (n >= 20) fail($sformatf("a core reset with the request high after a refused BIST reads status %h", status));
++    lose_load(87);
++    drop_transfer();
++    status_expect(32'hFFFF_FFFF, 32'h0000_061A, "BIST_STATUS before a write of all ones");
++    status_write_ones(32'h0000_001A, "out of reset");
++
++    // The core holds both sticky bits clear in its reset, so they read 0 here
++    step("BIST_STATUS: a write of all ones with the core in reset");
++    fork
++      core_reset(200);
++      begin
++        repeat (6) @(posedge pclk);
++        status_expect(32'hFFFF_FFFF, 32'h0000_011A, "BIST_STATUS with the core in reset");
++        status_write_ones(32'h0000_011A, "with the core in reset");
++      end
++    join
++    knob_issue = 1'b0;
++    wait_link();
++    repeat (6) @(posedge pclk);
++    status_expect(32'hFFFF_FFFF, 32'h0000_001A, "BIST_STATUS after the core reset");
++    apb_expect(ADDR_BIST_CTRL, 32'hFFFF_FFFF, 32'h1, "BIST_CTRL after writes of all ones to BIST_STATUS");
++    apb_expect(ADDR_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after writes of all ones to BIST_STATUS");
++    apb_write(ADDR_BIST_CTRL, 32'h0);
++    cycles(40);
++  endtask
++
 +  //--------------------------------------------------------------------------
    // Resets of one domain alone
    //--------------------------------------------------------------------------
  
-@@ -1499,9 +1720,121 @@
+@@ -1499,9 +1788,121 @@
      cycles(400);
      quiesce();
      expect_credits_home("resets");
