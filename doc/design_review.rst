@@ -510,9 +510,15 @@ added to the apb and resets runs, and none of them has run yet.
        survive a write.
      - low
      - Stated in the interface specification.
-     - needs a test that is not in the planned list: a write of all ones
-       to BIST_STATUS with done, fail or refused, aborted and core in
-       reset set, which must clear only bits 9 and 10
+     - bench test ``status_fields_kept`` in the apb run: a write of all
+       ones to BIST_STATUS with done, refused, aborted and both sticky
+       bits set, and again in a core reset with done, refused, aborted and
+       core in reset set. The next read must show only bits 9 and 10
+       cleared, the write must answer without ``apb_pslverr``, and
+       BIST_CTRL and BIST_FAIL must keep their values. Fail is not set,
+       because the bench's macro model never fails, and the sticky bits
+       read 0 in the core reset. A copy of the patched RTL whose
+       BIST_STATUS write also clears done fails the test.
    * - E7
      - The row "Clear written while the core is in reset" says the clear
        acts in the reset and changes nothing. A write whose P falls in line
