@@ -43,11 +43,10 @@ extract_for_timing $rules
 mode_timing before
 
 # State of the release
-# Instance places and net pins are kept, so that the nets whose pins change
-# get new wires and the report can tell what moved.
+# New cells and the nets whose pins change are told from these names.
 set start_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set start_insts [$inst getName] 1
 }
 set start_pins [dict create]
 foreach net [$block getNets] {

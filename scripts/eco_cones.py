@@ -363,6 +363,9 @@ def main():
     parser.add_argument("new", help="synthesized netlist of the changed RTL")
     args = parser.parse_args()
 
+    if args.patch and not args.layout:
+        parser.error("--patch needs --layout")
+
     directions = read_directions(args.lef)
     functions = read_functions(args.liberty)
     leaves = Leaves()
