@@ -45,11 +45,6 @@ $(ECO1)/stamps/synth: $(ECO1)/stamps/source $(ECO1_DESIGN) tools/synth.tcl $(SDC
 	$(call write_stamp,$(THREADS))
 
 # The ECO layout
-ECO1_LAYOUT := $(ECO1)/layout
-ECO1_ODB := $(ECO1_LAYOUT)/vireo_fprf_eco1.odb
-ECO1_DEF := $(ECO1_LAYOUT)/vireo_fprf_eco1.def
-ECO1_NETLIST := $(ECO1_LAYOUT)/vireo_fprf_eco1.v
-ECO1_GDS := $(ECO1_LAYOUT)/vireo_fprf_eco1.gds
 ECO1_VIEWS := $(ECO1)/views
 ECO1_CONFIG := signoff/vireo_fprf_eco1.toml
 ECO1_SIGNOFF_OUT := $(ECO1)/signoff
@@ -85,13 +80,27 @@ ECO1_OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-re
 # The ECO alone, from an existing layout of the block: make eco1 BUILD=build/r8
 eco1: eco1-layout eco1-views
 
+# The layout files are passed with -o, so make can't see that they changed:
+# whatever was made from an older ECO layout is removed first.
+ECO1_DERIVED := $(ECO1_VIEWS) $(ECO1_LAYOUT)/checks $(ECO1_LAYOUT)/netlist $(ECO1_LAYOUT)/power \
+	$(ECO1_LAYOUT)/$(DESIGN)_floorplan_check.txt
+define eco1_clear_derived
+	@current="$$(sha256sum $(ECO1_DEF) | cut -c1-64)"; \
+	if [ "$$(cat $(ECO1)/derived_from.txt 2>/dev/null)" != "$$current" ]; then \
+		rm -rf $(ECO1_DERIVED); echo "$$current" > $(ECO1)/derived_from.txt; \
+		echo "eco1: views and checks of an older ECO layout removed"; \
+	fi
+endef
+
 eco1-views: $(ECO1_DEF) $(ECO1_GDS) $(ECO1_DESIGN)
+	$(call eco1_clear_derived)
 	$(ECO1_MAKE) views
 
 eco1-views-update: eco1-views
 	$(ECO1_MAKE) views-update
 
-eco1-own-checks: $(ECO1_DESIGN)
+eco1-own-checks: $(ECO1_DEF) $(ECO1_DESIGN)
+	$(call eco1_clear_derived)
 	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS)
 
 # The abstract of the ECO layout must have the pins of release 1.0's.
@@ -114,7 +123,7 @@ eco1-signoff: eco1 $(ECO1_DESIGN)
 	@status=0; \
 	signoff run $(ECO1_CONFIG) -D eco=$(ECO1) -D base=$(BUILD) -D build=$(ECO1_LAYOUT) -D views=$(ECO1_VIEWS) \
 		-j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO1_MAKE) -k $(ECO1_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-lef-pins eco1-lef-pins-selftest || status=1; \
 	if [ $$status = 0 ]; then echo "eco1 signoff: the command and every own check passed"; \
 	else echo "eco1 signoff: a check failed, see above"; fi; \

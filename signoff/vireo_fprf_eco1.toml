@@ -250,3 +250,18 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_38245_", "_38248_", "_69110_", "_69111_", "_69113_", "_69114_", "_69115_", "_69116_",
     "clear_meta*", "clear_sync*", "clear_seen*", "u_apb.status_clear_request*"]
 reason = "functional ECO 1 (sticky status bits cleared from APB) removes the 8 gates of the old cones of u_link.dropped_transfer, u_pending.load_lost and apb_prdata[8] and [9] that nothing reads any more, and hangs its 6 clear registers on the free clk tree and its 2 request registers on the pclk tree"
+
+# Hand-off views of the ECO layout
+# The committed abstract, timing models and standalone constraints must be
+# the ones that make eco1-views writes for the ECO layout being signed off.
+[[rebuilt]]
+committed = "views/eco1/vireo_fprf.lef"
+built = "$views/handoff/vireo_fprf.lef"
+
+[[rebuilt]]
+committed = "views/eco1/vireo_fprf_*.lib"
+built = "$views/handoff/vireo_fprf_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/vireo_fprf_*.sdc"
+built = "$views/handoff/sdc/modes/vireo_fprf_*.sdc"
