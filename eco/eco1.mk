@@ -128,3 +128,13 @@ eco1-signoff: eco1 $(ECO1_DESIGN)
 	if [ $$status = 0 ]; then echo "eco1 signoff: the command and every own check passed"; \
 	else echo "eco1 signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Picture of the ECO layout with its added cells marked
+ECO1_PNG := $(ECO1_LAYOUT)/$(DESIGN)_eco1.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PNG)
+
+$(ECO1_PNG): $(ECO1_DEF) scripts/layout_picture.py scripts/congestion_map.py
+	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) --added-since $(BUILD)/$(DESIGN)_final.def \
+		$(ECO1_DEF) $@
