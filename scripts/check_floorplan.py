@@ -129,7 +129,9 @@ def read_def(path):
         if not match:
             continue
         name = match.group(1)
-        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        # Connections come before the first option; a routed net's points follow it.
+        connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", connections)
         net_pins[name] = pins
         for pin in pins:
             pin_net[pin] = name
