@@ -19,3 +19,23 @@ vireo_fprf,setup_slack_ns,0.038317
 vireo_fprf,synth_cells,37977
 vireo_fprf,timed_endpoints,42055
 vireo_fprf,wire_length_um,606551
+vireo_fprf_eco1,bench_load_pairs_per_cycle_x100,100
+vireo_fprf_eco1,bench_operand_latency_cycles,3
+vireo_fprf_eco1,bench_operands_per_cycle_x100,600
+vireo_fprf_eco1,bench_power_from_ns,301
+vireo_fprf_eco1,bench_power_to_ns,4051
+vireo_fprf_eco1,bench_writes_per_cycle_x100,200
+vireo_fprf_eco1,cell_area_um2,6611.96
+vireo_fprf_eco1,core_area_um2,17251.1
+vireo_fprf_eco1,die_area_um2,18478.1
+vireo_fprf_eco1,die_aspect_ratio,2
+vireo_fprf_eco1,excepted_endpoints,186
+vireo_fprf_eco1,exceptions,14
+vireo_fprf_eco1,hold_slack_ns,0.009736
+vireo_fprf_eco1,max_delays_ns,1.25
+vireo_fprf_eco1,period_ns,1.25
+vireo_fprf_eco1,power_mw,43.9418
+vireo_fprf_eco1,setup_slack_ns,0.036726
+vireo_fprf_eco1,synth_cells,38196
+vireo_fprf_eco1,timed_endpoints,42103
+vireo_fprf_eco1,wire_length_um,607708
