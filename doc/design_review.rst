@@ -376,11 +376,14 @@ late exponent write or the bubble rule, and the four below.
        reset. After a first lost load that software recovers from without
        a core reset, a second loss cannot be seen.
      - low
-     - No change to the block. The integration notes say that the bits
-       stay set until the next core reset, and that a recovery without one
-       must treat every later drop of the link as a loss.
+     - No change to the block in release 1.0. The integration notes say
+       that the bits stay set until the next core reset, and that a
+       recovery without one must treat every later drop of the link as a
+       loss. Release 1.1 (functional ECO 1, revision 0x02) makes both bits
+       write-one-to-clear (rows E1 to E15).
      - resets run (load_lost set by a sender reset alone, and no sticky bit
-       left after the next core reset)
+       left after the next core reset); in release 1.1 the apb run's
+       second load lost after a clear
 
 Found in sign-off
 =================
@@ -436,8 +439,10 @@ RTL at 800 and 100 MHz, kept out of the repository, confirmed the clear
 cycle, events in each of the first 13 ``clk`` cycles after P for both bits,
 the two resets with a clear in flight, and that a copy without the new
 table-gate term keeps load lost set. No case broke the specification at the
-specified clocks. The bench tests named in the last column are still to be
-added to the apb and resets runs, and none of them has run yet.
+specified clocks. The review was done before the bench tests named in the
+last column were written. They now stand in the apb and resets runs of the
+ECO's bench patch and pass on the patched RTL, and those that can apply
+fail on release 1.0's RTL (run record of E1 and S11).
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +556,8 @@ added to the apb and resets runs, and none of them has run yet.
        path. The sign-off crossing check has not run on the ECO, because
        its bench fails first (E14).
      - medium
-     - Open until the ECO's sign-off crossing check passes.
+     - Closed. The sign-off crossing check of the ECO layout passed (S11,
+       13 of 13 items).
      - sign-off crossing check of the ECO's netlist
    * - E10
      - "The timing rests on ``clk`` running at least four times as fast as
@@ -576,8 +582,12 @@ added to the apb and resets runs, and none of them has run yet.
        clock sinks conflict with ``clock_tree`` in the keep list of the
        ECO's frozen check.
      - medium
-     - Open until the ECO layout stitches the flops and its frozen,
-       crossing and scan checks pass.
+     - Closed. The ECO stage links the six ``clk`` flops into six of the
+       shortest ``clk`` chains and the two request flops into the ``pclk``
+       chain, none at a chain's end (16 chains of 382 or 383 flops, 45 on
+       ``pclk``), and hangs them on the trees; the frozen check lists them
+       as new sinks. In S11 the frozen and crossing checks passed, and the
+       scan flush passed on all 17 chains.
      - needs checks that are not in the planned list: the scan flush
        simulation of the ECO netlist and the sign-off frozen and crossing
        checks
@@ -591,7 +601,11 @@ added to the apb and resets runs, and none of them has run yet.
        gate enables, so the record of a release of ``rst_n`` before
        ``presetn`` acts can change.
      - low
-     - Stated in the interface specification (power-up order).
+     - Stated in the interface specification (power-up order). In S11 the
+       four-state check of the ECO netlist found every new flop and both
+       sticky bits known in the six runs of that order. The run outside it
+       (``rst_n`` released first) still shows ``iss_stall`` unknown, as in
+       release 1.0.
      - four-state reset check of the ECO netlist, covering the new flops,
        after power-up and after scan
    * - E13
@@ -614,8 +628,9 @@ added to the apb and resets runs, and none of them has run yet.
        reads 0f52020a" in a bench check of the ECO. The reference model of
        the sticky bits does not know the clear either.
      - high
-     - Open. A bench patch beside the RTL patch must expect revision 0x02
-       and model the clears.
+     - Closed. The ECO's bench patch expects revision 0x02 and models the
+       clears in the bench's own model and in the Python model; the twelve
+       runs pass on the patched RTL (S11).
      - every bench run (bring-up) and the ID steps of the apb run
    * - E15
      - The integration notes give the use "reads BIST_STATUS, handles what
