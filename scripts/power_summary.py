@@ -61,7 +61,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash):
+def render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash, duty_dir):
     full = rows["workload"]
     short = commit[:7]
     text = []
@@ -178,7 +178,7 @@ def render(reports, duties, rows, ratios, rails, placements, commit, changed, la
     text.append(table(["figures of", "sign-off run", "bench run, mode, corner", "window (ns)", "cycles"], body))
     text.append("")
     text.append(f"All three runs read the routed layout of commit {short} (final DEF sha256 {layout_hash[:12]}). "
-                "The IR figures are those of the full-load run. The duty comes from build/power/duty, one "
+                f"The IR figures are those of the full-load run. The duty comes from {duty_dir}, one "
                 "simulation of the RTL per workload over the same window.")
     if changed:
         text.append(f"Since that commit these layout inputs have changed, and the figures do not cover them: "
@@ -248,7 +248,9 @@ def main():
         print(f"ERROR {error}")
         return 2
 
-    args.output.write_text(render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash))
+    duty_dir = " and ".join(sorted({str(Path(path).parent) for path in duty_paths.values()}))
+    args.output.write_text(render(reports, duties, rows, ratios, rails, placements, commit, changed, layout_hash,
+                                  duty_dir))
     print(f"{args.output}: layout {commit[:7]}, full load {rows['workload']['total']:.2f} mW, "
           f"idle {ratios['idle']['value']:.1f}%, partial {ratios['partial']['value']:.1f}%")
     return 0
