@@ -291,7 +291,7 @@ other and with the RTL. The routed database itself is
 rebuilt from a checkout of that commit by ``make layout views`` (about
 15 minutes on eight cores), or by ``make signoff``, which also signs them
 off. The flow repeats itself exactly: a fresh checkout gave R8's final DEF
-byte for byte (run S10).
+byte for byte (runs S10 and S12), and the ECO layout's too (S12).
 
 =========================== ====================================================
 File                        Contents
@@ -349,6 +349,53 @@ static IR drop, worst rail                 0.63% (4.4 mV) at the planned
                                            bump offset, 2.07% at the
                                            worst one
 ========================================== ===================================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO 1, which makes the sticky
+bits of BIST_STATUS write-one-to-clear and raises the revision to 0x02
+(section APB above). It was made as an ECO on R8's routed database, not by a
+new layout. The ECO layout E1 adds 37 cells and removes 8, moves none, and
+reroutes 140 nets, all in the channel west of the first column of macros
+and at the APB logic on the south edge. For the chip nothing else changes:
+the pins, their order and shapes (the abstract's 1,085 pins equal 1.0's,
+``make eco1-lef-pins``), the port budgets, the clocks, the bump map and the
+power grid, throughput and operand latency, scan (the chains keep their
+ports, and take 382 or 383 flops on ``clk`` and 45 on ``pclk``) and BIST.
+
+``make eco1 BUILD=build/r8`` builds the ECO and its views from an existing
+R8, and ``make signoff`` builds R8 and then the ECO from a clean checkout.
+The ECO layout is ``build/eco1/layout/vireo_fprf_eco1.odb`` (and ``.def``,
+``.gds``), and its hand-off views, the same files as in the table above,
+are in ``build/eco1/views/handoff/``. The abstract, the three timing models
+and the three mode constraints of the ECO layout are committed under
+``views/eco1/`` and replace those of 1.0 in the chip's database. Their first
+line names the ECO layout's DEF (``7f6090a25ad4``). The figures of E1 come
+from its sign-off run S11.
+
+========================================== ===================================
+Figure                                     Value (E1, S11)
+========================================== ===================================
+cells after the ECO                        44,623, 58.6% utilization
+worst setup slack at SS, all modes         +36.7 ps
+worst hold slack at FF, all modes          +9.7 ps
+clock latency and skew at SS (sign-off)    313 ps and 36 ps, as in S9
+full-load power at TT                      43.9 mW, 30.1 mW of it macros
+idle and partial load against full load    10.7% and 57.2%
+static IR drop, worst rail                 0.63% (4.4 mV) at the planned
+                                           bump offset, 2.07% at the
+                                           worst one (``doc/power_summary_eco1.rst``)
+========================================== ===================================
+
+The timing models of the ECO layout were compared with its own timing as
+above (``make views-compare`` in the ECO's views folder). With the hand-off
+parasitics the input slacks of model and block agree within 0.05 ps at
+every corner. With the sign-off run's parasitics every difference is within
+2 ps of the table above: ``res_w0_data`` is up to 11.5 ps pessimistic in
+setup and 7.1 ps optimistic in hold at SS, the operand outputs up to
+25.9 ps pessimistic as written, and ``iss_stall`` 6.9 to 19.4 ps optimistic
+as written and 4.0 to 13.7 ps pessimistic with the derate.
 
 The mode constraints in the repository take their port budgets from the
 sign-off installation's ``at_mean_arrival`` helper, which finds the register

@@ -1,6 +1,82 @@
-=======================
-vireo-fprf release 1.0
-=======================
+===================
+vireo-fprf releases
+===================
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with functional ECO 1: software can clear
+BIST_STATUS.dropped transfer and load lost by writing ones to bits 9 and 10,
+and ID reads revision 0x02 (interface specification, section Clearing the
+sticky bits). It is the ECO layout E1, made by a script on release 1.0's
+routed database R8, of commit fcd68cf, signed off in runs S11 and S12.
+Release 1.0 stays as it was: the same commit still builds R8 byte for byte,
+its committed views and recorded figures are unchanged, and its RTL,
+testbench, model and cases are not edited. The change stands as patches in
+``eco/eco1/``, which make applies to a copy of the sources under
+``build/eco1/src``.
+
+Hand-over of 1.1
+----------------
+
+``make signoff`` builds R8, signs it off, then builds the ECO on it and
+signs that off too. ``make eco1 BUILD=build/r8`` builds only the ECO and
+its views from an existing R8.
+
+================================= =================================================== ==================
+Item                              Where make puts it                                  Committed copy
+================================= =================================================== ==================
+routed database                   ``build/eco1/layout/vireo_fprf_eco1.odb``           none
+routed DEF                        ``build/eco1/layout/vireo_fprf_eco1.def``           none
+GDS, cells merged                 ``build/eco1/views/handoff/vireo_fprf.gds``         none
+abstract (LEF)                    ``build/eco1/views/handoff/vireo_fprf.lef``         ``views/eco1/``
+timing models, SS, TT and FF      ``build/eco1/views/handoff/vireo_fprf_*.lib``       ``views/eco1/``
+netlist for timing and simulation ``build/eco1/views/handoff/vireo_fprf.v``           none
+netlist with fill, taps, supplies ``build/eco1/views/handoff/vireo_fprf_physical.v``  none
+parasitics (SPEF)                 ``build/eco1/views/handoff/vireo_fprf.spef``        none
+constraints, one file a mode      ``build/eco1/views/handoff/sdc/modes/``             ``views/eco1/``
+synthesized netlist of the RTL    ``build/eco1/synth/vireo_fprf_synth.v``             none
+power and IR summary              ``doc/power_summary_eco1.rst``                      in ``doc/``
+================================= =================================================== ==================
+
+The pins of the abstract equal 1.0's in name, order, direction and shape,
+and the constraints and budgets are the same, so the chip replaces the
+views and changes nothing else. Software reads the revision before it
+writes the clears, because a revision 0x01 block ignores them (integration
+notes, section APB).
+
+Sign-off of 1.1
+---------------
+
+S11 (``make eco1-signoff BUILD=build/r8 SIGNOFF_FLAGS=--record``) signed
+off the ECO layout with its own configuration, ``signoff/vireo_fprf_eco1.toml``,
+which includes the locked limits of the ECO (the block's), names the
+resynthesized patched RTL as the synthesized netlist, and freezes R8's
+ports, pins, pin order, outline, placement and clock tree except for the 8
+removed gates and the 8 new registers::
+
+  SIGNOFF PASS vireo_fprf_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup is +36.7 ps at SS and hold +9.7 ps at FF in every mode, power
+43.9 mW at full load (30.1 mW of it the macros' estimate), idle 10.7% and
+partial load 57.2%, static IR drop 0.63% at the planned bump placement,
+and the ECO's own bounds hold (37 cells added, 8 removed, none moved, 140
+nets rerouted).
+
+S12 ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+fcd68cf with an empty build folder. It rebuilt R8 byte for byte and signed
+it off, built the ECO on it, which also came out byte for byte as in S11
+(DEF SHA-256 7f6090a25ad4), and signed that off under the release bars::
+
+  SIGNOFF PASS vireo_fprf: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS vireo_fprf_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Every own check then passed on both layouts, and the run ended with
+``signoff: the command and every own check passed on both layouts`` after
+99 minutes on eight cores (``runs/s12-release.rst``).
+
+Release 1.0
+===========
 
 Release 1.0 hands the routed block over to chip integration. It is layout R8
 of commit f50db8a, signed off in run S10. Every view below is
@@ -8,8 +84,8 @@ built from a checkout of that commit by make, and none of them depends on a
 file outside the repository except the installed tools and the ASAP7
 platform.
 
-Hand-over
-=========
+Hand-over of 1.0
+----------------
 
 ``make signoff`` builds the layout and the views and signs them off. The
 files land in these places (``build/`` may be a link to a cache folder).
@@ -38,8 +114,8 @@ the RTL's module header. The integration notes describe the clocks, the
 reset order, the credit link, the bump map, scan and BIST, what the views
 leave out, and how the constraints were made to stand alone.
 
-Sign-off
-========
+Sign-off of 1.0
+---------------
 
 S10 ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
 f50db8a with an empty build folder. It rebuilt R8 byte for byte, and the
@@ -60,6 +136,8 @@ run, and ``runs/s10-release.rst`` the record.
 Limits and estimates
 ====================
 
+These hold for both releases unless a line names one.
+
 * Every figure that involves the register-file macros rests on the
   requirement's estimate of 2.5 mW enabled and 0.1 mW disabled, and on a
   typical-only macro timing view derated by 10% at SS and FF. Full-load
@@ -79,17 +157,27 @@ Limits and estimates
 * The four-state reset check finds ``iss_stall`` unknown when ``rst_n`` is
   released before ``presetn`` has acted at power-up, an order that the
   specification forbids.
+* Release 1.1: the clear's timing rests on the specified clock ratio (four
+  ``clk`` periods and the crossing bound within one ``pclk`` period). The
+  bench simulates only the case in which the first synchronizer flop takes
+  the request at once, not the one in which it misses the edge. The IR drop
+  at other bump placements was run on E1 for R8's two worst placements only.
 
-Rebuilding the release
-======================
+Rebuilding the releases
+=======================
 
-From a clean checkout of commit f50db8a, with the tools of
+From a clean checkout of commit fcd68cf (release 1.1), with the tools of
 ``tools/README.rst`` installed::
 
   make signoff SIGNOFF_FLAGS=--release
 
-builds synthesis through GDS, the hand-off views, runs the sign-off command
-with the release bars and every own check, and ends with
-``signoff: the command and every own check passed``. It took about
-50 minutes on eight cores. ``make ir-offsets`` adds the IR
+builds synthesis through GDS and the hand-off views of R8, runs the
+sign-off command with the release bars and every own check, then builds the
+ECO on R8 with its views and power runs, signs it off the same way, and
+ends with ``signoff: the command and every own check passed on both
+layouts``. It took 99 minutes on eight cores (S12). A checkout of commit
+f50db8a rebuilds release 1.0 alone, in about 50 minutes. The hook file of
+the layout tool gained a procedure for the ECO after f50db8a, which R8's
+stages read but never call, so release 1.0's power summary lists it as a
+changed input; S12 rebuilt R8 byte for byte with it. ``make ir-offsets`` adds the IR
 check at fifteen placements on the bump grid.

@@ -42,6 +42,7 @@ D2  on R8   DRC                                        0          deck on 40 mor
 S10 f50db8a sign-off      +38.3         +9.8  none     0   44,594 release 1.0: fresh checkout, --release
 E1  d912f47 ECO on R8     +26.4  0      +10.4          0   44,623 functional ECO 1: 37 cells in, 8 out
 S11 on E1   sign-off      +36.7         +9.7  none     0   44,623 SIGNOFF PASS; floorplan check mended
+S12 fcd68cf sign-off      +36.7         +9.7  none     0   44,623 release 1.1: R8 and E1, --release
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -53,7 +54,8 @@ Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
 ``m-mutants.rst`` (M1), ``h-hold-classes.rst`` (H1 and H3, trial layouts of
 the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 ``r8-s9-hold-repair.rst``, ``s10-release.rst`` (with D1 and D2) and
-``e1-s11-eco1.rst`` (the ECO layout and its sign-off). P1 and
+``e1-s11-eco1.rst`` (the ECO layout and its sign-off) and
+``s12-release.rst``. P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of

@@ -21,18 +21,60 @@ supply are left out.
 
 ## Status
 
-Release 1.0 is layout R8, built by commit `f50db8a`, and the design is
-signed off on it. `make signoff SIGNOFF_FLAGS=--release` on a fresh
-checkout of `f50db8a` with an empty build folder (run S10) rebuilt R8 byte
-for byte from the RTL to GDS and the hand-off views, the sign-off command
-gave SIGNOFF PASS under the release bars with nothing open, and every own
-check of what the command does not measure passed with its self-test
-("signoff: the command and every own check passed"). Its figures equal
-those of S9, the first sign-off of R8, and the table cites both. Later
-commits change only documents and records. The RTL is frozen at commit
-`8c05251` (see the specification, section RTL freeze), and the outline
-with it. `runs/` holds the record of every run named below, and
-`doc/release.rst` describes the hand-over.
+Release 1.1 is the layout of functional ECO 1 (E1) on release 1.0's
+routed layout R8, built by commit `fcd68cf`, and the design is signed off
+on it. The ECO lets software clear the sticky bits of BIST_STATUS (bits 9
+and 10, write one to clear) and raises the revision in ID to 0x02
+(interface specification, section Clearing the sticky bits). It is a script
+on R8's routed database that adds 37 cells, removes 8, moves none and
+reroutes 140 nets, with its own sign-off configuration, and the change
+itself stands as patches in `eco/eco1/` that make applies to a copy of the
+sources. S11 signed off E1 (SIGNOFF PASS, and every own check on the ECO
+layout), and S12, `make signoff SIGNOFF_FLAGS=--release` on a fresh
+checkout of `fcd68cf` with an empty build folder, rebuilt R8 and then E1
+byte for byte, gave SIGNOFF PASS for both under the release bars with
+nothing open, and every own check passed on both layouts ("signoff: the
+command and every own check passed on both layouts", 99 minutes).
+
+Release 1.0 is layout R8, built by commit `f50db8a`, and stays as it was:
+`fcd68cf` still builds R8 byte for byte, with its committed views and
+recorded figures. On a fresh checkout of `f50db8a` (run S10) the sign-off
+command gave SIGNOFF PASS under the release bars with nothing open, and
+every own check passed. The RTL of 1.0 is frozen at commit `8c05251` (see
+the specification, section RTL freeze), and the outline with it. Later
+commits than `fcd68cf` change only documents and records. `runs/` holds the
+record of every run named below, and `doc/release.rst` describes both
+hand-overs.
+
+Targets on the layout of release 1.1 (E1, drawn with its added cells in
+`runs/eco1-layout.png`):
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| setup at SS, all modes, 800 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +36.7 ps | S11, S12 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.7 ps | S11, S12 |
+| operands per cycle x100 (workload run) | 600 | 600 | bench, S11 |
+| register writes per cycle x100 (workload run) | 200 | 200 | bench, S11 |
+| load pairs per cycle x100 (loads run) | 100 | 100 | bench, S11 |
+| operand latency, cycles less stalls | 5 at most | 3 | bench, S11 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.63% (4.4 mV), worst rail | S11, S12 |
+| static IR drop at the worst bump placement (one rail on a single pad) | 2.4% | 2.07% (VSS), the worst two placements of R8 run again | E1 offsets |
+| full-load power (workload run, macros at 2.5 mW each, an estimate) | none | 43.9 mW, 30.1 mW of it macros | S11, S12 |
+| idle standard-cell power against full load | 15% | 10.7% | S11, S12 |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S11, S12 |
+| flops behind clock gates | 90% | 98.5% of the 6,164 flops | S11, S12 |
+| SLVT share of cells | 25% | 0% of 44,623 cells | S11, S12 |
+| outline, W by 2W at 54% | 18,470 to 18,490 um2, aspect 1.99 to 2.01 | 96.12 x 192.24 um (18,478 um2), as R8 | S11, S12 |
+| pins by edge, signal layers M1 to M7, supply to M9 | as specified | floorplan check and routing check pass; pins equal R8's | S11, S12 |
+| cells (estimate 50,000, ceiling 100,000) | 100,000 | 38,196 synthesized (patched RTL), 44,623 after the ECO | S11, S12 |
+| scan shift through every chain of the ECO netlist | all 17 | all 17 (16 x 382 or 383 on clk, 45 on pclk) | S11, S12 |
+| no unknown control output or new flop after reset (four states) | none | none in the six runs in the specification's reset order | S11, S12 |
+| ECO: cells added, removed, moved, nets rerouted (own bounds from the patch's estimate) | 270, 380, 0, 350 | 37, 8, 0, 140 | S11, S12 |
+| ECO: R8's ports, pins, pin order, outline, placement and clock tree kept | frozen | kept, but for 8 removed gates and 8 new sinks | S11, S12 |
+| memory BIST and the clear tests on the ECO netlist, from APB and from the test pins | passes | passes (bench on the resynthesized and final netlists) | S11, S12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; 30 checks passed in S11, 31 under the release bars in S12, 3 not applicable | S11, S12 |
+
+Targets on the layout of release 1.0 (R8):
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -59,6 +101,18 @@ with it. `runs/` holds the record of every run named below, and
 
 Closed:
 
+- Functional ECO 1 (release 1.1): the interface specification of the clear
+  (its cycle, what reads return, back-to-back clears, clears in and across
+  either reset); the change as patches of the RTL, the Python model, the
+  bench and the four-state bench in `eco/eco1/`, applied to a copy; a
+  review of the patched RTL before layout (design review, E1 to E15); new
+  bench tests in the apb and resets runs, those that can apply seen failing
+  on release 1.0's RTL, with 100% line and branch coverage and 29 of 30 and
+  20 of 20 mutants on the patched copy, which CI runs beside the block's;
+  the scripted ECO stage on R8's routed database with goals set from the
+  patch's estimate before its first run; the ECO's sign-off (S11) and its
+  own checks; its hand-off views in `views/eco1/` with the pins of 1.0;
+  the model comparison and the power and IR summary of the ECO layout.
 - Specification, interface, integration notes and the design review table
   (`doc/`): three reviews of the plan and its later changes, and the faults
   found in design and sign-off.
@@ -104,6 +158,21 @@ Closed:
 
 Open, and what is known to be weak:
 
+- Release 1.1: the clear acts before the write completes only because
+  four `clk` periods and the crossing bound fit in one `pclk` period at the
+  specified clocks (3.75 ns to spare). The bench's clocks exercise only the
+  case in which the first synchronizer flop takes the request at once.
+  Events in the two or three `clk` cycles between the start of the write's
+  access phase and the clear are cleared with the older ones, as the
+  interface specification states.
+- Release 1.1: the scan links of the six new `clk` flops are up to 127 um
+  longer than the links they replaced; the IR drop at other bump
+  placements was run on the ECO layout for R8's two worst placements only;
+  the four-state report names a failing new flop only through the run's
+  own verdict line, not in a line of its own.
+- Release 1.1 lost 1.6 ps of setup on R8's own worst path, whose nets the
+  ECO did not reroute (+36.7 against +38.3 ps); the cause was not traced.
+
 - The partial-load ratio rests on the requirement's macro estimate (2.5 mW
   enabled, 0.1 mW disabled), like every macro-based figure, and has less
   than three points of margin.
@@ -142,19 +211,23 @@ Open, and what is known to be weak:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (about 15 minutes on a fresh clone) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (about 25 minutes on a fresh clone) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test (about an hour on eight cores from a fresh checkout); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layout built on it (about 100 minutes on eight cores from a fresh checkout); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
 | `make views-update` | copies the abstract, timing models and standalone constraints of a new layout into `views/` |
 | `make views-sdc-check views-compare` | the standalone constraints against the mode files, and the timing models against the block's own timing |
 | `make power-summary` | regenerates `doc/power_summary.rst` from the power runs (`SUMMARY_PLACEMENTS` adds IR offset runs) |
 | `make power-workloads power-ratios` | the power check on the three workloads and the ratios of the specification |
 | `make scan-flush four-state-reset own-checks` | the own netlist and layout checks |
+| `make eco1-source eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with release 1.0's script |
+| `make eco1 BUILD=build/r8` | the ECO layout on an existing R8 and its hand-off views (`build/eco1/`) |
+| `make eco1-signoff BUILD=build/r8` | the ECO's sign-off run and every own check on the ECO layout |
+| `make eco1-views-update eco1-picture` | copies the ECO's views into `views/eco1/`; draws the ECO layout with its added cells marked |
 | `make ir-offsets` | the power and IR checks at fifteen placements on the chip's bump grid (about 1 h 45 min with two at a time) |
 | `make grid-estimate` | each rail's drop at placements on the bump grid by the router's solver, a quick estimate for the grid's design (`GRID=` tries other straps) |
 
@@ -180,6 +253,7 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configuration, the specification's limits, the IR feed points and the power make file |
-| `views/` | the committed hand-off abstract, timing models and standalone constraints of the release layout, generated |
+| `signoff/` | the sign-off configurations of the block and of the ECO, the specification's limits of each, the IR feed points and the power make file |
+| `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, and in `views/eco1/` of release 1.1's, generated |
+| `eco/` | functional ECO 1: the patches of the RTL, model and benches (`eco/eco1/`) and its make rules |
 | `runs/` | the table of runs, their records and pictures |
