@@ -41,8 +41,9 @@ Release 1.0 is layout R8, built by commit `f50db8a`, and stays as it was:
 recorded figures. On a fresh checkout of `f50db8a` (run S10) the sign-off
 command gave SIGNOFF PASS under the release bars with nothing open, and
 every own check passed. The RTL of 1.0 is frozen at commit `8c05251` (see
-the specification, section RTL freeze), and the outline with it. Later
-commits than `fcd68cf` change only documents and records. `runs/` holds the
+the specification, section RTL freeze), and the outline with it. Commits
+after `fcd68cf` change only documents, records and the power summary's
+generator. `runs/` holds the
 record of every run named below, and `doc/release.rst` describes both
 hand-overs.
 
