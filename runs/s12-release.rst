@@ -58,6 +58,9 @@ as in S10. The floorplan check's self-test, which ``make ci`` runs, was
 also run on the same checkout and rejected its three broken designs.
 
 ``make ci`` on a fresh clone of commit 1ba77f2, with an empty home folder,
-passed in about 24 minutes while S11 ran beside it. The commits between it
-and fcd68cf change the floorplan check (which S12 then ran), the recorded
-figures and documents.
+passed in about 24 minutes while S11 ran beside it, and on a fresh clone of
+commit 6d8d18a, the last before this record, in 14 minutes on an otherwise
+idle machine (the lock, design, bench, coverage and mutant checks on the
+block and on the ECO's patched copy, the flow through global placement with
+the floorplan check and its self-test, equivalence with its self-test, and
+the early sign-off).

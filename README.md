@@ -212,7 +212,7 @@ Open, and what is known to be weak:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (about 25 minutes on a fresh clone) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (14 minutes on a fresh clone) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
