@@ -9,7 +9,11 @@ DESIGN := vireo_fprf
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 8
-export FLOW_HOME DESIGN THREADS
+# Threshold voltages of the layout's libraries, and spare cells for metal-only
+# ECOs (1 inserts them); both set by the speed grade
+VT_FLAVORS ?= LVT RVT
+SPARES ?= 0
+export FLOW_HOME DESIGN THREADS VT_FLAVORS SPARES
 
 BUILD := build/flow
 VIEWS := build/views
@@ -54,9 +58,11 @@ ROUTING_ADJUSTMENT := 0.25
 # GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+VT_TAG = $(patsubst SLVT,SL,$(patsubst LVT,L,$(patsubst RVT,R,$(1))))
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
 # The register-file macro is an abstract with no drawn layout.
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
@@ -103,7 +109,7 @@ FINAL_TIMING := $(BUILD)/$(DESIGN)_final_timing.rpt
 CLOCK_ARRIVALS := $(BUILD)/$(DESIGN)_clock_arrivals.tsv
 CLOCK_SUMMARY := $(BUILD)/$(DESIGN)_clocks.txt
 
-.PHONY: ci ci-function ci-flow synth floorplan scan place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
+.PHONY: ci ci-function ci-flow synth floorplan scan spares place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
 .PHONY: cts repair global-route route finish gds clocks pictures layout signoff power-sources power-sources-check
 
 ci-flow: timing check-floorplan check-floorplan-selftest
@@ -124,6 +130,7 @@ ci-function: eco1-source
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 scan: $(SCAN_ODB)
+spares: $(SPARES_ODB)
 place: $(GLOBAL_ODB)
 stitch: $(PLACED_ODB)
 timing: $(TIMING_SUMMARY)
@@ -191,12 +198,25 @@ $(SCAN_ODB): $(STAMPS)/scan
 $(STAMPS)/scan: $(FLOORPLAN_ODB) flow/scan.tcl flow/libraries.tcl $(MACRO_LIB) FORCE
 	$(call write_stamp,)
 
+# Spare cells for metal-only ECOs, placed in clusters before global placement
+SPARES_ODB := $(BUILD)/$(DESIGN)_spares.odb
+SPARES_DEF := $(BUILD)/$(DESIGN)_spares.def
+PLACE_IN_ODB := $(if $(filter 1,$(SPARES)),$(SPARES_ODB),$(SCAN_ODB))
+
+$(SPARES_ODB): $(STAMPS)/spares
+	$(call timed,spares,IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(SPARES_DEF) \
+		$(call run_layout,flow/spares.tcl) > $(BUILD)/spares.log 2>&1 || { tail -20 $(BUILD)/spares.log; exit 1; })
+	@grep -h "^spares:" $(BUILD)/spares.log
+
+$(STAMPS)/spares: $(SCAN_ODB) flow/spares.tcl flow/libraries.tcl FORCE
+	$(call write_stamp,)
+
 # Global placement
 $(GLOBAL_ODB): $(STAMPS)/place
-	$(call timed,place,IN_ODB=$(SCAN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
+	$(call timed,place,IN_ODB=$(PLACE_IN_ODB) OUT_ODB=$@ OUT_DEF=$(GLOBAL_DEF) OUT_NETLIST=$(GLOBAL_NETLIST) \
 		$(call run_layout,flow/place.tcl) > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; })
 
-$(STAMPS)/place: $(SCAN_ODB) flow/place.tcl $(LAYOUT_HOOKS) flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
+$(STAMPS)/place: $(PLACE_IN_ODB) flow/place.tcl $(LAYOUT_HOOKS) flow/libraries.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(PLACE_DENSITY) $(THREADS))
 
 # Scan chains by location: the placed design
@@ -391,3 +411,4 @@ FORCE:
 -include flow/views.mk
 -include signoff/ir_offsets.mk
 -include eco/eco1.mk
+-include flow/sg900.mk

@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 set tag [string toupper $corner]
 set ports {iss_s0_src0[*] res_w0_data[*] opd_s0_src0[*] iss_stall}
 
-foreach vt {LVT RVT} {
+foreach vt $::env(VT_FLAVORS) {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
@@ -43,16 +43,17 @@ if {$::env(KIND) eq "block"} {
     # Same budgets as the block's, counted from the reference register's
     # clock arrival, which the model's arcs already hold
     lassign $::env(REFERENCE_LATENCY) early late
-    create_clock -name clk -period 1250 [get_ports clk]
+    lassign $::env(COMPARE_BUDGETS) period issue_budget result_budget operand_budget stall_budget
+    create_clock -name clk -period $period [get_ports clk]
     set_clock_uncertainty -setup 40 [get_clocks clk]
     set_clock_uncertainty -hold 8 [get_clocks clk]
     set_propagated_clock [get_clocks clk]
     set_load 4 [all_outputs]
-    foreach {port budget} {iss_s0_src0[*] 813 res_w0_data[*] 563} {
+    foreach {port budget} [list iss_s0_src0\[*\] $issue_budget res_w0_data\[*\] $result_budget] {
         set_input_delay -clock clk -max [expr {$budget + $late}] [get_ports $port]
         set_input_delay -clock clk -min $early [get_ports $port]
     }
-    foreach {port budget} {opd_s0_src0[*] 813 iss_stall 625} {
+    foreach {port budget} [list opd_s0_src0\[*\] $operand_budget iss_stall $stall_budget] {
         set_output_delay -clock clk -max [expr {$budget - $early}] [get_ports $port]
         set_output_delay -clock clk -min [expr {-$late}] [get_ports $port]
     }

@@ -7,7 +7,7 @@ set lib_dir $platform_dir/lib/NLDM
 
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
-    foreach vt {LVT RVT} {
+    foreach vt $::env(VT_FLAVORS) {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

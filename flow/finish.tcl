@@ -11,7 +11,12 @@ source [file dirname [info script]]/stage_report.tcl
 
 # Filler cells in every gap of every row, taps kept
 # Each threshold voltage needs fillers of its own flavour.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach vt $::env(VT_FLAVORS) {
+    set tag [dict get {LVT L RVT R SLVT SL} $vt]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement
 

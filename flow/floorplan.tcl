@@ -2,8 +2,9 @@
 
 source [file dirname [info script]]/libraries.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt $::env(VT_FLAVORS) {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
+}
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)

@@ -78,7 +78,9 @@ read_sdc $::env(SDC)
 # took 950 buffers for 195 failing ends in layout R6.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_hold_missed 0
+allow_slvt 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+allow_slvt 0
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)

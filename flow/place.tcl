@@ -143,7 +143,9 @@ foreach port {test_mode scan_en} {
 # Setup at the slow corner
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+allow_slvt 1
 repair_timing -setup -verbose
+allow_slvt 0
 
 # Clock-gate enables against a trial tree
 # A gate's clock pin lies high in the tree, often 250 ps ahead of the
@@ -195,7 +197,9 @@ dict for {pin slack} $tree_slacks {
 puts "place: $early_gates clock gates timed at their trial-tree clock"
 if {$early_gates > 0} {
     estimate_parasitics -placement
+    allow_slvt 1
     repair_timing -setup -verbose
+    allow_slvt 0
 }
 
 # Input buffers back at their pins
@@ -225,7 +229,9 @@ foreach bterm [$block getBTerms] {
 puts "place: $moved input buffers moved back to their pins"
 if {$moved > 0} {
     estimate_parasitics -placement
+    allow_slvt 1
     repair_timing -setup -skip_cell_moves -verbose
+    allow_slvt 0
 }
 
 # Legal sites, clear of the macros' halos

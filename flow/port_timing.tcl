@@ -6,7 +6,7 @@ source $::env(LAYOUT_HOOKS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tag [string toupper $::env(CORNER)]
-foreach vt {LVT RVT} {
+foreach vt $::env(VT_FLAVORS) {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz

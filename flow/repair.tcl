@@ -20,7 +20,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 # Both corners are loaded, so setup is judged at SS and hold at FF, where
 # each binds. Hold repair pads only the ends that miss the margin; the
 # repairs on the routes take up what the wires change.
+allow_slvt 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+allow_slvt 0
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement

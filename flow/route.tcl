@@ -77,7 +77,9 @@ set_wire_rc -clock -layer M5
 if {$markers == 0} {
     extract_for_timing $rules
     stage_report "route: routed"
+    allow_slvt 1
     repair_on_routes $rules $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN)
+    allow_slvt 0
     set markers [mend]
 } else {
     puts "route: no repair on extracted wires, $markers markers left"

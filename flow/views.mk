@@ -5,6 +5,7 @@ VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := ss tt ff
 VIEW_THREADS := 4
 TOP_RTL := rtl/vireo_fprf.sv
+SDC_DIR := constraints
 PIN_LAYERS := M4 M5 M6 M7
 SUPPLY_PIN_LAYERS := M8 M9
 BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -57,14 +58,16 @@ views-check: $(VIEWS_CHECK)
 # Both edits must find their lines.
 $(VIEW_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
-	grep -q '^set_driving_cell' constraints/vireo_fprf_ports.sdc
+	grep -q '^set_driving_cell' $(SDC_DIR)/vireo_fprf_ports.sdc
 	grep -q '^set_case_analysis .*test_mode' $(SDC_FUNC)
 	grep -q '^set_case_analysis .*scan_en' $(SDC_FUNC)
-	sed '/^set_driving_cell/d' constraints/vireo_fprf_ports.sdc > $(@D)/vireo_fprf_ports.sdc
-	cp constraints/vireo_fprf_clocks.sdc constraints/vireo_fprf_crossings.sdc $(@D)/
+	sed '/^set_driving_cell/d' $(SDC_DIR)/vireo_fprf_ports.sdc > $(@D)/vireo_fprf_ports.sdc
+	cp constraints/vireo_fprf_clocks.sdc $(SDC_DIR)/vireo_fprf_crossings.sdc $(@D)/
 	sed -e '1s/.*/# Timing views of vireo_fprf: functional constraints with the test pins free and no port drivers/' \
 		-e '/^# Test logic off/d' -e '/^# Scan flops take/d' -e '/^set_case_analysis .*\(test_mode\|scan_en\)/d' \
+		-e '/^set common_dir /d' -e 's@\$$common_dir/@$$constraints_dir/@' \
 		$(SDC_FUNC) > $@.new
+	! grep -n 'common_dir' $@.new
 	! grep -n 'set_driving_cell\|set_case_analysis' $(@D)/*.sdc $@.new
 	@mv $@.new $@
 
@@ -74,7 +77,7 @@ $(VIEW_SDC): $(SDC_FILES)
 # the mean clock arrival would count only the others. These copies drop the
 # gate's condition, as the sign-off timing does.
 SEQ_LIB_DIR := $(VIEW_WORK)/liberty
-SEQ_LIBS := $(foreach vt,LVT RVT,$(foreach corner,SS TT FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SEQ_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach corner,SS TT FF,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
 
 $(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
@@ -88,7 +91,7 @@ $(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # The mode files take their port budgets from the sign-off installation's
 # helper. A timer session on the routed layout resolves it, and every mode
 # is written out with its numbers, loops and sourced files resolved.
-STANDALONE_SOURCES := $(foreach mode,$(MODE_NAMES),constraints/$(DESIGN)_$(mode).sdc) $(VIEW_SDC)
+STANDALONE_SOURCES := $(foreach mode,$(MODE_NAMES),$(SDC_DIR)/$(DESIGN)_$(mode).sdc) $(VIEW_SDC)
 
 $(HANDOFF_MODE_SDCS) $(HANDOFF_VIEW_SDC) &: $(FINAL_ODB) $(LAYOUT_NAME) $(SDC_FILES) $(VIEW_SDC) flow/views_sdc.tcl \
 		$(SEQ_LIBS) $(MACRO_LIB)
@@ -154,7 +157,7 @@ SDC_CHECK := $(VIEWS)/views_sdc_check.txt
 SDC_CHECK_PAIRS := $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),$(mode)-$(corner)))
 
 # $(call original_sdc,MODE)
-original_sdc = $(if $(filter views,$(1)),$(VIEW_SDC),constraints/$(DESIGN)_$(1).sdc)
+original_sdc = $(if $(filter views,$(1)),$(VIEW_SDC),$(SDC_DIR)/$(DESIGN)_$(1).sdc)
 # $(call standalone_sdc,MODE)
 standalone_sdc = $(if $(filter views,$(1)),$(HANDOFF_VIEW_SDC),$(MODE_SDC_DIR)/$(DESIGN)_$(1).sdc)
 # $(call port_timing,SDC,CORNER,TSV,LOG[,REFERENCE_PINS])
@@ -224,6 +227,8 @@ views-sdc-check-selftest: $(PORT_TIMING)/original/func-ss.tsv $(HANDOFF_MODE_SDC
 # integration notes. COMPARE_PARASITICS=signoff takes the sign-off run's
 # extraction in place of the hand-off one.
 COMPARE_PARASITICS ?= flow
+# Period and budgets of the model's top: clk, issue sources, results, operands, iss_stall (ps)
+COMPARE_BUDGETS := 1250 813 563 813 625
 COMPARE_SPEF = $(if $(filter signoff,$(COMPARE_PARASITICS)),$(SIGNOFF_OUT)/parasitics/SS.spef,$(HANDOFF_SPEF))
 COMPARE_DIR = $(VIEW_WORK)/compare_$(COMPARE_PARASITICS)
 VIEWS_COMPARE = $(VIEWS)/views_compare_$(COMPARE_PARASITICS).rst
@@ -242,7 +247,7 @@ $(COMPARE_DIR)/block-%.tsv: $(FINAL_ODB) $(COMPARE_SPEF) $(HANDOFF_VIEW_SDC) flo
 $(COMPARE_DIR)/model-%.tsv: $(COMPARE_DIR)/block-%.tsv $(HANDOFF)/$(DESIGN)_%.lib $(COMPARE_DIR)/model_top.v \
 		flow/compare_views.tcl $(MACRO_LIB)
 	KIND=model CORNER=$* MODEL_LIB=$(HANDOFF)/$(DESIGN)_$*.lib WRAPPER=$(COMPARE_DIR)/model_top.v \
-		WRAPPER_TOP=$(DESIGN)_model_top OUT_TSV=$@.new \
+		WRAPPER_TOP=$(DESIGN)_model_top OUT_TSV=$@.new COMPARE_BUDGETS="$(COMPARE_BUDGETS)" \
 		REFERENCE_LATENCY="$$(awk -F '\t' '$$2 == "latency" { print $$3 }' $<)" \
 		$(call run_layout,flow/compare_views.tcl) > $(@D)/model-$*.log 2>&1 || { tail -20 $(@D)/model-$*.log; exit 1; }
 	@mv $@.new $@
