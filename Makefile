@@ -117,15 +117,17 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 
 # Continuous integration, the README's test command: the bench with its
 # coverage and mutants, on the block's sources and on the patched copy of
-# functional ECO 1, the flow through global placement with its checks, equivalence of
-# the placed netlist with the RTL, and the constraints and taps of the placed
-# design. Any failure stops it.
+# functional ECO 1, the lock and design checks of the speed grade, the flow
+# through global placement with its checks, equivalence of the placed netlist
+# with the RTL, and the constraints and taps of the placed design. Any failure
+# stops it.
 ci: ci-function ci-flow equivalence equivalence-selftest early
 	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence and early checks passed"
 
-ci-function: eco1-source
+ci-function: eco1-source sg900-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1-function
+	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views --only lock,design --out build/ci/sg900-function
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -379,7 +381,8 @@ power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 
 # The whole sign-off of the routed layout, then the project's own checks of
 # what the command does not measure, each with its self-test, and then the
-# same for the layout of functional ECO 1 built on it (eco/eco1.mk)
+# same for the layout of functional ECO 1 built on it (eco/eco1.mk) and for
+# the speed grade's layout (flow/sg900.mk)
 SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -395,7 +398,8 @@ signoff: layout power-sources-check views
 		|| status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on both layouts"; \
+	$(MAKE) --no-print-directory sg900-signoff || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all three layouts"; \
 	else echo "signoff: a check failed, see above"; fi; \
 	exit $$status
 
@@ -406,6 +410,7 @@ FORCE:
 
 # Own checks, power workloads and hand-off views, after the checkpoint names
 -include tb/netlist.mk
+-include scripts/bist.mk
 -include scripts/checks.mk
 -include signoff/power.mk
 -include flow/views.mk

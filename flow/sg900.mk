@@ -15,7 +15,7 @@ SG900_MAKE = $(MAKE) --no-print-directory \
 	VT_FLAVORS="$(SG900_VT_FLAVORS)" SPARES=$(SG900_SPARES) \
 	COMMITTED_VIEWS=views/sg900 TOP_RTL=$(ECO1_SRC)/rtl/vireo_fprf.sv \
 	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(ECO1_SRC)/tb/vireo_fprf_tb.sv TB_INCLUDE=$(ECO1_SRC)/tb \
-	TB_PERIOD_NS=$(SG900_PERIOD_NS) \
+	TB_PERIOD_NS=$(SG900_PERIOD_NS) IR_OFFSET_BUILD=$(SG900)/ir_offsets POWER_SUMMARY=doc/power_summary_sg900.rst \
 	DUTY_PROBE=$(ECO1_SRC)/tb/vireo_fprf_duty_probe.sv \
 	FOUR_STATE_TB=$(ECO1_SRC)/tb/netlist/four_state_reset_tb.sv \
 	SCAN_FLUSH_TB=$(ECO1_SRC)/tb/netlist/scan_flush_tb.sv
@@ -26,7 +26,7 @@ SG900_SPARES ?= 1
 
 .PHONY: sg900-synth sg900-timing sg900-global-route sg900-layout
 
-sg900-synth: eco1-source
+sg900-synth: eco1-source sg900-source
 	$(SG900_MAKE) synth
 
 # Placed timing and the floorplan check, where ideas are judged
@@ -39,3 +39,68 @@ sg900-global-route: eco1-source
 
 sg900-layout: eco1-source
 	$(SG900_MAKE) layout
+
+# Design file of the grade
+# Release 1.1's, with clk and its target at the grade's period and the
+# grade's functional constraints. The copy is checked after the edit, so a
+# change in the ECO's design file can't slip through unedited.
+SG900_DESIGN := $(SG900)/src/design.json
+
+.PHONY: sg900-source
+sg900-source: $(SG900_DESIGN)
+
+$(SG900_DESIGN): $(ECO1_DESIGN) flow/sg900.mk
+	@mkdir -p $(@D)
+	sed -E '/"port": "clk"/ s@"period_ns": [0-9.]+, "target_ns": [0-9.]+@"period_ns": $(SG900_PERIOD_NS), "target_ns": $(SG900_PERIOD_NS)@; s@"constraints/vireo_fprf_func.sdc"@"constraints/sg900/vireo_fprf_func.sdc"@' $< > $@.tmp
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); clock = {"port": "clk", "period_ns": float(sys.argv[2]), "target_ns": float(sys.argv[2])}; sdc = ["constraints/sg900/vireo_fprf_func.sdc"]; sys.exit(0 if design["clocks"][0] == clock and design["flow"]["sdc"] == sdc else "sg900: clk or constraints not set in " + sys.argv[1])' $@.tmp $(SG900_PERIOD_NS)
+	mv $@.tmp $@
+
+# Checks of the grade's layout
+# The block's own checks, views and power runs, with the grade's layout,
+# sources, bench period and configuration in place of the block's
+SG900_OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-selftest \
+	own-checks checks-selftest bist-netlist bist-netlist-selftest \
+	power-workloads power-ratios power-ratios-selftest \
+	views-check views-check-selftest views-sdc-check views-sdc-check-selftest \
+	ir-offsets ir-offsets-selftest
+SG900_SIGNOFF_OUT := $(SG900)/signoff
+SG900_LEF := $(SG900)/views/handoff/vireo_fprf.lef
+
+.PHONY: sg900 sg900-views sg900-views-update sg900-own-checks sg900-lef-pins sg900-lef-pins-selftest sg900-signoff
+
+# The grade alone, from its sources to its hand-off views
+sg900: sg900-layout sg900-views
+
+sg900-views: eco1-source
+	$(SG900_MAKE) views
+
+sg900-views-update: sg900-views
+	$(SG900_MAKE) views-update
+
+sg900-own-checks: eco1-source sg900-source
+	$(SG900_MAKE) -k $(SG900_OWN_CHECKS)
+
+# The grade's abstract must have the pins of release 1.0's.
+sg900-lef-pins: sg900-views scripts/compare_lef_pins.py
+	$(PYTHON) scripts/compare_lef_pins.py views/vireo_fprf.lef $(SG900_LEF)
+
+sg900-lef-pins-selftest: sg900-views scripts/compare_lef_pins.py
+	@mkdir -p $(SG900)/views/selftest
+	perl -pe 'if (!$$moved && s/^(\s*RECT\s+)([0-9.]+)/$$1 . ($$2 + 0.1)/e) { $$moved = 1 }' \
+		$(SG900_LEF) > $(SG900)/views/selftest/moved_pin.lef
+	! cmp -s $(SG900_LEF) $(SG900)/views/selftest/moved_pin.lef
+	@if $(PYTHON) scripts/compare_lef_pins.py views/vireo_fprf.lef $(SG900)/views/selftest/moved_pin.lef \
+		> $(SG900)/views/selftest/moved_pin.txt; then echo "sg900-lef-pins-selftest: a moved pin passed"; exit 1; fi
+	@grep -m 1 '^FAIL' $(SG900)/views/selftest/moved_pin.txt
+
+# Sign-off of the grade: the command, then the own checks
+sg900-signoff: sg900 $(SG900_DESIGN)
+	@status=0; \
+	$(SG900_MAKE) power-sources-check || status=1; \
+	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views -j $(THREADS) --out $(SG900_SIGNOFF_OUT) \
+		$(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory sg900-own-checks || status=1; \
+	$(MAKE) --no-print-directory sg900-lef-pins sg900-lef-pins-selftest || status=1; \
+	if [ $$status = 0 ]; then echo "sg900 signoff: the command and every own check passed"; \
+	else echo "sg900 signoff: a check failed, see above"; fi; \
+	exit $$status

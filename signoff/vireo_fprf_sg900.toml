@@ -1,0 +1,231 @@
+# Sign-off configuration of vireo_fprf_sg900, the 900 MHz speed grade: release
+# 1.1's sources synthesized and laid out again with clk at 1.111 ns
+include = ["signoff/vireo_fprf_sg900.limits.toml", "signoff/vireo_fprf.power.toml"]
+design = "$build/src/design.json"
+
+# Layout folder of the grade, the folder of its hand-off views, and the
+# workload of the power check: workload (full load), partial or idle
+[vars]
+build = "build/sg900"
+views = "build/sg900/views"
+workload = "workload"
+
+# The bench's own clock default is release 1.0's 1.25 ns. Every run gets the
+# design file's clk period appended, and the power run names the grade's
+# period here as well, ahead of it, so that its activity is taken at 1.111 ns.
+[power]
+workload = "+test=$workload +period_ns=1.111"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+[files]
+synth = "$build/vireo_fprf_synth.v"
+def = "$build/vireo_fprf_final.def"
+gds = "$build/vireo_fprf_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sg900/vireo_fprf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sg900/vireo_fprf_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sg900/vireo_fprf_capture.sdc"]
+
+# Port budgets in scan shift
+# The functional ports keep the grade's func budgets while the chains shift
+# at 10 ns.
+[[timing.port]]
+name = "iss_stall"
+modes = ["shift"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.723]
+
+[[timing.port]]
+name = "opd_*"
+modes = ["shift"]
+output_ns = [0.0, 0.723]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.501]
+
+[[timing.port]]
+name = "l2_credit"
+modes = ["shift"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "l2_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Test port budgets
+# The tester gets half of the core period, rounded up to the picosecond
+# (556 ps at 1.111 ns), and the pclk chain half of the APB period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_bist_done"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "test_bist_fail"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name = "test_bist_done"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_bist_fail"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Register-file macro
+# The run-time Liberty copy has the power tables removed, so that each macro
+# is counted once, at the specification's estimate.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$views/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+    "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+    "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+    "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+    "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+    "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and no register takes written data above bit 5 except the clears of BIST_STATUS bits 9 and 10"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]",
+    "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[28]",
+    "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "read-data bits that no register drives and that are zero in the identification word"
+
+# Spare cells
+# The layout inserts spare_* clusters with inputs tied low and outputs open.
+# Their flops hang on the clk and pclk trees and stay out of the chains. No
+# entry is listed for them yet, because no logic check has run on a layout
+# of the grade.
+
+# Crossings
+# The resets' synchronizers are scan flops, so in the test modes the tester
+# drives them through the chains and the reset pins are plain data.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers are scan flops that the chains load and unload, and the tester drives the reset pins like any other input of a pattern"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized by two flops on clk and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, synchronized by two flops on pclk and used synchronously"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "mode pin, low in normal operation and held high for a whole test session"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_bist_start"]
+reason = "test pin level, synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cg_override*", "u_apb.bist_request*"]
+reason = "clock-gate override bits and the BIST request are APB register levels, each synchronized by two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_level*", "u_bist.aborted_level*", "u_reset_sync.rst_out*", "u_link.dropped_transfer*", "u_pending.load_lost*"]
+reason = "BIST done and aborted, the core's reset and the sticky status bits are levels, each synchronized by two flops on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.status_clear_request*"]
+reason = "the sticky-status clear requests are APB levels held for a whole access phase, each synchronized by two flops on clk; clk acts on the rising edge of the synchronized level, and neither reset moves a request (interface specification, Clearing the sticky bits)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail*", "u_bist.refused*"]
+reason = "BIST result bits are stable for two cycles before done rises and are sampled on the synchronized done"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Hand-off views of the grade
+# The committed abstract, timing models and standalone constraints must be
+# the ones that the views target writes for the grade's layout.
+[[rebuilt]]
+committed = "views/sg900/vireo_fprf.lef"
+built = "$views/handoff/vireo_fprf.lef"
+
+[[rebuilt]]
+committed = "views/sg900/vireo_fprf_*.lib"
+built = "$views/handoff/vireo_fprf_*.lib"
+
+[[rebuilt]]
+committed = "views/sg900/vireo_fprf_*.sdc"
+built = "$views/handoff/sdc/modes/vireo_fprf_*.sdc"
