@@ -242,8 +242,12 @@ $(STAMPS)/timing: $(PLACED_ODB) flow/report_timing.tcl flow/libraries.tcl flow/s
 CHECK_SETTINGS = --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) --macros $(MACRO_COUNT) \
 	--signal-layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
 
-$(FLOORPLAN_CHECK): $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(SCAN_DEF) $(PLACED_DEF) | tee $@.new
+# The starting utilization counts the spare cells where the layout has them.
+CHECK_START_ODB = $(if $(filter 1,$(SPARES)),$(SPARES_ODB),$(SCAN_ODB))
+CHECK_START_DEF = $(if $(filter 1,$(SPARES)),$(SPARES_DEF),$(SCAN_DEF))
+
+$(FLOORPLAN_CHECK): $(PLACED_ODB) $(CHECK_START_ODB) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(CHECK_START_DEF) $(PLACED_DEF) | tee $@.new
 	@mv $@.new $@
 
 # The check must reject a placed design with one macro turned R90, and one
@@ -251,13 +255,13 @@ $(FLOORPLAN_CHECK): $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
 # $(call expect_failure,CASE,FAILED_CHECK)
 define expect_failure
 	@! cmp -s $(PLACED_DEF) $(BUILD)/selftest/$(1).def || { echo "selftest: $(1) is not altered"; exit 1; }
-	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(SCAN_DEF) $(BUILD)/selftest/$(1).def > $(BUILD)/selftest/$(1).txt; then \
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_SETTINGS) --start $(CHECK_START_DEF) $(BUILD)/selftest/$(1).def > $(BUILD)/selftest/$(1).txt; then \
 		echo "selftest: the check passed $(1)"; exit 1; \
 	fi
 	@grep "^FAIL $(2)" $(BUILD)/selftest/$(1).txt
 endef
 
-check-floorplan-selftest: $(PLACED_ODB) $(SCAN_ODB) scripts/check_floorplan.py
+check-floorplan-selftest: $(PLACED_ODB) $(CHECK_START_ODB) scripts/check_floorplan.py
 	@mkdir -p $(BUILD)/selftest
 	sed -E 's/^( *- u_rf_b0_c0 fakeregfile_128x64 [^;]*\)) (N|FN) /\1 W /' $(PLACED_DEF) > $(BUILD)/selftest/rotated_macro.def
 	$(call expect_failure,rotated_macro,macro orientation)

@@ -51,10 +51,11 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Spare flops for metal-only ECOs (spare_*) stay off the chains.
 set domains [dict create clk {} pclk {}]
 set branches [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     lassign [clock_source [$inst findITerm CLK]] port gate

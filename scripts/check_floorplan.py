@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -360,11 +361,26 @@ def clock_source(design, outputs, component, depth=0):
     return None
 
 
+def tied_low(design, outputs, component, pin):
+    """Whether a pin's net has a tie-low cell for its one driver."""
+    net = design["pin_net"].get((component, pin))
+    if net is None:
+        return False
+    drivers = [owner for owner, owner_pin in design["net_pins"][net]
+               if owner == "PIN" or owner_pin in outputs.get(design["components"][owner]["master"], ())]
+    return len(drivers) == 1 and drivers[0] != "PIN" and design["components"][drivers[0]]["master"].startswith("TIELO")
+
+
 def check_scan(report, design, outputs):
     components = design["components"]
     plain = [name for name, c in components.items() if c["master"].startswith("DFF")]
     scan = {name for name, c in components.items() if c["master"].startswith("SDFH")}
-    report.result(bool(scan) and not plain, "scan flops", f"{len(scan)} SDFH, {len(plain)} flops without scan")
+    # Spare flops for metal-only ECOs stay off the chains, with D, SI and SE
+    # tied low and their clock from clk or pclk.
+    spares = {name for name in scan if name.startswith("spare_")}
+    report.result(bool(scan) and not plain, "scan flops",
+                  f"{len(scan)} SDFH ({len(spares)} spare), {len(plain)} flops without scan")
+    scan -= spares
 
     connected = {name for name in scan if (name, "SI") in design["pin_net"]}
     if not connected:
@@ -413,6 +429,15 @@ def check_scan(report, design, outputs):
     covered = [name for chain in chains.values() for name in chain]
     if len(covered) != len(set(covered)) or set(covered) != scan:
         faults.append(f"{len(set(covered))} of {len(scan)} scan flops on the chains")
+    chained_spares = sorted(spares & set(covered))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops on the chains, such as {chained_spares[:3]}")
+    untied = sorted(name for name in spares if not all(tied_low(design, outputs, name, pin) for pin in ("D", "SI", "SE")))
+    if untied:
+        faults.append(f"{len(untied)} spare flops with D, SI or SE not tied low, such as {untied[:3]}")
+    spare_clocks = Counter(clock_source(design, outputs, name) for name in spares)
+    if set(spare_clocks) - {"clk", "pclk"}:
+        faults.append(f"spare flops clocked by {sorted(str(c) for c in spare_clocks)}")
 
     for index, chain in chains.items():
         expected = "pclk" if index == 16 else "clk"
@@ -424,8 +449,10 @@ def check_scan(report, design, outputs):
     lengths = [len(chains[index]) for index in range(16)]
     if lengths and min(lengths) and max(lengths) > 1.1 * min(lengths):
         faults.append(f"clk chains unbalanced, {min(lengths)} to {max(lengths)} flops")
+    spare_note = (f"; {len(spares)} spare flops off the chains, tied low (clk {spare_clocks['clk']}, "
+                  f"pclk {spare_clocks['pclk']})" if spares else "")
     report.result(not faults, "scan chains",
-                  f"17 chains, clk {min(lengths)} to {max(lengths)} flops, pclk {len(chains[16])}"
+                  f"17 chains, clk {min(lengths)} to {max(lengths)} flops, pclk {len(chains[16])}{spare_note}"
                   if not faults else "; ".join(faults[:5]))
 
 

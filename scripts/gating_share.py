@@ -261,6 +261,7 @@ def main():
         memo = {}
         levels = {}
         roots = Counter()
+        roots_of = {}
         for name, instance in flops.items():
             clock_pin = roles[instance["master"]]["clock"]
             net = instance["pins"].get(clock_pin)
@@ -269,6 +270,7 @@ def main():
             root, gates = trace(net, drivers, instances, roles, memo)
             levels[name] = len(gates)
             roots[root] += 1
+            roots_of[name] = root
     except (OSError, ValueError, KeyError, CheckError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
         return 1
@@ -285,10 +287,22 @@ def main():
     if latches:
         print(f"latches other than clock gates, not counted: {len(latches)}")
 
+    # Spare flops for metal-only ECOs hang on their clock's tree. They are
+    # counted in the share, which they lower, and listed apart.
+    spares = sorted(name for name in flops if name.startswith("spare_"))
+    if spares:
+        spare_roots = Counter(roots_of[name] for name in spares)
+        spare_ungated = sum(1 for name in spares if levels[name] == 0)
+        functional = total - len(spares)
+        functional_gated = gated - (len(spares) - spare_ungated)
+        print(f"spare flops {len(spares)} ({', '.join(f'{root} {count}' for root, count in sorted(spare_roots.items()))}), "
+              f"ungated {spare_ungated}; without them {100.0 * functional_gated / functional:.1f}% of "
+              f"{functional} flops are gated")
+
     # Ungated flops by module
     ungated = defaultdict(Counter)
     for name, level in levels.items():
-        if level == 0:
+        if level == 0 and not name.startswith("spare_"):
             module, _, leaf = name.rpartition(".")
             module = re.sub(r"\[\d+\]", "[*]", module) or "(top)"
             ungated[module][register_base(leaf)] += 1

@@ -87,6 +87,12 @@ class Netlist:
     def scan_flops(self):
         return [name for name, (cell, _) in self.instances.items() if SCAN_FLOP.match(cell)]
 
+    def tied_low(self, name, pin):
+        """Whether a pin of an instance is driven by a tie-low cell."""
+        driver = self.drivers.get(self.pin(name, pin))
+        return driver is not None and driver[0] in self.instances and self.cell(driver[0]).startswith("TIELO") \
+            and driver[1] == "L"
+
     def other_storage(self):
         return [name for name, (cell, _) in self.instances.items() if OTHER_STORAGE.match(cell)]
 
@@ -238,8 +244,14 @@ def main():
     chains = [trace_chain(netlist, index) for index in range(CHAINS)]
 
     # Flops that no chain reaches
+    # Spare flops for metal-only ECOs (spare_*) are off the chains by design,
+    # but only while D, SI and SE are tied low.
     chained = {name for chain in chains for name in chain["flops"]}
     loose = sorted(set(netlist.scan_flops()) - chained)
+    spares = [name for name in loose if name.startswith("spare_")
+              and all(netlist.tied_low(name, pin) for pin in ("D", "SI", "SE"))]
+    loose = [name for name in loose if name not in spares]
+    chained_spares = sorted(name for name in chained if name.startswith("spare_"))
     plain = netlist.other_storage()
 
     rows = ["chain\tclock\tlength\tparity\tinverters\tfirst\tlast\tresult"]
@@ -252,16 +264,20 @@ def main():
     (out / "chains.tsv").write_text("\n".join(rows) + "\n")
     (out / "chains.json").write_text(json.dumps({"netlist": args.netlist, "chains": chains,
                                                  "unchained_scan_flops": loose,
+                                                 "spare_scan_flops": spares,
+                                                 "chained_spare_flops": chained_spares,
                                                  "non_scan_storage": plain}, indent=1))
     write_include(out / "chains.svh", chains)
 
     print("\n".join(rows))
-    print(f"scan flops {len(chained) + len(loose)}, on chains {len(chained)}, on none {len(loose)}; "
-          f"other storage cells {len(plain)}")
+    print(f"scan flops {len(chained) + len(loose) + len(spares)}, on chains {len(chained)}, on none {len(loose)}, "
+          f"tied spares {len(spares)}; other storage cells {len(plain)}")
     for name in loose[:10]:
         print(f"  not on a chain: {name}")
+    for name in chained_spares[:10]:
+        print(f"  spare on a chain: {name}")
     faults = [chain for chain in chains if chain["fault"]]
-    return 1 if faults or loose or plain else 0
+    return 1 if faults or loose or plain or chained_spares else 0
 
 
 if __name__ == "__main__":

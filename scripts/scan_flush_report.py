@@ -45,6 +45,8 @@ def main():
     try:
         trace = json.loads((folder / "chains.json").read_text())
         chains = trace["chains"]
+        spares = trace["spare_scan_flops"]
+        chained_spares = trace["chained_spare_flops"]
     except (OSError, ValueError, KeyError) as error:
         print(f"scan flush: FAIL, no chain trace ({error})")
         return 1
@@ -54,6 +56,8 @@ def main():
         problems.append("trace did not finish")
     if trace["unchained_scan_flops"]:
         findings.append(f"{len(trace['unchained_scan_flops'])} scan flops on no chain")
+    if chained_spares:
+        findings.append(f"{len(chained_spares)} spare flops on a chain")
     if trace["non_scan_storage"]:
         findings.append(f"{len(trace['non_scan_storage'])} storage cells without scan")
     trace_failed = {chain["index"] for chain in chains if chain["fault"]}
@@ -103,6 +107,8 @@ def main():
               f"{traced:<6} {simulated}")
         if chain["fault"]:
             print(f"      trace: {chain['fault']}")
+    if spares:
+        print(f"scan flush: {len(spares)} spare flops off the chains, D, SI and SE tied low")
     for problem in findings + problems:
         print(f"scan flush: {problem}")
 
