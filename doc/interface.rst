@@ -536,9 +536,12 @@ and holds it until the transfer completes. ``clk`` samples the level
 through two flops, and the clear acts in the ``clk`` cycle in which the
 second of them first shows it high. That is the third or, when the first
 flop misses the edge, the fourth ``clk`` cycle that ends after P, so at
-800 MHz it ends no later than 5 ns after P. An event of the bit's kind (a
-dropped transfer or result, a lost pending load) in that ``clk`` cycle or
-any later one sets the bit again. Events in earlier cycles are cleared,
+800 MHz it ends no later than 5 ns after P. At the 900 MHz speed grade the
+crossing's bound is 1,111 ps, again one ``clk`` period, so the clear acts in
+the same cycles and ends no later than 4.44 ns after P, against the 10 ns
+``pclk`` period. An event of the bit's kind (a dropped transfer or result,
+a lost pending load) in that ``clk`` cycle or any later one sets the bit
+again. Events in earlier cycles are cleared,
 including those in the two or three ``clk`` cycles after P, which come
 during the write's own access phase. The clear therefore acts before the
 write completes, and never hides an event that comes after it.

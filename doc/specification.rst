@@ -653,3 +653,265 @@ link that the third review called for. Coverage runs in CI from then on, and
 the outline is fixed with the RTL at 96.12 by 192.24 um. A later change to
 the RTL needs a reason from a report, a review or a failing test, named in
 its commit message.
+
+Speed grade 900 MHz
+===================
+
+The core team offers a faster bin of the core, so the register file has a
+900 MHz speed grade that drops into the same place on the chip. The grade is
+a new implementation of release 1.1's function, not an ECO. It takes exactly
+release 1.1's RTL (revision 0x02, ``LRB_DEPTH`` 10), synthesizes it and
+lays it out again at the new clock on new base layers, and is released as
+2.0. Releases 1.0 and 1.1 stay buildable byte for byte beside it.
+
+Level and clocks
+----------------
+
+The grade is signed off as the level ``vireo_fprf_sg900``. Its top module is
+still ``vireo_fprf``, and its own sign-off configuration includes the locked
+limits of the grade. The outline stays 96.12 by 192.24 um, and the pins,
+their order and the three modes are the block's. Only ``clk`` runs faster,
+in the two modes that run at speed, and the uncertainty stays 40 ps for
+setup and 8 ps for hold.
+
+======== ======== =======
+Mode     clk      pclk
+======== ======== =======
+func     1.111 ns 10 ns
+shift    10 ns    10 ns
+capture  1.111 ns 10 ns
+======== ======== =======
+
+The port budgets keep their share of the ``clk`` period, rounded up to the
+picosecond, and count from the mean clock arrival at the registers as
+before. Test ports get half of their clock's period.
+
+=============================================== =========================
+Ports                                           Budget
+=============================================== =========================
+issue inputs and operand outputs                723 ps (65%)
+result inputs                                   501 ps (45%)
+``iss_stall``, L2 inputs, ``l2_credit`` and     556 ps (50%)
+``l2_ready``
+APB                                             4 ns of ``pclk``
+test ports on ``clk``, func and capture         556 ps
+test ports in shift, and the ``pclk`` chain     5 ns
+=============================================== =========================
+
+Stage budgets at the grade
+--------------------------
+
+The windows of the section Stage budgets at SS, computed again at
+1,111 ps with the same derated macro arcs and the same early macro clock.
+APB keeps its window.
+
+================ ========================================== =========
+Path             Window                                     Available
+================ ========================================== =========
+issue capture    1,111 - 723 - 40                           348 ps
+R to macro       1,111 - 40 - 50 early clock - 55 setup     966 ps
+R to stall       1,111 - 40                                 1,071 ps
+M to operand     1,111 - 40 - (240 - 50 early clock)        881 ps
+operand out      1,111 - 723 - 40                           348 ps
+result capture   1,111 - 501 - 40                           570 ps
+W to macro       as R to macro                              966 ps
+flop outputs     1,111 - 556 - 40                           515 ps
+L2 capture       1,111 - 556 - 40                           515 ps
+================ ========================================== =========
+
+Path classes
+------------
+
+The expected figures move release 1.0's slack on its layouts to the new
+period by taking off what each window loses. The grade's first trial, T1,
+then measured every class. T1 is release 1.1's RTL synthesized at 1,111 ps
+by release 1.0's synthesis script with LVT and RVT only, placed with setup
+repair and a trial clock tree, and timed at SS with on-chip variation and
+the uncertainty. Its figures come from the placed timing report of T1.
+
+================================== ============== =========== ===========
+Path class                         Release 1.0 at Expected at T1 at
+                                   1,250 ps       1,111 ps    1,111 ps
+================================== ============== =========== ===========
+issue sources into the capture     +77 ps (R6)    +28 ps      +22.5 ps
+flops
+issue valids into the read stage                              +79.7 ps
+stage M into the operand flops     +78 ps (R6,    -61 ps      -56.2 ps
+                                   read port 1)               (read port
+                                                              2)
+operand flops to pins              +243 ps (R8)   +194 ps     +94.2 ps
+``iss_stall``                                                 +194.0 ps
+macro read address                                            +254.0 ps
+macro read enable                                             -7.1 ps
+LRB drain to a macro's write       +38 ps (R8)    -101 ps     +17.4 ps
+address (``u_lrb.newest``)
+macro write data                                              +0.7 ps
+macro read data into flops                                    +119.5 ps
+L2 valids and targets              +74 ps (R6)    +4 ps       +25.7 ps
+result pins                                                   +46.7 ps
+clock-gate enables                                            +11.8 ps
+================================== ============== =========== ===========
+
+T1 misses by 56.2 ps with a TNS of -265 ps. Every failing endpoint is an
+operand flop of read port 2 behind stage M, except the read enable of
+``u_rf_b0_c2``.
+
+The write address came out far better than expected because the estimate
+took R8's routed path with its delays unchanged, while T1's placement repair
+worked on the class once it missed. On T1's worst write address path seven
+of the synthesized RVT cells went to LVT, one of them also to a larger
+size, and nine of its 20 cells are the repair's own buffers and rebuilt
+gates. That path takes 955 ps from the launch clock pin to the address pin,
+against 1,061 ps for the worst path of the class in R8's final timing
+report, and the trial clock tree gives it another 22 ps. T1 has placement
+parasitics only, so it does not yet carry the post-route effects that R8's
+figure includes. The other differences from the estimates were not traced.
+
+Threshold voltages
+------------------
+
+Synthesis keeps release 1.0's script and maps to LVT and RVT only. The
+layout may also use SLVT, but the flow's settings bar it from every command
+except setup repair, so SLVT goes only on paths that miss. At most 25% of
+the standard cells may be SLVT. The classes that may take it are those that
+miss at placement, which in T1 are stage M into the operand flops and the
+macro inputs. The clock tree stays LVT as in release 1.0, because clock
+tree synthesis is one of the barred commands.
+
+SLVT leaks much more than the other two, and its leakage counts in idle
+power. We measured it from the kit's Liberty at SS (0.63 V, 100 C) and TT
+(0.7 V, 25 C) on T1's synthesized netlist, 37,446 standard cells with the
+macros left out, first as synthesized and then with every cell taken in
+turn to each threshold voltage at the same function and drive
+(``make sg900-leakage``). A cell's leakage is the mean over its Liberty
+states. On release 1.0's routed netlist that gives 0.0263 mW at TT, close
+to the 0.026 mW that sign-off measured with the workload's activity (S9).
+
+====== ============== ======== ======== ======== ======== ========
+Corner As synthesized All LVT  All RVT  All SLVT SLVT/LVT SLVT/RVT
+====== ============== ======== ======== ======== ======== ========
+SS     0.193 mW       0.520 mW 0.076 mW 3.32 mW  6.4      43
+TT     0.018 mW       0.053 mW 0.006 mW 0.537 mW 10.1     96
+====== ============== ======== ======== ======== ======== ========
+
+The ratios are those of the whole netlist. Each cell type of T1 has nearly
+the same ratio, 6.3 to 6.4 against LVT at SS and 10.0 to 10.3 at TT, and
+42 to 46 and 91 to 101 against RVT, except the tie cells, which hardly leak
+at all.
+
+The table below gives what SLVT on a share of T1's cells adds. The spread
+figure takes the netlist's mean increase per cell, as if SLVT fell anywhere,
+and the bound takes the cells whose swap costs most. Sign-off measures
+power at TT, so the idle limit is judged there. Until the grade has power
+runs of its own, the idle ratio takes release 1.0's standard-cell power of
+R8 at TT (S9, 13.80 mW at full load and 1.47 mW idle) scaled with the clock
+to 15.53 and 1.65 mW, which is 10.7% before any SLVT. The 15% limit then
+leaves 0.79 mW of leakage to spend at TT.
+
+===== ======= ==================== ==================== ================
+Share Cells   Added at SS, spread  Added at TT, spread  Idle ratio at
+              (bound)              (bound)              TT, spread
+                                                        (bound)
+===== ======= ==================== ==================== ================
+5%    1,872   0.16 mW (0.25 mW)    0.026 mW (0.044 mW)  10.8% (10.9%)
+10%   3,745   0.31 mW (0.47 mW)    0.052 mW (0.082 mW)  10.9% (11.1%)
+25%   9,362   0.78 mW (1.10 mW)    0.130 mW (0.188 mW)  11.4% (11.7%)
+===== ======= ==================== ==================== ================
+
+Even the full 25% therefore stays well inside the idle limit at TT. At SS
+the same share costs six times as much, but the block's power limits are
+judged at TT.
+
+Early macro clock
+-----------------
+
+The macro clock pins stay about 50 ps early, as in release 1.0 (finding G2
+of the design review). Moving that advance only shifts slack between the
+macro inputs and the macro outputs, and in T1 both sides miss, so it would
+buy nothing and cost hold buffers on the macro inputs. Both sides close by
+Vt, sizing and placement in the channels: the LRB drain logic against the
+write address pins, the bypass and operand muxes against the read data
+pins, and the LRB capture logic by the west pins.
+
+Power and IR at the grade
+-------------------------
+
+Power rises with the clock. The grade takes each macro at 2.82 mW enabled,
+the requirement's 2.5 mW scaled to 900 MHz and rounded up, and at 0.1 mW
+disabled as before, and sign-off adds the 2.82 mW to each macro. At full
+load the standard cells go from R8's 13.8 mW to about 16 mW before SLVT
+leakage, and the twelve enabled macros come to about 33.8 mW, so the block
+draws about 50 mW. The macro figures are estimates.
+
+The planned bump placement must meet the 2.4% static IR limit in sign-off.
+Release 1.0's worst placement read 2.07% at 43.9 mW on R8 (power and IR
+summary), and static drop scales with current, so at the grade's clock
+(about 49.4 mW) that placement would read about 2.33% before any SLVT
+leakage. M8 and M9 are already as dense as the kit allows. The levers are
+a tighter M7 pitch, weighed against the signals and pins that M7 also
+carries, denser M5 and M6 straps over the macros, and less power. Every
+bump offset of release 1.0's sweep runs again on the routed grade. A
+placement that still exceeds 2.4% after three well-founded attempts stays
+open on the pending list and in the README, and the integration notes then
+state the placement rule that the chip must keep.
+
+Spare cells
+-----------
+
+ECO 1 found no spare cells on release 1.0 and had to change the base
+layers. The grade is the first base-layer release after it, so it carries
+spare cells for metal-only ECOs. They are grouped by clock, because a scan
+chain or a clock tree never mixes clocks. Each quarter of the core has a
+``clk`` cluster with the cells that a metal-only version of ECO 1 would
+have needed on ``clk``, plus a NAND2 and a NOR2, and beside the APB logic
+a ``pclk`` cluster holds at least two spare flops.
+
+======================================== ================= ==============
+Cell                                     Each clk cluster  pclk cluster
+======================================== ================= ==============
+SDFHx1 scan flop                         6                 at least 2
+INV                                      11
+AND2                                     4
+AND4, OR2, AO221                         2 each
+OR5, AO32, AOI21, OA21, OA331, OA33      1 each
+NAND2, NOR2                              1 each
+BUFx2                                    4
+======================================== ================= ==============
+
+Every spare input is tied low through a tie cell, and every output is left
+open. The clusters are placed and fixed before global placement, and so
+before clock tree synthesis, and every spare instance is named
+``spare_*``. The spare flops hang on their own clock tree (``clk`` or
+``pclk``), so that a metal fix can use one at once. They clock in every
+cycle, and that clock power shows in the grade's power figures.
+
+The spare flops are not in the scan chains (D, SI and SE are tied low), so
+the scan flush covers exactly the design's 6,164 flops. A metal fix that
+uses a spare flop must also relink a chain if that flop is to be scanned.
+Equivalence and the logic checks see the spare flops as registers with
+constant inputs and no loads, and the sign-off configuration of the grade
+lists them wherever a check needs it. The grade's run record maps ECO 1's
+fix onto the spares.
+
+Utilization
+-----------
+
+The outline is release 1.0's, derived at 54% starting utilization from
+release 1.0's netlist (see Area and outline), and the grade keeps it so
+that it drops into the chip unchanged. The grade adds ECO 1's logic, the
+spare cells and the sizing for the shorter period, so its own starting
+utilization, measured by the same floorplan check, can be higher. On T1 the
+check measured 53.9% with the scan flops (54.6% with the tap cells), and
+56.7% once placed. The spares add about 160 cells. The grade's own figure
+stands in the README beside 54%, and any excess is listed among the
+README's open items with its causes. The check is not changed to hide it.
+
+Sticky-bit clear
+----------------
+
+The clear of BIST_STATUS.dropped transfer and load lost crosses from
+``pclk`` to ``clk`` on a delay bound of one ``clk`` period. The constraints
+of the grade set that bound to 1,111 ps, so the clear still acts in the
+third or fourth ``clk`` cycle after the write's first ``pclk`` edge, and the
+timing in the interface specification (section Clearing the sticky bits)
+holds at the grade.

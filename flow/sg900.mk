@@ -104,3 +104,36 @@ sg900-signoff: sg900 $(SG900_DESIGN)
 	if [ $$status = 0 ]; then echo "sg900 signoff: the command and every own check passed"; \
 	else echo "sg900 signoff: a check failed, see above"; fi; \
 	exit $$status
+
+# Picture of the grade's layout with its SLVT cells and spares marked, and
+# ECO 1's cells mapped onto the spares
+SG900_PNG := $(SG900)/$(DESIGN)_sg900.png
+SG900_SPARE_MAP := $(SG900)/$(DESIGN)_spare_map.rst
+
+.PHONY: sg900-picture sg900-spare-map
+sg900-picture: $(SG900_PNG)
+sg900-spare-map: $(SG900_SPARE_MAP)
+
+$(SG900_PNG): $(SG900)/$(DESIGN)_final.def scripts/layout_picture.py scripts/congestion_map.py
+	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
+		--mark-slvt --mark-prefix spare_ $< $@
+
+$(SG900_SPARE_MAP): $(SG900)/$(DESIGN)_final.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --eco $(ECO1_DEF) --base $(BUILD)/$(DESIGN)_final.def $< > $@.new
+	@mv $@.new $@
+	@head -5 $@
+
+# Leakage of a netlist of the grade at SS and TT, as built and at each
+# threshold voltage. The idle ratio takes release 1.0's standard-cell power
+# (layout R8, run S9) scaled to the grade's clock, for a first estimate
+# before the grade has power runs of its own.
+SG900_LEAKAGE_NETLIST ?= $(SG900)/$(DESIGN)_final.v
+SG900_LEAKAGE_REPORT ?= $(SG900)/$(DESIGN)_vt_leakage.txt
+SG900_LEAKAGE_POWER ?= --full-load-mw 13.80 --idle-mw 1.47 --power-source "release 1.0, layout R8, run S9" \
+	--reference-period-ns 1.25 --period-ns $(SG900_PERIOD_NS)
+
+.PHONY: sg900-leakage
+sg900-leakage: $(SG900_LEAKAGE_NETLIST) scripts/vt_leakage.py scripts/vt_share.py
+	$(PYTHON) scripts/vt_leakage.py $(SG900_LEAKAGE_POWER) $(SG900_LEAKAGE_NETLIST) > $(SG900_LEAKAGE_REPORT).new
+	mv $(SG900_LEAKAGE_REPORT).new $(SG900_LEAKAGE_REPORT)
+	@sed -n '1,/^Cell types/p' $(SG900_LEAKAGE_REPORT)

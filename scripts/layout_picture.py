@@ -28,6 +28,8 @@ ADDED = (230, 0, 120)
 ADDED_EDGE = (20, 20, 20)
 ADDED_SIZE = 2.0  # microns, the marker of an added cell
 MARKED = (0, 200, 60)
+SLVT = (200, 30, 30)
+SLVT_SIZE = 0.6  # microns, the dot of an SLVT cell
 
 # Pin groups by name prefix, first match wins
 INTERFACES = [
@@ -145,6 +147,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF files with every master the DEF places")
     parser.add_argument("--added-since", metavar="DEF", help="mark the cells that are not in this earlier DEF")
     parser.add_argument("--mark-prefix", metavar="PREFIX", help="mark the cells whose names start with PREFIX")
+    parser.add_argument("--mark-slvt", action="store_true", help="dot every SLVT logic cell")
     parser.add_argument("def_file")
     parser.add_argument("png")
     args = parser.parse_args()
@@ -257,6 +260,15 @@ def main():
             sys.exit(f"layout_picture: no cell of {args.def_file} is new against {args.added_since}")
         mark(added, ADDED)
 
+    # SLVT logic cells, under the other marks
+    slvt = []
+    if args.mark_slvt:
+        slvt = [centre(master_name, x, y) for master_name, x, y, orient, name in components
+                if master_name.endswith("_ASAP7_75t_SL") and masters[master_name]["class"] == "CORE"]
+        half = SLVT_SIZE / 2
+        for x, y in slvt:
+            fill(x - half, y - half, x + half, y + half, SLVT)
+
     # Cells of one name prefix
     marked = []
     if args.mark_prefix:
@@ -287,6 +299,7 @@ def main():
     summary = ", ".join(f"{count} {prefix.rstrip('_')}" for prefix, count in sorted(groups.items()))
     notes = f", {len(added)} added cells marked" if args.added_since else ""
     notes += f", {len(marked)} cells {args.mark_prefix}* marked" if args.mark_prefix else ""
+    notes += f", {len(slvt)} SLVT cells dotted" if args.mark_slvt else ""
     print(f"layout_picture: {args.png}, {width} x {height} px, {len(macros)} macros, {cell_count} cells,"
           f" pins {summary}{notes}")
 
