@@ -212,15 +212,18 @@ proc standalone {mode_sdc} {
         rename source real_source
         set project_dir ""
     }
-    # Only the project's own constraint files are read. The helper that they
-    # source defines at_mean_arrival, which the recorder already answers.
+    # Only the project's own constraint files are read: those beside the
+    # mode's file and, for a speed grade's folder, the shared ones one level
+    # up. The helper that they source defines at_mean_arrival, which the
+    # recorder already answers.
     $recorder alias is_helper is_helper
     $recorder eval [list set project_dir [file dirname [file normalize $mode_sdc]]]
     $recorder eval {
         proc source {path} {
             global project_dir
             set path [file normalize $path]
-            if {[file dirname $path] eq $project_dir} {
+            set folder [file dirname $path]
+            if {($folder eq $project_dir || $folder eq [file dirname $project_dir]) && [file extension $path] eq ".sdc"} {
                 uplevel #0 [list real_source $path]
             } elseif {![is_helper $path]} {
                 error "views_sdc: $path is neither a constraint file of the mode nor the port budget helper"
