@@ -641,3 +641,370 @@ fail on release 1.0's RTL (run record of E1 and S11).
      - Stated in the integration notes, which now clear the bits first
        and then recover.
      - no bench test, because the order is software's
+
+Speed grade 900 MHz
+===================
+
+The plan of the 900 MHz grade was reviewed once before any work on the
+grade, and that review found G1 to G5. The specification's section Speed
+grade 900 MHz, and its new sentence in the interface specification (section
+Clearing the sticky bits), were then reviewed against the requirements, the
+plan of the grade and release 1.0's records: the other sections of the
+specification, the power and IR summary, the integration notes, the run
+records of R7 and S8, R8 and S9, and E1 and S11, the record of the grade's
+bench failures, and the grade's constraints, sign-off configuration, locked
+limits, spare stage and flow settings. Every number of the section was
+worked again. T1's figures were compared with its placed timing report, and
+the facts on threshold voltages with the final netlist of the grade's routed
+trial T2 (build/sg900, laid out before the spare stage existed, with no run
+record yet). No check was run for this review.
+
+G1 to G5 carry the answers that the specification now gives. V1 to V13 are
+the findings on the section itself. V14 and V15 are the two side findings of
+the record of the grade's bench failures, and V16 is those two failures.
+The RTL is frozen for the grade and the bench is locked, so each finding is
+answered by a wording fix, a row on the grade's pending list or an open
+item. A row is closed only by the run named in its last column, and every
+row below is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Closed by
+   * - G1
+     - Release 1.0's worst bump placement read 2.07% at 43.9 mW on R8.
+       Static drop scales with current, so at the grade's full-load power
+       of about 49.4 mW the same placement reads about 2.33%, within 0.07
+       points of the 2.4% limit before any SLVT leakage. Denser M8 and M9
+       straps are not available, because both layers are already at the
+       kit's densest.
+     - high
+     - Answered in the specification (section Power and IR at the grade).
+       The planned placement must meet 2.4% in sign-off. The levers are a
+       tighter M7 pitch weighed against its signals and pins, denser M5 and
+       M6 over the macros, and less power. Every offset of release 1.0's
+       sweep runs again on the routed grade, and a placement still over
+       2.4% after three well-founded attempts stays on the pending list and
+       in the README, with a placement rule in the integration notes. The
+       grid estimate on the grade's first layout with 2.82 mW macros is
+       missing (V4).
+     - Open. The sign-off ir check of the routed grade at the planned
+       placement, and ``make ir-offsets`` over the sweep's offsets on the
+       routed grade, in the grade's run record.
+   * - G2
+     - Moved to 1,111 ps, release 1.0's paths fail on both sides of the
+       macros: the LRB drain into a macro's write address at about
+       -101 ps and stage M into the operand flops at about -61 ps, with L2
+       target capture at about +4 ps. Taking time off the early macro
+       clock only moves slack from one failing side to the other.
+     - high
+     - Answered in the specification (sections Stage budgets at the grade,
+       Path classes and Early macro clock). Every class is listed with its
+       expected slack and T1's placed figure, the early macro clock stays
+       at 50 ps, and both sides close by Vt, sizing and placement in the
+       channels with the RTL unchanged. T1 missed by 56.2 ps (TNS -265 ps),
+       at read port 2's operand flops and one macro read enable, and its
+       write address came out at +17.4 ps.
+     - Open. Placed timing by class was measured on T1 (its placed timing
+       report). The row closes with sign-off setup at SS in every mode on
+       the routed grade.
+   * - G3
+     - ECO 1 added six flops on ``clk`` and two on ``pclk``. A spare flop
+       on the ``clk`` tree cannot become a ``pclk`` flop by a metal change,
+       so spares of one clock would not have carried ECO 1's fix.
+     - medium
+     - Answered in the specification (section Spare cells) and by the
+       flow's spare stage. Each quarter of the core has a ``clk`` cluster
+       with the set that ECO 1 needed on ``clk`` plus a NAND2 and a NOR2,
+       and a ``pclk`` cluster by the APB registers holds two spare flops
+       with eight gates and a buffer. The specification's table leaves the
+       ``pclk`` gates out (V7).
+     - Open. ``make sg900-spare-map`` on a layout of the grade with its
+       spares, in the grade's run record. T1 and T2 were laid out before
+       the spare stage, so no layout of the grade has spares yet.
+   * - G4
+     - The grade keeps release 1.0's outline but adds ECO 1's logic, the
+       spare cells and sizing for the shorter period. Its starting
+       utilization can rise above 54%, and the floorplan check would then
+       fail or be loosened without record.
+     - medium
+     - Answered in the specification (section Utilization). The outline
+       stays release 1.0's, the same floorplan check measures the grade's
+       figure, the README gives it beside 54% and lists any excess with
+       its causes, and the check is not changed. T1, without spares,
+       measured 53.9% (54.6% with taps) and 56.7% once placed.
+     - Open. The floorplan check on the grade's layout with its spares,
+       and the README's line for it.
+   * - G5
+     - The sticky-bit clear crossed on a bound of 1,250 ps, longer than a
+       ``clk`` period at the grade. The first synchronizer flop could then
+       miss two edges, and the clear act in the fifth ``clk`` cycle after
+       P instead of the third or fourth that the interface specification
+       states.
+     - medium
+     - Answered. The grade's crossing constraints bound every crossing
+       between ``clk`` and ``pclk``, and the reset and BIST start inputs,
+       by 1,111 ps, and the interface specification states that bound and
+       the clear's cycles at the grade. Its wording faults are in V11.
+     - Open. The sign-off crossings check and the timing of the 1,111 ps
+       bounds on the routed grade.
+   * - V1
+     - Flops in SLVT. The plan keeps flops and the clock tree in LVT, and
+       the specification (section Threshold voltages) names only the clock
+       tree. Setup repair may take scan flops to SLVT, because the flow's
+       barred list holds the RVT scan flops but none in SLVT. In T2, 65
+       scan flops are SLVT, among them issue capture (``u_issue.slot``,
+       ``u_issue.rrb``), ``u_lrb.newest``, the pending table's arrived
+       targets, stage M registers and the output flop of the core reset
+       synchronizer. A faster clock-to-output at FF takes hold margin from
+       the input-port and scan-link paths, the two largest hold classes of
+       R8, and flops are the cells whose leakage grows most.
+     - medium
+     - A specification fix that states whether flops may take SLVT. If
+       they may, the text says so and names the hold repair at FF that
+       covers them (T2 met hold at +10.0 ps in the flow). If they may not,
+       the flow's barred list must also hold the SLVT scan flops, which is
+       a change to the flow settings.
+     - Open. The grade's run record with the SLVT flop count of the routed
+       grade, and sign-off hold at FF.
+   * - V2
+     - Where SLVT goes. The specification says that SLVT goes only on paths
+       that miss, that the classes which may take it are those that miss at
+       placement (stage M and the macro inputs in T1), and that it is
+       barred from every command but setup repair. The flow allows it in
+       six repairs: three at placement, one after clock tree synthesis, one
+       at global route and one on the routed wires, which also repairs hold
+       with SLVT allowed. Each repair works on what misses at its own step,
+       and after clock tree synthesis (-33.4 ps, TNS -1,599 ps) and global
+       route (-85.5 ps) many classes miss for a while. In T2, 2,426 of
+       43,797 cells (5.5%) are SLVT: 1,214 synthesized gates, 967 repair
+       buffers, 159 remapped gates, 21 input-port buffers (L2 targets among
+       them) and the 65 flops of V1.
+     - medium
+     - A specification wording fix that names the repairs that may use
+       SLVT, says that a class which misses at any of them can take it, and
+       gives T2's share.
+     - Open. The text fix, and the SLVT share check on the routed grade
+       (25% at most).
+   * - V3
+     - Idle power at SS. The requirement states its targets at SS, but the
+       specification judges the idle limit at TT only, as release 1.0's
+       power figures are taken, and on that basis allows the full 25% of
+       SLVT. Scaled to 0.63 V by the square of the voltage and to 900 MHz,
+       R8's standard cells draw about 12.6 mW at full load and 1.3 mW idle.
+       With T1's leakage at SS from the specification's own table, the
+       idle ratio is about 11.8% before SLVT and reaches 15% at about 11%
+       SLVT by the bound and 15% by the spread, and 17% to 19% at 25%.
+       The table's shares are also of T1's 37,446 synthesized cells, while
+       the limit counts the layout's cells (43,797 in T2), so 25% of the
+       layout costs about 17% more than its last row. These figures are
+       estimates.
+     - medium
+     - A specification fix that gives the SS estimate beside TT, states at
+       which corner the power limits are judged and why, and caps SLVT if
+       the idle limit is to hold at SS. The shares are taken of the
+       layout's cells.
+     - Open. The grade's power runs (``make power-workloads power-ratios``
+       on the routed grade) and ``make sg900-leakage`` on its final
+       netlist.
+   * - V4
+     - The plan runs the grid estimate on the grade's first layout with
+       2.82 mW macros, before the levers of G1 are weighed. The
+       specification does not mention it. ``make grid-estimate`` takes
+       2.5 mW a macro unless it is told otherwise, and the grade's make
+       file passes no figure, so at the grade it would count the macros
+       11% low. It also needs a routed database and an instance power
+       report, not a placement.
+     - medium
+     - A specification fix (the estimate at the grade, its power and
+       offsets), and a flow setting that passes the grade's macro power to
+       the estimate.
+     - Open. ``make grid-estimate`` on the grade's first routed layout with
+       2.82 mW macros, in the grade's run record.
+   * - V5
+     - The use of a spare by a metal fix is not stated. The tie nets
+       (``spare_*_low``) are marked dont_touch, which the fix must lift
+       before it moves an input off the tie. A spare flop that is to be
+       scanned needs SE moved from the tie to ``scan_en`` and SI and the
+       output linked into a chain of its own clock, which lengthens that
+       chain and changes the tester's patterns. The specification names
+       only the chain. The clusters hold no clock gate, so a register made
+       from a spare clocks in every cycle, with a feedback mux built from
+       the spare gates. The spare flops are LVT and the gates RVT, so a fix on a path
+       that closed with SLVT cannot match its speed.
+     - medium
+     - A specification fix: a short paragraph on how a fix takes a spare
+       (the tie net's dont_touch, SE and chain links, ungated registers,
+       the spares' Vt).
+     - Open. The text fix, and the map of ECO 1's fix onto the grade's
+       spares.
+   * - V6
+     - Checks of the spares. The specification says that equivalence and
+       the logic checks see the spare flops as registers with constant
+       inputs and no loads, and that the grade's sign-off configuration
+       lists them wherever a check needs it. The configuration lists no
+       entry, because no logic check has run on a layout of the grade with
+       spares, and no such layout exists. How equivalence, the structure
+       checks, the scan items and the frozen check of a later ECO treat 26
+       extra registers and about 140 unloaded gates and buffers has not
+       been seen.
+     - medium
+     - A specification wording fix: the treatment is open until the
+       grade's first sign-off on a layout with spares, and each entry that
+       the configuration then needs is listed with its reason.
+     - Open. The grade's first sign-off run on a layout with spares, with
+       its equivalence, structure, crossings and scan items, recorded.
+   * - V7
+     - The spare table differs from the spare stage. The ``pclk`` cluster
+       holds 2 flops, 2 INV, 2 AND4, an OR2, an AO221, a NAND2, a NOR2 and
+       a BUFx2, but the table gives it only "at least 2" flops. Each row of
+       a cluster also holds its own tie cell, which the table leaves out.
+       The clusters come to 167 cells (4 x 39 + 11) plus the ties, against
+       "about 160" in the section Utilization.
+     - low
+     - A specification fix: the table as the flow builds it, with exact
+       counts, tie cells and threshold voltages.
+     - Open. The text fix, checked against the spare stage's summary line
+       on the grade's layout.
+   * - V8
+     - Reach of the spares. The four ``clk`` clusters sit in the corners of
+       the core, at y = 5 to 8 um and 170 to 176 um, and the ``pclk``
+       cluster on the south edge. Logic in the middle of the die, where the
+       macro rows, the LRB and the operand logic lie, is about 90 um of
+       wire or more from the nearest cluster. ECO 1's cells lay along the
+       west channel up to the link and pending logic beside the first
+       column of macros (run record of E1 and S11). An input that a fix
+       newly reads needs a buffer beside its pin, and only the south edge
+       has spare buffers.
+     - low
+     - A specification fix that gives the cluster sites and the longest
+       reach, and says which fixes the clusters cannot serve in metal
+       alone.
+     - Open. The spare map of ECO 1's fix on the grade, with its wire
+       lengths and timing.
+   * - V9
+     - Power figures. The section gives the standard cells at full load as
+       about 16 mW and the block as about 50 mW, while the IR estimate and
+       the section Threshold voltages use 15.53 mW and about 49.4 mW. It
+       gives no figure at the grade for partial load (about 57% by the same
+       scaling, 10.5 mW of cells and 17.6 mW of macros by duty against
+       49.4 mW), for the gating share with 26 ungated spare flops (about
+       98.0%), or for the spare flops' clock power at idle. The sign-off
+       power check of T2 (a trial run with no record) read 50.1 mW, which
+       would put the worst bump placement at about 2.36%.
+     - low
+     - A specification fix: one set of figures with their derivation, and
+       the partial-load and gating estimates.
+     - Open. The grade's power runs and its gating share check.
+   * - V10
+     - Port budgets. Keeping "their share of the ``clk`` period, rounded
+       up" gives 500 ps for the results at 45%, not the 501 ps of the
+       limits. 501 ps is 563/1,250 of 1,111 ps rounded up, and 723 ps comes
+       from 813/1,250 in the same way.
+     - low
+     - A specification wording fix: the share is release 1.0's budget over
+       1,250 ps.
+     - Open. The text fix.
+   * - V11
+     - Sticky-bit clear. Four periods of 1,111 ps are 4.444 ns, so "no
+       later than 4.44 ns after P" states a bound 4 ps short. The next
+       paragraph of the interface specification still gives only the
+       800 MHz margin (3.75 ns) and "the specified 800 and 100 MHz". At the
+       grade the cleared bit reaches the ``pclk`` flops within 5 x 1.111 =
+       5.56 ns of P, 4.44 ns before the edge that ends the access phase.
+       The specification's section Sticky-bit clear counts from "the
+       write's first ``pclk`` edge", while the interface specification and
+       the RTL count from P, the edge that opens the access phase.
+     - low
+     - Wording fixes in the specification and the interface specification.
+     - Open. The text fixes. The cycles themselves rest on the crossing
+       timing of G5.
+   * - V12
+     - The section says nothing of verification or hand-off at the grade.
+       The bench runs with ``+period_ns=1.111`` but rounds the half period
+       to 1 ps, so its ``clk`` runs at 1.112 ns. Two of its sixteen
+       sign-off items fail at that clock (V16). The own checks at the grade
+       (scan flush, four-state reset, BIST on the routed netlist from APB
+       and from the test pins, power ratios, views, the abstract's pins
+       against release 1.0's) and the grade's power and IR summary are not
+       named, and the integration notes have no part for the grade.
+     - low
+     - A specification fix: a short verification part for the grade. The
+       integration notes gain the grade's budgets, macro estimate, IR and
+       spares with release 2.0.
+     - Open. The grade's sign-off run with its own checks, recorded.
+   * - V13
+     - Wording. Four sentences state as done what has not been done: the
+       sign-off configuration "lists them", the grade's run record "maps
+       ECO 1's fix", the spares' clock power "shows in the grade's power
+       figures", and the grade's utilization "stands in the README". The
+       first sentence of Stage budgets at the grade has no verb, and "at
+       least two" spare ``pclk`` flops are exactly two in the flow.
+     - low
+     - A specification wording fix.
+     - Open. The text fix.
+   * - V14
+     - Operand fields in a core reset. The interface specification
+       (section From presentation to operands) says that every
+       ``opd_s{s}_*`` output holds its last value while its valid is low.
+       The gates of the operand and slot-field registers of stages M and O
+       include the reset (``rst | read``, ``rst | m_read``,
+       ``rst | r_valid``, ``rst | m_valid``), so in a core reset they load
+       in every cycle with the valids low, from m3 at the earliest, and keep
+       the last value after the release. In both rotation traces of the
+       record of the bench failures the port model differed from the block
+       from m4 on in these fields only. The bench does not compare them across a core
+       reset and no replay case resets mid-run, so nothing checked this
+       before.
+     - low
+     - The RTL is frozen, so the interface specification takes what the
+       RTL does: the fields other than the valids can change from m3 of a
+       core reset to line 2 of its release and then hold. The port model
+       (Reference models, section Port model) holds them and stays as it
+       is, so its difference is an open item.
+     - Open. The interface text fix. The port model's difference stays
+       listed.
+   * - V15
+     - First sample of the APB BIST request. The interface specification
+       (section Memory BIST) states the line of the first sample after a
+       core reset only for ``test_bist_start``, and for the APB request
+       speaks of "its first rising edge after the core leaves reset". The
+       request's synchronizer is held clear through line 1 and first
+       samples the request at the end of line 2, and the start is armed
+       only if that sample is low. A request that rises in line 2, after
+       the release, therefore ends as aborted, as in the resets run at
+       1.25 ns, and one that rises in line 3 or later starts a run, as at
+       1.112 ns.
+     - low
+     - An interface specification wording fix in section Memory BIST,
+       with the rule already given for the test pins.
+     - Open. The text fix. The resets run shows both outcomes, aborted at
+       1.25 ns and a run at 1.112 ns (record of the bench failures).
+   * - V16
+     - Bench failures at 1.111 ns. The locked bench fails two of its
+       sixteen sign-off items, rotation and resets, both on its own
+       expectations, and in both the block does what the specifications
+       require. The issue-distance check also judges the group taken in m0
+       of a core reset after a replayed case or in mid-traffic, although
+       groups presented while ``rst_n`` is low come from no dispatch stage.
+       That failure follows the random sequence, not the clock, and also
+       hits 9 of 200 seeds at 1.25 ns, so release 1.1's bench passes at its
+       default seed by chance. The resets step with a core reset inside the
+       BIST handshake expects the request to end as aborted, which needs
+       8T + d > 10 ns (T the period, d the time from the write's access
+       phase to the next ``clk`` edge) and never holds at T = 1.111 ns or
+       below. At the
+       bench's 1.112 ns, 35 of 40 seeds start a run as specified and fail.
+     - high
+     - The RTL is frozen and the bench locked. The grade's bench item goes
+       on the grade's pending list with both causes and the record's
+       figures, the README says that the grade is not signed off while it
+       stands, and the verification part of the grade (V12) names it. The
+       latent fault of the rotation check at 1.25 ns is listed with it.
+     - Open. A corrected bench run at 1.111 ns, which needs the bench
+       unlocked. Until then the pending row stands.

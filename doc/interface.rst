@@ -157,10 +157,11 @@ group sees the results and halves presented in its own issue cycle. Both
 slots of a group read the registers as they were before the group, so a
 slot never waits on a load in the other slot of its group.
 
-While ``opd_s{s}_valid`` is low, every ``opd_s{s}_*`` output holds its last
-value. The number of cycles with ``opd_s{s}_valid`` high equals the number
-of taken groups whose slot s was valid, and operand groups leave in the
-order taken.
+While ``opd_s{s}_valid`` is low, every other ``opd_s{s}_*`` output holds its
+last value, except in a core reset. There these fields can change from m3
+of the reset to line 2 of its release (see Resets), and then hold. The
+number of cycles with ``opd_s{s}_valid`` high equals the number of taken
+groups whose slot s was valid, and operand groups leave in the order taken.
 
 Stall and skid
 ==============
@@ -538,25 +539,25 @@ second of them first shows it high. That is the third or, when the first
 flop misses the edge, the fourth ``clk`` cycle that ends after P, so at
 800 MHz it ends no later than 5 ns after P. At the 900 MHz speed grade the
 crossing's bound is 1,111 ps, again one ``clk`` period, so the clear acts in
-the same cycles and ends no later than 4.44 ns after P, against the 10 ns
-``pclk`` period. An event of the bit's kind (a dropped transfer or result,
-a lost pending load) in that ``clk`` cycle or any later one sets the bit
-again. Events in earlier cycles are cleared,
+the same cycles and ends within 4.45 ns of P, against the 10 ns ``pclk``
+period. An event of the bit's kind (a dropped transfer or result, a lost
+pending load) in that ``clk`` cycle or any later one sets the bit again. Events in earlier cycles are cleared,
 including those in the two or three ``clk`` cycles after P, which come
 during the write's own access phase. The clear therefore acts before the
 write completes, and never hides an event that comes after it.
 
 The two ``pclk`` flops that carry the core's bits take the cleared value at
 the edge that ends the access phase. The value reaches them at most four
-``clk`` periods and the crossing's delay bound of one more after P, so
-3.75 ns before that edge. No read can fall in between, since the write
-holds the bus. The first read of
-BIST_STATUS after the write, even in the next transfer, returns 0 for a
-cleared bit unless an event came after the clear acted, and every later read
-does the same until the next event. The timing rests on four ``clk``
-periods and that crossing bound fitting into one ``pclk`` period with
-margin, as they do at the specified 800 and 100 MHz. In the test modes the
-request flops are in scan chains and a clear is unspecified.
+``clk`` periods and the crossing's delay bound of one more after P. At
+800 MHz that is within 6.25 ns of P, 3.75 ns before that edge, and at the
+900 MHz grade within 5.56 ns of P, 4.44 ns before it. No read can fall in
+between, since the write holds the bus. The first read of BIST_STATUS after
+the write, even in the next transfer, returns 0 for a cleared bit unless an
+event came after the clear acted, and every later read does the same until
+the next event. The timing rests on four ``clk`` periods and that crossing
+bound fitting into one ``pclk`` period of 10 ns with margin, as they do at
+800 MHz and at the 900 MHz grade. In the test modes the request flops are
+in scan chains and a clear is unspecified.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +613,12 @@ synchronized done rises, so BIST_STATUS shows done with fail, refused and
 BIST_FAIL in one read. Software then clears the request, and the core drops
 done. After a core reset with the request high, the core raises done and
 aborted once it is out of reset and holds them until software clears the
-request, and BIST_STATUS shows both. A reset of either domain alone never
-starts a BIST.
+request, and BIST_STATUS shows both. The request's synchronizer is held
+clear through line 1 after the release of ``rst_n`` and first samples the
+request at the end of line 2. A request that is high at that sample, also
+one that rose in line 2, ends as aborted in this way, so the request must
+be low in line 2 or later before it rises, and a rise in line 3 or later
+starts a run. A reset of either domain alone never starts a BIST.
 
 From the test pins. ``test_bist_start`` is synchronized into ``clk`` by two
 flops, and only a rising edge of the synchronized start in a cycle in which

@@ -682,26 +682,28 @@ shift    10 ns    10 ns
 capture  1.111 ns 10 ns
 ======== ======== =======
 
-The port budgets keep their share of the ``clk`` period, rounded up to the
-picosecond, and count from the mean clock arrival at the registers as
+Each port budget keeps its share of the ``clk`` period, which is release
+1.0's budget over 1,250 ps, applied to 1,111 ps and rounded up to the
+picosecond. Budgets count from the mean clock arrival at the registers as
 before. Test ports get half of their clock's period.
 
-=============================================== =========================
-Ports                                           Budget
-=============================================== =========================
-issue inputs and operand outputs                723 ps (65%)
-result inputs                                   501 ps (45%)
-``iss_stall``, L2 inputs, ``l2_credit`` and     556 ps (50%)
+=============================================== ============ ============
+Ports                                           Release 1.0  Grade
+=============================================== ============ ============
+issue inputs and operand outputs                813 ps       723 ps
+result inputs                                   563 ps       501 ps
+``iss_stall``, L2 inputs, ``l2_credit`` and     625 ps       556 ps
 ``l2_ready``
-APB                                             4 ns of ``pclk``
-test ports on ``clk``, func and capture         556 ps
-test ports in shift, and the ``pclk`` chain     5 ns
-=============================================== =========================
+APB                                             4 ns of      4 ns of
+                                                ``pclk``     ``pclk``
+test ports on ``clk``, func and capture         625 ps       556 ps
+test ports in shift, and the ``pclk`` chain     5 ns         5 ns
+=============================================== ============ ============
 
 Stage budgets at the grade
 --------------------------
 
-The windows of the section Stage budgets at SS, computed again at
+The windows of the section Stage budgets at SS are computed again at
 1,111 ps with the same derated macro arcs and the same early macro clock.
 APB keeps its window.
 
@@ -772,11 +774,22 @@ Threshold voltages
 
 Synthesis keeps release 1.0's script and maps to LVT and RVT only. The
 layout may also use SLVT, but the flow's settings bar it from every command
-except setup repair, so SLVT goes only on paths that miss. At most 25% of
-the standard cells may be SLVT. The classes that may take it are those that
-miss at placement, which in T1 are stage M into the operand flops and the
-macro inputs. The clock tree stays LVT as in release 1.0, because clock
-tree synthesis is one of the barred commands.
+except the timing repairs. These are the setup repairs at placement, after
+clock tree synthesis and at global route, and the repair on the routed
+wires, which also repairs hold. Each repair works on the paths that miss at
+its own step, so any class that misses at one of these steps can take SLVT.
+At most 25% of the layout's standard cells may be SLVT.
+
+Scan flops may take SLVT too. Setup repair swaps a scan flop where a path
+from it misses, and the hold repair at FF covers its faster clock-to-output.
+The clock tree and the clock gates stay LVT as in release 1.0, because
+clock tree synthesis is barred from SLVT and swaps the clock gates to LVT.
+
+The grade's layouts so far use far less than the limit. T2, a routed trial
+without spares, has 2,426 of its 43,797 cells in SLVT (5.5%), 65 of them
+scan flops. R9, the grade's first layout with spares (DEF sha256
+a44c7486d705), has 1,987 of its 44,094 logic cells in SLVT (4.5%). Both
+layouts are described in the run record of the grade's layouts.
 
 SLVT leaks much more than the other two, and its leakage counts in idle
 power. We measured it from the kit's Liberty at SS (0.63 V, 100 C) and TT
@@ -799,13 +812,13 @@ the same ratio, 6.3 to 6.4 against LVT at SS and 10.0 to 10.3 at TT, and
 42 to 46 and 91 to 101 against RVT, except the tie cells, which hardly leak
 at all.
 
-The table below gives what SLVT on a share of T1's cells adds. The spread
-figure takes the netlist's mean increase per cell, as if SLVT fell anywhere,
-and the bound takes the cells whose swap costs most. Sign-off measures
-power at TT, so the idle limit is judged there. Until the grade has power
-runs of its own, the idle ratio takes release 1.0's standard-cell power of
-R8 at TT (S9, 13.80 mW at full load and 1.47 mW idle) scaled with the clock
-to 15.53 and 1.65 mW, which is 10.7% before any SLVT. The 15% limit then
+The table below gives what SLVT on a share of T1's 37,446 synthesized cells
+adds. The spread figure takes the netlist's mean increase per cell, as if
+SLVT fell anywhere, and the bound takes the cells whose swap costs most.
+Until the grade has power runs of its own, the idle ratio takes release
+1.0's standard-cell power of R8 at TT (S9, 13.80 mW at full load and
+1.47 mW idle) scaled with the clock to 15.53 and 1.65 mW, which is 10.7%
+before any SLVT. The 15% limit then
 leaves 0.79 mW of leakage to spend at TT.
 
 ===== ======= ==================== ==================== ================
@@ -818,9 +831,15 @@ Share Cells   Added at SS, spread  Added at TT, spread  Idle ratio at
 25%   9,362   0.78 mW (1.10 mW)    0.130 mW (0.188 mW)  11.4% (11.7%)
 ===== ======= ==================== ==================== ================
 
-Even the full 25% therefore stays well inside the idle limit at TT. At SS
-the same share costs six times as much, but the block's power limits are
-judged at TT.
+The block's power limits are judged at TT, where sign-off measures power, as
+in release 1.0, and even the full 25% stays well inside the idle limit
+there. The limit counts the layout's cells, 17% more than T1's synthesized
+ones in T2, so 25% of a layout costs about 17% more than the last row.
+
+At SS the margin is smaller. Scaled by the square of the voltage, the idle
+ratio is about 11.8% before any SLVT and reaches 15% with about 11% to 15%
+of the cells in SLVT, by the bound and the spread. This estimate is for
+information only, and the grade's layouts stay well below that share.
 
 Early macro clock
 -----------------
@@ -838,22 +857,31 @@ Power and IR at the grade
 
 Power rises with the clock. The grade takes each macro at 2.82 mW enabled,
 the requirement's 2.5 mW scaled to 900 MHz and rounded up, and at 0.1 mW
-disabled as before, and sign-off adds the 2.82 mW to each macro. At full
-load the standard cells go from R8's 13.8 mW to about 16 mW before SLVT
-leakage, and the twelve enabled macros come to about 33.8 mW, so the block
-draws about 50 mW. The macro figures are estimates.
+disabled as before, and sign-off adds the 2.82 mW to each macro. Scaled
+with the clock, R8's standard cells go from 13.8 mW to 15.5 mW at full load
+before SLVT leakage, and the twelve enabled macros come to 33.8 mW, so the
+block draws about 49.4 mW. By the same scaling, partial load comes to about
+57% of full load (10.5 mW of standard cells and 17.6 mW of macros by duty,
+against 49.4 mW), against the 60% limit. These figures are estimates until
+the grade's power runs (``make power-workloads power-ratios`` on the routed
+grade) measure them.
 
 The planned bump placement must meet the 2.4% static IR limit in sign-off.
 Release 1.0's worst placement read 2.07% at 43.9 mW on R8 (power and IR
-summary), and static drop scales with current, so at the grade's clock
-(about 49.4 mW) that placement would read about 2.33% before any SLVT
-leakage. M8 and M9 are already as dense as the kit allows. The levers are
-a tighter M7 pitch, weighed against the signals and pins that M7 also
-carries, denser M5 and M6 straps over the macros, and less power. Every
-bump offset of release 1.0's sweep runs again on the routed grade. A
-placement that still exceeds 2.4% after three well-founded attempts stays
-open on the pending list and in the README, and the integration notes then
-state the placement rule that the chip must keep.
+summary), and static drop scales with current, so at the grade's 49.4 mW
+that placement would read about 2.33% before any SLVT leakage. M8 and M9
+are already as dense as the kit allows. The levers are a tighter M7 pitch,
+weighed against the signals and pins that M7 also carries, denser M5 and
+M6 straps over the macros, and less power.
+
+Before any lever is weighed, the router's grid solver (``make
+grid-estimate``) runs on the grade's routed layout at the offsets of
+release 1.0's estimate, with the instance power of the layout's full-load
+sign-off run and each macro at 2.82 mW. Then every offset of release 1.0's
+sweep runs in sign-off's IR check on the routed grade (``make
+ir-offsets``). A placement that still exceeds 2.4% after three well-founded
+attempts stays open on the pending list and in the README, and the
+integration notes then state the placement rule that the chip must keep.
 
 Spare cells
 -----------
@@ -863,48 +891,113 @@ layers. The grade is the first base-layer release after it, so it carries
 spare cells for metal-only ECOs. They are grouped by clock, because a scan
 chain or a clock tree never mixes clocks. Each quarter of the core has a
 ``clk`` cluster with the cells that a metal-only version of ECO 1 would
-have needed on ``clk``, plus a NAND2 and a NOR2, and beside the APB logic
-a ``pclk`` cluster holds at least two spare flops.
+have needed on ``clk``, plus a NAND2 and a NOR2. A ``pclk`` cluster beside
+the APB registers holds two spare flops, eight gates and a buffer. Each row
+of a cluster has its own tie cell.
 
-======================================== ================= ==============
-Cell                                     Each clk cluster  pclk cluster
-======================================== ================= ==============
-SDFHx1 scan flop                         6                 at least 2
-INV                                      11
-AND2                                     4
-AND4, OR2, AO221                         2 each
-OR5, AO32, AOI21, OA21, OA331, OA33      1 each
-NAND2, NOR2                              1 each
-BUFx2                                    4
-======================================== ================= ==============
+============================================== ==== ============= ============
+Cell                                           Vt   Each clk      pclk cluster
+                                                    cluster
+============================================== ==== ============= ============
+SDFHx1 scan flop                               LVT  6             2
+INVx1                                          RVT  11            2
+AND2x2                                         RVT  4
+AND4x1                                         RVT  2             2
+OR2x2                                          RVT  2             1
+AO221x1                                        RVT  2             1
+OR5x1, AO32x1, AOI21x1, OA21x2, OA331x1,       RVT  1 each
+OA33x2
+NAND2x1, NOR2x1                                RVT  1 each        1 each
+BUFx2                                          RVT  4             1
+TIELOx1                                        RVT  7             2
+total                                               46            13
+============================================== ==== ============= ============
 
-Every spare input is tied low through a tie cell, and every output is left
-open. The clusters are placed and fixed before global placement, and so
-before clock tree synthesis, and every spare instance is named
+The five clusters come to 197 cells (26 flops, 124 gates, 17 buffers and 30
+tie cells) and 22.4 um2, as the spare stage reported on R9. Each cluster is
+4.32 um wide and sits in rows that the trial placement without spares left
+empty or nearly so.
+
+======= ===== ================= =============================================
+Cluster Clock Lower-left corner Site
+======= ===== ================= =============================================
+q0      clk   6.48, 5.40 um     south-west corner, west of the APB registers
+q1      clk   82.08, 8.10 um    south-east corner, below the operand
+                                registers
+q2      clk   4.32, 170.10 um   north-west corner, above the pending table
+q3      clk   87.48, 176.04 um  north-east corner, beside the slot 0 tag pins
+apb     pclk  15.12, 5.40 um    south edge, between ``pclk`` and the APB
+                                registers
+======= ===== ================= =============================================
+
+Every spare input is tied low through its row's tie cell, and every output
+is left open. The clusters are placed and fixed before global placement,
+and so before clock tree synthesis, and every spare instance is named
 ``spare_*``. The spare flops hang on their own clock tree (``clk`` or
 ``pclk``), so that a metal fix can use one at once. They clock in every
-cycle, and that clock power shows in the grade's power figures.
+cycle, so their clock power counts in the grade's power runs, idle
+included. With the 26 ungated spare flops, about 98.0% of the flops sit
+behind clock gates, against the required 90%, and the grade's gating check
+will give the exact figure.
 
 The spare flops are not in the scan chains (D, SI and SE are tied low), so
-the scan flush covers exactly the design's 6,164 flops. A metal fix that
-uses a spare flop must also relink a chain if that flop is to be scanned.
+the scan flush covers exactly the design's 6,164 flops. A metal fix takes a
+spare as follows.
+
+* The tie nets (``spare_*_low``) are marked don't-touch, so that repair
+  keeps them whole. The fix lifts that mark before it moves an input off
+  the tie.
+* A spare flop that is to be scanned needs SE moved from the tie to
+  ``scan_en``, and SI and its output linked into a chain of its own clock.
+  That lengthens the chain and changes the tester's patterns.
+* The clusters hold no clock gate, so a register built from spares clocks
+  in every cycle and keeps its value through a feedback mux made of spare
+  gates.
+* The spare flops are LVT and the gates RVT, so a fix on a path that closed
+  with SLVT cannot match its speed.
+
+The clusters lie at the edges of the core. The macro rows, the LRB and the
+operand logic in the middle of the die are about 90 um of wire or more from
+the nearest cluster. ECO 1's cells lay along the west channel, up to the
+link and pending logic beside the first column of macros (run record of E1
+and S11), so even a fix like that one reaches the nearest cluster only
+through long wires. A fix in the middle of the die on a path with little
+slack, or on one that closed with SLVT, cannot be made in metal alone.
+``make sg900-spare-map`` maps ECO 1's fix onto the spares of the grade's
+layout, and its map on R9 goes into the run record of the grade's layouts.
+
 Equivalence and the logic checks see the spare flops as registers with
-constant inputs and no loads, and the sign-off configuration of the grade
-lists them wherever a check needs it. The grade's run record maps ECO 1's
-fix onto the spares.
+constant inputs and no loads. No entry for the spares in the grade's
+sign-off configuration has been needed so far. The equivalence, RTL,
+structure and crossings items of the sign-off command passed on T2, a
+routed trial without spares, and R9 with its spares is being signed off.
+Each entry that a check is seen to need is added with its reason.
 
 Utilization
 -----------
 
 The outline is release 1.0's, derived at 54% starting utilization from
 release 1.0's netlist (see Area and outline), and the grade keeps it so
-that it drops into the chip unchanged. The grade adds ECO 1's logic, the
-spare cells and the sizing for the shorter period, so its own starting
-utilization, measured by the same floorplan check, can be higher. On T1 the
-check measured 53.9% with the scan flops (54.6% with the tap cells), and
-56.7% once placed. The spares add about 160 cells. The grade's own figure
-stands in the README beside 54%, and any excess is listed among the
-README's open items with its causes. The check is not changed to hide it.
+that it drops into the chip unchanged. ECO 1's logic, the spare cells and
+the sizing for the shorter period were expected to raise the grade's
+starting utilization above 54%. That excess did not appear. Synthesis at
+1,111 ps came out about 23 um2 smaller than release 1.0's netlist even with
+ECO 1's logic (5,927 um2 of cells in T1 against R8's 5,950 um2 at the
+floorplan), and the spares add 22.4 um2. The floorplan check gave the
+figures below, counting the scan flops and, in R9, the spares.
+
+======================= ================ =================
+Layout                  Starting         Placed
+                        utilization      utilization
+======================= ================ =================
+T1, without spares      53.9% (54.6%     56.7% (57.4%
+                        with taps)       with taps)
+R9, with spares         54.0% (54.7%     56.5% (57.2%
+                        with taps)       with taps)
+======================= ================ =================
+
+The grade therefore starts at release 1.0's 54%, and no excess needs
+listing.
 
 Sticky-bit clear
 ----------------
@@ -912,6 +1005,41 @@ Sticky-bit clear
 The clear of BIST_STATUS.dropped transfer and load lost crosses from
 ``pclk`` to ``clk`` on a delay bound of one ``clk`` period. The constraints
 of the grade set that bound to 1,111 ps, so the clear still acts in the
-third or fourth ``clk`` cycle after the write's first ``pclk`` edge, and the
-timing in the interface specification (section Clearing the sticky bits)
-holds at the grade.
+third or fourth ``clk`` cycle after P, the ``pclk`` edge that opens the
+write's access phase, and that cycle ends within 4.45 ns of P. The timing
+in the interface specification (section Clearing the sticky bits) holds at
+the grade.
+
+Verification at the grade
+-------------------------
+
+The grade runs release 1.1's testbench at ``+period_ns=1.111``. The bench
+rounds the half period to 1 ps, so its ``clk`` runs at 1.112 ns. Two of its
+sixteen sign-off items fail there, rotation and resets, both on the bench's
+own expectations, and in both the block does what the specifications
+require (run record "Bench failures of the 900 MHz grade").
+
+* The rotation check also judges the group taken in m0 of a core reset,
+  which comes from no dispatch stage. That failure follows the random
+  sequence, not the clock, and it hits 9 of 200 seeds at 1.25 ns as well,
+  so release 1.1's bench passes at its default seed by chance.
+* The resets step expects a BIST request written during a core reset to
+  end as aborted. That needs the reset and the three lines to the
+  request's first sample to outlast one ``pclk`` period, which never holds
+  at 1.111 ns and held in only 5 of 40 seeds at the bench's 1.112 ns. In
+  the others the request starts a run, as specified.
+
+The RTL is frozen and the bench locked, so the grade's bench item stays on
+the grade's pending list with both causes, and the grade is not signed off
+while it stands. The port model still holds the operand fields through a
+core reset, which the RTL does not (interface specification, section From
+presentation to operands), and that difference is listed as open.
+
+The grade's sign-off (``make sg900-signoff``) runs the sign-off command
+with the grade's configuration and then the project's own checks on the
+grade's layout: the scan flush, the four-state reset, the BIST on the routed
+netlist from APB and from the test pins, the gating and SLVT shares, the
+power ratios, the IR offsets, the hand-off views and the abstract's pins
+against release 1.0's. Its power and IR figures go into the grade's power
+and IR summary, and the integration notes take the grade's budgets, macro
+estimate, IR figures and spares with release 2.0.
