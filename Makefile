@@ -354,6 +354,7 @@ early: $(PLACED_ODB)
 # rebuilds the grid with other straps. Sign-off's IR check is the measurement.
 GRID ?=
 GRID_ESTIMATE_POWER ?= $(BUILD)/signoff/power/instances.tsv
+GRID_ESTIMATE_MACRO_MW ?= 2.5
 GRID_ESTIMATE_OFFSETS ?= 25,25 0,0 0,0,swapped 38.2,34.3 38.2,34.3,swapped 7.9,7.9 7.9,7.9,swapped \
 	38.2,7.9 38.2,7.9,swapped 7.9,34.3 7.9,34.3,swapped
 
@@ -366,7 +367,7 @@ grid-estimate: $(FINAL_ODB) $(FINAL_DEF) scripts/grid_estimate.py flow/grid_esti
 	@test -f $(GRID_ESTIMATE_POWER) || { echo "grid-estimate: no instance power report $(GRID_ESTIMATE_POWER)"; exit 1; }
 	@mkdir -p $(dir $(GRID_ESTIMATE_OUT))
 	$(PYTHON) scripts/grid_estimate.py --tool "$(call run_layout,)" --script flow/grid_estimate.tcl \
-		--odb $(FINAL_ODB) --def $(FINAL_DEF) --power $(GRID_ESTIMATE_POWER) --grid "$(GRID)" \
+		--odb $(FINAL_ODB) --def $(FINAL_DEF) --power $(GRID_ESTIMATE_POWER) --macro-mw $(GRID_ESTIMATE_MACRO_MW) --grid "$(GRID)" \
 		--out $(GRID_ESTIMATE_OUT) --jobs 4 --threads 2 $(GRID_ESTIMATE_OFFSETS) > $(GRID_ESTIMATE_OUT).txt
 	@cat $(GRID_ESTIMATE_OUT).txt
 

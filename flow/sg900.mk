@@ -16,6 +16,7 @@ SG900_MAKE = $(MAKE) --no-print-directory \
 	COMMITTED_VIEWS=views/sg900 TOP_RTL=$(ECO1_SRC)/rtl/vireo_fprf.sv \
 	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(ECO1_SRC)/tb/vireo_fprf_tb.sv TB_INCLUDE=$(ECO1_SRC)/tb \
 	TB_PERIOD_NS=$(SG900_PERIOD_NS) IR_OFFSET_BUILD=$(SG900)/ir_offsets POWER_SUMMARY=doc/power_summary_sg900.rst \
+	GRID_ESTIMATE_MACRO_MW=2.82 \
 	DUTY_PROBE=$(ECO1_SRC)/tb/vireo_fprf_duty_probe.sv \
 	FOUR_STATE_TB=$(ECO1_SRC)/tb/netlist/four_state_reset_tb.sv \
 	SCAN_FLUSH_TB=$(ECO1_SRC)/tb/netlist/scan_flush_tb.sv
@@ -24,7 +25,7 @@ SG900_MAKE = $(MAKE) --no-print-directory \
 SG900_VT_FLAVORS := LVT RVT SLVT
 SG900_SPARES ?= 1
 
-.PHONY: sg900-synth sg900-timing sg900-global-route sg900-layout
+.PHONY: sg900-synth sg900-timing sg900-global-route sg900-layout sg900-grid-estimate
 
 sg900-synth: eco1-source sg900-source
 	$(SG900_MAKE) synth
@@ -39,6 +40,10 @@ sg900-global-route: eco1-source
 
 sg900-layout: eco1-source
 	$(SG900_MAKE) layout
+
+# The router's grid estimate on the grade's layout, from its full-load power run
+sg900-grid-estimate: eco1-source
+	$(SG900_MAKE) grid-estimate
 
 # Design file of the grade
 # Release 1.1's, with clk and its target at the grade's period and the
