@@ -41,7 +41,7 @@ def parse_pairs(pairs, what):
     return paths
 
 
-RUN_TEXT = re.compile(r"^[\d.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
+RUN_TEXT = re.compile(r"^[\d.]+ mW on the run (\S+(?: \+\S+)*), mode (\S+), corner (\S+)$")
 DROP_TEXT = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)$")
 LAYOUT_DEF = "build/flow/vireo_fprf_final.def"
 
@@ -78,7 +78,8 @@ def load_report(name, path, layout_def=LAYOUT_DEF):
     if not match:
         raise InputError(f"{path}: unparsed power total: {items.get('total')!r}")
     run, mode, corner = match.groups()
-    if run != f"+test={name}":
+    # A speed grade's runs also name the bench's period after the workload.
+    if run.split()[0] != f"+test={name}":
         raise InputError(f"{path}: given as {name}, but it is the power check of {run}")
 
     layout = report.get("inputs", {}).get(str(layout_def))
@@ -206,6 +207,14 @@ def compare_activity(name, duty, report):
                              f"{100 * read:.1f}% and {100 * write:.1f}% of the window")
 
 
+def set_macro_estimate(enabled_mw):
+    """The enabled macro's estimate of a speed grade, in place of the block's."""
+    global MACRO_ENABLED_MW
+    if enabled_mw <= MACRO_DISABLED_MW:
+        raise SystemExit(f"power_ratios: an enabled macro of {enabled_mw} mW is no more than a disabled one")
+    MACRO_ENABLED_MW = enabled_mw
+
+
 def macro_power_by_duty(duty):
     return sum(MACRO_ENABLED_MW * counts["duty"] + MACRO_DISABLED_MW * (1.0 - counts["duty"])
                for counts in duty["macros"].values())
@@ -256,7 +265,10 @@ def main():
     parser.add_argument("--report", action="append", default=[], metavar="WORKLOAD=REPORT_JSON")
     parser.add_argument("--duty", action="append", default=[], metavar="WORKLOAD=DUTY_LOG")
     parser.add_argument("--layout-def", default=LAYOUT_DEF, help="the routed DEF that the reports must name")
+    parser.add_argument("--macro-mw", type=float, default=MACRO_ENABLED_MW,
+                        help="the specification's estimate of an enabled macro")
     args = parser.parse_args()
+    set_macro_estimate(args.macro_mw)
 
     try:
         report_paths = parse_pairs(args.report, "report")

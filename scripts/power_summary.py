@@ -79,8 +79,9 @@ def render(reports, duties, rows, ratios, rails, placements, commit, changed, la
         "Each run is averaged over its steady traffic only, from the bench's power_from_ns to power_to_ns.")
     text.append("")
     text.append(
-        "The macros have no power model of their own. Sign-off adds 2.5 mW for every macro whatever it does, "
-        "and the specification takes a macro as 2.5 mW while enabled (a read or a write in that cycle) and "
+        f"The macros have no power model of their own. Sign-off adds {power_ratios.MACRO_ENABLED_MW} mW for every "
+        f"macro whatever it does, and the specification takes a macro as {power_ratios.MACRO_ENABLED_MW} mW while "
+        "enabled (a read or a write in that cycle) and "
         "0.1 mW while disabled. Every figure that rests on these estimates is marked (E).")
     text.append("")
 
@@ -102,7 +103,7 @@ def render(reports, duties, rows, ratios, rails, placements, commit, changed, la
     text.append("")
     booked = full["macro"] - power_ratios.MACRO_ENABLED_MW * len(MACROS)
     text.append("Total, macros, clock and leakage are the sign-off figures. Cells is total less macros. "
-                f"Besides the 2.5 mW per macro, sign-off books the switching of the macros' read-data nets to "
+                f"Besides the {power_ratios.MACRO_ENABLED_MW} mW per macro, sign-off books the switching of the macros' read-data nets to "
                 f"them ({booked:.2f} mW at full load). Macros by duty applies the specification's estimate to "
                 "the enable duty below, and total by duty is cells plus macros by duty.")
     text.append("")
@@ -232,7 +233,10 @@ def main():
     parser.add_argument("--layout-stamps", required=True, type=Path)
     parser.add_argument("--layout-def", default=power_ratios.LAYOUT_DEF, type=Path)
     parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--macro-mw", type=float, default=power_ratios.MACRO_ENABLED_MW,
+                        help="the specification's estimate of an enabled macro")
     args = parser.parse_args()
+    power_ratios.set_macro_estimate(args.macro_mw)
 
     try:
         report_paths = power_ratios.parse_pairs(args.report, "report")

@@ -125,11 +125,64 @@ def main():
             else:
                 frontier.append((nets[0], depth + 1))
 
+    # Synthesis can share the reset gating of a register with others, such as the bits of one state
+    # register. The reset pins nearest the register are then tied even where their cells feed other
+    # registers too, and those registers are named, since they lose their reset as well.
+    shared = []
     if not tied:
-        raise SystemExit(f"reset_break: no reset pin found in the logic that feeds {register} alone")
+        text, tied, shared = break_shared(netlist, register, resets)
+    if not tied:
+        raise SystemExit(f"reset_break: no reset pin found in the logic that feeds {register}")
     Path(args.out).write_text(text)
-    print(f"{args.output or 'register'}: {register} loses its reset, {', '.join(tied)}")
+    also = f"; shared gating, so also {', '.join(shared)}" if shared else ""
+    print(f"{args.output or 'register'}: {register} loses its reset, {', '.join(tied)}{also}")
     return 0
+
+
+def output_nets(netlist, cell_name):
+    return [net for nets in netlist.instances[cell_name][1].values() for net in nets
+            if netlist.drivers.get(net, (None,))[0] == cell_name]
+
+
+def break_shared(netlist, register, resets):
+    """Ties the reset pins in the cone of register's D input, shared cells included, and names the other
+    registers whose D input those cells reach."""
+    text = netlist.text
+    tied, touched, seen = [], [], set()
+    frontier = [(netlist.pin(register, "D"), 0)]
+    while frontier:
+        net, depth = frontier.pop()
+        source = netlist.drivers.get(net)
+        if source is None or source[0] in ("port", "assign") or depth >= MAX_CONE or source[0] in seen:
+            continue
+        cell_name = source[0]
+        seen.add(cell_name)
+        cell = netlist.cell(cell_name)
+        if SCAN_FLOP.match(cell):
+            continue
+        for pin, nets in netlist.instances[cell_name][1].items():
+            if pin == source[1] or len(nets) != 1:
+                continue
+            if nets[0] in resets:
+                inactive = "1'b1" if resets[nets[0]] == 0 else "1'b0"
+                text = reconnect(text, cell, cell_name, pin, inactive)
+                tied.append(f"{cell_name}.{pin} = {inactive}")
+                touched.append(cell_name)
+            else:
+                frontier.append((nets[0], depth + 1))
+    others = set()
+    frontier = [(net, 0) for cell_name in touched for net in output_nets(netlist, cell_name)]
+    while frontier:
+        net, depth = frontier.pop()
+        for load, pin in netlist.loads.get(net, []):
+            if load in ("port", "assign") or depth >= MAX_CONE:
+                continue
+            if SCAN_FLOP.match(netlist.cell(load)):
+                if pin == "D" and load != register:
+                    others.add(load.lstrip("\\").split("$", 1)[0])
+                continue
+            frontier.extend((following, depth + 1) for following in output_nets(netlist, load))
+    return text, tied, sorted(others)
 
 
 if __name__ == "__main__":

@@ -13,8 +13,10 @@ DUTY_LOGS := $(foreach workload,$(POWER_WORKLOADS),$(DUTY_BUILD)/$(workload).log
 
 include tools/power_sim.mk
 
+# The specification's estimate of an enabled macro, in mW
+POWER_MACRO_MW ?= 2.5
 RATIO_INPUTS = $(foreach workload,$(POWER_WORKLOADS),--report $(workload)=$(POWER_BUILD)/$(workload)/report.json \
-	--duty $(workload)=$(DUTY_BUILD)/$(workload).log) --layout-def $(FINAL_DEF)
+	--duty $(workload)=$(DUTY_BUILD)/$(workload).log) --layout-def $(FINAL_DEF) --macro-mw $(POWER_MACRO_MW)
 
 .PHONY: power-workloads power-duty power-ratios power-ratios-selftest power-summary
 
