@@ -396,8 +396,10 @@ OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-s
 	views-sdc-check views-sdc-check-selftest
 
 # The views are built first, since the sign-off run compares them with the
-# committed ones.
-signoff: layout power-sources-check views
+# committed ones. The grade's layout and views are prerequisites too, so
+# that make -j2 builds them beside the block's; the sign-off runs and checks
+# themselves go one at a time.
+signoff: layout power-sources-check views sg900
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D views=$(VIEWS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		|| status=1; \

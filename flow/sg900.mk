@@ -16,7 +16,7 @@ SG900_MAKE = $(MAKE) --no-print-directory \
 	COMMITTED_VIEWS=views/sg900 TOP_RTL=$(ECO1_SRC)/rtl/vireo_fprf.sv \
 	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(ECO1_SRC)/tb/vireo_fprf_tb.sv TB_INCLUDE=$(ECO1_SRC)/tb \
 	TB_PERIOD_NS=$(SG900_PERIOD_NS) IR_OFFSET_BUILD=$(SG900)/ir_offsets POWER_SUMMARY=doc/power_summary_sg900.rst \
-	GRID_ESTIMATE_MACRO_MW=2.82 POWER_MACRO_MW=2.82 \
+	GRID_ESTIMATE_MACRO_MW=2.82 POWER_MACRO_MW=2.82 IR_OFFSET_JOBS=5 IR_OFFSET_THREADS=3 \
 	DUTY_PROBE=$(ECO1_SRC)/tb/vireo_fprf_duty_probe.sv \
 	FOUR_STATE_TB=$(ECO1_SRC)/tb/netlist/four_state_reset_tb.sv \
 	SCAN_FLUSH_TB=$(ECO1_SRC)/tb/netlist/scan_flush_tb.sv

@@ -206,7 +206,7 @@ endef
 views-sdc-check-selftest: $(PORT_TIMING)/original/func-ss.tsv $(HANDOFF_MODE_SDCS) flow/port_timing.tcl \
 		scripts/compare_port_timing.py $(SEQ_LIBS) $(MACRO_LIB)
 	@mkdir -p $(SELFTEST_SDC)
-	sed 's/^\(set_output_delay .* -max \)813 \(\[get_ports {opd_\*}\]\)$$/\1800 \2/' $(FUNC_STANDALONE) \
+	perl -pe 's/^(set_output_delay .* -max )(\d+)( \[get_ports \{opd_\*\}\])$$/$$1 . ($$2 - 13) . $$3/e' $(FUNC_STANDALONE) \
 		> $(SELFTEST_SDC)/short_budget.sdc
 	! cmp -s $(FUNC_STANDALONE) $(SELFTEST_SDC)/short_budget.sdc
 	$(call port_timing,$(SELFTEST_SDC)/short_budget.sdc,ss,$(SELFTEST_SDC)/short_budget.tsv,$(SELFTEST_SDC)/short_budget.log)

@@ -135,9 +135,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", type=Path, help="one folder per offset, as ir_offsets.mk writes it")
     parser.add_argument("--layout", type=Path, help="sha256sum listing of the routed DEF that every run must have read")
+    parser.add_argument("--limits", type=Path, default=LIMITS_FILE, help="the specification's limits of the level")
     args = parser.parse_args()
 
-    limit = float(tomllib.loads(LIMITS_FILE.read_text())["limits"]["ir_drop_pct"])
+    limit = float(tomllib.loads(args.limits.read_text())["limits"]["ir_drop_pct"])
     try:
         layout = read_layout(args.layout) if args.layout else None
     except (InputError, OSError) as error:

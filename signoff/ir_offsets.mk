@@ -37,11 +37,16 @@ IR_OFFSET_NAMES := x25_y25 x38.2_y34.3 x38.2_y34.3_swapped x7.9_y7.9 x7.9_y7.9_s
 IR_OFFSET_REPORTS := $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name)/signoff/report.json)
 
 .PHONY: ir-offsets ir-offset-runs ir-offsets-selftest
-.PRECIOUS: $(IR_OFFSET_BUILD)/%/power.toml $(IR_OFFSET_BUILD)/%/$(DESIGN).toml
+# Each placement's configuration keeps the name of the one it copies, so
+# that its reports carry the level's name.
+IR_OFFSET_CONFIG := $(notdir $(SIGNOFF_CONFIG))
+
+.PRECIOUS: $(IR_OFFSET_BUILD)/%/power.toml $(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG)
 
 ir-offsets:
 	$(MAKE) -j $(IR_OFFSET_JOBS) ir-offset-runs
-	$(PYTHON) scripts/ir_offsets.py --layout $(IR_OFFSET_LAYOUT) $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name))
+	$(PYTHON) scripts/ir_offsets.py --layout $(IR_OFFSET_LAYOUT) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+		$(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name))
 
 ir-offset-runs: $(IR_OFFSET_REPORTS)
 
@@ -65,7 +70,7 @@ $(IR_OFFSET_BUILD)/%/power.toml: $(IR_OFFSET_LAYOUT) signoff/power_sources.py
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Configuration: the committed one with this offset's feed points
-$(IR_OFFSET_BUILD)/%/$(DESIGN).toml: $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(IR_OFFSET_BUILD)/%/power.toml
+$(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG): $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) $(IR_OFFSET_BUILD)/%/power.toml
 	sed 's#"signoff/$(DESIGN).power.toml"#"$(IR_OFFSET_BUILD)/$*/power.toml"#' $(SIGNOFF_CONFIG) > $@.new
 	@test "$$(diff $(SIGNOFF_CONFIG) $@.new | grep -c '^>')" = 1 || { echo "ir-offsets: $(SIGNOFF_CONFIG) does not include signoff/$(DESIGN).power.toml once"; exit 1; }
 	signoff validate $@.new
@@ -74,7 +79,7 @@ $(IR_OFFSET_BUILD)/%/$(DESIGN).toml: $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.
 # Power and IR checks
 # A run that ends in SIGNOFF FAIL still leaves its figures, so its exit status
 # goes into run.status beside the time and the table script judges the report.
-$(IR_OFFSET_BUILD)/%/signoff/report.json: $(IR_OFFSET_BUILD)/%/$(DESIGN).toml $(IR_OFFSET_LAYOUT)
+$(IR_OFFSET_BUILD)/%/signoff/report.json: $(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG) $(IR_OFFSET_LAYOUT)
 	@start=$$(date +%s); \
 	signoff run $< --only power,ir -D build=$(BUILD) -j $(IR_OFFSET_THREADS) --out $(@D) > $(IR_OFFSET_BUILD)/$*/run.log 2>&1 && status=0 || status=$$?; \
 	echo "$$status $$(( $$(date +%s) - start ))" > $(IR_OFFSET_BUILD)/$*/run.status; \
