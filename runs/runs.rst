@@ -43,6 +43,10 @@ S10 f50db8a sign-off      +38.3         +9.8  none     0   44,594 release 1.0: f
 E1  d912f47 ECO on R8     +26.4  0      +10.4          0   44,623 functional ECO 1: 37 cells in, 8 out
 S11 on E1   sign-off      +36.7         +9.7  none     0   44,623 SIGNOFF PASS; floorplan check mended
 S12 fcd68cf sign-off      +36.7         +9.7  none     0   44,623 release 1.1: R8 and E1, --release
+T1  trial   placement     -56.2  -0.3                      43,227 900 MHz grade at 1.111 ns, LVT and RVT
+T2  6fb2a02 GDS           +42.1  0      +10.0 none     0   43,797 grade, SLVT in the repairs, no spares
+R9  e74b702 GDS           +20.1  0      +10.1 none     0   44,094 grade with 197 spares, SLVT 4.5%
+S13 00fdab1 sign-off      +30.2         +9.9  none     0   44,094 grade on R9: OPEN, locked bench fails two
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -55,10 +59,20 @@ Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
 the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 ``r8-s9-hold-repair.rst``, ``s10-release.rst`` (with D1 and D2) and
 ``e1-s11-eco1.rst`` (the ECO layout and its sign-off) and
-``s12-release.rst``. P1 and
+``s12-release.rst``, and for the 900 MHz grade ``t1-t2-r9-sg900.rst``,
+``sg900-bench-failures.rst`` and ``s13-sg900.rst``. P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of
 S1; its cells are the sign-off placement figure. W1 and N1 are the power
 workloads and the own netlist checks on R4; S5 and S6 ran them too, with the
 hand-off views, as part of ``make signoff``.
+
+The grade's rows are timed at 1.111 ns. T1 is the grade's placement trial
+(flow scripts before 6fb2a02), and its cells are those of its placed
+summary. T2's DRC count comes from a sign-off run of its layout, timing and
+logic groups only, which is not a sign-off. The bench failures record has no
+row of its own. It ran the grade's bench item alone and the bench outside
+sign-off at several periods and seeds, and found that the locked bench fails
+rotation and resets at 1.111 ns on its own expectations, which is why S13
+stays open.
