@@ -664,8 +664,11 @@ the findings on the section itself. V14 and V15 are the two side findings of
 the record of the grade's bench failures, and V16 is those two failures.
 The RTL is frozen for the grade and the bench is locked, so each finding is
 answered by a wording fix, a row on the grade's pending list or an open
-item. A row is closed only by the run named in its last column, and every
-row below is still open.
+item. A row is closed only by the run named in its last column. S13, the
+grade's sign-off on R9, the run records of R9 and of S13 and the text fixes
+now close every row but four. G4 waits for the README's line, V8 for the
+timing of a mapped metal fix, V14 for the port model, which still holds the
+operand fields through a core reset, and V16 for a corrected bench.
 
 .. list-table::
    :header-rows: 1
@@ -693,9 +696,11 @@ row below is still open.
        in the README, with a placement rule in the integration notes. The
        grid estimate on the grade's first layout with 2.82 mW macros is
        missing (V4).
-     - Open. The sign-off ir check of the routed grade at the planned
-       placement, and ``make ir-offsets`` over the sweep's offsets on the
-       routed grade, in the grade's run record.
+     - Closed by S13 on R9 (run record of S13). The sign-off ir check read
+       0.75% at the planned placement, and ``make ir-offsets`` met 2.4% at
+       all fifteen placements of the sweep at 49.97 mW. The worst is VSS on
+       a single pad at (38.2, 34.3) with 2.31%, 0.09 points under the
+       limit, so no lever was needed.
    * - G2
      - Moved to 1,111 ps, release 1.0's paths fail on both sides of the
        macros: the LRB drain into a macro's write address at about
@@ -710,9 +715,8 @@ row below is still open.
        channels with the RTL unchanged. T1 missed by 56.2 ps (TNS -265 ps),
        at read port 2's operand flops and one macro read enable, and its
        write address came out at +17.4 ps.
-     - Open. Placed timing by class was measured on T1 (its placed timing
-       report). The row closes with sign-off setup at SS in every mode on
-       the routed grade.
+     - Closed by S13 on R9: sign-off setup at SS is +30.2 ps in func and
+       capture and +634.9 ps in shift (run record of S13).
    * - G3
      - ECO 1 added six flops on ``clk`` and two on ``pclk``. A spare flop
        on the ``clk`` tree cannot become a ``pclk`` flop by a metal change,
@@ -724,9 +728,10 @@ row below is still open.
        and a ``pclk`` cluster by the APB registers holds two spare flops
        with eight gates and a buffer. The specification's table leaves the
        ``pclk`` gates out (V7).
-     - Open. ``make sg900-spare-map`` on a layout of the grade with its
-       spares, in the grade's run record. T1 and T2 were laid out before
-       the spare stage, so no layout of the grade has spares yet.
+     - Closed by ``make sg900-spare-map`` on R9 (run record of the grade's
+       layouts). All 37 of ECO 1's cells find a free spare of their
+       function and clock, 8 of them in the ``pclk`` cluster with both
+       ``pclk`` flops, at a median of 20.5 um and at most 76.0 um.
    * - G4
      - The grade keeps release 1.0's outline but adds ECO 1's logic, the
        spare cells and sizing for the shorter period. Its starting
@@ -738,8 +743,9 @@ row below is still open.
        figure, the README gives it beside 54% and lists any excess with
        its causes, and the check is not changed. T1, without spares,
        measured 53.9% (54.6% with taps) and 56.7% once placed.
-     - Open. The floorplan check on the grade's layout with its spares,
-       and the README's line for it.
+     - Open for the README's line only. The floorplan check on R9 with its
+       spares passed in S13 at 54.0% starting utilization (54.7% with
+       taps). The README's line for the grade is not yet committed.
    * - G5
      - The sticky-bit clear crossed on a bound of 1,250 ps, longer than a
        ``clk`` period at the grade. The first synchronizer flop could then
@@ -751,8 +757,10 @@ row below is still open.
        between ``clk`` and ``pclk``, and the reset and BIST start inputs,
        by 1,111 ps, and the interface specification states that bound and
        the clear's cycles at the grade. Its wording faults are in V11.
-     - Open. The sign-off crossings check and the timing of the 1,111 ps
-       bounds on the routed grade.
+     - Closed by S13 on R9. The crossings check passed 13 of 13 items, and
+       in func and capture at SS every path under a 1,111 ps bound meets
+       it, by +634.9 ps at least from ``test_bist_start``, +854.6 ps
+       between the clocks and +996.0 ps on the clear requests.
    * - V1
      - Flops in SLVT. The plan keeps flops and the clock tree in LVT, and
        the specification (section Threshold voltages) names only the clock
@@ -770,8 +778,8 @@ row below is still open.
        covers them (T2 met hold at +10.0 ps in the flow). If they may not,
        the flow's barred list must also hold the SLVT scan flops, which is
        a change to the flow settings.
-     - Open. The grade's run record with the SLVT flop count of the routed
-       grade, and sign-off hold at FF.
+     - Closed. R9 has 67 SLVT scan flops (run record of the grade's
+       layouts), and S13's hold at FF is +9.9 ps in every mode.
    * - V2
      - Where SLVT goes. The specification says that SLVT goes only on paths
        that miss, that the classes which may take it are those that miss at
@@ -789,8 +797,9 @@ row below is still open.
      - A specification wording fix that names the repairs that may use
        SLVT, says that a class which misses at any of them can take it, and
        gives T2's share.
-     - Open. The text fix, and the SLVT share check on the routed grade
-       (25% at most).
+     - Closed. The text fix is in the specification (section Threshold
+       voltages), and the SLVT share check of S13 gave 4.5% of R9's logic
+       cells.
    * - V3
      - Idle power at SS. The requirement states its targets at SS, but the
        specification judges the idle limit at TT only, as release 1.0's
@@ -809,9 +818,11 @@ row below is still open.
        which corner the power limits are judged and why, and caps SLVT if
        the idle limit is to hold at SS. The shares are taken of the
        layout's cells.
-     - Open. The grade's power runs (``make power-workloads power-ratios``
-       on the routed grade) and ``make sg900-leakage`` on its final
-       netlist.
+     - Closed by S13 with the power ratios run again after commit 47c6ffb:
+       49.97 mW at full load, idle 11.0% and partial load 57.2% at TT.
+       ``make sg900-leakage`` gave R9 0.059 mW at TT and 0.480 mW at SS
+       (run record of the grade's layouts). The idle ratio at SS remains
+       the specification's estimate, since sign-off measures power at TT.
    * - V4
      - The plan runs the grid estimate on the grade's first layout with
        2.82 mW macros, before the levers of G1 are weighed. The
@@ -824,8 +835,9 @@ row below is still open.
      - A specification fix (the estimate at the grade, its power and
        offsets), and a flow setting that passes the grade's macro power to
        the estimate.
-     - Open. ``make grid-estimate`` on the grade's first routed layout with
-       2.82 mW macros, in the grade's run record.
+     - Closed by ``make sg900-grid-estimate`` on R9 with 2.82 mW macros
+       (commit 00fdab1, run record of S13): 0.92% at the planned placement
+       and 2.71% at the worst, VSS on a single pad at (38.2, 34.3).
    * - V5
      - The use of a spare by a metal fix is not stated. The tie nets
        (``spare_*_low``) are marked dont_touch, which the fix must lift
@@ -841,8 +853,9 @@ row below is still open.
      - A specification fix: a short paragraph on how a fix takes a spare
        (the tie net's dont_touch, SE and chain links, ungated registers,
        the spares' Vt).
-     - Open. The text fix, and the map of ECO 1's fix onto the grade's
-       spares.
+     - Closed. The text fix is in the specification (section Spare cells),
+       and ECO 1's fix maps onto R9's spares (run record of the grade's
+       layouts).
    * - V6
      - Checks of the spares. The specification says that equivalence and
        the logic checks see the spare flops as registers with constant
@@ -857,8 +870,11 @@ row below is still open.
      - A specification wording fix: the treatment is open until the
        grade's first sign-off on a layout with spares, and each entry that
        the configuration then needs is listed with its reason.
-     - Open. The grade's first sign-off run on a layout with spares, with
-       its equivalence, structure, crossings and scan items, recorded.
+     - Closed by S13 on R9 with its 197 spares. Equivalence, the RTL
+       check, structure and crossings passed with no entry for the spares,
+       and the scan flush found the 26 spare flops off the chains. The
+       frozen check of a later metal ECO has not been seen, since no ECO
+       has been made on R9.
    * - V7
      - The spare table differs from the spare stage. The ``pclk`` cluster
        holds 2 flops, 2 INV, 2 AND4, an OR2, an AO221, a NAND2, a NOR2 and
@@ -869,8 +885,10 @@ row below is still open.
      - low
      - A specification fix: the table as the flow builds it, with exact
        counts, tie cells and threshold voltages.
-     - Open. The text fix, checked against the spare stage's summary line
-       on the grade's layout.
+     - Closed. The specification's table (section Spare cells) matches the
+       spare stage's summary on R9 (197 cells: 26 flops, 124 gates, 17
+       buffers and 30 ties) and the spares' types and threshold voltages
+       in R9's final DEF (run record of S13).
    * - V8
      - Reach of the spares. The four ``clk`` clusters sit in the corners of
        the core, at y = 5 to 8 um and 170 to 176 um, and the ``pclk``
@@ -885,8 +903,11 @@ row below is still open.
      - A specification fix that gives the cluster sites and the longest
        reach, and says which fixes the clusters cannot serve in metal
        alone.
-     - Open. The spare map of ECO 1's fix on the grade, with its wire
-       lengths and timing.
+     - Open for timing. The text fix is in the specification (section
+       Spare cells), and the spare map on R9 gives each cell's distance to
+       its spare (median 20.5 um, largest 76.0 um) and the layers of its
+       links. No metal fix was laid out, so the timing of a mapped fix has
+       not been measured.
    * - V9
      - Power figures. The section gives the standard cells at full load as
        about 16 mW and the block as about 50 mW, while the IR estimate and
@@ -900,7 +921,10 @@ row below is still open.
      - low
      - A specification fix: one set of figures with their derivation, and
        the partial-load and gating estimates.
-     - Open. The grade's power runs and its gating share check.
+     - Closed by S13. The text fix is in the specification (section Power
+       and IR at the grade). The power runs gave 49.97 mW at full load
+       against the estimated 49.4 mW and partial load 57.2% against about
+       57%, and the gating check 98.0% with the spares.
    * - V10
      - Port budgets. Keeping "their share of the ``clk`` period, rounded
        up" gives 500 ps for the results at 45%, not the 501 ps of the
@@ -909,7 +933,8 @@ row below is still open.
      - low
      - A specification wording fix: the share is release 1.0's budget over
        1,250 ps.
-     - Open. The text fix.
+     - Closed. The text fix is in the specification (section Level and
+       clocks).
    * - V11
      - Sticky-bit clear. Four periods of 1,111 ps are 4.444 ns, so "no
        later than 4.44 ns after P" states a bound 4 ps short. The next
@@ -922,8 +947,9 @@ row below is still open.
        the RTL count from P, the edge that opens the access phase.
      - low
      - Wording fixes in the specification and the interface specification.
-     - Open. The text fixes. The cycles themselves rest on the crossing
-       timing of G5.
+     - Closed. The text fixes are in the specification (section Sticky-bit
+       clear) and the interface specification (section Clearing the sticky
+       bits), and the crossing timing of G5 holds in S13.
    * - V12
      - The section says nothing of verification or hand-off at the grade.
        The bench runs with ``+period_ns=1.111`` but rounds the half period
@@ -937,7 +963,11 @@ row below is still open.
      - A specification fix: a short verification part for the grade. The
        integration notes gain the grade's budgets, macro estimate, IR and
        spares with release 2.0.
-     - Open. The grade's sign-off run with its own checks, recorded.
+     - Closed by S13, the grade's sign-off with its own checks, and its
+       run record. The specification's section Verification at the grade
+       is the text fix. One own self-test, that of the standalone
+       constraints check, still fails on the grade and is listed in that
+       record.
    * - V13
      - Wording. Four sentences state as done what has not been done: the
        sign-off configuration "lists them", the grade's run record "maps
@@ -947,7 +977,8 @@ row below is still open.
        least two" spare ``pclk`` flops are exactly two in the flow.
      - low
      - A specification wording fix.
-     - Open. The text fix.
+     - Closed. The text fixes are in the specification (sections Stage
+       budgets at the grade, Spare cells and Utilization).
    * - V14
      - Operand fields in a core reset. The interface specification
        (section From presentation to operands) says that every
@@ -967,8 +998,10 @@ row below is still open.
        core reset to line 2 of its release and then hold. The port model
        (Reference models, section Port model) holds them and stays as it
        is, so its difference is an open item.
-     - Open. The interface text fix. The port model's difference stays
-       listed.
+     - Open for the port model. The interface text fix is in the interface
+       specification (section From presentation to operands). The port
+       model still holds the fields through a core reset, and that
+       difference stays listed.
    * - V15
      - First sample of the APB BIST request. The interface specification
        (section Memory BIST) states the line of the first sample after a
@@ -983,8 +1016,9 @@ row below is still open.
      - low
      - An interface specification wording fix in section Memory BIST,
        with the rule already given for the test pins.
-     - Open. The text fix. The resets run shows both outcomes, aborted at
-       1.25 ns and a run at 1.112 ns (record of the bench failures).
+     - Closed. The text fix is in the interface specification (section
+       Memory BIST). The resets run shows both outcomes, aborted at 1.25 ns
+       and a run at 1.112 ns (record of the bench failures).
    * - V16
      - Bench failures at 1.111 ns. The locked bench fails two of its
        sixteen sign-off items, rotation and resets, both on its own
@@ -1007,4 +1041,6 @@ row below is still open.
        stands, and the verification part of the grade (V12) names it. The
        latent fault of the rotation check at 1.25 ns is listed with it.
      - Open. A corrected bench run at 1.111 ns, which needs the bench
-       unlocked. Until then the pending row stands.
+       unlocked. Until then the pending row stands. S13 failed exactly these
+       two runs in its bench, gate-level simulation, coverage and mutation
+       checks.

@@ -19,8 +19,7 @@ Neighbour           Must                             Time it has
 =================== ================================ =====================
 dispatch stage      drive ``iss_*`` valid            813 ps after the edge
 dispatch stage      receive ``iss_stall``            625 ps
-multiply-add pipes  receive ``opd_*``                437 ps, the rest of the
-                                                     cycle after 813 ps
+multiply-add pipes  receive ``opd_*``                813 ps
 multiply-add pipes  drive ``res_*``                  563 ps
 L2                  drive ``l2_*`` inputs            625 ps
 L2                  receive ``l2_credit`` and        625 ps
@@ -553,3 +552,281 @@ Known limits of the views:
   one layout, and must be written again for any other layout.
 * OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs.
   Timing through the models works.
+
+Speed grade 900 MHz
+===================
+
+Release 2.0 is the block's 900 MHz speed grade. It has release 1.1's
+function and revision (0x02, ID 0x0F52_020A), synthesized and laid out
+again with ``clk`` at 1.111 ns, so it is a new layout with new base layers
+rather than an ECO. Its layout is R9 (routed DEF SHA-256 ``a44c7486d705``),
+which ``make sg900`` builds in ``build/sg900/``. The outline stays 96.12 by
+192.24 um, and ``make sg900-lef-pins`` compares R9's abstract with release
+1.0's::
+
+  PASS lef pins: 1085 pins equal in name, order, direction, use and shape
+
+The grade therefore drops into release 1.0's place on the chip. The chip
+replaces the block's views and takes the clocks, budgets and power figures
+below. Everything else stays as in release 1.1 (see Unchanged from release
+1.1 at the end of this section).
+
+Clocks and budgets at the grade
+-------------------------------
+
+Only ``clk`` runs faster, and only in the two modes that run at speed. The
+uncertainty stays 40 ps for setup and 8 ps for hold.
+
+======== ======== ======== ======== =============================
+Clock    func     shift    capture  Insertion at registers,
+                                    SS / FF (layout R9)
+======== ======== ======== ======== =============================
+``clk``  1.111 ns 10 ns    1.111 ns 327.5 / 189.5 ps mean,
+                                    35.8 / 29.6 ps spread
+``pclk`` 10 ns    10 ns    10 ns    136.6 / 77.8 ps mean
+======== ======== ======== ======== =============================
+
+The insertion figures come from R9's clock report at the end of the flow.
+The macros' clock pins stay ahead of the registers, by 47.5 ps at SS and
+45.4 ps at FF.
+
+Each port budget keeps its share of the ``clk`` period. It is release 1.0's
+budget over 1,250 ps applied to 1,111 ps and rounded up to the picosecond,
+and it counts from the mean clock arrival at the registers as before. As in
+the interface specification, an input budget is the port's input delay and
+an output budget is the output delay that the block meets, so each budget is
+the time left to the neighbour.
+
+============================================= ============ ============
+Ports                                         Releases 1.0 Grade
+                                              and 1.1
+============================================= ============ ============
+issue inputs (``iss_*``)                      813 ps       723 ps
+operand outputs (``opd_*``)                   813 ps       723 ps
+result inputs (``res_*``)                     563 ps       501 ps
+``iss_stall``, the L2 inputs, ``l2_credit``   625 ps       556 ps
+and ``l2_ready``
+APB (``apb_*``), of the 10 ns ``pclk`` period 4 ns         4 ns
+test ports on ``clk`` in func and capture     625 ps       556 ps
+test ports in shift, and the ``pclk`` chain   5 ns         5 ns
+============================================= ============ ============
+
+The sticky-bit clear crosses from ``pclk`` to ``clk`` on a delay bound of
+one ``clk`` period, which the grade's constraints set to 1,111 ps. The clear
+therefore acts in the same ``clk`` cycles as at 800 MHz and ends within
+4.45 ns of the ``pclk`` edge that opens the write's access phase, so
+software sees no difference (interface specification, section Clearing the
+sticky bits).
+
+Power and IR at the grade
+-------------------------
+
+Power rises with the clock. The grade takes each macro at 2.82 mW when
+enabled, the requirement's 2.5 mW scaled to 900 MHz and rounded up, and at
+0.1 mW when not (specification, section Power and IR at the grade). Chip
+power analysis adds these figures to a copy of the macro view without its
+power tables, as described for release 1.0 in Power and IR above.
+
+The figures below come from the grade's sign-off run S13 on R9, at TT, with
+the workload at the grade's period (the bench rounds its half period to
+1 ps, so ``clk`` runs at 1.112 ns). Every figure that involves the macros
+rests on their estimate.
+
+========================================== ================ ================
+Figure                                     Grade (R9, S13)  Release 1.1
+                                                            (E1, S11)
+========================================== ================ ================
+full-load power                            49.97 mW         43.94 mW
+macros (estimate)                          34.09 mW         30.12 mW
+clock                                      2.80 mW          2.57 mW
+leakage                                    0.054 mW         0.026 mW
+static IR drop at the planned bump         0.75% (5.2 mV),  0.63% (4.4 mV)
+placement, worst rail                      on VSS
+========================================== ================ ================
+
+The idle and partial-load ratios come from the grade's own power runs on R9
+and are given in the grade's power and IR summary
+(``doc/power_summary_sg900.rst``, a generated file).
+
+The static IR budget stays 2.4% per rail, counted from the bumps down, with
+release 1.0's bump map (section Power and IR above), and the planned
+placement meets it (table above).
+
+Every placement of release 1.0's sweep was run again on R9 with the
+sign-off power and IR checks (``make ir-offsets`` in S13's own checks,
+fifteen placements). All of them meet 2.4%, so the grade needs no placement
+rule, as release 1.0 did not. The worst is again the placement that leaves
+VSS a single pad near the middle of the block, with the grid's origin at
+(38.2, 34.3) um from the die's corner, at 2.31% (16.2 mV), and the worst for
+VDD is 2.04% at (7.9, 34.3) um. That leaves 0.09 points of margin, and the
+figure rests on the macros' power estimate like every IR figure here.
+
+Threshold voltages
+------------------
+
+Releases 1.0 and 1.1 use LVT and RVT cells only. The grade also uses SLVT,
+which only the flow's timing repairs may place, on paths that missed setup.
+R9 has 1,987 of its 44,094 logic cells in SLVT (4.5%), well below the
+specification's limit of 25%. Its clock tree and clock gates are LVT and
+its hold buffers RVT. The routed netlist therefore contains cells of all
+three threshold voltages, and chip timing and power on it must load the
+kit's SLVT libraries too.
+
+SLVT leaks about ten times as much as LVT at TT, but the block's leakage
+stays small, 0.054 mW at TT in S13 against 0.026 mW in release 1.1. The
+kit's Liberty puts R9's leakage at 0.480 mW at SS, without the workload's
+activity (``make sg900-leakage`` on R9's routed netlist).
+
+Spare cells
+-----------
+
+The grade carries spare cells for metal-only ECOs, which releases 1.0 and
+1.1 lack. They sit in five clusters at the edges of the core, grouped by
+clock, because a scan chain or a clock tree never mixes clocks. Each
+cluster is 4.32 um wide, and its lower-left corner is given from the
+block's lower-left corner as the spare stage reported it on R9.
+
+======= ======== ============== ====== ===== ===== ======
+Cluster Clock    Lower-left     SDFHx1 Gates BUFx2 TIELO
+                 corner (um)    flops              ties
+======= ======== ============== ====== ===== ===== ======
+q0      ``clk``  6.48, 5.40     6      29    4     7
+q1      ``clk``  82.08, 8.10    6      29    4     7
+q2      ``clk``  4.32, 170.10   6      29    4     7
+q3      ``clk``  87.48, 176.04  6      29    4     7
+apb     ``pclk`` 15.12, 5.40    2      8     1     2
+total                           26     124   17    30
+======= ======== ============== ====== ===== ===== ======
+
+The 197 cells take 22.4 um2. The specification lists the gates of each
+cluster (section Spare cells). The spare flops hang on the clock tree of
+their clock and clock in every cycle, so their clock power is part of the
+power figures above, idle included. They are not in the scan chains, whose
+lengths stay those of release 1.1. Every spare input is tied low through a
+tie cell of its row, whose net is marked don't-touch so that repair keeps
+it whole, and every output is left open.
+
+A metal-only fix leaves the base layers, the pins and the placed cells as
+they are, and reaches the chip as new views of the block. It takes spares
+as the specification describes (section Spare cells).
+
+* It lifts the don't-touch mark of a tie net before it moves an input off
+  the tie.
+* A spare flop that must be scanned needs SE moved to ``scan_en``, and SI
+  and its output linked into a chain of its own clock. That lengthens the
+  chain and changes the tester's patterns.
+* The clusters hold no clock gate, so a register built from spares clocks
+  in every cycle and keeps its value through a feedback mux of spare gates.
+* The spare flops are LVT and the gates RVT, so a fix on a path that closed
+  with SLVT cannot match its speed.
+
+The macro rows, the LRB and the operand logic in the middle of the die are
+about 90 um of wire or more from the nearest cluster, so a fix there on a
+path with little slack cannot be made in metal alone. ``make
+sg900-spare-map`` maps ECO 1's fix onto R9's spares. Each of its 37 cells
+finds a free spare of the same function and clock, at a median of 20.5 um
+and at most 76 um from the logic it would join. The fix takes 26 spares of
+q0, 8 of the ``pclk`` cluster and 3 of q2.
+
+Views of the grade
+------------------
+
+The grade's abstract, its timing models at SS, TT and FF and its
+standalone func, shift and capture constraints are committed under
+``views/sg900/`` as generated files, whose first line names R9's routed DEF
+(``a44c7486d705``). ``make sg900-views`` builds them with the two
+netlists, the SPEF and the GDS into ``build/sg900/views/handoff/``, the
+same files as in the hand-off table above. The routed database is
+``build/sg900/vireo_fprf_final.odb``. The ``rebuilt`` check of S13 found the
+committed views equal to those built from R9.
+
+The models are written and used as release 1.0's (section Hand-off). The
+chip times them with ``clk`` propagated and does not derate their setup and
+hold arcs again. As in release 1.0, the clock-to-output arcs carry no
+on-chip variation, so the chip must give the model's instance a 5% derate
+on its cell delays::
+
+  set_timing_derate -early -cell_delay 0.95 [get_cells INSTANCE]
+  set_timing_derate -late -cell_delay 1.05 [get_cells INSTANCE]
+
+``make views-compare``, run with the grade's settings of ``flow/sg900.mk``
+on R9 with the flow's hand-off parasitics, compares each model with the
+block as described in Timing models against the block above, with the
+grade's period and budgets. The table below is copied from the file that it
+generates (``views_compare_flow.rst`` in the grade's views folder). Slacks
+are in ps, for the worst bit of each port, and the differences are the
+largest of any bit, positive where the model is optimistic. The reference
+register's clock arrival was 272.5 to 319.2 ps at SS, 202.5 to 236.2 ps at
+TT and 163.2 to 189.8 ps at FF.
+
+====== ========================= ===== ===== ===== ============= ============= ===============
+Corner Port                      Check Block Model Derated model Model - block Derated - block
+====== ========================= ===== ===== ===== ============= ============= ===============
+SS     ``iss_s0_src0 (7 bits)``  setup 134.3 134.3 134.3         +0.0          +0.0
+SS     ``iss_s0_src0 (7 bits)``  hold  47.5  47.5  47.5          +0.0          +0.0
+SS     ``res_w0_data (82 bits)`` setup 255.8 255.8 255.8         -0.0          -0.0
+SS     ``res_w0_data (82 bits)`` hold  12.5  12.5  12.5          -0.0          -0.0
+SS     ``opd_s0_src0 (82 bits)`` setup 151.4 165.1 142.3         +13.8         -9.2
+SS     ``opd_s0_src0 (82 bits)`` hold  65.0  76.3  56.1          +12.8         -9.0
+SS     ``iss_stall``             setup 87.8  112.3 78.5          +24.5         -9.3
+SS     ``iss_stall``             hold  197.7 216.0 188.8         +18.3         -8.9
+TT     ``iss_s0_src0 (7 bits)``  setup 206.6 206.6 206.6         +0.0          +0.0
+TT     ``iss_s0_src0 (7 bits)``  hold  21.2  21.2  21.2          -0.0          -0.0
+TT     ``res_w0_data (82 bits)`` setup 360.4 360.4 360.4         +0.0          +0.0
+TT     ``res_w0_data (82 bits)`` hold  9.7   9.7   9.7           +0.0          +0.0
+TT     ``opd_s0_src0 (82 bits)`` setup 214.4 223.8 207.5         +9.4          -6.9
+TT     ``opd_s0_src0 (82 bits)`` hold  40.4  48.0  33.4          +8.6          -7.0
+TT     ``iss_stall``             setup 208.3 225.3 200.7         +17.0         -7.6
+TT     ``iss_stall``             hold  138.6 151.6 131.8         +12.9         -6.9
+FF     ``iss_s0_src0 (7 bits)``  setup 242.6 242.6 242.6         -0.0          -0.0
+FF     ``iss_s0_src0 (7 bits)``  hold  6.4   6.4   6.4           +0.0          +0.0
+FF     ``res_w0_data (82 bits)`` setup 419.4 419.4 419.4         -0.0          -0.0
+FF     ``res_w0_data (82 bits)`` hold  6.1   6.1   6.1           -0.0          -0.0
+FF     ``opd_s0_src0 (82 bits)`` setup 250.7 257.7 245.0         +7.1          -5.6
+FF     ``opd_s0_src0 (82 bits)`` hold  25.0  30.8  19.4          +6.5          -5.6
+FF     ``iss_stall``             setup 279.7 293.1 273.8         +13.4         -5.9
+FF     ``iss_stall``             hold  101.7 111.6 96.1          +9.9          -5.5
+====== ========================= ===== ===== ===== ============= ============= ===============
+
+The input slacks of model and block agree within 0.05 ps at every corner.
+Every output compared is optimistic as written, by up to 24.5 ps on
+``iss_stall`` and 13.8 ps on the operands, both in setup at SS. With the
+derate the model is pessimistic on every output, by at most 9.3 ps. In
+release 1.0 the operand outputs were already pessimistic as written, and at
+the grade they are not, so the derate matters on every output. The comparison with the sign-off
+run's parasitics (``COMPARE_PARASITICS=signoff``) was not run for the grade,
+so the spread between the two extractions on single input bits, up to
+12 ps in setup and 7 ps in hold on release 1.0, is not measured here. The
+known limits of the views listed above hold for the grade too.
+
+Verification status
+-------------------
+
+The grade is not signed off yet. Its sign-off run S13 on R9 ended
+``SIGNOFF OPEN`` with 25 checks passed. Only bench, coverage, mutants and
+gatesim stayed open, and their only failures are the rotation and resets
+runs of the locked testbench at 1.111 ns, both on the bench's own
+expectations (run record "Bench failures of the 900 MHz grade"). Both stand
+on the grade's pending list. The block's own checks on R9 (scan flush,
+four-state reset, gating share of 98.0%, SLVT share, floorplan check, BIST
+on the routed netlist, power ratios, view checks and the IR sweep) are
+listed in the grade's sign-off record.
+
+Unchanged from release 1.1
+--------------------------
+
+The grade has release 1.1's RTL, so its ports behave cycle for cycle as
+release 1.1's, and these stay as they are.
+
+* The rules of the dispatch stage and of the L2 sender, counted in cycles,
+  and the throughput and operand latency in cycles, whose goals S13 met at
+  the grade's period.
+* The reset order and the reset lengths in cycles (section Resets).
+* The APB map, with revision 0x02 and the write-one-to-clear sticky bits of
+  release 1.1 (section APB).
+* Scan and BIST (section Test). The 17 chains keep their ports and take 382
+  or 383 flops on ``clk`` and 45 on ``pclk``, shifted at 100 MHz. The BIST
+  from the test pins runs in capture mode as described there, with ``clk``
+  at 1.111 ns.
+* The clock pins, and release 1.0's bump map and planned bump placement,
+  with M8 and M9 carrying power only (section Power and IR).

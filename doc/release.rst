@@ -2,6 +2,67 @@
 vireo-fprf releases
 ===================
 
+Release 2.0, the 900 MHz grade (candidate)
+==========================================
+
+Release 2.0 is the 900 MHz speed grade: release 1.1's RTL and function
+(revision 0x02), synthesized and laid out again with ``clk`` at 1.111 ns
+on new base layers, with spare cells for metal-only ECOs. It keeps release
+1.0's outline, pins and pin order, so it drops into the same place on the
+chip (specification, section Speed grade 900 MHz, and integration notes,
+section Speed grade 900 MHz). Its layout is R9, and releases 1.0 and 1.1
+stay buildable from the same commit.
+
+2.0 is not released yet. Its sign-off S13 ended open, not passed, because
+two runs of the locked testbench fail at the grade's clock on the bench's
+own expectations (record Bench failures of the 900 MHz grade), and the
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout
+with an empty build folder, has not been made for it.
+
+Hand-over of 2.0
+----------------
+
+``make sg900-signoff`` builds the grade's layout and views in
+``build/sg900/`` and signs them off, and ``make signoff`` does the same
+after R8 and E1. ``make sg900`` builds only the layout and the views.
+
+================================= ==================================================== ================
+Item                              Where make puts it                                   Committed copy
+================================= ==================================================== ================
+routed database                   ``build/sg900/vireo_fprf_final.odb``                 none
+routed DEF                        ``build/sg900/vireo_fprf_final.def``                 none
+GDS, cells merged                 ``build/sg900/views/handoff/vireo_fprf.gds``         none
+abstract (LEF)                    ``build/sg900/views/handoff/vireo_fprf.lef``         ``views/sg900/``
+timing models, SS, TT and FF      ``build/sg900/views/handoff/vireo_fprf_*.lib``       ``views/sg900/``
+netlist for timing and simulation ``build/sg900/views/handoff/vireo_fprf.v``           none
+netlist with fill, taps, supplies ``build/sg900/views/handoff/vireo_fprf_physical.v``  none
+parasitics (SPEF)                 ``build/sg900/views/handoff/vireo_fprf.spef``        none
+constraints, one file a mode      ``build/sg900/views/handoff/sdc/modes/``             ``views/sg900/``
+synthesized netlist               ``build/sg900/vireo_fprf_synth.v``                   none
+spare map of ECO 1                ``build/sg900/vireo_fprf_spare_map.rst``             none
+power and IR summary              ``doc/power_summary_sg900.rst``                      in ``doc/``
+================================= ==================================================== ================
+
+The abstract's pins equal 1.0's in name, order, direction, use and shape
+(``make sg900-lef-pins``). The chip changes the clock, the port budgets and
+the power figures, and takes the grade's views.
+
+Sign-off of 2.0
+---------------
+
+S13 (``make sg900-signoff SIGNOFF_FLAGS=--record``) signed off R9 with the
+grade's configuration, ``signoff/vireo_fprf_sg900.toml``, which includes
+the locked limits of the grade::
+
+  SIGNOFF OPEN vireo_fprf_sg900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+
+Every check of the layout, timing and logic passed. Setup is +30.2 ps at
+SS and hold +9.9 ps at FF in every mode, power 49.97 mW at full load
+(34.09 mW of it the macros' estimate), and the static IR drop 0.75% at the
+planned bump placement. The four open checks fail only on the testbench's
+rotation and resets runs, which stand on the grade's pending list with
+their reasons. The run record is ``runs/s13-sg900.rst``.
+
 Release 1.1
 ===========
 

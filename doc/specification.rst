@@ -966,12 +966,11 @@ slack, or on one that closed with SLVT, cannot be made in metal alone.
 ``make sg900-spare-map`` maps ECO 1's fix onto the spares of the grade's
 layout, and its map on R9 goes into the run record of the grade's layouts.
 
-Equivalence and the logic checks see the spare flops as registers with
-constant inputs and no loads. No entry for the spares in the grade's
-sign-off configuration has been needed so far. The equivalence, RTL,
-structure and crossings items of the sign-off command passed on T2, a
-routed trial without spares, and R9 with its spares is being signed off.
-Each entry that a check is seen to need is added with its reason.
+Equivalence and the logic checks take the spare flops as registers with
+constant inputs and no loads, and the grade's sign-off configuration needs
+no entry for them: the equivalence, RTL, structure and crossings checks
+passed on R9 with its spares in S13. An entry that a later check is seen to
+need is added with its reason.
 
 Utilization
 -----------

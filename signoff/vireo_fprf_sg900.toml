@@ -153,9 +153,8 @@ reason = "read-data bits that no register drives and that are zero in the identi
 
 # Spare cells
 # The layout inserts spare_* clusters with inputs tied low and outputs open.
-# Their flops hang on the clk and pclk trees and stay out of the chains. No
-# entry is listed for them yet, because no logic check has run on a layout
-# of the grade.
+# Their flops hang on the clk and pclk trees and stay out of the chains. The
+# logic checks took them as they are on R9 (S13), so none is listed.
 
 # Crossings
 # The resets' synchronizers are scan flops, so in the test modes the tester

@@ -7,7 +7,10 @@ loads from the L2 over a credit link, and an issue stall while a source waits
 on a load. Significands sit in twelve `fakeregfile_128x64` macros (six read
 copies of two write banks), signs and exponents in flops. It is one flat
 block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
-(`pclk`) for clock-gate overrides and a memory BIST, and full scan.
+(`pclk`) for clock-gate overrides and a memory BIST, and full scan. A
+900 MHz speed grade of the same function, laid out again in the same
+outline with spare cells for metal-only ECOs, is being brought up as
+release 2.0.
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
@@ -20,6 +23,51 @@ and scan and test ochre (south), clocks and resets black. Routing and
 supply are left out.
 
 ## Status
+
+### Speed grade 900 MHz (release 2.0, not released yet)
+
+The grade is release 1.1's RTL (revision 0x02) synthesized with release
+1.0's script at 1.111 ns and laid out again as R9 in release 1.0's outline,
+pins and pin order, with SLVT allowed only in the timing repairs and spare
+cells for metal-only ECOs (specification, section Speed grade 900 MHz).
+R9 was built by the flow of commit `e74b702` (`make sg900`; final DEF
+SHA-256 `a44c7486d705`, the same byte for byte in a second build), and its
+views by commit `d53d917`. S13 (`make sg900-signoff SIGNOFF_FLAGS=--record`
+at commit `00fdab1`) ended `SIGNOFF OPEN`: every layout, timing, logic and
+power check passed, and the bench, coverage, mutant and gate-level checks
+stay open only on two runs of the locked testbench, rotation and resets,
+which fail at 1.111 ns on the bench's own expectations while the block does
+what the specification says (`runs/sg900-bench-failures.rst`; rows in
+`tb/pending`). The grade is therefore not signed off, and its release run
+(`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout) has not been
+made. Figures below are from S13 and the own checks that followed it
+(`runs/s13-sg900.rst`); three of those own checks, the power ratios and
+two self-tests, failed on release 1.0's assumptions and passed once
+mended (commit `47c6ffb` and the commit that follows it).
+
+Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
+`runs/sg900-layout.png`):
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| setup at SS, all modes, 900 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +30.2 ps | S13 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.9 ps | S13 |
+| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | bench, S13 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.75% (5.2 mV), worst rail | S13 |
+| static IR drop at every placement of release 1.0's sweep (15) | 2.4% | all meet; worst 2.31% (VSS on a single pad, offset 38.2, 34.3 um) | S13 own checks |
+| full-load power (workload at 1.111 ns, macros at 2.82 mW each, an estimate) | none | 49.97 mW, 34.09 mW of it macros | S13 |
+| idle standard-cell power against full load | 15% | 11.0% | S13 own checks |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S13 own checks |
+| flops behind clock gates | 90% | 98.0% of 6,190 flops with the 26 spares (98.5% without) | S13 own checks |
+| SLVT share of cells | 25% | 4.5% of 44,094 logic cells | S13 own checks |
+| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.0% with scan flops and spares | S13 |
+| abstract pins equal release 1.0's | equal | 1,085 pins equal | S13 own checks |
+| spare cells by clock: clk set in every quarter, 2 pclk flops by the APB | as specified | 4 clk clusters and 1 pclk cluster, 197 cells; ECO 1 maps onto them within 76 um | R9 |
+| cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,094 after routing | S13 |
+| scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S13 own checks |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on the locked bench's two runs | S13 |
+
+### Releases 1.1 and 1.0
 
 Release 1.1 is the layout of functional ECO 1 (E1) on release 1.0's
 routed layout R8, built by commit `fcd68cf`, and the design is signed off
@@ -41,9 +89,13 @@ Release 1.0 is layout R8, built by commit `f50db8a`, and stays as it was:
 recorded figures. On a fresh checkout of `f50db8a` (run S10) the sign-off
 command gave SIGNOFF PASS under the release bars with nothing open, and
 every own check passed. The RTL of 1.0 is frozen at commit `8c05251` (see
-the specification, section RTL freeze), and the outline with it. Commits
-after `fcd68cf` change only documents, records and the power summary's
-generator. `runs/` holds the
+the specification, section RTL freeze), and the outline with it. The
+commits after `fcd68cf` add the speed grade. They change the stage scripts
+and check scripts so that one flow serves both clocks, with release 1.0's
+settings as the defaults: R8's placed DEF came out byte for byte from the
+changed scripts (commit `6fb2a02`), and the own checks' changes leave R8's
+figures as they were. A whole rebuild of R8 and E1 from the grade's commit
+is part of the grade's release run, which has not been made. `runs/` holds the
 record of every run named below, and `doc/release.rst` describes both
 hand-overs.
 
@@ -102,6 +154,18 @@ Targets on the layout of release 1.0 (R8):
 
 Closed:
 
+- Speed grade, so far: the grade's specification (level, clocks, budgets,
+  stage windows and path classes at 1,111 ps, the threshold-voltage plan
+  with SLVT leakage measured from the kit's Liberty, power and IR, spare
+  cells, utilization) and its review (design review, G1 to G5 and V1 to
+  V16); constraints in `constraints/sg900/`, its own sign-off
+  configuration and make targets (`flow/sg900.mk`) on the block's stage
+  scripts; trial T1 (placed, -56.2 ps at 1,111 ps with LVT and RVT only),
+  trial T2 and layout R9, routed with no overflow and no marker; the spare
+  stage and the map of ECO 1's fix onto the spares; S13 and every own check
+  on R9, with the hand-off views in `views/sg900/`; the integration notes
+  and power and IR summary of the grade; the analysis of the two bench
+  failures at 1.111 ns.
 - Functional ECO 1 (release 1.1): the interface specification of the clear
   (its cycle, what reads return, back-to-back clears, clears in and across
   either reset); the change as patches of the RTL, the Python model, the
@@ -159,6 +223,32 @@ Closed:
 
 Open, and what is known to be weak:
 
+- The grade is not signed off. The locked testbench fails its rotation and
+  resets runs at 1.111 ns, so S13's bench, gate-level, coverage and mutant
+  checks stay open (`tb/pending`). Rotation fails because the bench checks
+  the junk groups it presents during a core reset against producers that a
+  directed-case replay left open, which also happens at 1.25 ns with 9 of
+  200 seeds; resets fails because one step expects an aborted BIST start
+  that needs eight `clk` periods to outlast a `pclk` period. Coverage and
+  mutants of this RTL were measured at 1.25 ns only (S11).
+- The grade's release run has not been made, so neither the whole rebuild
+  of R8 and E1 from the grade's commit nor the grade's rebuild from a fresh
+  checkout has been shown.
+- The operand fields change during a core reset with the valids low, as
+  the RTL has always done; the interface specification now says so, but
+  the port model still holds them (design review, V14).
+- Grade: the worst bump placement reads 2.31% of 2.4%, 0.09 points of
+  margin, an estimate through the macro power; hold needed
+  690 buffers, 644 of them on input ports (R8 had 731), and why R9 took 254
+  more input-port buffers than trial T2 was not traced; R9's setup is 22 ps
+  below T2's, lost on the two classes that start at the LRB's drain pointer,
+  cause not traced; the spares stand in the corners of the core, so logic
+  in the middle of the die is about 90 um of wire from the nearest one.
+- Grade: the timing models' clock-to-output arcs carry no on-chip
+  variation; with the 5% instance derate that the integration notes give,
+  the model is at most 9.3 ps pessimistic, without it up to 24.5 ps
+  optimistic on `iss_stall`.
+
 - Release 1.1: the clear acts before the write completes only because
   four `clk` periods and the crossing bound fit in one `pclk` period at the
   specified clocks (3.75 ns to spare). The bench's clocks exercise only the
@@ -212,13 +302,13 @@ Open, and what is known to be weak:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (14 minutes on a fresh clone) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, the lock and design checks of the speed grade, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (14 minutes on a fresh clone) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layout built on it (about 100 minutes on eight cores from a fresh checkout); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layout built on it and for the speed grade (`make -j2` builds the two layouts side by side); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
 | `make views-update` | copies the abstract, timing models and standalone constraints of a new layout into `views/` |
 | `make views-sdc-check views-compare` | the standalone constraints against the mode files, and the timing models against the block's own timing |
@@ -231,6 +321,11 @@ Open, and what is known to be weak:
 | `make eco1-views-update eco1-picture` | copies the ECO's views into `views/eco1/`; draws the ECO layout with its added cells marked |
 | `make ir-offsets` | the power and IR checks at fifteen placements on the chip's bump grid (about 1 h 45 min with two at a time) |
 | `make grid-estimate` | each rail's drop at placements on the bump grid by the router's solver, a quick estimate for the grid's design (`GRID=` tries other straps) |
+| `make sg900` | the speed grade's layout and hand-off views in `build/sg900/` (about 20 minutes on eight cores) |
+| `make sg900-signoff` | the grade's sign-off run and every own check on its layout, the IR sweep included |
+| `make sg900-timing sg900-grid-estimate sg900-leakage` | the grade's placed timing, its grid estimate with 2.82 mW macros, and its leakage by threshold voltage |
+| `make sg900-picture sg900-spare-map sg900-views-update` | the grade's layout with SLVT cells and spares marked; ECO 1's cells on the spares; copies the grade's views into `views/sg900/` |
+| `make bist-netlist` | the BIST from APB and from the test pins on the routed netlist with each faulty macro model |
 
 Build products go to `build/`, which may be a link to a cache folder.
 `make signoff BUILD=build/other` builds and signs off a layout in another
@@ -246,15 +341,15 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file, in the order of `rtl/rtl.f` |
-| `tb/` | the self-checking testbench, the macro models, the duty probe and the netlist benches (scan flush, four-state reset) |
+| `tb/` | the self-checking testbench, the macro models, the duty probe, the netlist benches (scan flush, four-state reset) and the pending list of open sign-off items |
 | `model/` | the Python port model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases generated from the Python model |
 | `doc/` | specification, interface, integration notes, design review, models, power and IR summary, release notes |
-| `constraints/` | the SDC of each mode (func, shift, capture) |
+| `constraints/` | the SDC of each mode (func, shift, capture), and in `constraints/sg900/` those of the speed grade |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configurations of the block and of the ECO, the specification's limits of each, the IR feed points and the power make file |
-| `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, and in `views/eco1/` of release 1.1's, generated |
+| `signoff/` | the sign-off configurations of the block, the ECO and the speed grade, the specification's limits of each, the IR feed points and the power make file |
+| `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, in `views/eco1/` of release 1.1's and in `views/sg900/` of the speed grade's, generated |
 | `eco/` | functional ECO 1: the patches of the RTL, model and benches (`eco/eco1/`) and its make rules |
 | `runs/` | the table of runs, their records and pictures |
