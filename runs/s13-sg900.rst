@@ -307,7 +307,7 @@ Failed on the way
   nothing and the guard that wants a changed file stopped the self-test
   before any timing ran. The check itself passed. The case now takes 13 ps
   off whatever operand budget the file gives (813 to 800 ps on release 1.0,
-  as before, and 723 to 710 ps on the grade). Run again
+  as before, and 723 to 710 ps on the grade; commit 417f7af). Run again
   (``build/sg900_rechecks2.log``), the self-test rejected the short operand
   budget, the lost ``presetn`` bound and the shortened timing dump.
 

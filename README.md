@@ -43,7 +43,7 @@ what the specification says (`runs/sg900-bench-failures.rst`; rows in
 made. Figures below are from S13 and the own checks that followed it
 (`runs/s13-sg900.rst`); three of those own checks, the power ratios and
 two self-tests, failed on release 1.0's assumptions and passed once
-mended (commit `47c6ffb` and the commit that follows it).
+mended (commits `47c6ffb` and `417f7af`).
 
 Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
 `runs/sg900-layout.png`):
