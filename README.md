@@ -92,10 +92,10 @@ every own check passed. The RTL of 1.0 is frozen at commit `8c05251` (see
 the specification, section RTL freeze), and the outline with it. The
 commits after `fcd68cf` add the speed grade. They change the stage scripts
 and check scripts so that one flow serves both clocks, with release 1.0's
-settings as the defaults: R8's placed DEF came out byte for byte from the
-changed scripts (commit `6fb2a02`), and the own checks' changes leave R8's
-figures as they were. A whole rebuild of R8 and E1 from the grade's commit
-is part of the grade's release run, which has not been made. `runs/` holds the
+settings as the defaults. B1 built R8 and then E1 on a fresh clone of
+commit `b666b21` and both final DEFs came out byte for byte (SHA-256
+`e2f6b38cfc43` and `7f6090a25ad4`); their sign-off from that commit is
+part of the grade's release run, which has not been made. `runs/` holds the
 record of every run named below, and `doc/release.rst` describes both
 hand-overs.
 
@@ -231,9 +231,9 @@ Open, and what is known to be weak:
   200 seeds; resets fails because one step expects an aborted BIST start
   that needs eight `clk` periods to outlast a `pclk` period. Coverage and
   mutants of this RTL were measured at 1.25 ns only (S11).
-- The grade's release run has not been made, so neither the whole rebuild
-  of R8 and E1 from the grade's commit nor the grade's rebuild from a fresh
-  checkout has been shown.
+- The grade's release run has not been made. B1 rebuilt the layouts of R8
+  and E1 byte for byte from the grade's commit, but their sign-off from
+  that commit has not run.
 - The operand fields change during a core reset with the valids low, as
   the RTL has always done; the interface specification now says so, but
   the port model still holds them (design review, V14).
