@@ -112,10 +112,11 @@ clock arrival of 353.3 ps and is captured at ``u_link.owed[1]`` at
 305.7 ps. It thus starts 47.6 ps behind, gets 13.3 ps of reconvergence
 credit back, and has 993 ps of logic. In T2 the same class ended at
 +64.9 ps and T2's worst path was issue capture (``u_issue.slot[42]``,
-+42.1 ps). R9's register tree came out wider than T2's (see Clock tree),
-and we did not trace further why these two classes lost more than the
-others. The worst hold path of R9 at FF is ``iss_s0_src2[4]`` into
-``u_issue.skid_slot[11]`` through two hold buffers, at +10.1 ps.
++42.1 ps). Both classes lost their slack in the setup repair on the
+global routes, not at placement or in the clock tree (section Two
+differences traced). The worst hold path of R9 at FF is
+``iss_s0_src2[4]`` into ``u_issue.skid_slot[11]`` through two hold
+buffers, at +10.1 ps.
 
 The stage lines of both routed layouts, setup WNS at SS and hold WNS at FF
 in ps, with the cell count where the line gives it:
@@ -238,8 +239,9 @@ The input-port class stays the largest, as in R8, since it comes from the
 port budgets and the insertion delay. R9 has 254 more of them than T2. At
 R9's buffered input ends the capture register's clock comes a median of
 22.2 ps after the budget's reference pin, against 15.5 ps in T2, and R9's
-register skew at FF is 29.6 ps against T2's 23.7 ps. The slower and wider
-tree is the likely cause, but it was not traced.
+register skew at FF is 29.6 ps against T2's 23.7 ps. The extra buffers
+come from three clock gates of input-capture registers that the tree hangs
+deeper in R9 (section Two differences traced).
 
 Routing and congestion
 ----------------------
@@ -368,6 +370,163 @@ T2 starts from T1's floorplan, since both read the same netlist and T2 has
 no spares. Its 50.1 mW is close to the 49.4 mW that the specification
 estimated before any power run (section Power and IR at the grade).
 
+Two differences traced
+----------------------
+
+To compare the stages, we ran T2 again from its scan database with today's
+stage scripts, ``SPARES=0`` and 4 threads, into ``build/sg900_trace/t2``.
+Every stage line came out as T2's and the final DEF is T2's byte for byte
+(SHA-256 b538bab4ec0c), so the spare stage is the only difference between
+the two layouts, and T2's stage databases are back. The scripts and logs
+below are in ``build/sg900_trace``.
+
+The spare flops are not the cause as clock sinks. We took the clock pins of
+R9's 26 spare flops off their nets in a copy of R9's placed database and ran
+the clock tree stage on it. The tree came out as R9's, or longer (latency
+295.4 to 328.3 ps against R9's 292.3 to 319.9 ps), and the input ports
+missed hold by more (below). Both differences come from where global
+placement put the logic around the fixed spare clusters.
+
+Setup on the LRB's drain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack at SS of the paths from ``u_lrb.newest``, in ps. The
+stage databases are timed with their stage's parasitics. The column before
+the global-route repair comes from running the first half of
+``flow/global_route.tcl`` again on copies of the repair databases, which
+gives the stage lines exactly (-80.8 and -85.5 ps).
+
+================================== ========= ========= ========= =========
+stage                              T2, to    R9, to    T2, to    R9, to
+                                   ``owed``  ``owed``  write     write
+                                                       data      data
+================================== ========= ========= ========= =========
+clock tree, placement estimate     +4.3      +3.8      -33.4     -26.1
+repair, placement estimate         +46.7     +68.2     +54.0     +58.1
+global routes, before the repair   +20.3     +43.8     -60.0     -14.6
+global routes, after the repair    +58.8     +8.7      +34.2     +18.8
+final, extracted                   +68.3     +20.1     +58.7     +36.7
+================================== ========= ========= ========= =========
+
+R9 reached the global routes with more slack than T2 on both classes. It
+lost them in the setup repair on the global routes, which sizes every cell
+of the layout together, for slack and for area::
+
+  [INFO RSZ-0051] Resized 5071 instances: 656 up, 0 up match, 504 down, 3911 VT
+  [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
+
+Its table ends on the credit count in R9 (``3r ... 7.939 ... u_link.owed\[1\]$_DFF_P_/D``,
+``final ... 8.750``) and at +26.6 ps on ``u_lrb.arrival_upper[28]`` in T2.
+Timed on the same global routes, R9's final worst path
+(``u_lrb.newest[9]`` to ``u_link.owed[1]``) went from +93.9 ps before that
+repair to +8.7 ps after it. Its required time stayed at 1,363.7 ps and its
+arrival grew by 85.2 ps, because the repair made eight of its cells smaller
+or slower:
+
+======================== ========================== =========================
+cell                     before                     after
+======================== ========================== =========================
+``u_lrb.newest[9]``      SDFHx4 LVT, 67.0 ps        SDFHx2 SLVT, 68.4 ps
+``rebuffer1046``         INVx5 SLVT, 24.2 ps        INVx4 SLVT, 31.6 ps
+``_38282_``              NOR2x1 LVT, 20.2 ps        NOR2x1 RVT, 29.3 ps
+``_38285_``              AND2x4 SLVT, 25.5 ps       AND2x2 SLVT, 30.9 ps
+``_38700_``              AO221x1 LVT, 35.3 ps       AO221x1 RVT, 48.0 ps
+``_54961_``              OAI21x1 LVT, 14.5 ps       OAI21x1 RVT, 20.3 ps
+``_67573_`` (CON and SN) FAx1 LVT, 60.4 ps          FAx1 RVT, 83.8 ps
+``_67574_``              OA33x2 LVT, 47.7 ps        OA33x2 RVT, 65.4 ps
+======================== ========================== =========================
+
+Detailed routing then gave the path back 11.4 ps. In T2 the same repair
+left +58.8 ps on the paths from the drain pointer into the credit count.
+Read back from T2's global-route database, T2's WNS is +11.3 ps against its
+stage line's +19.5 ps, so T2's figures in that row may be a few ps off
+(R9's database reads back its stage line's +8.7 ps).
+
+The clocks do not explain the class. R9's drain registers are clocked
+13.0 ps later than T2's at SS (353.3 against 340.3 ps on the worst paths),
+but the credit count's registers are 17.9 ps later too (305.7 against
+287.8 ps), which leaves R9 4.9 ps ahead on the clocks. The difference lies
+in the logic, 993.4 ps in R9 against 938.6 ps in T2. Nor is it distance,
+since the worst path's two registers lie 6.2 um apart in R9 and 11.9 um
+apart in T2. The 22 ps between the two layouts is thus where this
+whole-layout sizing stopped. Its margin is 0, and nothing in the flow
+decides how far above 0 it stops. We did not look into why it stopped at
++8.8 ps in R9 and +26.6 ps in T2.
+
+Input-port hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With T2's stage databases, ``scripts/hold_classes.py`` gives T2's
+input-port buffers a stage too:
+
+=============================== ======= =======
+input-port hold buffers         T2      R9
+=============================== ======= =======
+repair after the clock tree     338     454
+global routes                   47      42
+after detailed routing          5       148
+total                           390     644
+=============================== ======= =======
+
+On the clock tree databases (``scripts/hold_paths.tcl``, placement
+estimate, FF), 292 input-port ends of T2 miss the 10 ps margin by 3,691 ps
+in all, and 274 ends of R9 by 4,523 ps. The extra shortfall comes from three
+clock gates whose registers capture inputs. Skew is the capture clock less
+the budget's reference pin, as a median over the ends that miss:
+
+====================================== ============ ============== ============
+clock gate of the capture registers    ends, T2/R9  shortfall, ps  skew, ps
+====================================== ============ ============== ============
+``u_write.g_port[1].u_capture_gate``   73 / 85      1,132 / 1,867  15.4 / 23.8
+``u_issue.u_skid_gate``                49 / 60      449 / 883      15.2 / 26.6
+``u_pending.u_gate``                   15 / 16      380 / 526      23.1 / 29.6
+``u_write.g_port[0].u_capture_gate``   75 / 53      1,330 / 895    28.0 / 19.2
+====================================== ============ ============== ============
+
+The capture registers we looked at sit within a few um of the same place in
+both layouts, next to their pins. The tree does not. In R9 the first three
+gates hang one or two buffers deeper in the ungated trunk. The clock path
+at FF to ``u_issue.skid_slot[25]`` reads, in R9::
+
+  clk 9.2, clkbuf_0_clk 28.9, clkbuf_leaf_0_clk 62.8, clkbuf_leaf_1_clk 83.7,
+  clkbuf_leaf_3_clk 103.8, clkbuf_leaf_4_clk 135.4, u_issue.u_skid_gate GCLK 165.3, ... CLK 203.8
+
+and in T2::
+
+  clk 9.2, clkbuf_0_clk 28.9, clkbuf_leaf_0_clk 61.4, clkbuf_leaf_1_clk 87.2,
+  clkbuf_leaf_2_clk 115.7, u_issue.u_skid_gate GCLK 140.6, ... CLK 184.2
+
+The write port 1 capture gate has six trunk buffers ahead of it in R9 and
+four in T2 (its output at 152.0 against 130.1 ps), and the pending table's
+gate ``u_table_gate`` four against three (127.1 against 106.0 ps). Their
+registers arrive 15 to 20 ps later than in T2, while the reference pin moved
+only 8.6 ps (177.4 against 168.8 ps at FF). Write port 0's gate went the
+other way. The clock tree stage's own lines show the same tree shape:
+
+============================== ================ ================
+``clk`` tree at the clock tree T2               R9
+stage
+============================== ================ ================
+clock buffers                  532              446
+leaf buffers                   448              387
+path depth                     7 to 9           7 to 10
+latency                        280.2 to 307.8   292.3 to 319.9
+largest slew at a register     34.0 ps          43.0 ps
+============================== ================ ================
+
+Without the spare flops' clocks on R9's placement, the skid gate hangs six
+buffers deep and 303 input-port ends miss by 4,729 ps, so the tree builder
+makes this choice from the placement of the logic.
+
+After detailed routing R9's repair found 188 ends under the margin (T2 18)
+and added 151 buffers, 119 of them at these gates (43 at write port 1, 41
+at the skid gate, 35 at write port 0). On the skid branch the routed clock
+came out 4.3 ps later against the reference pin than the global-route
+estimate had it, against 1.5 ps earlier in T2, and on write port 0 1.7 ps
+later against 1.8 ps earlier. The 43 buffers at write port 1, where the
+shift was 0.8 ps in both layouts, are not explained by this, and we did not
+trace why the tree builder hung these gates deeper on R9's placement.
+
 What failed or went unchecked
 -----------------------------
 
@@ -402,9 +561,12 @@ What failed or went unchecked
 * T2's class figures, SLVT classes and hold buffers come from a database
   read back from its final DEF, because its own was overwritten. That
   database gives the flow's +42.1 and +10.0 ps, but T2's hold buffers have
-  no stage.
-* The causes of R9's wider clock tree, its 254 more input-port hold buffers
-  than T2 and its lower slack on the LRB's drain paths were not traced.
+  no stage there (the rerun in section Two differences traced gives its
+  input-port buffers one).
+* Two causes stay open: why the tree builder hangs three input-capture
+  clock gates deeper on R9's placement, and why the setup repair on the
+  global routes stopped at +8.8 ps in R9 and at +26.6 ps in T2. The 43
+  route-stage hold buffers at write port 1 were not explained either.
 * The floorplan check file in ``build/sg900`` is still T1's, because
   ``make sg900`` does not run the check. R9's figures above come from the
   check run by hand.

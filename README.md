@@ -239,11 +239,14 @@ Open, and what is known to be weak:
   the port model still holds them (design review, V14).
 - Grade: the worst bump placement reads 2.31% of 2.4%, 0.09 points of
   margin, an estimate through the macro power; hold needed
-  690 buffers, 644 of them on input ports (R8 had 731), and why R9 took 254
-  more input-port buffers than trial T2 was not traced; R9's setup is 22 ps
-  below T2's, lost on the two classes that start at the LRB's drain pointer,
-  cause not traced; the spares stand in the corners of the core, so logic
-  in the middle of the die is about 90 um of wire from the nearest one.
+  690 buffers, 644 of them on input ports (R8 had 731), 254 more than trial
+  T2 because the tree builder hung three input-capture clock gates deeper on
+  R9's placement (why it did was not found); R9's setup is 22 ps below
+  T2's, given away by the setup repair on the global routes, which resized
+  met paths and stopped at +8.8 ps on R9 against +26.6 ps on T2 (why it
+  stops there was not found); the spares stand in the corners of the core,
+  so logic in the middle of the die is about 90 um of wire from the nearest
+  one.
 - Grade: the timing models' clock-to-output arcs carry no on-chip
   variation; with the 5% instance derate that the integration notes give,
   the model is at most 9.3 ps pessimistic, without it up to 24.5 ps
