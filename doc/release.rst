@@ -63,6 +63,13 @@ planned bump placement. The four open checks fail only on the testbench's
 rotation and resets runs, which stand on the grade's pending list with
 their reasons. The run record is ``runs/s13-sg900.rst``.
 
+S14 (``make sg900-signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit b666b21 with an empty build folder) built the grade alone again. R9
+came out byte for byte, the same four checks failed under the release
+bars, where nothing may stay open, and every other check and every own
+check passed (``runs/s14-sg900-fresh.rst``). B1 rebuilt R8 and E1 byte for
+byte from the same commit (``runs/b1-rebuild.rst``).
+
 Release 1.1
 ===========
 

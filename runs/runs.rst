@@ -48,6 +48,7 @@ T2  6fb2a02 GDS           +42.1  0      +10.0 none     0   43,797 grade, SLVT in
 R9  e74b702 GDS           +20.1  0      +10.1 none     0   44,094 grade with 197 spares, SLVT 4.5%
 S13 00fdab1 sign-off      +30.2         +9.9  none     0   44,094 grade on R9: OPEN, locked bench fails two
 B1  b666b21 GDS           +28.0  0      +10.1 none     0   44,594 R8 and E1 rebuilt byte for byte
+S14 b666b21 sign-off      +30.2         +9.9  none     0   44,094 grade, fresh clone, --release: as S13
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -61,8 +62,9 @@ the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 ``r8-s9-hold-repair.rst``, ``s10-release.rst`` (with D1 and D2) and
 ``e1-s11-eco1.rst`` (the ECO layout and its sign-off) and
 ``s12-release.rst``, and for the 900 MHz grade ``t1-t2-r9-sg900.rst``,
-``sg900-bench-failures.rst``, ``s13-sg900.rst`` and ``b1-rebuild.rst``
-(R8 and E1 rebuilt from the grade's commit). P1 and
+``sg900-bench-failures.rst``, ``s13-sg900.rst``, ``b1-rebuild.rst``
+(R8 and E1 rebuilt from the grade's commit) and ``s14-sg900-fresh.rst``
+(the grade alone from a fresh checkout under the release bars). P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of

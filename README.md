@@ -40,7 +40,11 @@ which fail at 1.111 ns on the bench's own expectations while the block does
 what the specification says (`runs/sg900-bench-failures.rst`; rows in
 `tb/pending`). The grade is therefore not signed off, and its release run
 (`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout) has not been
-made. Figures below are from S13 and the own checks that followed it
+made. S14 ran the grade alone from a fresh checkout of `b666b21` with an
+empty build folder under the release bars: R9 came out byte for byte, the
+same four checks failed (nothing may stay open there) and every other
+check and every own check passed, in 100 minutes
+(`runs/s14-sg900-fresh.rst`). Figures below are from S13 and the own checks that followed it
 (`runs/s13-sg900.rst`); three of those own checks, the power ratios and
 two self-tests, failed on release 1.0's assumptions and passed once
 mended (commits `47c6ffb` and `417f7af`).
