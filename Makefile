@@ -109,7 +109,7 @@ FINAL_TIMING := $(BUILD)/$(DESIGN)_final_timing.rpt
 CLOCK_ARRIVALS := $(BUILD)/$(DESIGN)_clock_arrivals.tsv
 CLOCK_SUMMARY := $(BUILD)/$(DESIGN)_clocks.txt
 
-.PHONY: ci ci-function ci-flow synth floorplan scan spares place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
+.PHONY: ci ci-function ci-flow model-reset-check-eco1 synth floorplan scan spares place stitch timing check-floorplan check-floorplan-selftest early clean-flow FORCE
 .PHONY: cts repair global-route route finish gds clocks pictures layout signoff power-sources power-sources-check
 
 ci-flow: timing check-floorplan check-floorplan-selftest
@@ -119,15 +119,19 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 # coverage and mutants, on the block's sources and on the patched copy of
 # functional ECO 1, the lock and design checks of the speed grade, the flow
 # through global placement with its checks, equivalence of the placed netlist
-# with the RTL, and the constraints and taps of the placed design. Any failure
-# stops it.
-ci: ci-function ci-flow equivalence equivalence-selftest early
-	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence and early checks passed"
+# with the RTL, the constraints and taps of the placed design, and the port
+# model against both RTLs across core resets. Any failure stops it.
+ci: ci-function ci-flow equivalence equivalence-selftest early model-reset-check model-reset-check-selftest model-reset-check-eco1
+	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence, early and port model checks passed"
 
 ci-function: eco1-source sg900-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1-function
 	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views --only lock,design --out build/ci/sg900-function
+
+# ECO 1's sources in a build folder of their own
+model-reset-check-eco1: eco1-source
+	$(MAKE) --no-print-directory model-reset-check RESET_CHECK_RTL_LIST=$(ECO1_RTL_LIST) RESET_CHECK_BUILD=build/model_reset_check_eco1
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)

@@ -666,9 +666,9 @@ The RTL is frozen for the grade and the bench is locked, so each finding is
 answered by a wording fix, a row on the grade's pending list or an open
 item. A row is closed only by the run named in its last column. S13, the
 grade's sign-off on R9, the run records of R9 and of S13 and the text fixes
-now close every row but four. G4 waits for the README's line, V8 for the
-timing of a mapped metal fix, V14 for the port model, which still holds the
-operand fields through a core reset, and V16 for a corrected bench.
+now close every row but three. G4 waits for the README's line, V8 for the
+timing of a mapped metal fix and V16 for a corrected bench. V14 was closed
+later by the port model's reset check.
 
 .. list-table::
    :header-rows: 1
@@ -996,12 +996,19 @@ operand fields through a core reset, and V16 for a corrected bench.
      - The RTL is frozen, so the interface specification takes what the
        RTL does: the fields other than the valids can change from m3 of a
        core reset to line 2 of its release and then hold. The port model
-       (Reference models, section Port model) holds them and stays as it
-       is, so its difference is an open item.
-     - Open for the port model. The interface text fix is in the interface
-       specification (section From presentation to operands). The port
-       model still holds the fields through a core reset, and that
-       difference stays listed.
+       (Reference models, section Port model) masks them from m3 until the
+       slot's next valid group, and a check compares it with the RTL across
+       core resets in mid-traffic.
+     - Closed by ``make model-reset-check`` (Reference models, section
+       Resets in mid-run). The port model masks every ``opd_s{s}_*``
+       field but the valid from m3 of a core reset until the slot drives a
+       valid group again, and treats every register but f0 and f1 as
+       unwritten after a core reset. On seeds 1 to 3 (36 core resets in
+       mid-traffic, 27 with a load pending, 13 with LRB entries) the RTL
+       of ``rtl/`` and ECO 1's sources matched the model under its mask in
+       every cycle, and the fields changed only from m3 to line 2. The
+       check's self-test fails the port model as it stood before, and the
+       directed cases regenerate byte for byte.
    * - V15
      - First sample of the APB BIST request. The interface specification
        (section Memory BIST) states the line of the first sample after a

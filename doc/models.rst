@@ -24,8 +24,9 @@ entry by entry, because they decide ``l2_credit`` and ``iss_stall``. Whether the
 delivers presentation order is what the pipeline Murphi model checks.
 
 The model leaves out APB, the BIST and its drain, and scan. It has no BIST hold input, so ``iss_stall``
-never rises for a BIST in it. It accepts ``rst_n`` per cycle, but the case format has no reset column, so
-the cases start from one reset and never reset in mid-run.
+never rises for a BIST in it. It accepts ``rst_n`` per cycle. The case format has no reset column, so the
+cases start from one reset and never reset in mid-run, and resets in mid-run are checked against the RTL
+instead (see Resets in mid-run below).
 
 Every output bit has a mask bit, and a bit that the specification leaves open is masked. These are:
 
@@ -34,12 +35,22 @@ Output                              Masked while
 =================================== =========================================================================
 ``opd_s{s}_src{i}``                 the slot's operation does not read source i (LOAD, LOADPAIR, and src1
                                     and src2 of a STORE)
-``opd_s{s}_src{i}``                 the register has never been written since the model started
+``opd_s{s}_src{i}``                 the register has not been written since the last core reset
 ``opd_s{s}_src{i}``                 the register was pending when ``l2_link_up`` fell, until it is written
                                     again
+``opd_s{s}_*`` but the valid        from m3 of a core reset until the slot drives a valid group again
 ``opd_s{s}_*``                      no valid group has yet been driven on the slot, and while a masked value
                                     is held with the slot's valid low
 =================================== =========================================================================
+
+Two rows follow from the interface specification (sections From presentation to operands and Resets). The
+operand and slot-field registers of stages M and O load in every cycle of a core reset, so every field of a
+slot other than its valid can change from m3 up to line 2 of the release, and then holds a value that the
+specification does not give. The model masks these fields from m3 and keeps them masked after line 2 until
+the slot drives its next valid group. The sign and exponent fields of every register load in every cycle of
+the reset as well, so the model treats every register other than f0 and f1 as unwritten after a core
+reset. A group that left the read stage in m0 still drives known operands in m2, because it read the
+registers before the reset.
 
 Rules the model had to decide
 -----------------------------
@@ -124,6 +135,58 @@ one_pipe_drain                  ``res_w0`` busy every cycle while pairs arrive, 
 skid_chain                      a full group held in the skid register behind a blocked group
 loads_back_to_back              a LOADPAIR every cycle with nothing competing
 =============================== ============================================================================
+
+Resets in mid-run
+-----------------
+
+``make model-reset-check`` compares the RTL with the port model across core resets in mid-traffic. A small
+testbench (``model/reset_check/reset_check_tb.sv``) drives the block with random groups and results, with
+bursts of results on both ports that keep LRB entries waiting, and with an L2 sender that returns every
+LOAD and LOADPAIR on a credit, sends a stray transfer now and then and drops ``l2_link_up`` for two to four
+cycles at random. A core reset of three to eight cycles comes every 120 to 600 cycles, and one in ten is
+asserted again within ten cycles of its release. The testbench writes each cycle's inputs, ``rst_n`` and
+outputs to a trace that starts at line 0 of the power-up release. ``model/reset_check/reset_check.py``
+then steps the port model through the trace and compares every output bit under the model's mask, and an
+unknown bit under the mask counts as a mismatch.
+
+A mask cannot say that a value holds, so the script checks that rule of the interface specification on
+its own. While a slot's valid is low, every other field of the slot must equal its value in the previous
+cycle, except in the cycles that follow a cycle with the core reset active, which are exactly m3 to line 2.
+
+Each run must reach three core resets, one of them with a load pending and one with LRB entries, and 50
+operand slots driven after a reset, or it fails. A trace without its end line, an unparsed line, a
+simulation that reports an error or exits with a non-zero status, and a port model that stops on a
+protocol error also fail. The target runs seeds 1 to 3 for 4,000 cycles each on the RTL of
+``rtl/rtl.f`` (``RESET_CHECK_RTL_LIST`` names another list) and builds in ``build/model_reset_check``.
+One run of the target gave these figures, and the sources of ECO 1 gave the same traces bit for bit:
+
+====== ============ =============== ================ ==========================
+Seed   Core resets  With a load     With LRB entries Operand slots after a reset
+                    pending
+====== ============ =============== ================ ==========================
+1      13           10              4                2,336
+2      14           10              5                2,525
+3      9            7               4                2,587
+====== ============ =============== ================ ==========================
+
+``make model-reset-check-selftest`` runs the replay on broken inputs and requires each to fail with the
+message below. The first model is the port model as it stood before the reset rules, with the operand
+fields and the registers kept through a core reset.
+
+========================================== ====================================================================
+Broken input                               Failure required
+========================================== ====================================================================
+model with both reset rules off            a mismatch in an operand field with the slot's valid low
+model that keeps the operand fields        a mismatch in an operand field with the slot's valid low
+model that keeps the registers             a mismatch in a source operand with the slot's valid high
+``opd_s0_pdst`` moved in line 3            HOLD broken on ``opd_s0_pdst``
+trace without its end line                 no END line
+a line with a digit that is not a bit      unparsed
+simulation status 139                      the simulation ended with status 139
+========================================== ====================================================================
+
+The check leaves out APB, ``presetn``, the clock-gate overrides, the BIST and scan, and its sender never
+misses a reset of the block.
 
 Credit-link model
 -----------------

@@ -1,4 +1,4 @@
-# Reference models: Murphi runs and the directed replay cases.
+# Reference models: Murphi runs, the directed replay cases and the port model against the RTL across resets.
 # `make -f model/model.mk model` needs Debian's rumur package, which this file never installs.
 
 MODEL_DIR   ?= model
@@ -81,3 +81,6 @@ cases:
 	@diff -r $(MODEL_BUILD)/cases $(CASES_DIR) > $(MODEL_BUILD)/cases.diff || \
 	  { echo "FAIL: $(CASES_DIR) differs from the generator's output (see $(MODEL_BUILD)/cases.diff)"; exit 1; }
 	@echo "PASS: $(CASES_DIR) matches the generator"
+
+# The port model against the RTL across core resets
+include $(MODEL_DIR)/reset_check/reset_check.mk

@@ -16,6 +16,10 @@ LOADPAIR = 3
 OP_NAMES = {FMA: "FMA", STORE: "STORE", LOAD: "LOAD", LOADPAIR: "LOADPAIR"}
 READ_SOURCES = {FMA: (0, 1, 2), STORE: (0,), LOAD: (), LOADPAIR: ()}
 
+# Core reset rules, switched off only by the reset check's self-test
+OPERANDS_OPEN_IN_RESET = True
+REGISTERS_OPEN_AFTER_RESET = True
+
 # Port layout of one case-file line, most significant field first
 INPUT_FIELDS = [("iss_rrb", 7)]
 for _slot in range(2):
@@ -465,8 +469,15 @@ class FprfModel:
             self.iss_stall = 1
             self.l2_ready = 0
             self.l2_credit = 0
+            # A core reset leaves every register unspecified until written, and the operand fields of each slot
+            # from m3 until the slot drives a valid group again
+            if REGISTERS_OPEN_AFTER_RESET:
+                for register in range(2, REGISTERS):
+                    self.known[register] = False
             for s in range(2):
                 self.operands[s].valid = 0
+                if OPERANDS_OPEN_IN_RESET:
+                    self.operands[s].known = dict.fromkeys(self.operands[s].known, False)
 
         self.sync = [1 if rst_n else 0, self.sync[0]]
         self.cycle += 1

@@ -188,6 +188,9 @@ Closed:
 - The Python port model with 24 directed cases replayed by the bench, and two
   Murphi models (`make model`) that check the credit link with its resets
   and a LOAD request's path, and the pipeline's tables, stalls and bypass.
+  The port model is compared with the RTL across core resets in mid-traffic
+  (`make model-reset-check`, in CI), which closed the last difference
+  between them, the operand fields during a reset (design review, V14).
 - The whole RTL at full size, LRB depth 10 (the depth within 4 to 10 nearest
   the cell estimate; the design is 24% under it at synthesis, and nothing
   was added for size), frozen at `8c05251`.
@@ -238,9 +241,6 @@ Open, and what is known to be weak:
 - The grade's release run has not been made. B1 rebuilt the layouts of R8
   and E1 byte for byte from the grade's commit, but their sign-off from
   that commit has not run.
-- The operand fields change during a core reset with the valids low, as
-  the RTL has always done; the interface specification now says so, but
-  the port model still holds them (design review, V14).
 - Grade: the worst bump placement reads 2.31% of 2.4%, 0.09 points of
   margin, an estimate through the macro power; hold needed
   690 buffers, 644 of them on input ports (R8 had 731), 254 more than trial
@@ -314,6 +314,7 @@ Open, and what is known to be weak:
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
+| `make model-reset-check model-reset-check-selftest` | the port model against the RTL across core resets in mid-traffic, and its self-test on broken models and traces (in CI, also on ECO 1's sources) |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
 | `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layout built on it and for the speed grade (`make -j2` builds the two layouts side by side); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
