@@ -401,15 +401,15 @@ OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-state-reset-s
 
 # The views are built first, since the sign-off run compares them with the
 # committed ones. The grade's layout and views are prerequisites too, so
-# that make -j2 builds them beside the block's; the sign-off runs and checks
-# themselves go one at a time.
+# that make -j2 builds them beside the block's. The sign-off runs and the own
+# checks then go one at a time, as they were run singly before.
 signoff: layout power-sources-check views sg900
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D views=$(VIEWS) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		|| status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory sg900-signoff || status=1; \
+	$(MAKE) -j1 --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -j1 --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) -j1 --no-print-directory sg900-signoff || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all three layouts"; \
 	else echo "signoff: a check failed, see above"; fi; \
 	exit $$status

@@ -76,7 +76,8 @@ SG900_LEF := $(SG900)/views/handoff/vireo_fprf.lef
 # The grade alone, from its sources to its hand-off views
 sg900: sg900-layout sg900-views
 
-sg900-views: eco1-source
+# After the layout, so that make -j never starts two builds of it side by side
+sg900-views: eco1-source sg900-layout
 	$(SG900_MAKE) views
 
 sg900-views-update: sg900-views
