@@ -666,9 +666,9 @@ The RTL is frozen for the grade and the bench is locked, so each finding is
 answered by a wording fix, a row on the grade's pending list or an open
 item. A row is closed only by the run named in its last column. S13, the
 grade's sign-off on R9, the run records of R9 and of S13 and the text fixes
-now close every row but three. G4 waits for the README's line, V8 for the
-timing of a mapped metal fix and V16 for a corrected bench. V14 was closed
-later by the port model's reset check.
+now close every row but two. V8 waits for the timing of a mapped metal fix
+and V16 for a corrected bench. V14 was closed later by the port model's
+reset check, and G4 by the README's line for the grade.
 
 .. list-table::
    :header-rows: 1
@@ -743,9 +743,10 @@ later by the port model's reset check.
        figure, the README gives it beside 54% and lists any excess with
        its causes, and the check is not changed. T1, without spares,
        measured 53.9% (54.6% with taps) and 56.7% once placed.
-     - Open for the README's line only. The floorplan check on R9 with its
-       spares passed in S13 at 54.0% starting utilization (54.7% with
-       taps). The README's line for the grade is not yet committed.
+     - Closed. The floorplan check on R9 with its spares passed in S13 at
+       54.0% starting utilization (54.7% with taps), and the README's
+       target table for the grade gives that figure beside 54% with no
+       excess to list.
    * - G5
      - The sticky-bit clear crossed on a bound of 1,250 ps, longer than a
        ``clk`` period at the grade. The first synchronizer flop could then

@@ -64,7 +64,7 @@ Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
 | one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S13 own checks |
 | flops behind clock gates | 90% | 98.0% of 6,190 flops with the 26 spares (98.5% without) | S13 own checks |
 | SLVT share of cells | 25% | 4.5% of 44,094 logic cells | S13 own checks |
-| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.0% with scan flops and spares | S13 |
+| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.0% with scan flops and spares (54.7% with taps), so no excess over 54% | S13 |
 | abstract pins equal release 1.0's | equal | 1,085 pins equal | S13 own checks |
 | spare cells by clock: clk set in every quarter, 2 pclk flops by the APB | as specified | 4 clk clusters and 1 pclk cluster, 197 cells; ECO 1 maps onto them within 76 um | R9 |
 | cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,094 after routing | S13 |
