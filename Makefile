@@ -428,3 +428,4 @@ FORCE:
 -include signoff/ir_offsets.mk
 -include eco/eco1.mk
 -include flow/sg900.mk
+-include flow/sg900_metal.mk
