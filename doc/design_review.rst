@@ -666,9 +666,9 @@ The RTL is frozen for the grade and the bench is locked, so each finding is
 answered by a wording fix, a row on the grade's pending list or an open
 item. A row is closed only by the run named in its last column. S13, the
 grade's sign-off on R9, the run records of R9 and of S13 and the text fixes
-now close every row but two. V8 waits for the timing of a mapped metal fix
-and V16 for a corrected bench. V14 was closed later by the port model's
-reset check, and G4 by the README's line for the grade.
+now close every row but V16, which waits for a corrected bench. V14 was
+closed later by the port model's reset check, G4 by the README's line for
+the grade, and V8 by the metal fix F1, which measured the spares' reach.
 
 .. list-table::
    :header-rows: 1
@@ -904,11 +904,13 @@ reset check, and G4 by the README's line for the grade.
      - A specification fix that gives the cluster sites and the longest
        reach, and says which fixes the clusters cannot serve in metal
        alone.
-     - Open for timing. The text fix is in the specification (section
-       Spare cells), and the spare map on R9 gives each cell's distance to
-       its spare (median 20.5 um, largest 76.0 um) and the layers of its
-       links. No metal fix was laid out, so the timing of a mapped fix has
-       not been measured.
+     - Closed by measurement, as a known limit. The text fix is in the
+       specification (section Spare cells), and the spare map on R9 gives
+       each cell's distance to its spare (median 20.5 um, largest
+       76.0 um). F1 then laid ECO 1's change out in metal alone on the
+       spares of T3 and missed setup at SS by 279 ps, so the clusters
+       cannot serve that fix at 1,111 ps. The specification says so and
+       where a cluster would have to stand, and the README lists it.
    * - V9
      - Power figures. The section gives the standard cells at full load as
        about 16 mW and the block as about 50 mW, while the IR estimate and

@@ -728,6 +728,13 @@ finds a free spare of the same function and clock, at a median of 20.5 um
 and at most 76 um from the logic it would join. The fix takes 26 spares of
 q0, 8 of the ``pclk`` cluster and 3 of q2.
 
+Finding a spare is not enough for timing. Laid out in metal alone on the
+same clusters (run F1, ``make sg900-metal``), ECO 1's change missed setup
+at SS by 279 ps, because its logic on the west edge lies 60 to 165 um from
+any cluster. A fix of that kind at the grade therefore needs new base
+layers, as ECO 1 did on release 1.0, and the chip should plan for a full
+set of new views rather than a metal-only revision.
+
 Views of the grade
 ------------------
 

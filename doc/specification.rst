@@ -963,6 +963,16 @@ link and pending logic beside the first column of macros (run record of E1
 and S11), so even a fix like that one reaches the nearest cluster only
 through long wires. A fix in the middle of the die on a path with little
 slack, or on one that closed with SLVT, cannot be made in metal alone.
+
+ECO 1 itself is such a fix at the grade's period. F1 made its change in
+metal alone on the spares of T3, release 1.0's RTL laid out with the
+grade's flow, and missed setup at SS by 279 ps (run record T3 and F1). The
+clear's synchronizer feeds logic on the west edge between y = 65 and
+135 um, whose ends are clock-gate enables and single-cycle registers, and
+every crossing to a cluster is 60 to 165 um of wire driven by an x1 gate.
+A later base-layer revision of the grade that must serve fixes of this
+kind needs a ``clk`` cluster in the west channel at mid-height, beside the
+link and pending logic.
 ``make sg900-spare-map`` maps ECO 1's fix onto the spares of the grade's
 layout, and its map on R9 goes into the run record of the grade's layouts.
 

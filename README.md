@@ -166,7 +166,8 @@ Closed:
   configuration and make targets (`flow/sg900.mk`) on the block's stage
   scripts; trial T1 (placed, -56.2 ps at 1,111 ps with LVT and RVT only),
   trial T2 and layout R9, routed with no overflow and no marker; the spare
-  stage and the map of ECO 1's fix onto the spares; S13 and every own check
+  stage and the map of ECO 1's fix onto the spares, and that fix laid out
+  in metal alone on them and timed (T3 and F1); S13 and every own check
   on R9, with the hand-off views in `views/sg900/`; the integration notes
   and power and IR summary of the grade; the analysis of the two bench
   failures at 1.111 ns.
@@ -248,9 +249,15 @@ Open, and what is known to be weak:
   R9's placement (why it did was not found); R9's setup is 22 ps below
   T2's, given away by the setup repair on the global routes, which resized
   met paths and stopped at +8.8 ps on R9 against +26.6 ps on T2 (why it
-  stops there was not found); the spares stand in the corners of the core,
-  so logic in the middle of the die is about 90 um of wire from the nearest
-  one.
+  stops there was not found).
+- Grade: the spares stand in the corners of the core, about 90 um of wire
+  from the logic in the middle of the die. ECO 1's own change, laid out in
+  metal alone on them (F1, on T3, release 1.0's RTL laid out like the
+  grade), missed setup at SS by 279 ps, so a fix like it at the grade needs
+  new base layers; a cluster in the west channel at mid-height would be
+  needed to serve it (`runs/v8-metal-fix.rst`). F1's equivalence holds only
+  on a copy of its netlist whose spare flops carry the registers' names,
+  and F1 had no sign-off run, bench or scan flush.
 - Grade: the timing models' clock-to-output arcs carry no on-chip
   variation; with the 5% instance derate that the integration notes give,
   the model is at most 9.3 ps pessimistic, without it up to 24.5 ps
@@ -333,6 +340,8 @@ Open, and what is known to be weak:
 | `make sg900-signoff` | the grade's sign-off run and every own check on its layout, the IR sweep included |
 | `make sg900-timing sg900-grid-estimate sg900-leakage` | the grade's placed timing, its grid estimate with 2.82 mW macros, and its leakage by threshold voltage |
 | `make sg900-picture sg900-spare-map sg900-views-update` | the grade's layout with SLVT cells and spares marked; ECO 1's cells on the spares; copies the grade's views into `views/sg900/` |
+| `make sg900-metal sg900-metal-fix-selftest` | T3, release 1.0's RTL laid out like the grade, and F1, ECO 1's change made on it in metal alone on the spares, in `build/sg900_metal/`; the stage's check against a moved cell and an open input |
+| `make sg900-metal-equivalence sg900-metal-equivalence-selftest` | F1's netlist, with the spare flops named as their registers, against release 1.1's RTL, and two mutants of it |
 | `make bist-netlist` | the BIST from APB and from the test pins on the routed netlist with each faulty macro model |
 
 Build products go to `build/`, which may be a link to a cache folder.
