@@ -13,11 +13,11 @@ chip (specification, section Speed grade 900 MHz, and integration notes,
 section Speed grade 900 MHz). Its layout is R9, and releases 1.0 and 1.1
 stay buildable from the same commit.
 
-2.0 is not released yet. Its sign-off S13 ended open, not passed, because
-two runs of the locked testbench fail at the grade's clock on the bench's
-own expectations (record Bench failures of the 900 MHz grade), and the
-release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout
-with an empty build folder, has not been made for it.
+2.0 is not released. Its sign-off S13 ended open, not passed, because two
+runs of the locked testbench fail at the grade's clock on the bench's own
+expectations (record Bench failures of the 900 MHz grade), and the release
+run S15 failed the grade on those runs alone. The spares cannot take a fix
+like ECO 1 in metal alone at the grade's clock (run record T3 and F1).
 
 Hand-over of 2.0
 ----------------
@@ -69,6 +69,22 @@ came out byte for byte, the same four checks failed under the release
 bars, where nothing may stay open, and every other check and every own
 check passed (``runs/s14-sg900-fresh.rst``). B1 rebuilt R8 and E1 byte for
 byte from the same commit (``runs/b1-rebuild.rst``).
+
+S15, the release run, ran ``make -j2 signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit 8e76ca5 with an empty build folder. It rebuilt R8, E1
+and R9 byte for byte (final DEFs e2f6b38cfc43, 7f6090a25ad4 and
+a44c7486d705), signed off releases 1.0 and 1.1 again with nothing open, and
+failed the grade on the same four checks as S14 with the same figures as
+S13::
+
+  SIGNOFF PASS vireo_fprf: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS vireo_fprf_eco1: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF FAIL vireo_fprf_sg900 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on all three layouts (``runs/s15-release.rst``).
+Release 2.0 is therefore not released. The grade's layout, views and
+records stand ready, and the release follows once the locked bench is
+corrected for the grade's clock and the grade's sign-off passes.
 
 Release 1.1
 ===========
@@ -249,3 +265,9 @@ the layout tool gained a procedure for the ECO after f50db8a, which R8's
 stages read but never call, so release 1.0's power summary lists it as a
 changed input; S12 rebuilt R8 byte for byte with it. ``make ir-offsets`` adds the IR
 check at fifteen placements on the bump grid.
+
+From a clean checkout of commit 8e76ca5 or later, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` also builds the grade beside R8 and signs it off
+after E1, with every own check and the IR sweep. In S15 it rebuilt all
+three layouts byte for byte and ended with ``signoff: a check failed``,
+for the grade's verdict alone.

@@ -49,6 +49,7 @@ R9  e74b702 GDS           +20.1  0      +10.1 none     0   44,094 grade with 197
 S13 00fdab1 sign-off      +30.2         +9.9  none     0   44,094 grade on R9: OPEN, locked bench fails two
 B1  b666b21 GDS           +28.0  0      +10.1 none     0   44,594 R8 and E1 rebuilt byte for byte
 S14 b666b21 sign-off      +30.2         +9.9  none     0   44,094 grade, fresh clone, --release: as S13
+S15 8e76ca5 sign-off      +30.2         +9.9  none     0   44,094 release run: R8, E1 PASS; grade FAIL
 T3  bc39abc routed        +7.8   0      +10.0 none     0   43,947 release 1.0's RTL with the grade's flow
 F1  bc39abc ECO on T3     -279.0 -0.7   +8.5  none     0   43,947 ECO 1 in metal on spares: setup misses
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
@@ -67,6 +68,7 @@ the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 ``sg900-bench-failures.rst``, ``s13-sg900.rst``, ``b1-rebuild.rst``
 (R8 and E1 rebuilt from the grade's commit) and ``s14-sg900-fresh.rst``
 (the grade alone from a fresh checkout under the release bars) and
+``s15-release.rst`` (the release run of R8, E1 and the grade) and
 ``v8-metal-fix.rst`` (T3 and F1, ECO 1 made in metal alone on the
 grade's spares). P1 and
 P2 were trial runs
@@ -83,5 +85,6 @@ logic groups only, which is not a sign-off. The bench failures record has no
 row of its own. It ran the grade's bench item alone and the bench outside
 sign-off at several periods and seeds, and found that the locked bench fails
 rotation and resets at 1.111 ns on its own expectations, which is why S13
-stays open. T3 and F1 had no sign-off run. Their DRC counts are the
+stays open. S15's row gives the grade's figures; R8's and E1's equal S10's
+and S12's. T3 and F1 had no sign-off run. Their DRC counts are the
 router's own check, and F1's slack is the ECO stage's own extraction.

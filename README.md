@@ -38,16 +38,19 @@ power check passed, and the bench, coverage, mutant and gate-level checks
 stay open only on two runs of the locked testbench, rotation and resets,
 which fail at 1.111 ns on the bench's own expectations while the block does
 what the specification says (`runs/sg900-bench-failures.rst`; rows in
-`tb/pending`). The grade is therefore not signed off, and its release run
-(`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout) has not been
-made. S14 ran the grade alone from a fresh checkout of `b666b21` with an
-empty build folder under the release bars: R9 came out byte for byte, the
-same four checks failed (nothing may stay open there) and every other
-check and every own check passed, in 100 minutes
-(`runs/s14-sg900-fresh.rst`). Figures below are from S13 and the own checks that followed it
-(`runs/s13-sg900.rst`); three of those own checks, the power ratios and
-two self-tests, failed on release 1.0's assumptions and passed once
-mended (commits `47c6ffb` and `417f7af`).
+`tb/pending`). The grade is therefore not signed off and cannot be
+released. S15, the release run (`make -j2 signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of `8e76ca5` with an empty build folder), rebuilt R8, E1
+and R9 byte for byte, gave SIGNOFF PASS for R8 and E1 and `SIGNOFF FAIL`
+for the grade on exactly those four checks (nothing may stay open under
+the release bars), with the same figures as S13, and every own check passed
+on all three layouts (`runs/s15-release.rst`). Figures below are from S13
+and the own checks that followed it (`runs/s13-sg900.rst`), repeated by S14
+and S15; three of those own checks, the power ratios and two self-tests,
+failed on release 1.0's assumptions and passed once mended (commits
+`47c6ffb` and `417f7af`). The commits after `8e76ca5` add the metal fix
+study (T3 and F1) and documents, and change no script or setting that R8,
+E1 or R9 is built from.
 
 Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
 `runs/sg900-layout.png`):
@@ -69,7 +72,7 @@ Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
 | spare cells by clock: clk set in every quarter, 2 pclk flops by the APB | as specified | 4 clk clusters and 1 pclk cluster, 197 cells; ECO 1 maps onto them within 76 um | R9 |
 | cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,094 after routing | S13 |
 | scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S13 own checks |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on the locked bench's two runs | S13 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on the locked bench's two runs; under the release bars SIGNOFF FAIL on the same four, 26 passed | S13, S15 |
 
 ### Releases 1.1 and 1.0
 
@@ -98,8 +101,9 @@ commits after `fcd68cf` add the speed grade. They change the stage scripts
 and check scripts so that one flow serves both clocks, with release 1.0's
 settings as the defaults. B1 built R8 and then E1 on a fresh clone of
 commit `b666b21` and both final DEFs came out byte for byte (SHA-256
-`e2f6b38cfc43` and `7f6090a25ad4`); their sign-off from that commit is
-part of the grade's release run, which has not been made. `runs/` holds the
+`e2f6b38cfc43` and `7f6090a25ad4`), and S15 rebuilt both byte for byte
+from commit `8e76ca5` and signed them off again under the release bars
+with nothing open, every own check passing. `runs/` holds the
 record of every run named below, and `doc/release.rst` describes both
 hand-overs.
 
@@ -129,7 +133,7 @@ Targets on the layout of release 1.1 (E1, drawn with its added cells in
 | ECO: cells added, removed, moved, nets rerouted (own bounds from the patch's estimate) | 270, 380, 0, 350 | 37, 8, 0, 140 | S11, S12 |
 | ECO: R8's ports, pins, pin order, outline, placement and clock tree kept | frozen | kept, but for 8 removed gates and 8 new sinks | S11, S12 |
 | memory BIST and the clear tests on the ECO netlist, from APB and from the test pins | passes | passes (bench on the resynthesized and final netlists) | S11, S12 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS; 30 checks passed in S11, 31 under the release bars in S12, 3 not applicable | S11, S12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; 30 checks passed in S11, 31 under the release bars in S12 and S15, 3 not applicable | S11, S12, S15 |
 
 Targets on the layout of release 1.0 (R8):
 
@@ -154,7 +158,7 @@ Targets on the layout of release 1.0 (R8):
 | scan shift through every chain of the routed netlist | all 17 | all 17 (16 x 382 or 383 on clk, 43 on pclk) | S9, S10 |
 | no unknown control output after reset (four states) | none | none in the six runs in the specification's reset order | S9, S10 |
 | memory BIST on the routed netlist, from APB and from the test pins | passes | passes (bench on the final netlist) | S9, S10 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS; under the release bars 30 checks passed, 4 not applicable | S9, S10 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS; under the release bars 30 checks passed, 4 not applicable | S9, S10, S15 |
 
 Closed:
 
@@ -171,6 +175,9 @@ Closed:
   on R9, with the hand-off views in `views/sg900/`; the integration notes
   and power and IR summary of the grade; the analysis of the two bench
   failures at 1.111 ns.
+- The release run S15 (`make -j2 signoff SIGNOFF_FLAGS=--release`) on a
+  fresh checkout: R8, E1 and R9 byte for byte, SIGNOFF PASS for releases
+  1.0 and 1.1, and every own check on all three layouts.
 - Functional ECO 1 (release 1.1): the interface specification of the clear
   (its cycle, what reads return, back-to-back clears, clears in and across
   either reset); the change as patches of the RTL, the Python model, the
@@ -239,9 +246,6 @@ Open, and what is known to be weak:
   200 seeds; resets fails because one step expects an aborted BIST start
   that needs eight `clk` periods to outlast a `pclk` period. Coverage and
   mutants of this RTL were measured at 1.25 ns only (S11).
-- The grade's release run has not been made. B1 rebuilt the layouts of R8
-  and E1 byte for byte from the grade's commit, but their sign-off from
-  that commit has not run.
 - Grade: the worst bump placement reads 2.31% of 2.4%, 0.09 points of
   margin, an estimate through the macro power; hold needed
   690 buffers, 644 of them on input ports (R8 had 731), 254 more than trial
