@@ -214,7 +214,7 @@ $(SPARES_ODB): $(STAMPS)/spares
 		$(call run_layout,flow/spares.tcl) > $(BUILD)/spares.log 2>&1 || { tail -20 $(BUILD)/spares.log; exit 1; })
 	@grep -h "^spares:" $(BUILD)/spares.log
 
-$(STAMPS)/spares: $(SCAN_ODB) flow/spares.tcl flow/libraries.tcl FORCE
+$(STAMPS)/spares: $(SCAN_ODB) flow/spares.tcl flow/spare_sites.tcl flow/libraries.tcl FORCE
 	$(call write_stamp,)
 
 # Global placement
@@ -427,5 +427,7 @@ FORCE:
 -include flow/views.mk
 -include signoff/ir_offsets.mk
 -include eco/eco1.mk
+-include eco/bench1.mk
 -include flow/sg900.mk
+-include flow/spare_grid.mk
 -include flow/sg900_metal.mk

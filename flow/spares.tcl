@@ -8,49 +8,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Clusters
-# A scan chain or clock tree never mixes clocks, so the spares are grouped by
-# clock: a clk cluster in every quarter of the core and a pclk cluster beside
-# the APB registers. Lower-left corners in um. The middles of the quarters
-# hold the macro rows with their pin channels and write-bus gaps, and the
-# strips beside them the L2 and operand capture logic, so each cluster sits
-# in rows that the grade's trial placement without spares left empty or
-# nearly so, where the release layout (R8) also routed less wire than its
-# median. The south clusters lie by the control logic (APB, BIST, link),
-# the north ones by the issue and pending logic and the operand tags.
-#   q0   south edge, west of the APB registers
-#   q1   south-east corner, below the operand registers
-#   q2   north-west corner, above the pending table
-#   q3   north-east corner, beside the slot 0 operand tag pins
-#   apb  south edge, between pclk and the APB registers
-set clusters {
-    q0  clk   6.48   5.40
-    q1  clk  82.08   8.10
-    q2  clk   4.32 170.10
-    q3  clk  87.48 176.04
-    apb pclk 15.12   5.40
-}
-set cluster_width 4.32
-set max_rows 12
+# Sites on a grid over the core, chosen from the grade's trial placement.
+# Each cluster serves one clock, since a scan chain or a clock tree never
+# mixes clocks.
+source [file dirname [info script]]/spare_sites.tcl
 
 # Contents
-# A clk cluster holds the set that ECO 1 needed on clk, made up to 29 gates.
-# Each cell kind lists its instance name part, master and count.
+# Each kind lists its instance name part, master and count. The flops of a
+# cluster sit side by side in one row, so that a synchronizer pair fits in
+# one cluster.
 set clk_cells {
-    flop  SDFHx1_ASAP7_75t_L  6
-    inv   INVx1_ASAP7_75t_R   11
-    and2  AND2x2_ASAP7_75t_R  4
+    flop  SDFHx1_ASAP7_75t_L  2
+    inv   INVx1_ASAP7_75t_R   7
+    invx2 INVx2_ASAP7_75t_R   2
+    invx4 INVx4_ASAP7_75t_R   1
+    buf   BUFx2_ASAP7_75t_R   2
+    bufx4 BUFx4_ASAP7_75t_R   2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    and2  AND2x2_ASAP7_75t_R  2
     and4  AND4x1_ASAP7_75t_R  2
-    or2   OR2x2_ASAP7_75t_R   2
-    ao221 AO221x1_ASAP7_75t_R 2
+    or2   OR2x2_ASAP7_75t_R   1
     or5   OR5x1_ASAP7_75t_R   1
+    xor2  XOR2x1_ASAP7_75t_R  1
+    ao221 AO221x1_ASAP7_75t_R 1
     ao32  AO32x1_ASAP7_75t_R  1
     aoi21 AOI21x1_ASAP7_75t_R 1
     oa21  OA21x2_ASAP7_75t_R  1
-    oa331 OA331x1_ASAP7_75t_R 1
     oa33  OA33x2_ASAP7_75t_R  1
-    nand2 NAND2x1_ASAP7_75t_R 1
-    nor2  NOR2x1_ASAP7_75t_R  1
-    buf   BUFx2_ASAP7_75t_R   4
+    oa331 OA331x1_ASAP7_75t_R 1
 }
 set pclk_cells {
     flop  SDFHx1_ASAP7_75t_L  2
@@ -169,10 +155,10 @@ proc rows_from {y x_from x_to} {
     return [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
 }
 
-# Two empty sites between neighbours keep every pin reachable for a later
-# rewiring.
+# Cells go in as groups, a group's cells side by side. Two empty sites
+# between groups keep every pin reachable for a later rewiring.
 proc insert_cluster {cluster clock x y contents} {
-    global db block dbu cluster_width max_rows tie_master placed channels
+    global db block dbu cluster_width cluster_rows tie_master placed channels
     set x_from [expr {round($x * $dbu)}]
     set x_to [expr {round(($x + $cluster_width) * $dbu)}]
     set y_from [expr {round($y * $dbu)}]
@@ -189,8 +175,17 @@ proc insert_cluster {cluster clock x y contents} {
         }
         # A kind that ends in a digit takes an underscore before the index.
         set stem [expr {[string is digit [string index $kind end]] ? "${kind}_" : $kind}]
+        set group {}
         for {set index 0} {$index < $count} {incr index} {
-            lappend cells [list spare_${cluster}_$stem$index $master]
+            set member [list spare_${cluster}_$stem$index $master]
+            if {$kind eq "flop"} {
+                lappend group $member
+            } else {
+                lappend cells [list $member]
+            }
+        }
+        if {[llength $group] > 0} {
+            lappend cells $group
         }
     }
 
@@ -206,9 +201,9 @@ proc insert_cluster {cluster clock x y contents} {
     set area 0.0
     set top $y_from
     while {[llength $cells] > 0} {
-        if {$row_count >= [llength $rows] || $row_count >= $max_rows} {
-            error "spares: cluster $cluster does not fit in $max_rows rows of $cluster_width um from ($x, $y);\
-                [llength $cells] cells left"
+        if {$row_count >= [llength $rows] || $row_count >= $cluster_rows} {
+            error "spares: cluster $cluster does not fit in $cluster_rows rows of $cluster_width um from ($x, $y);\
+                [llength [concat {*}$cells]] cells left"
         }
         set row [lindex $rows $row_count]
         incr row_count
@@ -218,53 +213,60 @@ proc insert_cluster {cluster clock x y contents} {
         set orient [$row getOrient]
 
         # The row's tie cell first, then as many cells as fit
-        set queue [concat [list [list spare_${cluster}_tie$ties $tie_master]] $cells]
+        set queue [concat [list [list [list spare_${cluster}_tie$ties $tie_master]]] $cells]
         set tie_net ""
         set loads 0
         foreach stretch [free_stretches $row $x_from $x_to] {
             lassign $stretch free_from free_to
             set cursor [expr {$row_x + (($free_from - $row_x + $site - 1) / $site) * $site}]
             while {[llength $queue] > 0} {
-                lassign [lindex $queue 0] name master
-                set width [$master getWidth]
+                set group [lindex $queue 0]
+                set width 0
+                foreach member $group {
+                    incr width [[lindex $member 1] getWidth]
+                }
                 if {$cursor + $width > $free_to} {
                     break
                 }
                 set queue [lrange $queue 1 end]
-                set inst [odb::dbInst_create $block $master $name]
-                $inst setOrient $orient
-                $inst setLocation $cursor $row_y
-                $inst setPlacementStatus LOCKED
-                set box [$inst getBBox]
-                lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                set area [expr {$area + $width * [$master getHeight] / double($dbu * $dbu)}]
-                set top [expr {max($top, [$box yMax])}]
-                set cursor [expr {$cursor + $width + 2 * $site}]
+                foreach member $group {
+                    lassign $member name master
+                    set inst [odb::dbInst_create $block $master $name]
+                    $inst setOrient $orient
+                    $inst setLocation $cursor $row_y
+                    $inst setPlacementStatus LOCKED
+                    set box [$inst getBBox]
+                    lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                    set top [expr {max($top, [$box yMax])}]
+                    set cursor [$box xMax]
 
-                if {[$master getName] eq [$tie_master getName]} {
-                    set tie_net [odb::dbNet_create $block "${name}_low"]
-                    [$inst findITerm L] connect $tie_net
-                    incr ties
-                    continue
-                }
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+                    if {[$master getName] eq [$tie_master getName]} {
+                        set tie_net [odb::dbNet_create $block "${name}_low"]
+                        [$inst findITerm L] connect $tie_net
+                        incr ties
                         continue
                     }
-                    if {[[$iterm getMTerm] getName] eq "CLK"} {
-                        $iterm connect $clock_net
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+                            continue
+                        }
+                        if {[[$iterm getMTerm] getName] eq "CLK"} {
+                            $iterm connect $clock_net
+                        } else {
+                            $iterm connect $tie_net
+                            incr loads
+                        }
+                    }
+                    if {[$master isSequential]} {
+                        incr flops
+                    } elseif {[string match BUF* [$master getName]]} {
+                        incr buffers
                     } else {
-                        $iterm connect $tie_net
-                        incr loads
+                        incr gates
                     }
                 }
-                if {[$master isSequential]} {
-                    incr flops
-                } elseif {[string match BUF* [$master getName]]} {
-                    incr buffers
-                } else {
-                    incr gates
-                }
+                set cursor [expr {$cursor + 2 * $site}]
             }
         }
 
@@ -284,8 +286,8 @@ proc insert_cluster {cluster clock x y contents} {
     }
 
     set row_height [[[lindex $rows 0] getSite] getHeight]
-    if {$top > $y_from + $max_rows * $row_height} {
-        error "spares: cluster $cluster spreads over more than $max_rows rows from ($x, $y)"
+    if {$top > $y_from + $cluster_rows * $row_height} {
+        error "spares: cluster $cluster spreads over more than $cluster_rows rows from ($x, $y)"
     }
     set cluster_box [list $x_from $y_from $x_to $top]
     foreach channel $channels {

@@ -175,9 +175,19 @@ def check_utilization(report, design, sizes, args, label):
               f"{100 * utilization:.1f}% ({100 * (cells + macros + taps) / core_area:.1f}% with taps)")
     if args.utilization is None:
         print(f"INFO utilization {detail}")
-    else:
-        report.result(abs(utilization - args.utilization) <= 0.01, "utilization",
-                      f"{detail}, target {100 * args.utilization:.0f}% within 1 point")
+        return
+    report.result(abs(utilization - args.utilization) <= 0.01, "utilization",
+                  f"{detail}, target {100 * args.utilization:.0f}% within 1 point")
+
+    # Share of the spare cells, where the floorplan has them
+    spares = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for name, c in design["components"].items()
+                 if name.startswith("spare_"))
+    if spares:
+        excess = 100 * (utilization - args.utilization)
+        without = 100 * (cells - spares + macros) / core_area
+        print(f"INFO utilization excess: {max(0.0, excess):.2f} points over {100 * args.utilization:.0f}%; "
+              f"spare cells {spares:.1f} um2 ({100 * spares / core_area:.2f} points), "
+              f"{without:.2f}% without them")
 
 
 def check_macros(report, design, sizes, args):
@@ -473,7 +483,10 @@ def main():
         design = read_def(args.placed_def)
         check_outline(report, design, args)
         if args.start:
-            check_utilization(report, read_def(args.start), sizes, args, "floorplan with scan flops")
+            start = read_def(args.start)
+            spares = any(name.startswith("spare_") for name in start["components"])
+            check_utilization(report, start, sizes, args,
+                              "floorplan with scan flops and spares" if spares else "floorplan with scan flops")
         else:
             report.result(False, "utilization", "no floorplan DEF given")
         placed_args = argparse.Namespace(**{**vars(args), "utilization": None})

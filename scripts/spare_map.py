@@ -18,6 +18,9 @@ SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
 MAX_DEPTH = 3
 SPAN_BINS = [2, 5, 10, 20, 40, 80, 160]
 LAYER_SHARE = 0.9
+REACH_LIMITS = (15.0, 30.0)
+# Logic that ECO 1 changed on release 1.0, by name
+WEST_LOGIC = re.compile(r"^(u_link\.|u_pending\.|u_table_gate\.|clear_)")
 
 
 def family(master):
@@ -135,13 +138,143 @@ def layers_for(distance, table):
     return table[index][0]
 
 
+def module_of(name):
+    match = re.match(r"(u_[A-Za-z0-9_]+)\.", name)
+    return match.group(1) if match else "top level"
+
+
+def distance_report(path, title):
+    """Distance from every placed standard cell to the nearest cluster that holds every gate function."""
+    try:
+        sizes, outputs = read_lefs()
+        layout = read_def(path)
+    except (OSError, KeyError, AttributeError, ValueError, TypeError) as error:
+        print(f"spare_map: FAIL, could not read the layout: {type(error).__name__}: {error}")
+        return 1
+
+    # Clusters by the name part after spare_
+    members = defaultdict(list)
+    for name, component in layout["components"].items():
+        if name.startswith("spare_") and component["x"] is not None:
+            members[name.split("_")[1]].append(name)
+    if not members:
+        print(f"spare_map: FAIL, {path} holds no spare cell")
+        return 1
+    clusters = {}
+    for cluster, names in sorted(members.items()):
+        points = [centre(layout, sizes, name) for name in names]
+        gates = {family(layout["components"][name]["master"])[0] for name in names
+                 if not FLOP.match(layout["components"][name]["master"])
+                 and not layout["components"][name]["master"].startswith("TIELO")}
+        flops = [name for name in names if FLOP.match(layout["components"][name]["master"])]
+        clocks = sorted({clock_source(layout, outputs, name) or "none" for name in flops})
+        area = sum(sizes[layout["components"][name]["master"]][0] * sizes[layout["components"][name]["master"]][1]
+                   for name in names)
+        clusters[cluster] = {
+            "centre": (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)),
+            "gates": gates, "cells": len(names), "flops": len(flops), "clocks": clocks, "area": area,
+        }
+    every = set().union(*(entry["gates"] for entry in clusters.values()))
+    full = {cluster: entry for cluster, entry in clusters.items() if entry["gates"] == every}
+    if not full:
+        print(f"spare_map: FAIL, no cluster in {path} holds every gate function ({', '.join(sorted(every))})")
+        return 1
+
+    # Placed standard cells
+    distances = []
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if (component["x"] is None or name.startswith("spare_") or FILL.match(master)
+                or master.startswith("fakeregfile")):
+            continue
+        point = centre(layout, sizes, name)
+        nearest = min((abs(point[0] - entry["centre"][0]) + abs(point[1] - entry["centre"][1]), cluster)
+                      for cluster, entry in full.items())
+        distances.append((nearest[0], plain(name), nearest[1], point))
+    if not distances:
+        print(f"spare_map: FAIL, {path} holds no placed standard cell")
+        return 1
+    distances.sort()
+    values = [item[0] for item in distances]
+
+    print(title)
+    print("=" * len(title))
+    print()
+    print(f"Spare clusters of ``{path}``. A cluster's place is the mean of its cells' centres. Distances are "
+          f"Manhattan, from a cell's centre to the place of the nearest cluster that holds every gate "
+          f"function of the spares ({', '.join(sorted(every))}).")
+    print()
+    header = ["cluster", "clock", "x (um)", "y (um)", "cells", "flops", "area (um2)", "every gate"]
+    rows = [[cluster, "/".join(entry["clocks"]) or "none", f"{entry['centre'][0]:.2f}", f"{entry['centre'][1]:.2f}",
+             str(entry["cells"]), str(entry["flops"]), f"{entry['area']:.2f}", "yes" if cluster in full else "no"]
+            for cluster, entry in clusters.items()]
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
+    print()
+    print(f"Clusters: {len(clusters)}, {sum(e['cells'] for e in clusters.values())} cells, "
+          f"{sum(e['area'] for e in clusters.values()):.1f} um2; {len(full)} hold every gate function.")
+    print()
+
+    # Distances
+    largest = distances[-1]
+    print(f"Placed standard cells: {len(values)}, distance median {statistics.median(values):.1f} um, "
+          f"90th percentile {values[int(0.9 * (len(values) - 1))]:.1f} um, largest {largest[0]:.1f} um "
+          f"(``{largest[1]}`` at {largest[3][0]:.1f}, {largest[3][1]:.1f} um, nearest cluster {largest[2]}).")
+    for limit in REACH_LIMITS:
+        beyond = [item for item in distances if item[0] > limit]
+        print()
+        print(f"Beyond {limit:g} um: {len(beyond)} cells ({100 * len(beyond) / len(values):.1f}%)"
+              + ("." if not beyond else ", by module:"))
+        if beyond:
+            by_module = defaultdict(list)
+            for item in beyond:
+                by_module[module_of(item[1])].append(item)
+            print()
+            for module, items in sorted(by_module.items(), key=lambda entry: (-len(entry[1]), entry[0])):
+                far = max(items)
+                print(f"* {module}: {len(items)} cells, farthest {far[0]:.1f} um (``{far[1]}`` at "
+                      f"{far[3][0]:.1f}, {far[3][1]:.1f} um)")
+
+    # Logic of ECO 1
+    print()
+    print("Logic that ECO 1 changed, by name (every cell of ``u_link`` and ``u_pending``, the table gate and "
+          "the clear synchronizer flops):")
+    print()
+    named = [item for item in distances if WEST_LOGIC.match(item[1])]
+    if not named:
+        print(f"spare_map: FAIL, {path} holds none of that logic")
+        return 1
+    by_module = defaultdict(list)
+    for item in named:
+        by_module[module_of(item[1]) if item[1].startswith("u_") else "clear synchronizer"].append(item)
+    for module, items in sorted(by_module.items()):
+        far = max(items)
+        print(f"* {module}: {len(items)} cells, {sum(1 for item in items if item[0] > REACH_LIMITS[0])} beyond "
+              f"{REACH_LIMITS[0]:g} um, farthest {far[0]:.1f} um (``{far[1]}`` at {far[3][0]:.1f}, "
+              f"{far[3][1]:.1f} um, cluster {far[2]})")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of the layout with the spare cells (placed or final)")
-    parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
-    parser.add_argument("--base", required=True, help="DEF of the layout that the ECO started from, routed")
-    parser.add_argument("--title", default="ECO cells on the spare cells")
+    parser.add_argument("--eco", help="DEF of the ECO layout")
+    parser.add_argument("--base", help="DEF of the layout that the ECO started from, routed")
+    parser.add_argument("--distances", action="store_true",
+                        help="report every placed cell's distance to the nearest full cluster instead")
+    parser.add_argument("--title", default=None)
     args = parser.parse_args()
+    if args.distances:
+        return distance_report(args.layout, args.title or "Distance to the spare cells")
+    if not args.eco or not args.base:
+        parser.error("--eco and --base are needed unless --distances is given")
+    args.title = args.title or "ECO cells on the spare cells"
 
     try:
         sizes, outputs = read_lefs()
