@@ -14,7 +14,7 @@ SG900_MAKE = $(MAKE) --no-print-directory \
 	COMPARE_BUDGETS="1111 723 501 723 556" \
 	VT_FLAVORS="$(SG900_VT_FLAVORS)" SPARES=$(SG900_SPARES) \
 	COMMITTED_VIEWS=views/sg900 TOP_RTL=$(ECO1_SRC)/rtl/vireo_fprf.sv \
-	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(ECO1_SRC)/tb/vireo_fprf_tb.sv TB_INCLUDE=$(ECO1_SRC)/tb \
+	TB_RTL="$(ECO1_TB_RTL)" TB_FILES=$(BENCH1_TB) TB_INCLUDE=$(BENCH1_SRC)/tb \
 	TB_PERIOD_NS=$(SG900_PERIOD_NS) IR_OFFSET_BUILD=$(SG900)/ir_offsets POWER_SUMMARY=doc/power_summary_sg900.rst \
 	GRID_ESTIMATE_MACRO_MW=2.82 POWER_MACRO_MW=2.82 IR_OFFSET_JOBS=5 IR_OFFSET_THREADS=3 \
 	DUTY_PROBE=$(ECO1_SRC)/tb/vireo_fprf_duty_probe.sv \
@@ -46,18 +46,18 @@ sg900-grid-estimate: eco1-source
 	$(SG900_MAKE) grid-estimate
 
 # Design file of the grade
-# Release 1.1's, with clk and its target at the grade's period and the
-# grade's functional constraints. The copy is checked after the edit, so a
-# change in the ECO's design file can't slip through unedited.
+# Release 1.1's, with clk and its target at the grade's period, the grade's
+# functional constraints and the corrected bench. The copy is checked after
+# the edit, so a change in the ECO's design file can't slip through unedited.
 SG900_DESIGN := $(SG900)/src/design.json
 
 .PHONY: sg900-source
-sg900-source: $(SG900_DESIGN)
+sg900-source: $(SG900_DESIGN) bench1-source
 
 $(SG900_DESIGN): $(ECO1_DESIGN) flow/sg900.mk
 	@mkdir -p $(@D)
-	sed -E '/"port": "clk"/ s@"period_ns": [0-9.]+, "target_ns": [0-9.]+@"period_ns": $(SG900_PERIOD_NS), "target_ns": $(SG900_PERIOD_NS)@; s@"constraints/vireo_fprf_func.sdc"@"constraints/sg900/vireo_fprf_func.sdc"@' $< > $@.tmp
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); clock = {"port": "clk", "period_ns": float(sys.argv[2]), "target_ns": float(sys.argv[2])}; sdc = ["constraints/sg900/vireo_fprf_func.sdc"]; sys.exit(0 if design["clocks"][0] == clock and design["flow"]["sdc"] == sdc else "sg900: clk or constraints not set in " + sys.argv[1])' $@.tmp $(SG900_PERIOD_NS)
+	sed -E '/"port": "clk"/ s@"period_ns": [0-9.]+, "target_ns": [0-9.]+@"period_ns": $(SG900_PERIOD_NS), "target_ns": $(SG900_PERIOD_NS)@; s@"constraints/vireo_fprf_func.sdc"@"constraints/sg900/vireo_fprf_func.sdc"@; s@"$(ECO1_SRC)/tb/@"$(BENCH1_SRC)/tb/@g; s@"inc": \["$(ECO1_SRC)/tb"\]@"inc": ["$(BENCH1_SRC)/tb"]@' $< > $@.tmp
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); clock = {"port": "clk", "period_ns": float(sys.argv[2]), "target_ns": float(sys.argv[2])}; sdc = ["constraints/sg900/vireo_fprf_func.sdc"]; bench = sys.argv[3] + "/tb"; sys.exit(0 if design["clocks"][0] == clock and design["flow"]["sdc"] == sdc and design["bench"]["files"] == [bench + "/vireo_fprf_tb.sv"] and design["bench"]["inc"] == [bench] else "sg900: clk, constraints or bench not set in " + sys.argv[1])' $@.tmp $(SG900_PERIOD_NS) $(BENCH1_SRC)
 	mv $@.tmp $@
 
 # Checks of the grade's layout
