@@ -542,17 +542,136 @@ foreach name $node_order {
 
 note [format "nearest spares: star wire %.1f um" [microns [star_wire $taken]]]
 
+# Synchronizer pairs
+# A register whose D comes from a register of another clock, directly or
+# through one inverter of the patch, is a synchronizer's first stage. It and
+# the register that it feeds take both flops of one cluster, which sit side
+# by side, so that the pair keeps its resolution time. A pair moves as one.
+proc driver_register {name} {
+    global nodes node_order
+    set ref [dict get $nodes $name pins D]
+    if {[lindex $ref 0] eq "register"} {
+        return [lindex $ref 1]
+    }
+    if {[lindex $ref 0] ne "new"} {
+        return ""
+    }
+    foreach other $node_order {
+        if {[dict get $nodes $other kind] eq "INV" && [dict get $nodes $other pins Y] eq $ref} {
+            set input [dict get $nodes $other pins A]
+            if {[lindex $input 0] eq "register"} {
+                return [lindex $input 1]
+            }
+        }
+    }
+    return ""
+}
+
+proc register_clock {name} {
+    global nodes registers
+    if {[dict exists $nodes register:$name]} {
+        return [string range [dict get $nodes register:$name kind] 5 end]
+    }
+    if {[dict exists $registers $name]} {
+        return [lindex [clock_root [[dict get $registers $name] findITerm CLK]] 0]
+    }
+    return ""
+}
+
+proc cluster_of {inst} {
+    regexp {^spare_([^_]+)_} [$inst getName] - cluster
+    return $cluster
+}
+
+set pairs {}
+set paired [dict create]
+set flop_nodes [lsearch -all -inline $node_order register:*]
+foreach first $flop_nodes {
+    set source [driver_register $first]
+    set clock [string range [dict get $nodes $first kind] 5 end]
+    if {$source eq "" || [register_clock $source] in [list "" $clock]} {
+        continue
+    }
+    foreach second $flop_nodes {
+        if {$second ne $first && ![dict exists $paired $second] && [driver_register $second] eq [string range $first 9 end]} {
+            lappend pairs [list $first $second]
+            dict set paired $first 1
+            dict set paired $second 1
+            note "synchronizer pair [string range $first 9 end] and [string range $second 9 end] on $clock,\
+                first stage fed from [register_clock $source]"
+            break
+        }
+    }
+}
+
+set cluster_flops [dict create]
+dict for {spare kind} $spares {
+    if {[string match flop/* $kind]} {
+        dict lappend cluster_flops [list [cluster_of $spare] $kind] $spare
+    }
+}
+
+# Best cluster for a pair, both its flops free or the pair's own, with the
+# wire of that mapping
+proc best_pair_place {pair taken} {
+    global cluster_flops nodes
+    lassign $pair first second
+    set kind [dict get $nodes $first kind]
+    set holders [dict create]
+    dict for {other entry} $taken {
+        dict set holders [lindex $entry 0] $other
+    }
+    set best ""
+    dict for {key flops} $cluster_flops {
+        if {[lindex $key 1] ne $kind} {
+            continue
+        }
+        set free {}
+        foreach flop $flops {
+            if {![dict exists $holders $flop] || [dict get $holders $flop] in $pair} {
+                lappend free $flop
+            }
+        }
+        if {[llength $free] < 2} {
+            continue
+        }
+        lassign $free one two
+        foreach {a b} [list $one $two $two $one] {
+            set trial [dict replace $taken $first [list $a 0] $second [list $b 0]]
+            set trial_wire [star_wire $trial]
+            if {$best eq "" || $trial_wire < [lindex $best 0]} {
+                set best [list $trial_wire $trial]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco1 spares: no cluster with two free flops of $kind for [join $pair { and }]"
+    }
+    return $best
+}
+
+foreach pair $pairs {
+    set taken [lindex [best_pair_place $pair $taken] 1]
+}
+if {[llength $pairs] > 0} {
+    note [format "synchronizer pairs in one cluster each: star wire %.1f um" [microns [star_wire $taken]]]
+}
+
 # Better spares
-# Spares sit in a few clusters, so the nearest spare of each kind on its own
-# sends a cone from one cluster to another and back. Each cell in turn
-# moves to a free spare of its kind, or swaps with a cell of its kind,
-# wherever that shortens the wire, until no move does. SPARE_CHOICE=nearest
-# keeps the nearest spares, as the spare map chose them.
+# The nearest spare of each kind on its own can send a cone from one cluster
+# to another and back. Each cell in turn moves to a free spare of its kind,
+# or swaps with a cell of its kind, and each synchronizer pair to another
+# cluster, wherever that shortens the wire, until no move does.
+# SPARE_CHOICE=nearest keeps the nearest spares, as the spare map chose
+# them, with the pairs joined.
 set wire [star_wire $taken]
 set passes [expr {[info exists ::env(SPARE_CHOICE)] && $::env(SPARE_CHOICE) eq "nearest" ? 0 : 20}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set improved 0
     foreach name $node_order {
+        if {[dict exists $paired $name]} {
+            continue
+        }
         set kind [dict get $nodes $name kind]
         set own [lindex [dict get $taken $name] 0]
         set holders [dict create]
@@ -562,7 +681,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         set best_wire $wire
         set best_taken ""
         dict for {spare spare_kind} $spares {
-            if {$spare_kind ne $kind || $spare eq $own} {
+            if {$spare_kind ne $kind || $spare eq $own
+                    || ([dict exists $holders $spare] && [dict exists $paired [dict get $holders $spare]])} {
                 continue
             }
             set trial [dict replace $taken $name [list $spare 0]]
@@ -581,10 +701,87 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
             set improved 1
         }
     }
+    foreach pair $pairs {
+        lassign [best_pair_place $pair $taken] pair_wire pair_taken
+        if {$pair_wire < $wire} {
+            set taken $pair_taken
+            set wire $pair_wire
+            set improved 1
+        }
+    }
     note [format "pass %d: star wire %.1f um" $pass [microns $wire]]
     if {!$improved} {
         break
     }
+}
+
+# Drive strength
+# Inverters and buffers come in several drives, which the wire search can't
+# tell apart. A cell whose output net runs further than 15 um, half the
+# cluster pitch, takes the strongest free spare of its function in its own
+# cluster, and any other cell the weakest, so that a short net keeps a small
+# input on the net before it.
+proc drive_of {inst} {
+    if {![regexp {x(\d+)_ASAP7} [[$inst getMaster] getName] - drive]} {
+        return 0
+    }
+    return $drive
+}
+
+proc output_length {name places} {
+    global nodes node_order endpoints
+    set output [dict get $nodes $name pins Y]
+    set place [dict get $places $name]
+    set length 0
+    foreach other $node_order {
+        if {$other eq $name} {
+            continue
+        }
+        dict for {pin ref} [dict get $nodes $other pins] {
+            if {$ref eq $output} {
+                incr length [distance $place [dict get $places $other]]
+            }
+        }
+    }
+    foreach record $endpoints {
+        if {[lrange $record 3 4] eq $output} {
+            incr length [distance $place [centre [lindex [endpoint_inst $record] 0]]]
+        }
+    }
+    return $length
+}
+
+set long_net [expr {15 * $dbu}]
+set places [spare_places $taken]
+set holders [dict create]
+dict for {name entry} $taken {
+    dict set holders [lindex $entry 0] $name
+}
+foreach name $node_order {
+    set kind [dict get $nodes $name kind]
+    if {$kind ni {INV BUF}} {
+        continue
+    }
+    set own [lindex [dict get $taken $name] 0]
+    set length [output_length $name $places]
+    set long [expr {$length > $long_net}]
+    set best $own
+    dict for {spare spare_kind} $spares {
+        if {$spare_kind ne $kind || [cluster_of $spare] ne [cluster_of $own] || [dict exists $holders $spare]} {
+            continue
+        }
+        set better [expr {$long ? [drive_of $spare] > [drive_of $best] : [drive_of $spare] < [drive_of $best]}]
+        if {$better} {
+            set best $spare
+        }
+    }
+    if {$best ne $own} {
+        dict unset holders $own
+        dict set holders $best $name
+        dict set taken $name [list $best 0]
+        dict set places $name [centre $best]
+    }
+    note [format "%s output net %.1f um, %s (%s)" $name [microns $length] [$best getName] [[$best getMaster] getName]]
 }
 
 # Each cell's place is then the mean of what it connects to, its neighbours
@@ -1213,6 +1410,26 @@ foreach class [lsort [dict keys $worst]] {
     lassign [dict get $worst $class] slack mode spare endpoint
     note [format "worst through the fix, %s: %.1f ps in %s, through %s to %s" $class $slack $mode $spare $endpoint]
 }
+
+# Paths beside the report
+# The worst clk setup and hold paths through the fix and the worst setup
+# path of the layout, in the functional mode
+set path_report [file rootname $::env(REPORT)]_paths.txt
+set handle [open $path_report w]
+puts $handle "Functional mode on extracted wires, setup at SS and hold at FF"
+close $handle
+foreach {check class} {max "clk setup" min "clk hold"} {
+    if {![dict exists $worst $class]} {
+        continue
+    }
+    set spare_name [lindex [dict get $worst $class] 2]
+    foreach name $node_order {
+        if {[[lindex [dict get $taken $name] 0] getName] eq $spare_name} {
+            report_checks -through [dict get $spare_pins $name] -path_delay $check -fields {slew cap fanout} -digits 1 >> $path_report
+        }
+    }
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $path_report
 set gaps [lmap name $node_order {microns [lindex [dict get $taken $name] 1]}]
 note [format "%d spares taken, distance median %.1f um, largest %.1f um" [llength $gaps] \
     [lindex [lsort -real $gaps] [expr {[llength $gaps] / 2}]] [tcl::mathfunc::max {*}$gaps]]

@@ -21,7 +21,7 @@ SG900_METAL_BASE_NETLIST := $(SG900_METAL_BASE)/$(DESIGN)_final.v
 SG900_METAL_MACRO_LIB := $(SG900_METAL_BASE)/views/fakeregfile_128x64.lib
 
 # Release 1.1's sources and their synthesis at the grade, through the
-# grade's own targets but in folders below this one
+# grade's own targets but in folders below this one, the bench copies too
 SG900_METAL_RELEASE := $(SG900_METAL)/release
 SG900_METAL_RELEASE_SYNTH := $(SG900_METAL_RELEASE)/grade/$(DESIGN)_synth.v
 
@@ -39,7 +39,8 @@ sg900-metal-base: sg900-metal-source
 		global_route.log route.log finish.log)
 
 sg900-metal-release-synth:
-	$(MAKE) --no-print-directory ECO1=$(SG900_METAL_RELEASE)/eco1 SG900=$(SG900_METAL_RELEASE)/grade sg900-synth
+	$(MAKE) --no-print-directory ECO1=$(SG900_METAL_RELEASE)/eco1 BENCH1=$(SG900_METAL_RELEASE)/bench1 \
+		SG900=$(SG900_METAL_RELEASE)/grade sg900-synth
 
 # Design file of the base
 # Release 1.0's, edited as the grade edits release 1.1's and checked the same way
@@ -127,7 +128,7 @@ define sg900_metal_expect_failure
 endef
 
 sg900-metal-fix-selftest: $(SG900_METAL_SPARE_PATCH) $(SG900_METAL_BASE_ODB)
-	$(call sg900_metal_expect_failure,moved_cell,SELFTEST_MOVE=spare_q3_buf0)
+	$(call sg900_metal_expect_failure,moved_cell,SELFTEST_MOVE=spare_g22_buf0)
 	$(call sg900_metal_expect_failure,open_input,SELFTEST_OPEN=scan_in_0_buffer/A)
 	@echo "sg900-metal-fix-selftest: moved cell and open input rejected"
 
@@ -150,6 +151,28 @@ SG900_METAL_NAMED_NETLIST := $(SG900_METAL_FIX)/$(DESIGN)_eco1_spares_named.v
 $(SG900_METAL_NAMED_NETLIST): $(SG900_METAL_NETLIST) $(SG900_METAL_REPORT) scripts/rename_spare_registers.py
 	$(PYTHON) scripts/rename_spare_registers.py $(SG900_METAL_REPORT) $(SG900_METAL_NETLIST) $@.new
 	@mv $@.new $@
+
+# Scan flush of the fix
+# The block's own flush and its self-test, on the copy of the fix's netlist
+# whose spare flops carry their registers' names, since the trace counts a
+# spare flop on a chain as a fault. The self-test cuts a chain that the fix
+# rewired, the lowest-numbered one.
+SG900_METAL_SCAN_MAKE = $(MAKE) --no-print-directory BUILD=$(SG900_METAL_BASE) \
+	NETLIST_UNDER_TEST=$(SG900_METAL_NAMED_NETLIST) NETLIST_BUILD=$(SG900_METAL_FIX)/netlist \
+	SCAN_FLUSH_TB=$(SG900_METAL_RELEASE)/eco1/src/tb/netlist/scan_flush_tb.sv
+SG900_METAL_REWIRED = grep -oE "joins chain [0-9]+" $(SG900_METAL_REPORT) | cut -d " " -f 3 | sort -nu
+
+.PHONY: sg900-metal-scan-flush sg900-metal-scan-flush-selftest
+
+sg900-metal-scan-flush: $(SG900_METAL_NAMED_NETLIST)
+	@test -n "$$($(SG900_METAL_REWIRED))" || { echo "sg900-metal-scan-flush: the fix joined no chain"; exit 1; }
+	$(SG900_METAL_SCAN_MAKE) scan-flush
+	@echo "sg900-metal-scan-flush: chains that the fix rewired, all traced and flushed above: $$($(SG900_METAL_REWIRED) | tr '\n' ' ')"
+
+sg900-metal-scan-flush-selftest: $(SG900_METAL_NAMED_NETLIST)
+	chain=$$($(SG900_METAL_REWIRED) | head -n 1); \
+		test -n "$$chain" || { echo "sg900-metal-scan-flush-selftest: the fix joined no chain"; exit 1; }; \
+		$(SG900_METAL_SCAN_MAKE) SCAN_SELFTEST_CHAIN=$$chain scan-flush-selftest
 
 # Equivalence of the fix's netlist with release 1.1's RTL
 -include tools/sg900_metal.mk
