@@ -75,3 +75,31 @@ $(addprefix bench1-selftest-,$(BENCH1_FAULTS)): bench1-selftest-%: bench1-source
 	done; \
 	cat $$dir/verdict.txt; \
 	! grep -q -v ': fails with ' $$dir/verdict.txt
+
+# Seed sweep
+# make bench1-sweep runs the corrected bench on release 1.1's sources.
+# BENCH1_SWEEP_SOURCES=1.0 takes release 1.0's RTL, where only the runs whose
+# tasks ECO 1's bench patch leaves as they are can pass, since apb and resets
+# gained its sticky-bit clears. BENCH1_SWEEP_BENCH=eco1 takes ECO 1's bench
+# without the correction.
+BENCH1_SWEEP_SOURCES ?= 1.1
+BENCH1_SWEEP_BENCH ?= corrected
+BENCH1_SWEEP_PERIODS ?= 1.25,1.111
+BENCH1_SWEEP_SEEDS ?= 1:200
+BENCH1_SWEEP_JOBS ?= 6
+BENCH1_UNCHANGED_RUNS := $(filter-out apb resets,$(TB_RUNS))
+BENCH1_SWEEP_RUNS ?= $(if $(filter 1.0,$(BENCH1_SWEEP_SOURCES)),$(BENCH1_UNCHANGED_RUNS),$(TB_RUNS))
+BENCH1_SWEEP_OUT := $(BENCH1)/sweep/$(BENCH1_SWEEP_BENCH)_$(BENCH1_SWEEP_SOURCES)
+BENCH1_SWEEP_TB := $(if $(filter eco1,$(BENCH1_SWEEP_BENCH)),$(ECO1_SRC)/tb,$(BENCH1_SRC)/tb)
+BENCH1_SWEEP_RTL = $(if $(filter 1.0,$(BENCH1_SWEEP_SOURCES)),$(TB_RTL),$(ECO1_TB_RTL))
+BENCH1_SWEEP_FLAGS := $(if $(filter 1.0,$(BENCH1_SWEEP_SOURCES)),--plusarg +id_revision=01)
+bench1_comma := ,
+bench1_space := $(subst ,, )
+
+.PHONY: bench1-sweep
+bench1-sweep: bench1-source scripts/bench_sweep.py
+	$(MAKE) --no-print-directory sim-build TB_BUILD=$(BENCH1_SWEEP_OUT)/bench \
+		TB_FILES=$(BENCH1_SWEEP_TB)/vireo_fprf_tb.sv TB_INCLUDE=$(BENCH1_SWEEP_TB) TB_RTL="$(BENCH1_SWEEP_RTL)"
+	$(PYTHON) scripts/bench_sweep.py --binary $(BENCH1_SWEEP_OUT)/bench/obj/$(TB_TOP) \
+		--runs $(subst $(bench1_space),$(bench1_comma),$(strip $(BENCH1_SWEEP_RUNS))) --periods $(BENCH1_SWEEP_PERIODS) \
+		--seeds $(BENCH1_SWEEP_SEEDS) $(BENCH1_SWEEP_FLAGS) --jobs $(BENCH1_SWEEP_JOBS) --out $(BENCH1_SWEEP_OUT)/runs
