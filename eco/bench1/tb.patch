@@ -33,7 +33,7 @@
    // Resets of one domain alone
    //--------------------------------------------------------------------------
  
-+  // Through a variable, because the simulator rounds $realtime to whole ns inside an expression
++  // Through a variable, because the simulator truncates $realtime to whole ns where it is multiplied
 +  function automatic longint time_ps();
 +    realtime now;
 +    now = $realtime;
@@ -43,9 +43,9 @@
 +  // Core reset inside the BIST handshake, with the request rising in the middle of LINE after the release of
 +  // rst_n: line 2 ends as aborted, line 3 starts a normal run. The request rises at the pclk edge that ends the
 +  // write's access phase (E3), one pclk period after the edge that opens it (E2). That edge is first moved onto the
-+  // middle of a clk cycle by stretching the high phase that E2 starts, the release is then placed on the clk edge
-+  // LINE and a half cycles before it, and the high phase after E3 is stretched to get the old pclk phase back.
-+  // The clock clears a stretch at every falling edge, so each is set while pclk is low.
++  // middle of a clk cycle by stretching the high phase that E2 starts, and the release is then placed on the clk
++  // edge LINE and a half cycles before it. The high phase after the one that E3 starts is stretched to get the old
++  // pclk phase back. The clock clears a stretch at every falling edge, so each is set while pclk is low.
 +  task automatic handshake_reset(input int line);
 +    string what;
 +    longint pclk_ps;
