@@ -666,9 +666,10 @@ The RTL is frozen for the grade and the bench is locked, so each finding is
 answered by a wording fix, a row on the grade's pending list or an open
 item. A row is closed only by the run named in its last column. S13, the
 grade's sign-off on R9, the run records of R9 and of S13 and the text fixes
-now close every row but V16, which waits for a corrected bench. V14 was
+closed every row but V16, which waited for a corrected bench. V14 was
 closed later by the port model's reset check, G4 by the README's line for
-the grade, and V8 by the metal fix F1, which measured the spares' reach.
+the grade, V8 by the metal fix F1, which measured the spares' reach, and
+V16 by S16 with the corrected bench of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1050,7 +1051,225 @@ the grade, and V8 by the metal fix F1, which measured the spares' reach.
        figures, the README says that the grade is not signed off while it
        stands, and the verification part of the grade (V12) names it. The
        latent fault of the rotation check at 1.25 ns is listed with it.
-     - Open. A corrected bench run at 1.111 ns, which needs the bench
-       unlocked. Until then the pending row stands. S13 failed exactly these
-       two runs in its bench, gate-level simulation, coverage and mutation
-       checks.
+     - Closed by S16, the grade's sign-off on R10 with bench correction 1
+       (rows C1 and C2 of section Release 2.0): bench 16 of 16, gate-level
+       simulation 24 of 24, coverage and mutants passed, and the grade's
+       pending rows are gone. S13 had failed exactly these two runs in its
+       bench, gate-level simulation, coverage and mutation checks. The
+       latent fault at 1.25 ns stays in the README for the bench that
+       signed off releases 1.0 and 1.1.
+
+Release 2.0
+===========
+
+The plan of release 2.0, the bench correction and the spares on a grid
+(plan section 12), was reviewed before any work on it, and that review
+found N1 to N5. The bench patch was then worked by a reviewer who did not
+write it, against the interface specification (sections Resets and Memory
+BIST) and the record of the grade's bench failures. The reviewer read the
+patch, built the corrected bench six times in a scratch folder (on release
+1.1's RTL, with probes, counters and two controls) and ran about 160
+simulations: the record's failing seeds, 62 runs with counters of the
+exempted reads, the resets run at 35 periods from 1.0 to 1.3 ns and at six
+periods over seeds 1 to 5, and the faulty copies at three more periods.
+Those findings are R1 to R12, and C1 and C2 are the two corrections
+themselves, each with its reason. The reviewer did not run the seed sweeps
+of 1 to 200, release 1.0's sources or any netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Closed by
+   * - C1
+     - Correction 1 of the bench. The issue-distance check of the bench's
+       own stimulus also judged the groups presented while ``rst_n`` is
+       low, which come from no dispatch stage. The block takes the groups
+       of m0 and m1 (interface specification, section Resets), and the one
+       of m0 could read a producer that a replayed case or the flushed
+       pipes had left open. Rotation, hazards, loads and lrb failed at some
+       seeds at every period, 9 of 200 rotation seeds at 1.25 ns.
+     - high
+     - Each group is marked when the model takes it with the level of
+       ``rst_n`` in the cycle it was presented, the mark travels with the
+       group to the check, and only marked groups are judged. The outputs
+       of unmarked groups are still compared with the model.
+     - Closed by the sweeps of the bench correction's record (4,800 of
+       4,800 runs on release 1.1's sources at 1.25 and 1.111 ns, seeds 1
+       to 200, every seed that failed before included), the faulty copies
+       ``n3_late_result`` and ``n3_late_result_reset`` (``make
+       bench1-selftest``), and S16's bench, 16 of 16.
+   * - C2
+     - Correction 2 of the bench. The step "core reset inside the
+       handshake" expected an aborted start, which needs 8T + d > 10 ns
+       and never holds at T = 1.111 ns (design review V16).
+     - high
+     - Two steps. In each the release of ``rst_n`` is timed from the
+       write's access phase so that the request rises in the middle of
+       line 2 (the start ends as aborted) or of line 3 (a normal run
+       starts and completes), at any period (interface specification,
+       section Memory BIST).
+     - Closed by the resets run at 1.0 to 1.3 ns (560 of 560 with
+       rotation, seeds 1 to 40, and the 4,800 above), the faulty copies
+       ``n4_sample_line1``, ``n4_sample_line3`` and
+       ``n4_start_when_high``, and S16's bench.
+   * - N1
+     - The draft put spare clusters in the pin channels between facing
+       macros, which the spare stage bars and R9's operand paths need.
+     - medium
+     - The pin-channel keep-out stays. The grid covers the west and east
+       columns, the bands around the macro rows, and the west column
+       within 15 um of the link and pending logic, on the least dense
+       rows of a trial placement.
+     - Closed by R10. The spare stage placed 24 clusters, none in a pin
+       channel or halo. The distance report puts the pending and link
+       logic within 14.8 um and every placed cell within 38.3 um of a full
+       cluster. R10's classes against R9's are in R10's record.
+   * - N2
+     - The corrected bench cannot pass every run on release 1.0's sources,
+       since ECO 1's bench patch tests the clear that 1.0 lacks.
+     - medium
+     - On 1.0's sources, the runs that ECO 1's patches leave unchanged,
+       which are the ten other than apb and resets.
+     - Closed by ``make bench1-sweep BENCH1_SWEEP_SOURCES=1.0``: 2,000 of
+       2,000 runs at 1.25 ns over seeds 1 to 200.
+   * - N3
+     - A faulty RTL copy with the stall released a cycle early is caught by
+       the output compare at once, and so cannot show that the corrected
+       distance check works.
+     - medium
+     - The faulty copies are of the bench: FMA results a cycle later than
+       the distance rule assumes, once in traffic and once on the last
+       group presented before ``rst_n`` falls.
+     - Closed by ``make bench1-selftest``. ``n3_late_result`` fails in the
+       workload run and ``n3_late_result_reset`` on group 25, the last
+       presented before ``rst_n`` falls, at 1.25 and 1.111 ns. Two controls
+       built for the record pass that sequence with the pipes on time, and
+       with the exemption taken from ``rst_n`` at check time.
+   * - N4
+     - Event-ordered steps never put the request on line 2 or 3, so a
+       synchronizer that samples first at the end of line 1 or 3 passes.
+     - medium
+     - The release of ``rst_n`` is timed so that the request rises mid
+       line 2 and mid line 3 at every period, and RTL copies with the
+       first sample at the end of line 1 and of line 3 must fail.
+     - Closed by the resets run at every period of the sweeps, each NOTE
+       line reading half a period into the line, and by the three ``n4``
+       copies, each failing a new step at 1.25 and 1.111 ns (and at 1.0,
+       1.2 and 1.3 ns in the review).
+   * - N5
+     - About 20 sites of ECO 1's set make about 800 cells and 75 um2, not
+       the 450 cells and 50 um2 first stated.
+     - low
+     - Clusters sized from the grid, at least two adjacent ``clk`` flops
+       each.
+     - Closed by R10 and F2. The band rule gave 23 ``clk`` sites, 887
+       cells and 86.4 um2, and the floorplan check reads 54.4% (0.40
+       points over 54%, all of it spares) within its one point. F2 made
+       ECO 1 in metal on the grid and met setup at SS and hold at FF in
+       every mode (record T4 and F2).
+   * - R1
+     - Does the mark exempt exactly the groups presented while ``rst_n``
+       is low? The mark is set in the cycle the group is presented, where
+       the bench sees the level that the block samples, and is judged when
+       the group leaves the read stage. In 62 runs with counters every one
+       of 23 exempted reads was a group of m0 leaving in m1.
+     - none
+     - No change.
+     - Closed by the review's counter runs and the sweeps.
+   * - R2
+     - Can the exemption hide a real fault of the dispatch stage? The last
+       group before ``rst_n`` falls is judged (``n3_late_result_reset``).
+       A mutant of the bench that judges ``rst_n`` at check time hides that
+       failure, so the self-test pins the boundary. The first group after
+       the release is judged, and the model's reset leaves no record open
+       for it.
+     - none
+     - No change.
+     - Closed by ``make bench1-selftest`` and the review's mutant of the
+       bench.
+   * - R3
+     - The exemption follows ``rst_n``, not the group's source. The last
+       group of a replayed case is presented with ``rst_n`` high and is
+       judged as in the locked bench.
+     - low
+     - Accepted. Each case is deterministic and none gave a hit over the
+       sweeps.
+     - Closed by the sweeps of the record, 4,800 of 4,800.
+   * - R4
+     - Does the request rise mid line 2 and mid line 3 at every period?
+       The arithmetic holds, and ``rst_n`` stays low for at least three
+       cycles up to about 1.33 ns. In 100 review runs at 35 periods from
+       1.0 to 1.3 ns, every NOTE line read half a period into the line,
+       and a trace at six periods showed the first sample high first at
+       the end of line 2 or 3.
+     - none
+     - No change.
+     - Closed by the review's runs and the sweeps.
+   * - R5
+     - Do the outcomes match section Memory BIST? Line 2 expects done and
+       aborted with no drain from line 3, and line 3 a drain and a passing
+       run.
+     - none
+     - No change.
+     - Closed by the review's reading and the sweeps.
+   * - R6
+     - Two sentences of section Memory BIST are not checked by the new
+       steps: done and aborted are held until software clears the
+       request, and the core then drops done.
+     - low
+     - Accepted for this bench. The bist_apb run reads done dropped
+       once the request is cleared (the status reads busy alone right
+       after the request is cleared and set again), but no step reads the
+       aborted status a second time before the clear. A second status read
+       in the line 2 step would close that gap and is left for a later
+       correction.
+     - Open, listed in the README.
+   * - R7
+     - Does stretching ``pclk`` break a rule of APB or of the resets? Only
+       high phases grow, lows stay 5 ns, rising edges return to the old
+       grid, ``presetn`` is untouched and accesses stay zero-wait. The
+       locked bench already stretches ``pclk`` in bist_apb.
+     - none
+     - No change.
+     - Closed by the review's trace.
+   * - R8
+     - Two comments of the patch are inaccurate: which high phase of
+       ``pclk`` is stretched after E3, and why ``time_ps`` reads
+       ``$realtime`` through a variable (the simulator truncates it to
+       whole ns only when it is multiplied).
+     - low
+     - Comment fixes in the patch, with no change of function.
+     - Closed by the comment fix after S16 (bench correction record).
+   * - R9
+     - Does the patch change anything else? Applied by hand it gives the
+       corrected copy exactly, and its diff holds only the mark, the gated
+       check, ``time_ps``, the new step task and its two calls.
+     - none
+     - No change.
+     - Closed by the review's diff.
+   * - R10
+     - After the aborted start the request stays high for about 100 ns of
+       strict compare, against about 120 cycles in the old step.
+     - low
+     - Accepted. The step "core reset while a BIST runs" still holds the
+       request high for 300 cycles of strict compare.
+     - Closed by the review's reading of the resets run.
+   * - R11
+     - Do the faulty copies show each corrected check failing? All five
+       fail with the expected first failure at 1.25 and 1.111 ns, the
+       ``n4`` copies also at 1.0, 1.2 and 1.3 ns.
+     - none
+     - No change.
+     - Closed by ``make bench1-selftest``.
+   * - R12
+     - The copy of the bench in the build folder still held the six
+       pending rows that the grade no longer has.
+     - low
+     - None needed. The sign-off command reads the project's own pending
+       list, not the copy's, and the copy is made afresh from ECO 1's.
+     - Closed by S16, whose verdict lists no pending item.

@@ -789,7 +789,10 @@ The grade's layouts so far use far less than the limit. T2, a routed trial
 without spares, has 2,426 of its 43,797 cells in SLVT (5.5%), 65 of them
 scan flops. R9, the grade's first layout with spares (DEF sha256
 a44c7486d705), has 1,987 of its 44,094 logic cells in SLVT (4.5%). Both
-layouts are described in the run record of the grade's layouts.
+layouts are described in the run record of the grade's layouts. R10, the
+grade laid out again with the spares on a grid (DEF sha256 622e17597539),
+has 594 (1.3%), because the setup repair on its global routes met the
+period with fewer swaps (run record of R10).
 
 SLVT leaks much more than the other two, and its leakage counts in idle
 power. We measured it from the kit's Liberty at SS (0.63 V, 100 C) and TT
@@ -888,60 +891,90 @@ Spare cells
 
 ECO 1 found no spare cells on release 1.0 and had to change the base
 layers. The grade is the first base-layer release after it, so it carries
-spare cells for metal-only ECOs. They are grouped by clock, because a scan
-chain or a clock tree never mixes clocks. Each quarter of the core has a
-``clk`` cluster with the cells that a metal-only version of ECO 1 would
-have needed on ``clk``, plus a NAND2 and a NOR2. A ``pclk`` cluster beside
-the APB registers holds two spare flops, eight gates and a buffer. Each row
-of a cluster has its own tie cell.
+spare cells for metal-only ECOs. A spare helps only within reach of the
+logic that a fix changes. At SS an x1 NAND2 driving 53 fF took 386 ps in
+study F1, so a net of about 25 um (near 9 fF) costs an x1 gate some 50 ps
+and one of 150 um several hundred. The clusters therefore stand on a grid
+at a pitch of about 30 um over every band of rows where cells are placed,
+and not only in the corners as in R9.
+
+Each cluster serves one clock, because a scan chain or a clock tree never
+mixes clocks. Each ``clk`` cluster holds two scan flops side by side in one
+row, so that a synchronizer pair fits in one cluster, the gate mix that
+ECO 1 needed (NAND, NOR, AND, OR, AND-OR and OR-AND, XOR and inverters),
+and x2 and x4 buffers and inverters for the longer nets. The ``pclk``
+cluster beside the APB registers holds two spare flops, eight gates and a
+buffer. Each row of a cluster has its own tie cell.
 
 ============================================== ==== ============= ============
 Cell                                           Vt   Each clk      pclk cluster
                                                     cluster
 ============================================== ==== ============= ============
-SDFHx1 scan flop                               LVT  6             2
-INVx1                                          RVT  11            2
-AND2x2                                         RVT  4
-AND4x1                                         RVT  2             2
-OR2x2                                          RVT  2             1
-AO221x1                                        RVT  2             1
-OR5x1, AO32x1, AOI21x1, OA21x2, OA331x1,       RVT  1 each
-OA33x2
-NAND2x1, NOR2x1                                RVT  1 each        1 each
-BUFx2                                          RVT  4             1
-TIELOx1                                        RVT  7             2
-total                                               46            13
+SDFHx1 scan flop, side by side                 LVT  2             2
+INVx1                                          RVT  7             2
+INVx2, INVx4                                   RVT  2, 1
+BUFx2, BUFx4                                   RVT  2, 2          1, 0
+NAND2x1, NOR2x1                                RVT  2 each        1 each
+AND2x2, AND4x1                                 RVT  2 each        0, 2
+OR2x2, OR5x1, XOR2x1                           RVT  1 each        1, 0, 0
+AO221x1, AO32x1, AOI21x1, OA21x2, OA33x2,      RVT  1 each        1, 0, 0, 0,
+OA331x1                                                           0, 0
+TIELOx1                                        RVT  5             2
+total                                               38            13
 ============================================== ==== ============= ============
 
-The five clusters come to 197 cells (26 flops, 124 gates, 17 buffers and 30
-tie cells) and 22.4 um2, as the spare stage reported on R9. Each cluster is
-4.32 um wide and sits in rows that the trial placement without spares left
-empty or nearly so.
+The sites come from a trial placement of the grade without spares
+(``make sg900-spare-trial``), from which ``make sg900-spare-sites`` writes
+the site list. The core is cut into bands by the macros: a column west of
+the first macro column (x below 15.8 um), a column east of the last, and
+bands south of, between and north of the three macro rows. Each band is
+cut into cells of about 30 um, and each cell takes the 4.32 um wide,
+seven-row window where the trial placed the fewest cells. The west column
+is filled first, so that every cell of the link and pending logic there
+lies within 15 um of a cluster, since those are the cells that ECO 1
+changed. The pin channels between facing macros keep their keep-out,
+because the paths into the operand flops need those rows (R9 placed 162
+SLVT cells in one of them), and no cluster sits in a macro halo.
 
-======= ===== ================= =============================================
-Cluster Clock Lower-left corner Site
-======= ===== ================= =============================================
-q0      clk   6.48, 5.40 um     south-west corner, west of the APB registers
-q1      clk   82.08, 8.10 um    south-east corner, below the operand
-                                registers
-q2      clk   4.32, 170.10 um   north-west corner, above the pending table
-q3      clk   87.48, 176.04 um  north-east corner, beside the slot 0 tag pins
-apb     pclk  15.12, 5.40 um    south edge, between ``pclk`` and the APB
-                                registers
-======= ===== ================= =============================================
+===================== =================================================
+Band                  Clusters (lower-left corner, um)
+===================== =================================================
+west column           g02 (7.02, 10.53), g04 (2.16, 47.25),
+                      g07 (7.02, 66.69), g11 (11.34, 95.31),
+                      g15 (4.32, 128.79), g16 (11.34, 139.32),
+                      g18 (2.16, 157.68), g21 (7.02, 175.77)
+east column           g03 (81.54, 14.58), g05 (74.52, 48.87),
+                      g08 (74.52, 69.39), g10 (77.22, 87.75),
+                      g14 (88.56, 119.61), g17 (87.48, 152.01),
+                      g22 (87.48, 181.98)
+south band            g00 (22.68, 7.83), g01 (56.70, 9.72)
+between macro rows    g06 (64.26, 66.15), g09 (35.10, 72.09),
+                      g12 (64.26, 110.43), g13 (20.52, 110.97)
+north band            g19 (60.48, 165.51), g20 (35.10, 169.83)
+``pclk``              apb (29.16, 3.78), beside the APB registers
+===================== =================================================
+
+The 24 clusters come to 887 cells (48 flops, 629 gates, 93 buffers and
+117 tie cells) and 86.4 um2, as the spare stage reported on R10. That is
+more than the 800 cells and 75 um2 first estimated, because the band rule
+gives 23 ``clk`` sites rather than 20. On R10's placement every standard
+cell lies within 38.3 um of a cluster that holds every gate function (the
+median is 14.8 um, against 114.8 and 48.9 um with R9's corner clusters),
+and every cell of the pending and link logic within 14.8 um
+(``make sg900-spare-distances``). The cells farthest from any cluster are
+those in the pin channels.
 
 Every spare input is tied low through its row's tie cell, and every output
 is left open. The clusters are placed and fixed before global placement,
 and so before clock tree synthesis, and every spare instance is named
-``spare_*``. The spare flops hang on their own clock tree (``clk`` or
-``pclk``), so that a metal fix can use one at once. They clock in every
-cycle, so their clock power counts in the grade's power runs, idle
-included. With the 26 ungated spare flops, about 98.0% of the flops sit
-behind clock gates, against the required 90%, and the grade's gating check
-will give the exact figure.
+``spare_<cluster>_<kind><index>``. The spare flops hang on their own clock
+tree (``clk`` or ``pclk``), so that a metal fix can use one at once. They
+clock in every cycle, so their clock power counts in the grade's power
+runs, idle included, and the gating check counts them among the flops
+outside clock gates.
 
 The spare flops are not in the scan chains (D, SI and SE are tied low), so
-the scan flush covers exactly the design's 6,164 flops. A metal fix takes a
+the scan flush covers exactly the design's flops. A metal fix takes a
 spare as follows.
 
 * The tie nets (``spare_*_low``) are marked don't-touch, so that repair
@@ -956,31 +989,28 @@ spare as follows.
 * The spare flops are LVT and the gates RVT, so a fix on a path that closed
   with SLVT cannot match its speed.
 
-The clusters lie at the edges of the core. The macro rows, the LRB and the
-operand logic in the middle of the die are about 90 um of wire or more from
-the nearest cluster. ECO 1's cells lay along the west channel, up to the
-link and pending logic beside the first column of macros (run record of E1
-and S11), so even a fix like that one reaches the nearest cluster only
-through long wires. A fix in the middle of the die on a path with little
-slack, or on one that closed with SLVT, cannot be made in metal alone.
+R9 had five clusters in the corners of the core, and F1, ECO 1's change
+made in metal alone on them, missed setup at SS by 279 ps (run record T3
+and F1). The logic that ECO 1 changes lies on the west edge between
+y = 65 and 135 um, 60 to 165 um of wire from any of those clusters, driven
+by x1 gates. F2 made the same change again in metal alone on the grid, on
+T4 (release 1.0's RTL laid out with the grade's flow and the grid spares),
+and met setup at SS by 37.6 ps and hold at FF by 7.5 ps in every mode, with
+no cell added, moved or resized (run record T4 and F2). Its patch cells lie
+a median of 11.4 um from the logic that they connect to, against 152.9 um
+in F1. Two rules of the fix matter on the grid. A synchronizer's two flops
+take the two flops of one cluster, and an inverter or buffer whose net runs
+over 15 um takes the strongest free spare of its cluster.
 
-ECO 1 itself is such a fix at the grade's period. F1 made its change in
-metal alone on the spares of T3, release 1.0's RTL laid out with the
-grade's flow, and missed setup at SS by 279 ps (run record T3 and F1). The
-clear's synchronizer feeds logic on the west edge between y = 65 and
-135 um, whose ends are clock-gate enables and single-cycle registers, and
-every crossing to a cluster is 60 to 165 um of wire driven by an x1 gate.
-A later base-layer revision of the grade that must serve fixes of this
-kind needs a ``clk`` cluster in the west channel at mid-height, beside the
-link and pending logic.
 ``make sg900-spare-map`` maps ECO 1's fix onto the spares of the grade's
-layout, and its map on R9 goes into the run record of the grade's layouts.
+layout, and ``make sg900-spare-distances`` gives every placed cell's
+distance to the nearest full cluster.
 
 Equivalence and the logic checks take the spare flops as registers with
 constant inputs and no loads, and the grade's sign-off configuration needs
 no entry for them: the equivalence, RTL, structure and crossings checks
-passed on R9 with its spares in S13. An entry that a later check is seen to
-need is added with its reason.
+passed on R9 with its spares in S13, and on R10 with the grid in S16. An
+entry that a later check is seen to need is added with its reason.
 
 Utilization
 -----------
@@ -992,8 +1022,9 @@ the sizing for the shorter period were expected to raise the grade's
 starting utilization above 54%. That excess did not appear. Synthesis at
 1,111 ps came out about 23 um2 smaller than release 1.0's netlist even with
 ECO 1's logic (5,927 um2 of cells in T1 against R8's 5,950 um2 at the
-floorplan), and the spares add 22.4 um2. The floorplan check gave the
-figures below, counting the scan flops and, in R9, the spares.
+floorplan). R9's five spare clusters added 22.4 um2, and R10's grid adds
+86.4 um2. The floorplan check gave the figures below, counting the scan
+flops and, in R9 and R10, the spares.
 
 ======================= ================ =================
 Layout                  Starting         Placed
@@ -1003,10 +1034,14 @@ T1, without spares      53.9% (54.6%     56.7% (57.4%
                         with taps)       with taps)
 R9, with spares         54.0% (54.7%     56.5% (57.2%
                         with taps)       with taps)
+R10, with the grid of   54.4% (55.1%     57.0% (57.7%
+spares                  with taps)       with taps)
 ======================= ================ =================
 
-The grade therefore starts at release 1.0's 54%, and no excess needs
-listing.
+R10 starts 0.40 points over 54%, and all of that excess is the spare
+cells (0.50 points, 53.9% without them). The floorplan check lists it and
+passes, since it allows one point either way, and the outline stays
+release 1.0's.
 
 Sticky-bit clear
 ----------------
@@ -1022,27 +1057,36 @@ the grade.
 Verification at the grade
 -------------------------
 
-The grade runs release 1.1's testbench at ``+period_ns=1.111``. The bench
-rounds the half period to 1 ps, so its ``clk`` runs at 1.112 ns. Two of its
-sixteen sign-off items fail there, rotation and resets, both on the bench's
-own expectations, and in both the block does what the specifications
-require (run record "Bench failures of the 900 MHz grade").
+The grade runs release 1.1's testbench with bench correction 1 at
+``+period_ns=1.111``. The bench rounds the half period to 1 ps, so its
+``clk`` runs at 1.112 ns. Release 1.1's bench as locked failed two of its
+sixteen sign-off items there, rotation and resets, both on its own
+expectations, while the block did what the specifications require (run
+record "Bench failures of the 900 MHz grade").
 
-* The rotation check also judges the group taken in m0 of a core reset,
-  which comes from no dispatch stage. That failure follows the random
-  sequence, not the clock, and it hits 9 of 200 seeds at 1.25 ns as well,
-  so release 1.1's bench passes at its default seed by chance.
-* The resets step expects a BIST request written during a core reset to
-  end as aborted. That needs the reset and the three lines to the
-  request's first sample to outlast one ``pclk`` period, which never holds
-  at 1.111 ns and held in only 5 of 40 seeds at the bench's 1.112 ns. In
-  the others the request starts a run, as specified.
+* The issue-distance check of the bench's own stimulus also judged the
+  groups presented while ``rst_n`` is low, which come from no dispatch
+  stage. That failure follows the random sequence, not the clock, and it
+  hits 9 of 200 seeds of the rotation run at 1.25 ns as well, so the bench
+  that signed off releases 1.0 and 1.1 passed at its default seed by
+  chance.
+* The resets step with a core reset inside the BIST handshake expected the
+  request to end as aborted. That needs the reset and the three lines to
+  the request's first sample to outlast one ``pclk`` period, which never
+  holds at 1.111 ns.
 
-The RTL is frozen and the bench locked, so the grade's bench item stays on
-the grade's pending list with both causes, and the grade is not signed off
-while it stands. The port model still holds the operand fields through a
-core reset, which the RTL does not (interface specification, section From
-presentation to operands), and that difference is listed as open.
+The bench stays locked, so its correction is a patch of its own in
+``eco/bench1/``, which make applies after ECO 1's patches to a copy of the
+bench (``make bench1-source``). Only the grade's design file and own checks
+run that copy. The patch leaves groups presented while ``rst_n`` is low out
+of the issue-distance check, and still compares the block's outputs for
+them with the model. It splits the handshake step in two, with the release
+of ``rst_n`` timed from the write's access phase so that the request rises
+in the middle of line 2 (the start ends as aborted) or of line 3 (a normal
+run), at any period (interface specification, section Memory BIST). The
+corrected bench passes every run on the grade's sources at 1.25 and
+1.111 ns over seeds 1 to 200, and each corrected check fails on a faulty
+copy made for it (run record "Bench correction 1 for the 900 MHz grade").
 
 The grade's sign-off (``make sg900-signoff``) runs the sign-off command
 with the grade's configuration and then the project's own checks on the
