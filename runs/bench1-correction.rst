@@ -243,3 +243,9 @@ was not compared. The seed sweeps ran on the RTL only, with the bench's
 single-threaded simulator. The corrected bench was not run on release 1.0's
 sources for apb and resets beyond the one seed above, since those runs test
 the clear that 1.0 lacks.
+
+The grade's whole sign-off S16 then ran the corrected bench on R10, with
+gate-level simulation on the synthesized and final netlists (run record
+R10 and S16). After S16 the review of the patch found two comments of it
+inaccurate (design review, R8), and commit 0882c7d put them right. The
+patched bench's code is the same as in every run above.
