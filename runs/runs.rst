@@ -52,6 +52,10 @@ S14 b666b21 sign-off      +30.2         +9.9  none     0   44,094 grade, fresh c
 S15 8e76ca5 sign-off      +30.2         +9.9  none     0   44,094 release run: R8, E1 PASS; grade FAIL
 T3  bc39abc routed        +7.8   0      +10.0 none     0   43,947 release 1.0's RTL with the grade's flow
 F1  bc39abc ECO on T3     -279.0 -0.7   +8.5  none     0   43,947 ECO 1 in metal on spares: setup misses
+T4  85bdcef routed        +37.7  0      +10.3 none     0   44,684 as T3, with the spares on a grid
+F2  85bdcef ECO on T4     +37.6  0      +7.5  none     0   44,684 ECO 1 in metal on the grid: met
+R10 a6610a1 GDS           +26.9  0      +10.1 none     0   44,916 grade, 887 spares on a grid, SLVT 1.3%
+S16 a894c6a sign-off      +40.0         +9.1  none     0   44,916 grade on R10, corrected bench: PASS
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -86,5 +90,9 @@ row of its own. It ran the grade's bench item alone and the bench outside
 sign-off at several periods and seeds, and found that the locked bench fails
 rotation and resets at 1.111 ns on its own expectations, which is why S13
 stays open. S15's row gives the grade's figures; R8's and E1's equal S10's
-and S12's. T3 and F1 had no sign-off run. Their DRC counts are the
-router's own check, and F1's slack is the ECO stage's own extraction.
+and S12's. T3 and F1, and T4 and F2, had no sign-off run. Their DRC counts are the
+router's own check, and the slack of F1 and F2 is the ECO stage's own
+extraction. The bench correction of release 2.0 has no row of its own: its
+record gives the seed sweeps, the self-tests and the function checks that
+it ran outside a whole sign-off, and S16 ran the corrected bench in the
+grade's sign-off.

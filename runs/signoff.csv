@@ -45,17 +45,17 @@ vireo_fprf_sg900,bench_operands_per_cycle_x100,600
 vireo_fprf_sg900,bench_power_from_ns,275
 vireo_fprf_sg900,bench_power_to_ns,3611
 vireo_fprf_sg900,bench_writes_per_cycle_x100,200
-vireo_fprf_sg900,cell_area_um2,6542.98
+vireo_fprf_sg900,cell_area_um2,6659.07
 vireo_fprf_sg900,core_area_um2,17251.1
 vireo_fprf_sg900,die_area_um2,18478.1
 vireo_fprf_sg900,die_aspect_ratio,2
 vireo_fprf_sg900,excepted_endpoints,186
 vireo_fprf_sg900,exceptions,14
-vireo_fprf_sg900,hold_slack_ns,0.009932
+vireo_fprf_sg900,hold_slack_ns,0.009085
 vireo_fprf_sg900,max_delays_ns,1.111
 vireo_fprf_sg900,period_ns,1.111
-vireo_fprf_sg900,power_mw,49.9672
-vireo_fprf_sg900,setup_slack_ns,0.030178
+vireo_fprf_sg900,power_mw,50.1329
+vireo_fprf_sg900,setup_slack_ns,0.039996
 vireo_fprf_sg900,synth_cells,37446
 vireo_fprf_sg900,timed_endpoints,42103
-vireo_fprf_sg900,wire_length_um,568836
+vireo_fprf_sg900,wire_length_um,580835
