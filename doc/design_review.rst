@@ -1064,16 +1064,16 @@ Release 2.0
 
 The plan of release 2.0, the bench correction and the spares on a grid
 (plan section 12), was reviewed before any work on it, and that review
-found N1 to N5. The bench patch was then worked by a reviewer who did not
-write it, against the interface specification (sections Resets and Memory
-BIST) and the record of the grade's bench failures. The reviewer read the
-patch, built the corrected bench six times in a scratch folder (on release
-1.1's RTL, with probes, counters and two controls) and ran about 160
-simulations: the record's failing seeds, 62 runs with counters of the
-exempted reads, the resets run at 35 periods from 1.0 to 1.3 ns and at six
-periods over seeds 1 to 5, and the faulty copies at three more periods.
-Those findings are R1 to R12, and C1 and C2 are the two corrections
-themselves, each with its reason. The reviewer did not run the seed sweeps
+found N1 to N5. The bench patch was then reviewed apart from its writing,
+against the interface specification (sections Resets and Memory BIST) and
+the record of the grade's bench failures. The review read the patch, built
+the corrected bench six times in a scratch folder (on release 1.1's RTL,
+with probes, counters and two controls), and ran the record's failing
+seeds, 62 runs with counters of the exempted reads, 100 runs of the resets
+run (35 periods from 1.0 to 1.3 ns, six periods over seeds 1 to 5, and
+1.111 ns over seeds 6 to 40), and the faulty copies at three more periods.
+Its findings are R1 to R12, and C1 and C2 are the two corrections
+themselves, each with its reason. The review did not run the seed sweeps
 of 1 to 200, release 1.0's sources or any netlist.
 
 .. list-table::

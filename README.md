@@ -9,8 +9,8 @@ copies of two write banks), signs and exponents in flops. It is one flat
 block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
 (`pclk`) for clock-gate overrides and a memory BIST, and full scan. A
 900 MHz speed grade of the same function, laid out again in the same
-outline with spare cells for metal-only ECOs, is being brought up as
-release 2.0.
+outline with a grid of spare cells for metal-only ECOs, is signed off as
+release 2.0, whose release run is still to be made.
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
@@ -24,55 +24,68 @@ supply are left out.
 
 ## Status
 
-### Speed grade 900 MHz (release 2.0, not released yet)
+### Speed grade 900 MHz (release 2.0, signed off, not released yet)
 
 The grade is release 1.1's RTL (revision 0x02) synthesized with release
-1.0's script at 1.111 ns and laid out again as R9 in release 1.0's outline,
-pins and pin order, with SLVT allowed only in the timing repairs and spare
-cells for metal-only ECOs (specification, section Speed grade 900 MHz).
-R9 was built by the flow of commit `e74b702` (`make sg900`; final DEF
-SHA-256 `a44c7486d705`, the same byte for byte in a second build), and its
-views by commit `d53d917`. S13 (`make sg900-signoff SIGNOFF_FLAGS=--record`
-at commit `00fdab1`) ended `SIGNOFF OPEN`: every layout, timing, logic and
-power check passed, and the bench, coverage, mutant and gate-level checks
-stay open only on two runs of the locked testbench, rotation and resets,
-which fail at 1.111 ns on the bench's own expectations while the block does
-what the specification says (`runs/sg900-bench-failures.rst`; rows in
-`tb/pending`). The grade is therefore not signed off and cannot be
-released. S15, the release run (`make -j2 signoff SIGNOFF_FLAGS=--release`
-on a fresh clone of `8e76ca5` with an empty build folder), rebuilt R8, E1
-and R9 byte for byte, gave SIGNOFF PASS for R8 and E1 and `SIGNOFF FAIL`
-for the grade on exactly those four checks (nothing may stay open under
-the release bars), with the same figures as S13, and every own check passed
-on all three layouts (`runs/s15-release.rst`). Figures below are from S13
-and the own checks that followed it (`runs/s13-sg900.rst`), repeated by S14
-and S15; three of those own checks, the power ratios and two self-tests,
-failed on release 1.0's assumptions and passed once mended (commits
-`47c6ffb` and `417f7af`). The commits after `8e76ca5` add the metal fix
-study (T3 and F1) and documents, and change no script or setting that R8,
-E1 or R9 is built from.
+1.0's script at 1.111 ns and laid out again in release 1.0's outline, pins
+and pin order, with SLVT allowed only in the timing repairs and spare cells
+for metal-only ECOs (specification, section Speed grade 900 MHz). Its
+layout is R10, built by the flow of commit `a6610a1` (`make sg900`; final
+DEF SHA-256 `622e17597539`), with its views committed in `a894c6a`. R10 is
+R9's flow with the spares on a grid of 24 clusters over the core in place
+of R9's five corner clusters (specification, section Spare cells). S16
+(`make sg900-signoff SIGNOFF_FLAGS=--record` on the tree of `a894c6a`)
+gave SIGNOFF PASS for `vireo_fprf_sg900`, 29 checks passed in func, shift
+and capture at SS, TT and FF, and every own check on R10 passed
+(`runs/r10-s16-sg900.rst`). The grade's bench is release 1.1's with bench
+correction 1, a patch in `eco/bench1/` that only the grade runs
+(`runs/bench1-correction.rst`). It corrects the two faults of the locked
+bench that kept R9 from sign-off in S13 to S15
+(`runs/sg900-bench-failures.rst`). Release 2.0 is not released: the
+release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout
+with an empty build folder) has not been made on R10. Figures below are
+from S16 and its own checks at `a894c6a`. R9 and its runs S13 to S15 stay
+in `runs/` as the history of the grade.
 
-Targets on the grade's layout R9 (drawn with its SLVT cells and spares in
-`runs/sg900-layout.png`):
+ECO 1's own change, made in metal alone on the grid spares of T4 (release
+1.0's RTL laid out like the grade), met setup at SS by 37.6 ps and hold at
+FF by 7.5 ps in every mode with no cell added, moved or resized (F2,
+`runs/f1-grid-metal-fix.rst`), where R9's corner clusters had missed by
+279 ps (F1).
+
+Targets on the grade's layout R10 (drawn with its SLVT cells and spares in
+`runs/r10-layout.png`):
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, all modes, 900 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +30.2 ps | S13 |
-| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.9 ps | S13 |
-| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | bench, S13 |
-| static IR drop at the workload's power, bumps as planned | 2.4% | 0.75% (5.2 mV), worst rail | S13 |
-| static IR drop at every placement of release 1.0's sweep (15) | 2.4% | all meet; worst 2.31% (VSS on a single pad, offset 38.2, 34.3 um) | S13 own checks |
-| full-load power (workload at 1.111 ns, macros at 2.82 mW each, an estimate) | none | 49.97 mW, 34.09 mW of it macros | S13 |
-| idle standard-cell power against full load | 15% | 11.0% | S13 own checks |
-| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S13 own checks |
-| flops behind clock gates | 90% | 98.0% of 6,190 flops with the 26 spares (98.5% without) | S13 own checks |
-| SLVT share of cells | 25% | 4.5% of 44,094 logic cells | S13 own checks |
-| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.0% with scan flops and spares (54.7% with taps), so no excess over 54% | S13 |
-| abstract pins equal release 1.0's | equal | 1,085 pins equal | S13 own checks |
-| spare cells by clock: clk set in every quarter, 2 pclk flops by the APB | as specified | 4 clk clusters and 1 pclk cluster, 197 cells; ECO 1 maps onto them within 76 um | R9 |
-| cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,094 after routing | S13 |
-| scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S13 own checks |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; bench, coverage, mutants and gatesim open on the locked bench's two runs; under the release bars SIGNOFF FAIL on the same four, 26 passed | S13, S15 |
+| setup at SS, all modes, 900 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +40.0 ps | S16 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.1 ps | S16 |
+| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | bench, S16 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.70% (4.87 mV), worst rail | S16 |
+| static IR drop at every placement of release 1.0's sweep (15) | 2.4% | all meet; worst 2.34% (VSS on a single pad, offset 38.2, 34.3 um) | S16 own checks |
+| full-load power (workload at 1.111 ns, macros at 2.82 mW each, an estimate) | none | 50.13 mW, 34.07 mW of it macros | S16 |
+| idle standard-cell power against full load | 15% | 10.9% | S16 own checks |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S16 own checks |
+| flops behind clock gates | 90% | 97.7% of 6,212 flops with the 48 spares | S16 own checks |
+| SLVT share of cells | 25% | 1.3% of 44,916 logic cells | S16 own checks |
+| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.4% with scan flops and spares (55.1% with taps), 0.40 points over 54%, all of it the spares (53.9% without them) | S16 own checks |
+| abstract pins equal release 1.0's | equal | 1,085 pins equal | S16 own checks |
+| spare cells on a grid at about 30 um, pending and link logic within 15 um of a cluster | as specified | 24 clusters, 887 cells, 86.4 um2; every placed cell within 38.3 um of a full cluster, the pending and link logic within 14.8 um; ECO 1 maps onto them at a median of 11.4 um | R10 |
+| ECO 1 in metal alone on the spares, setup at SS and hold at FF in every mode | 0 or better | +37.6 ps and +7.5 ps, nothing moved or added | F2 |
+| cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,916 after routing | S16 |
+| scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S16 own checks |
+| bench, coverage, mutants | all pass; S11's figures | 16 of 16; 100% lines and branches; 29 of 30 and 20 of 20 | S16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | S16 |
+
+The testbench that signed off releases 1.0 and 1.1 has a latent fault. Its
+issue-distance check also judged the random groups presented while `rst_n`
+is low, so 9 of 200 seeds fail its rotation run at 1.25 ns on either
+release's sources (34, 62, 69, 108, 110, 153, 172, 186 and 188), and the
+default seed passes only by chance. The corrected bench passes every run
+over seeds 1 to 200 at 1.25 and 1.111 ns on release 1.1's sources, and at
+1.25 ns on release 1.0's sources every run that ECO 1 leaves unchanged
+(`runs/bench1-correction.rst`). Releases 1.0 and 1.1 keep their bench and
+their sign-off records.
 
 ### Releases 1.1 and 1.0
 
@@ -103,7 +116,10 @@ settings as the defaults. B1 built R8 and then E1 on a fresh clone of
 commit `b666b21` and both final DEFs came out byte for byte (SHA-256
 `e2f6b38cfc43` and `7f6090a25ad4`), and S15 rebuilt both byte for byte
 from commit `8e76ca5` and signed them off again under the release bars
-with nothing open, every own check passing. `runs/` holds the
+with nothing open, every own check passing. The flow of commit `e7a0c9e`,
+with the spares on a grid and the grade's corrected bench, still builds R8
+and E1 byte for byte (`make layout BUILD=build/r8_check` and then `make
+eco1-layout` on it). `runs/` holds the
 record of every run named below, and `doc/release.rst` describes both
 hand-overs.
 
@@ -162,22 +178,26 @@ Targets on the layout of release 1.0 (R8):
 
 Closed:
 
-- Speed grade, so far: the grade's specification (level, clocks, budgets,
-  stage windows and path classes at 1,111 ps, the threshold-voltage plan
-  with SLVT leakage measured from the kit's Liberty, power and IR, spare
-  cells, utilization) and its review (design review, G1 to G5 and V1 to
-  V16); constraints in `constraints/sg900/`, its own sign-off
-  configuration and make targets (`flow/sg900.mk`) on the block's stage
-  scripts; trial T1 (placed, -56.2 ps at 1,111 ps with LVT and RVT only),
-  trial T2 and layout R9, routed with no overflow and no marker; the spare
-  stage and the map of ECO 1's fix onto the spares, and that fix laid out
-  in metal alone on them and timed (T3 and F1); S13 and every own check
-  on R9, with the hand-off views in `views/sg900/`; the integration notes
-  and power and IR summary of the grade; the analysis of the two bench
-  failures at 1.111 ns.
+- Speed grade: the grade's specification (level, clocks, budgets, stage
+  windows and path classes at 1,111 ps, the threshold-voltage plan with
+  SLVT leakage measured from the kit's Liberty, power and IR, spare cells,
+  utilization) and its reviews (design review, G1 to G5, V1 to V16, and
+  for release 2.0 C1, C2, N1 to N5 and R1 to R12); constraints in
+  `constraints/sg900/`, its own sign-off configuration and make targets
+  (`flow/sg900.mk`) on the block's stage scripts; trials T1 and T2 and
+  layouts R9 and R10, routed with no overflow and no marker; the spare
+  stage with the clusters on a grid chosen from a trial placement
+  (`make sg900-spare-trial sg900-spare-sites`), the distance report and
+  the map of ECO 1's fix onto the spares; that fix laid out in metal alone
+  and timed, on the corner clusters (T3 and F1, a miss) and on the grid
+  (T4 and F2, met, with equivalence and a scan flush of the rewired
+  chains); bench correction 1 as a patch that only the grade runs, with
+  its seed sweeps, faulty copies and review; S16 and every own check on
+  R10, with the hand-off views in `views/sg900/`; the integration notes
+  and power and IR summary of the grade.
 - The release run S15 (`make -j2 signoff SIGNOFF_FLAGS=--release`) on a
-  fresh checkout: R8, E1 and R9 byte for byte, SIGNOFF PASS for releases
-  1.0 and 1.1, and every own check on all three layouts.
+  fresh checkout of `8e76ca5`: R8, E1 and R9 byte for byte, SIGNOFF PASS
+  for releases 1.0 and 1.1, and every own check on all three layouts.
 - Functional ECO 1 (release 1.1): the interface specification of the clear
   (its cycle, what reads return, back-to-back clears, clears in and across
   either reset); the change as patches of the RTL, the Python model, the
@@ -238,34 +258,33 @@ Closed:
 
 Open, and what is known to be weak:
 
-- The grade is not signed off. The locked testbench fails its rotation and
-  resets runs at 1.111 ns, so S13's bench, gate-level, coverage and mutant
-  checks stay open (`tb/pending`). Rotation fails because the bench checks
-  the junk groups it presents during a core reset against producers that a
-  directed-case replay left open, which also happens at 1.25 ns with 9 of
-  200 seeds; resets fails because one step expects an aborted BIST start
-  that needs eight `clk` periods to outlast a `pclk` period. Coverage and
-  mutants of this RTL were measured at 1.25 ns only (S11).
-- Grade: the worst bump placement reads 2.31% of 2.4%, 0.09 points of
-  margin, an estimate through the macro power; hold needed
-  690 buffers, 644 of them on input ports (R8 had 731), 254 more than trial
-  T2 because the tree builder hung three input-capture clock gates deeper on
-  R9's placement (why it did was not found); R9's setup is 22 ps below
-  T2's, given away by the setup repair on the global routes, which resized
-  met paths and stopped at +8.8 ps on R9 against +26.6 ps on T2 (why it
-  stops there was not found).
-- Grade: the spares stand in the corners of the core, about 90 um of wire
-  from the logic in the middle of the die. ECO 1's own change, laid out in
-  metal alone on them (F1, on T3, release 1.0's RTL laid out like the
-  grade), missed setup at SS by 279 ps, so a fix like it at the grade needs
-  new base layers; a cluster in the west channel at mid-height would be
-  needed to serve it (`runs/v8-metal-fix.rst`). F1's equivalence holds only
-  on a copy of its netlist whose spare flops carry the registers' names,
-  and F1 had no sign-off run, bench or scan flush.
+- Release 2.0 is not released. The release run on a fresh checkout has
+  not been made with R10 and the corrected bench, and the README names no
+  release commit for it yet.
+- Grade: the worst bump placement reads 2.34% of 2.4% (R9 2.31%), 0.06
+  points of margin, an estimate through the macro power. Hold needed 557 buffers, 500 of them on input ports
+  (R9 690 and 644, R8 731 and 681); why the tree hangs some input-capture
+  clock gates deeper than others was not found. The setup repair on the
+  global routes took SLVT cells out on R10 (1,734 to 593) and put them in
+  on R9, and why was not traced. R10 has 27% more gcell edges over
+  capacity at global route than R9 (3,509 against 2,752, no overflow),
+  east of the macros between the lower two rows where three clusters
+  stand, and over the middle macro columns.
+- Grade: F2, ECO 1's change in metal on the grid, was made on T4 (release
+  1.0's RTL laid out like the grade), not on R10, and had no sign-off run,
+  bench or four-state run; its equivalence holds on a copy of its netlist
+  whose spare flops carry the registers' names, and its scan flush ran on
+  that copy. Two of its new scan links are about 200 um longer than the
+  ones they replace.
+- Grade: the corrected bench's handshake steps read the aborted status
+  once and do not check that done and aborted hold until the request is
+  cleared (design review R6), and the aborted request is compared for
+  about 100 ns rather than the old step's 120 cycles (R10). Bench
+  correction 1's comments were corrected after S16, with no change of
+  function.
 - Grade: the timing models' clock-to-output arcs carry no on-chip
-  variation; with the 5% instance derate that the integration notes give,
-  the model is at most 9.3 ps pessimistic, without it up to 24.5 ps
-  optimistic on `iss_stall`.
+  variation, and the chip must derate the model's instance (integration
+  notes).
 
 - Release 1.1: the clear acts before the write completes only because
   four `clk` periods and the crossing bound fit in one `pclk` period at the
@@ -320,7 +339,7 @@ Open, and what is known to be weak:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, the lock and design checks of the speed grade, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (14 minutes on a fresh clone) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, the lock and design checks of the speed grade, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (29 minutes on a fresh clone of `e7a0c9e` beside other runs) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
@@ -344,8 +363,13 @@ Open, and what is known to be weak:
 | `make sg900-signoff` | the grade's sign-off run and every own check on its layout, the IR sweep included |
 | `make sg900-timing sg900-grid-estimate sg900-leakage` | the grade's placed timing, its grid estimate with 2.82 mW macros, and its leakage by threshold voltage |
 | `make sg900-picture sg900-spare-map sg900-views-update` | the grade's layout with SLVT cells and spares marked; ECO 1's cells on the spares; copies the grade's views into `views/sg900/` |
-| `make sg900-metal sg900-metal-fix-selftest` | T3, release 1.0's RTL laid out like the grade, and F1, ECO 1's change made on it in metal alone on the spares, in `build/sg900_metal/`; the stage's check against a moved cell and an open input |
-| `make sg900-metal-equivalence sg900-metal-equivalence-selftest` | F1's netlist, with the spare flops named as their registers, against release 1.1's RTL, and two mutants of it |
+| `make sg900-spare-trial sg900-spare-sites` | the grade's trial placement without spares, and the spare sites that `scripts/spare_sites.py` writes from it into `flow/spare_sites.tcl` (a generated file) |
+| `make sg900-spare-distances SPARE_DISTANCE_DEF=...` | every placed cell's distance to the nearest spare cluster that holds every gate function |
+| `make sg900-metal sg900-metal-fix-selftest` | T4, release 1.0's RTL laid out like the grade, and F2, ECO 1's change made on it in metal alone on the spares, in `build/sg900_metal/` (`SG900_METAL=` picks another folder); the stage's check against a moved cell and an open input |
+| `make sg900-metal-equivalence sg900-metal-equivalence-selftest` | the fix's netlist, with the spare flops named as their registers, against release 1.1's RTL, and two mutants of it |
+| `make sg900-metal-scan-flush sg900-metal-scan-flush-selftest` | the scan flush on the fix's netlist, naming the chains that it rewired, and the flush's self-test on a cut in one of them |
+| `make bench1-source bench1-selftest` | the grade's corrected bench, a copy of ECO 1's with the patches of `eco/bench1/`; each faulty copy of `eco/bench1/faults/` must fail with its expected message |
+| `make bench1-sweep` | the corrected bench over seeds 1 to 200 at 1.25 and 1.111 ns (`BENCH1_SWEEP_SOURCES=1.0` on release 1.0's RTL, `BENCH1_SWEEP_BENCH=eco1` without the correction) |
 | `make bist-netlist` | the BIST from APB and from the test pins on the routed netlist with each faulty macro model |
 
 Build products go to `build/`, which may be a link to a cache folder.
@@ -372,5 +396,5 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | the sign-off configurations of the block, the ECO and the speed grade, the specification's limits of each, the IR feed points and the power make file |
 | `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, in `views/eco1/` of release 1.1's and in `views/sg900/` of the speed grade's, generated |
-| `eco/` | functional ECO 1: the patches of the RTL, model and benches (`eco/eco1/`) and its make rules |
+| `eco/` | functional ECO 1: the patches of the RTL, model and benches (`eco/eco1/`) and its make rules; bench correction 1 of the speed grade (`eco/bench1/`) with its faulty copies |
 | `runs/` | the table of runs, their records and pictures |
