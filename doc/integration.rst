@@ -559,10 +559,12 @@ Speed grade 900 MHz
 Release 2.0 is the block's 900 MHz speed grade. It has release 1.1's
 function and revision (0x02, ID 0x0F52_020A), synthesized and laid out
 again with ``clk`` at 1.111 ns, so it is a new layout with new base layers
-rather than an ECO. Its layout is R9 (routed DEF SHA-256 ``a44c7486d705``),
-which ``make sg900`` builds in ``build/sg900/``. The outline stays 96.12 by
-192.24 um, and ``make sg900-lef-pins`` compares R9's abstract with release
-1.0's::
+rather than an ECO. Its layout is R10 (routed DEF SHA-256
+``622e17597539``), which ``make sg900`` builds in ``build/sg900/`` with the
+flow of commit a6610a1. R10 takes the flow of the grade's earlier layout
+R9 and spreads the spare cells over the core on a grid (see Spare cells
+below). The outline stays 96.12 by 192.24 um, and ``make
+sg900-lef-pins`` compared R10's abstract with release 1.0's in S16::
 
   PASS lef pins: 1085 pins equal in name, order, direction, use and shape
 
@@ -579,16 +581,16 @@ uncertainty stays 40 ps for setup and 8 ps for hold.
 
 ======== ======== ======== ======== =============================
 Clock    func     shift    capture  Insertion at registers,
-                                    SS / FF (layout R9)
+                                    SS / FF (layout R10)
 ======== ======== ======== ======== =============================
-``clk``  1.111 ns 10 ns    1.111 ns 327.5 / 189.5 ps mean,
-                                    35.8 / 29.6 ps spread
-``pclk`` 10 ns    10 ns    10 ns    136.6 / 77.8 ps mean
+``clk``  1.111 ns 10 ns    1.111 ns 318.3 / 184.0 ps mean,
+                                    33.4 / 27.9 ps spread
+``pclk`` 10 ns    10 ns    10 ns    118.6 / 62.2 ps mean
 ======== ======== ======== ======== =============================
 
-The insertion figures come from R9's clock report at the end of the flow.
-The macros' clock pins stay ahead of the registers, by 47.5 ps at SS and
-45.4 ps at FF.
+The insertion figures come from R10's clock report at the end of the flow.
+The macros' clock pins stay ahead of the registers, by 45.6 ps at SS and
+40.2 ps at FF.
 
 Each port budget keeps its share of the ``clk`` period. It is release 1.0's
 budget over 1,250 ps applied to 1,111 ps and rounded up to the picosecond,
@@ -627,84 +629,131 @@ enabled, the requirement's 2.5 mW scaled to 900 MHz and rounded up, and at
 power analysis adds these figures to a copy of the macro view without its
 power tables, as described for release 1.0 in Power and IR above.
 
-The figures below come from the grade's sign-off run S13 on R9, at TT, with
+The figures below come from the grade's sign-off run S16 on R10, at TT, with
 the workload at the grade's period (the bench rounds its half period to
 1 ps, so ``clk`` runs at 1.112 ns). Every figure that involves the macros
 rests on their estimate.
 
 ========================================== ================ ================
-Figure                                     Grade (R9, S13)  Release 1.1
+Figure                                     Grade (R10, S16) Release 1.1
                                                             (E1, S11)
 ========================================== ================ ================
-full-load power                            49.97 mW         43.94 mW
-macros (estimate)                          34.09 mW         30.12 mW
-clock                                      2.80 mW          2.57 mW
-leakage                                    0.054 mW         0.026 mW
-static IR drop at the planned bump         0.75% (5.2 mV),  0.63% (4.4 mV)
+full-load power                            50.13 mW         43.94 mW
+macros (estimate)                          34.07 mW         30.12 mW
+clock                                      2.91 mW          2.57 mW
+leakage                                    0.037 mW         0.026 mW
+static IR drop at the planned bump         0.70% (4.87 mV), 0.63% (4.4 mV)
 placement, worst rail                      on VSS
 ========================================== ================ ================
 
-The idle and partial-load ratios come from the grade's own power runs on R9
-and are given in the grade's power and IR summary
-(``doc/power_summary_sg900.rst``, a generated file).
+The own power runs of S16 on R10 put idle standard-cell power at 10.9% of
+full load and partial load at 57.2%, against the specification's limits of
+15% and 60%. The partial-load figure takes the macros by their duty in each
+run, so it is an estimate too. The grade's power and IR summary
+(``doc/power_summary_sg900.rst``, a generated file) gives the three
+workloads in full.
 
 The static IR budget stays 2.4% per rail, counted from the bumps down, with
 release 1.0's bump map (section Power and IR above), and the planned
 placement meets it (table above).
 
-Every placement of release 1.0's sweep was run again on R9 with the
-sign-off power and IR checks (``make ir-offsets`` in S13's own checks,
+Every placement of release 1.0's sweep was run again on R10 with the
+sign-off power and IR checks (``make ir-offsets`` in S16's own checks,
 fifteen placements). All of them meet 2.4%, so the grade needs no placement
 rule, as release 1.0 did not. The worst is again the placement that leaves
 VSS a single pad near the middle of the block, with the grid's origin at
-(38.2, 34.3) um from the die's corner, at 2.31% (16.2 mV), and the worst for
-VDD is 2.04% at (7.9, 34.3) um. That leaves 0.09 points of margin, and the
-figure rests on the macros' power estimate like every IR figure here.
+(38.2, 34.3) um from the die's corner, at 2.34% (16.4 mV), and the worst for
+VDD is 2.08% (14.5 mV) at (7.9, 34.3) um. That leaves 0.06 points of
+margin, and the figure rests on the macros' power estimate like every IR
+figure here.
 
 Threshold voltages
 ------------------
 
 Releases 1.0 and 1.1 use LVT and RVT cells only. The grade also uses SLVT,
 which only the flow's timing repairs may place, on paths that missed setup.
-R9 has 1,987 of its 44,094 logic cells in SLVT (4.5%), well below the
-specification's limit of 25%. Its clock tree and clock gates are LVT and
-its hold buffers RVT. The routed netlist therefore contains cells of all
-three threshold voltages, and chip timing and power on it must load the
-kit's SLVT libraries too.
+R10 has 594 of its 44,916 logic cells in SLVT (1.3%, S16's own SLVT share
+check), well below the specification's limit of 25%. R9 had 1,987 (4.5%),
+and the setup repair on R10's global routes met the period with far fewer.
+The clock tree and clock gates are LVT and the hold buffers RVT. The routed
+netlist therefore contains cells of all three threshold voltages, and chip
+timing and power on it must load the kit's SLVT libraries too.
 
 SLVT leaks about ten times as much as LVT at TT, but the block's leakage
-stays small, 0.054 mW at TT in S13 against 0.026 mW in release 1.1. The
-kit's Liberty puts R9's leakage at 0.480 mW at SS, without the workload's
-activity (``make sg900-leakage`` on R9's routed netlist).
+stays small, 0.037 mW at TT in S16 against 0.026 mW in release 1.1. The
+kit's Liberty puts R10's leakage at 0.352 mW at SS, without the workload's
+activity (the estimate of ``make sg900-leakage`` on R10's routed netlist).
 
 Spare cells
 -----------
 
 The grade carries spare cells for metal-only ECOs, which releases 1.0 and
-1.1 lack. They sit in five clusters at the edges of the core, grouped by
-clock, because a scan chain or a clock tree never mixes clocks. Each
-cluster is 4.32 um wide, and its lower-left corner is given from the
-block's lower-left corner as the spare stage reported it on R9.
+1.1 lack. A spare helps only if it lies close to the logic that a fix
+changes, so the clusters stand on a grid at a pitch of about 30 um over
+every band of rows where cells are placed. The macros cut the core into a
+column west of the first macro column, a column east of the last, and bands
+south of, between and north of the three macro rows. The pin channels
+between facing macros and the macro halos hold no cluster. Each cluster
+serves one clock, because a scan chain or a clock tree never mixes clocks.
+Each is 4.32 um wide, and its lower-left corner is given from the block's
+lower-left corner as the spare stage reported it on R10.
 
-======= ======== ============== ====== ===== ===== ======
-Cluster Clock    Lower-left     SDFHx1 Gates BUFx2 TIELO
-                 corner (um)    flops              ties
-======= ======== ============== ====== ===== ===== ======
-q0      ``clk``  6.48, 5.40     6      29    4     7
-q1      ``clk``  82.08, 8.10    6      29    4     7
-q2      ``clk``  4.32, 170.10   6      29    4     7
-q3      ``clk``  87.48, 176.04  6      29    4     7
-apb     ``pclk`` 15.12, 5.40    2      8     1     2
-total                           26     124   17    30
-======= ======== ============== ====== ===== ===== ======
+===================== ======== ==============================================
+Band                  Clock    Clusters (lower-left corner, um)
+===================== ======== ==============================================
+west column           ``clk``  g02 (7.02, 10.53), g04 (2.16, 47.25),
+                               g07 (7.02, 66.69), g11 (11.34, 95.31),
+                               g15 (4.32, 128.79), g16 (11.34, 139.32),
+                               g18 (2.16, 157.68), g21 (7.02, 175.77)
+east column           ``clk``  g03 (81.54, 14.58), g05 (74.52, 48.87),
+                               g08 (74.52, 69.39), g10 (77.22, 87.75),
+                               g14 (88.56, 119.61), g17 (87.48, 152.01),
+                               g22 (87.48, 181.98)
+south band            ``clk``  g00 (22.68, 7.83), g01 (56.70, 9.72)
+between macro rows    ``clk``  g06 (64.26, 66.15), g09 (35.10, 72.09),
+                               g12 (64.26, 110.43), g13 (20.52, 110.97)
+north band            ``clk``  g19 (60.48, 165.51), g20 (35.10, 169.83)
+beside the APB        ``pclk`` apb (29.16, 3.78)
+registers
+===================== ======== ==============================================
 
-The 197 cells take 22.4 um2. The specification lists the gates of each
-cluster (section Spare cells). The spare flops hang on the clock tree of
+Every ``clk`` cluster holds the same 38 cells in five rows, and the
+``pclk`` cluster 13 cells in two.
+
+================================= ================ ================
+Cells                             Each ``clk``     ``pclk`` cluster
+                                  cluster
+================================= ================ ================
+SDFHx1 scan flops (LVT), side by  2                2
+side in one row
+inverters (RVT)                   7 x1, 2 x2, 1 x4 2 x1
+buffers (RVT)                     2 x2, 2 x4       1 x2
+other gates (RVT)                 17               6
+TIELO tie cells, one a row        5                2
+area                              3.69 um2         1.59 um2
+================================= ================ ================
+
+The other gates of a ``clk`` cluster, one or two of each, are NAND2, NOR2,
+AND2, AND4, OR2, OR5, XOR2, AO221, AO32, AOI21, OA21, OA33 and OA331, the
+mix that ECO 1 needed with an XOR2 added. The ``pclk`` cluster has a NAND2,
+a NOR2, two AND4, an OR2 and an AO221. The specification gives the counts
+of each (section Spare cells). The 24 clusters come to 887 cells (48 flops,
+629 gates, 93 buffers and 117 tie cells) and 86.4 um2, which raise the
+grade's starting utilization from 53.9% to 54.4% (S16's floorplan check).
+On R10 every placed standard cell lies within 38.3 um of a ``clk`` cluster
+that holds every gate function, at a median of 14.8 um, and every cell of
+the pending and link logic on the west edge within 14.8 um (``make
+sg900-spare-distances``). R9's five corner clusters left cells up to 114.8
+um away, at a median of 48.9 um.
+
+Every spare instance is named ``spare_<cluster>_<kind><index>``, for
+example ``spare_g11_and2_0``. The spare flops hang on the clock tree of
 their clock and clock in every cycle, so their clock power is part of the
-power figures above, idle included. They are not in the scan chains, whose
-lengths stay those of release 1.1. Every spare input is tied low through a
-tie cell of its row, whose net is marked don't-touch so that repair keeps
-it whole, and every output is left open.
+power figures above, idle included, and S16's gating share of 97.7% counts
+them among the flops outside clock gates. They are not in the scan chains,
+whose lengths stay those of release 1.1. Every spare input is tied low
+through the tie cell of its row, whose net is marked don't-touch so that
+repair keeps it whole, and every output is left open.
 
 A metal-only fix leaves the base layers, the pins and the placed cells as
 they are, and reaches the chip as new views of the block. It takes spares
@@ -720,32 +769,52 @@ as the specification describes (section Spare cells).
 * The spare flops are LVT and the gates RVT, so a fix on a path that closed
   with SLVT cannot match its speed.
 
-The macro rows, the LRB and the operand logic in the middle of the die are
-about 90 um of wire or more from the nearest cluster, so a fix there on a
-path with little slack cannot be made in metal alone. ``make
-sg900-spare-map`` maps ECO 1's fix onto R9's spares. Each of its 37 cells
-finds a free spare of the same function and clock, at a median of 20.5 um
-and at most 76 um from the logic it would join. The fix takes 26 spares of
-q0, 8 of the ``pclk`` cluster and 3 of q2.
+Two more rules matter on the grid, as study F2 showed.
 
-Finding a spare is not enough for timing. Laid out in metal alone on the
-same clusters (run F1, ``make sg900-metal``), ECO 1's change missed setup
-at SS by 279 ps, because its logic on the west edge lies 60 to 165 um from
-any cluster. A fix of that kind at the grade therefore needs new base
-layers, as ECO 1 did on release 1.0, and the chip should plan for a full
-set of new views rather than a metal-only revision.
+* A synchronizer's two flops take the two flops of one cluster, which sit
+  side by side. Without this rule F2's spare stage put the two flops of
+  ECO 1's synchronizers 56.1 and 75.2 um apart, because each flop moved
+  toward its own loads.
+* An inverter or buffer whose net runs over 15 um, half the cluster pitch,
+  takes the strongest free spare of its function in its own cluster, and
+  any other takes the weakest.
+
+``make sg900-spare-map`` maps ECO 1's fix onto R10's spares. Each of its 37
+cells finds a free spare of the same function and clock, at a median of
+11.4 um and at most 42.8 um from the logic it would join (R9's corner
+clusters gave 20.5 and 76 um). The fix takes 15 spares of g00, 8 of g02, 4
+each of g07 and the ``pclk`` cluster, 2 of g01, and one each of g09, g13,
+g15 and g16. The map takes the nearest spare of each function and applies
+neither rule above. It puts both synchronizers' first flops in g00 and
+their second flops in g01 and g02, and gives the two ``apb_pwdata``
+buffers x2 spares, so a fix made from it must still apply the rules, as
+F2 did.
+
+F2 made ECO 1's change in metal alone on the grid and met timing. It ran on
+T4, release 1.0's RTL laid out with the grade's flow and with R10's cluster
+sites, and met setup at SS by 37.6 ps and hold at FF by 7.5 ps in every
+mode, with no cell added, moved or resized (run record "T4 and F2: ECO 1 in
+metal only on the grid spares"). The worst path through the fix keeps
+88.9 ps, and its patch cells lie at most 45.8 um from the logic that they
+connect to. On R9's corner clusters the same change (F1) missed setup by
+279 ps. A fix of ECO 1's size at the grade can therefore be made in metal
+alone, and the chip can plan for a metal-only revision with new views and
+new scan patterns, since F2 rewired seven chains. F2 had no sign-off run,
+so its figures come from the flow's own extraction, and DRC, LVS and IR
+drop were not checked on it.
 
 Views of the grade
 ------------------
 
 The grade's abstract, its timing models at SS, TT and FF and its
 standalone func, shift and capture constraints are committed under
-``views/sg900/`` as generated files, whose first line names R9's routed DEF
-(``a44c7486d705``). ``make sg900-views`` builds them with the two
-netlists, the SPEF and the GDS into ``build/sg900/views/handoff/``, the
-same files as in the hand-off table above. The routed database is
-``build/sg900/vireo_fprf_final.odb``. The ``rebuilt`` check of S13 found the
-committed views equal to those built from R9.
+``views/sg900/`` as generated files (commit a894c6a), whose first line
+names R10's routed DEF (``622e17597539``). ``make sg900-views`` builds them
+with the two netlists, the SPEF and the GDS into
+``build/sg900/views/handoff/``, the same files as in the hand-off table
+above. The routed database is ``build/sg900/vireo_fprf_final.odb``. The
+``rebuilt`` check of S16 found the committed views equal to those built
+from R10.
 
 The models are written and used as release 1.0's (section Hand-off). The
 chip times them with ``clk`` propagated and does not derate their setup and
@@ -757,67 +826,77 @@ on its cell delays::
   set_timing_derate -late -cell_delay 1.05 [get_cells INSTANCE]
 
 ``make views-compare``, run with the grade's settings of ``flow/sg900.mk``
-on R9 with the flow's hand-off parasitics, compares each model with the
+on R10 with the flow's hand-off parasitics, compares each model with the
 block as described in Timing models against the block above, with the
 grade's period and budgets. The table below is copied from the file that it
 generates (``views_compare_flow.rst`` in the grade's views folder). Slacks
 are in ps, for the worst bit of each port, and the differences are the
 largest of any bit, positive where the model is optimistic. The reference
-register's clock arrival was 272.5 to 319.2 ps at SS, 202.5 to 236.2 ps at
-TT and 163.2 to 189.8 ps at FF.
+register's clock arrival was 263.0 to 310.2 ps at SS, 195.3 to 229.0 ps at
+TT and 157.3 to 184.0 ps at FF.
 
 ====== ========================= ===== ===== ===== ============= ============= ===============
 Corner Port                      Check Block Model Derated model Model - block Derated - block
 ====== ========================= ===== ===== ===== ============= ============= ===============
-SS     ``iss_s0_src0 (7 bits)``  setup 134.3 134.3 134.3         +0.0          +0.0
-SS     ``iss_s0_src0 (7 bits)``  hold  47.5  47.5  47.5          +0.0          +0.0
-SS     ``res_w0_data (82 bits)`` setup 255.8 255.8 255.8         -0.0          -0.0
-SS     ``res_w0_data (82 bits)`` hold  12.5  12.5  12.5          -0.0          -0.0
-SS     ``opd_s0_src0 (82 bits)`` setup 151.4 165.1 142.3         +13.8         -9.2
-SS     ``opd_s0_src0 (82 bits)`` hold  65.0  76.3  56.1          +12.8         -9.0
-SS     ``iss_stall``             setup 87.8  112.3 78.5          +24.5         -9.3
-SS     ``iss_stall``             hold  197.7 216.0 188.8         +18.3         -8.9
-TT     ``iss_s0_src0 (7 bits)``  setup 206.6 206.6 206.6         +0.0          +0.0
-TT     ``iss_s0_src0 (7 bits)``  hold  21.2  21.2  21.2          -0.0          -0.0
-TT     ``res_w0_data (82 bits)`` setup 360.4 360.4 360.4         +0.0          +0.0
-TT     ``res_w0_data (82 bits)`` hold  9.7   9.7   9.7           +0.0          +0.0
-TT     ``opd_s0_src0 (82 bits)`` setup 214.4 223.8 207.5         +9.4          -6.9
-TT     ``opd_s0_src0 (82 bits)`` hold  40.4  48.0  33.4          +8.6          -7.0
-TT     ``iss_stall``             setup 208.3 225.3 200.7         +17.0         -7.6
-TT     ``iss_stall``             hold  138.6 151.6 131.8         +12.9         -6.9
-FF     ``iss_s0_src0 (7 bits)``  setup 242.6 242.6 242.6         -0.0          -0.0
-FF     ``iss_s0_src0 (7 bits)``  hold  6.4   6.4   6.4           +0.0          +0.0
-FF     ``res_w0_data (82 bits)`` setup 419.4 419.4 419.4         -0.0          -0.0
-FF     ``res_w0_data (82 bits)`` hold  6.1   6.1   6.1           -0.0          -0.0
-FF     ``opd_s0_src0 (82 bits)`` setup 250.7 257.7 245.0         +7.1          -5.6
-FF     ``opd_s0_src0 (82 bits)`` hold  25.0  30.8  19.4          +6.5          -5.6
-FF     ``iss_stall``             setup 279.7 293.1 273.8         +13.4         -5.9
-FF     ``iss_stall``             hold  101.7 111.6 96.1          +9.9          -5.5
+SS     ``iss_s0_src0 (7 bits)``  setup 161.9 161.9 161.9         -0.0          -0.0
+SS     ``iss_s0_src0 (7 bits)``  hold  25.0  25.0  25.0          -0.0          -0.0
+SS     ``res_w0_data (82 bits)`` setup 325.4 325.4 325.4         +0.0          +0.0
+SS     ``res_w0_data (82 bits)`` hold  22.5  22.5  22.5          -0.0          -0.0
+SS     ``opd_s0_src0 (82 bits)`` setup 153.2 165.4 143.2         +12.2         -10.1
+SS     ``opd_s0_src0 (82 bits)`` hold  72.0  82.0  62.0          +11.3         -10.1
+SS     ``iss_stall``             setup 224.4 241.2 214.4         +16.8         -10.0
+SS     ``iss_stall``             hold  165.4 180.3 155.4         +14.9         -10.1
+TT     ``iss_s0_src0 (7 bits)``  setup 221.1 221.1 221.1         -0.0          -0.0
+TT     ``iss_s0_src0 (7 bits)``  hold  10.7  10.7  10.7          +0.0          +0.0
+TT     ``res_w0_data (82 bits)`` setup 407.7 407.7 407.7         +0.0          +0.0
+TT     ``res_w0_data (82 bits)`` hold  11.9  11.9  11.9          +0.0          +0.0
+TT     ``opd_s0_src0 (82 bits)`` setup 214.6 223.0 207.0         +8.4          -7.6
+TT     ``opd_s0_src0 (82 bits)`` hold  45.7  52.6  38.1          +7.7          -7.7
+TT     ``iss_stall``             setup 314.7 326.2 307.0         +11.5         -7.7
+TT     ``iss_stall``             hold  112.3 122.7 104.7         +10.3         -7.6
+FF     ``iss_s0_src0 (7 bits)``  setup 252.5 252.5 252.5         +0.0          +0.0
+FF     ``iss_s0_src0 (7 bits)``  hold  2.4   2.4   2.4           +0.0          +0.0
+FF     ``res_w0_data (82 bits)`` setup 451.0 451.0 451.0         +0.0          +0.0
+FF     ``res_w0_data (82 bits)`` hold  0.7   0.7   0.7           +0.0          +0.0
+FF     ``opd_s0_src0 (82 bits)`` setup 250.0 256.3 243.8         +6.3          -6.2
+FF     ``opd_s0_src0 (82 bits)`` hold  29.5  34.6  23.3          +5.8          -6.2
+FF     ``iss_stall``             setup 364.4 373.2 358.2         +8.8          -6.1
+FF     ``iss_stall``             hold  79.6  87.4  73.4          +7.8          -6.2
 ====== ========================= ===== ===== ===== ============= ============= ===============
 
-The input slacks of model and block agree within 0.05 ps at every corner.
-Every output compared is optimistic as written, by up to 24.5 ps on
-``iss_stall`` and 13.8 ps on the operands, both in setup at SS. With the
-derate the model is pessimistic on every output, by at most 9.3 ps. In
+The input slacks of model and block agree within 0.01 ps at every corner.
+Every output compared is optimistic as written, by up to 16.8 ps on
+``iss_stall`` and 12.2 ps on the operands, both in setup at SS. With the
+derate the model is pessimistic on every output, by at most 10.1 ps. In
 release 1.0 the operand outputs were already pessimistic as written, and at
-the grade they are not, so the derate matters on every output. The comparison with the sign-off
-run's parasitics (``COMPARE_PARASITICS=signoff``) was not run for the grade,
-so the spread between the two extractions on single input bits, up to
-12 ps in setup and 7 ps in hold on release 1.0, is not measured here. The
-known limits of the views listed above hold for the grade too.
+the grade they are not, so the derate matters on every output. The input
+hold slacks at FF (0.7 ps on ``res_w0_data`` and 2.4 ps on
+``iss_s0_src0``) leave out the constraints' ``BUFx2`` driver, with which
+the hold repair padded the inputs, so the chip's own driver decides this
+margin. Sign-off found +9.1 ps with that driver (S16). The comparison with
+the sign-off run's parasitics (``COMPARE_PARASITICS=signoff``) was not run
+for the grade, so the spread between the two extractions on single input
+bits, up to 12 ps in setup and 7 ps in hold on release 1.0, is not
+measured here. The known limits of the views listed above hold for the
+grade too.
 
 Verification status
 -------------------
 
-The grade is not signed off yet. Its sign-off run S13 on R9 ended
-``SIGNOFF OPEN`` with 25 checks passed. Only bench, coverage, mutants and
-gatesim stayed open, and their only failures are the rotation and resets
-runs of the locked testbench at 1.111 ns, both on the bench's own
-expectations (run record "Bench failures of the 900 MHz grade"). Both stand
-on the grade's pending list. The block's own checks on R9 (scan flush,
-four-state reset, gating share of 98.0%, SLVT share, floorplan check, BIST
-on the routed netlist, power ratios, view checks and the IR sweep) are
-listed in the grade's sign-off record.
+The grade's sign-off run S16 on R10 (``make sg900-signoff
+SIGNOFF_FLAGS=--record``, commit a894c6a) ended ``SIGNOFF PASS`` with 29
+checks passed, setup +40.0 ps at SS and hold +9.1 ps at FF in every mode.
+It ran release 1.1's testbench with bench correction 1 at the grade's
+period (run record "Bench correction 1 for the 900 MHz grade"), which
+corrects two of the bench's own expectations and nothing in the block, and
+the bench, gate-level simulation, coverage and mutants passed with it.
+Every own check of the grade then passed on R10 with its self-test: the
+scan flush, the four-state reset, the BIST on the routed netlist from APB
+and from the test pins, the gating share (97.7%), the SLVT share, the
+floorplan check, the power ratios, the view checks, the IR sweep and the
+abstract's pins (run record "R10 and S16: the grade with its spare cells on
+a grid"). The release run on a fresh checkout is still to be made, so
+release 2.0 is not yet released (see the release notes).
 
 Unchanged from release 1.1
 --------------------------
@@ -826,7 +905,7 @@ The grade has release 1.1's RTL, so its ports behave cycle for cycle as
 release 1.1's, and these stay as they are.
 
 * The rules of the dispatch stage and of the L2 sender, counted in cycles,
-  and the throughput and operand latency in cycles, whose goals S13 met at
+  and the throughput and operand latency in cycles, whose goals S16 met at
   the grade's period.
 * The reset order and the reset lengths in cycles (section Resets).
 * The APB map, with revision 0x02 and the write-one-to-clear sticky bits of

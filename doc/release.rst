@@ -5,19 +5,63 @@ vireo-fprf releases
 Release 2.0, the 900 MHz grade (candidate)
 ==========================================
 
-Release 2.0 is the 900 MHz speed grade: release 1.1's RTL and function
-(revision 0x02), synthesized and laid out again with ``clk`` at 1.111 ns
-on new base layers, with spare cells for metal-only ECOs. It keeps release
-1.0's outline, pins and pin order, so it drops into the same place on the
-chip (specification, section Speed grade 900 MHz, and integration notes,
-section Speed grade 900 MHz). Its layout is R9, and releases 1.0 and 1.1
-stay buildable from the same commit.
+Release 2.0 is the 900 MHz speed grade. It has release 1.1's RTL and
+function (revision 0x02), synthesized and laid out again with ``clk`` at
+1.111 ns on new base layers, with spare cells for metal-only ECOs. It keeps
+release 1.0's outline, pins and pin order, so it drops into the same place
+on the chip (specification, section Speed grade 900 MHz, and integration
+notes, section Speed grade 900 MHz). Its layout is R10, the grade laid out
+with its spare cells on a grid over the core and R9's flow otherwise, which
+``make sg900`` builds with the flow of commit a6610a1 (routed DEF SHA-256
+622e17597539). Releases 1.0 and 1.1 stay buildable beside it.
 
-2.0 is not released. Its sign-off S13 ended open, not passed, because two
-runs of the locked testbench fail at the grade's clock on the bench's own
-expectations (record Bench failures of the 900 MHz grade), and the release
-run S15 failed the grade on those runs alone. The spares cannot take a fix
-like ECO 1 in metal alone at the grade's clock (run record T3 and F1).
+2.0 is signed off on R10 but not yet released. Its sign-off run S16 gave
+``SIGNOFF PASS`` with the corrected testbench, and every own check passed.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+checkout, is still to be made. 2.0 is released once that run passes for
+all three layouts.
+
+The grade's first layout R9 (DEF a44c7486d705) could not be released. Its
+sign-off S13 stayed open and the release run S15 failed it, in both cases
+only because two runs of the locked testbench fail at the grade's clock on
+the bench's own expectations (record Bench failures of the 900 MHz grade).
+Its five spare clusters in the corners of the core could not take a fix
+like ECO 1 in metal alone either, since that fix missed setup at SS by
+279 ps on them (run record T3 and F1).
+
+Bench correction
+----------------
+
+The testbench stays locked as releases 1.0 and 1.1 had it. Bench
+correction 1 is a patch of its own in ``eco/bench1/``, which make applies
+after ECO 1's patches to a copy of the bench (``make bench1-source``), and
+only the grade's design file and own checks run that copy. It leaves the
+groups presented while ``rst_n`` is low out of the bench's check of its own
+issue distance, and splits the step with a core reset inside the BIST
+handshake in two, each timed from the write's access phase so that it
+holds at any period. It changes nothing in the block.
+
+The corrected bench passes all twelve runs on release 1.1's sources at
+1.25 and 1.111 ns over seeds 1 to 200 (4,800 of 4,800), and the ten runs
+that ECO 1 leaves unchanged on release 1.0's sources (2,000 of 2,000).
+Every corrected check fails on a faulty copy made for it, and coverage and
+mutants on the grade equal release 1.1's in S11 (run record Bench
+correction 1 for the 900 MHz grade). Releases 1.0 and 1.1 keep their
+bench and records. Their bench's latent fault, which fails 9 of 200 seeds
+of the rotation run at 1.25 ns, is listed in the README.
+
+Spare cells of 2.0
+------------------
+
+R10 carries 24 spare clusters, 23 on ``clk`` at a pitch of about 30 um over
+every band of rows where cells are placed and one on ``pclk`` beside the
+APB registers, 887 cells and 86.4 um2 in all. Every placed cell of R10 lies
+within 38.3 um of a full ``clk`` cluster. F2 made ECO 1's change in metal
+alone on the same cluster sites and met setup at SS by 37.6 ps and hold at
+FF by 7.5 ps in every mode (run record T4 and F2), so a fix of that size
+can reach the chip as a metal-only revision. ``make sg900-spare-map`` maps
+ECO 1's 37 cells onto R10's spares at a median of 11.4 um. The integration
+notes give the clusters, their contents and the rules of a metal fix.
 
 Hand-over of 2.0
 ----------------
@@ -43,48 +87,42 @@ spare map of ECO 1                ``build/sg900/vireo_fprf_spare_map.rst``      
 power and IR summary              ``doc/power_summary_sg900.rst``                      in ``doc/``
 ================================= ==================================================== ================
 
-The abstract's pins equal 1.0's in name, order, direction, use and shape
-(``make sg900-lef-pins``). The chip changes the clock, the port budgets and
-the power figures, and takes the grade's views.
+The committed views were written from R10 (commit a894c6a), and their first
+line names its routed DEF. The abstract's pins equal 1.0's in name, order,
+direction, use and shape (``make sg900-lef-pins``). The chip changes the
+clock, the port budgets and the power figures, and takes the grade's views.
 
 Sign-off of 2.0
 ---------------
 
-S13 (``make sg900-signoff SIGNOFF_FLAGS=--record``) signed off R9 with the
-grade's configuration, ``signoff/vireo_fprf_sg900.toml``, which includes
-the locked limits of the grade::
+S16 (``make sg900-signoff SIGNOFF_FLAGS=--record THREADS=8``, commit
+a894c6a) signed off R10 with the grade's configuration,
+``signoff/vireo_fprf_sg900.toml``, which includes the locked limits of the
+grade and runs the corrected bench::
 
-  SIGNOFF OPEN vireo_fprf_sg900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS vireo_fprf_sg900: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every check of the layout, timing and logic passed. Setup is +30.2 ps at
-SS and hold +9.9 ps at FF in every mode, power 49.97 mW at full load
-(34.09 mW of it the macros' estimate), and the static IR drop 0.75% at the
-planned bump placement. The four open checks fail only on the testbench's
-rotation and resets runs, which stand on the grade's pending list with
-their reasons. The run record is ``runs/s13-sg900.rst``.
+Setup is +40.0 ps at SS and hold +9.1 ps at FF in every mode, power
+50.13 mW at full load (34.07 mW of it the macros' estimate, 2.91 mW the
+clock and 0.037 mW leakage), and the static IR drop 0.70% (4.87 mV) at the
+planned bump placement. The bench's sixteen items, gate-level simulation,
+coverage and mutants passed with the rest, and nothing of the grade stands
+on the pending list. Every own check then passed with its self-test, among
+them the power ratios (idle 10.9% and partial load 57.2% of full load) and
+the IR sweep (all fifteen bump placements within 2.4%, the worst at 2.34%),
+and the run ended with ``sg900 signoff: the command and every own check
+passed``. The run record is "R10 and S16: the grade with its spare cells on
+a grid".
 
-S14 (``make sg900-signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
-commit b666b21 with an empty build folder) built the grade alone again. R9
-came out byte for byte, the same four checks failed under the release
-bars, where nothing may stay open, and every other check and every own
-check passed (``runs/s14-sg900-fresh.rst``). B1 rebuilt R8 and E1 byte for
-byte from the same commit (``runs/b1-rebuild.rst``).
-
-S15, the release run, ran ``make -j2 signoff SIGNOFF_FLAGS=--release`` on a
-fresh clone of commit 8e76ca5 with an empty build folder. It rebuilt R8, E1
-and R9 byte for byte (final DEFs e2f6b38cfc43, 7f6090a25ad4 and
-a44c7486d705), signed off releases 1.0 and 1.1 again with nothing open, and
-failed the grade on the same four checks as S14 with the same figures as
-S13::
-
-  SIGNOFF PASS vireo_fprf: 30 passed; not applicable: frozen, antenna, levels, faults
-  SIGNOFF PASS vireo_fprf_eco1: 31 passed; not applicable: antenna, levels, faults
-  SIGNOFF FAIL vireo_fprf_sg900 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
-
-Every own check passed on all three layouts (``runs/s15-release.rst``).
-Release 2.0 is therefore not released. The grade's layout, views and
-records stand ready, and the release follows once the locked bench is
-corrected for the grade's clock and the grade's sign-off passes.
+The earlier runs of the grade were all on R9. S13 ended ``SIGNOFF OPEN``
+with 25 checks passed and bench, coverage, mutants and gatesim open. S14
+(``make sg900-signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+b666b21) and the release run S15 (``make -j2 signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 8e76ca5) rebuilt R9
+byte for byte and failed it on the same four checks, while S15 signed off
+releases 1.0 and 1.1 again with nothing open (run records "S13: sign-off of
+the 900 MHz grade on R9", "S14: the grade from a fresh checkout under the
+release bars" and "S15: the release run of R8, E1 and the grade").
 
 Release 1.1
 ===========
@@ -220,12 +258,13 @@ run, and ``runs/s10-release.rst`` the record.
 Limits and estimates
 ====================
 
-These hold for both releases unless a line names one.
+These hold for every release unless a line names one.
 
 * Every figure that involves the register-file macros rests on the
-  requirement's estimate of 2.5 mW enabled and 0.1 mW disabled, and on a
-  typical-only macro timing view derated by 10% at SS and FF. Full-load
-  power, the partial-load ratio and every IR figure are estimates.
+  requirement's estimate of 2.5 mW enabled (2.82 mW at the grade) and
+  0.1 mW disabled, and on a typical-only macro timing view derated by 10%
+  at SS and FF. Full-load power, the partial-load ratio and every IR figure
+  are estimates.
 * The kit has one set of extraction rules, so the SPEF and the three
   timing models share one set of parasitics.
 * The timing models' clock-to-output arcs carry no on-chip variation, and
@@ -246,6 +285,15 @@ These hold for both releases unless a line names one.
   bench simulates only the case in which the first synchronizer flop takes
   the request at once, not the one in which it misses the edge. The IR drop
   at other bump placements was run on E1 for R8's two worst placements only.
+* Release 2.0: the DRC deck ran on R10 with the command's draw alone, on 40
+  of 200 windows. ECO 1 was made in metal on the grid spares of T4, release
+  1.0's RTL laid out with the grade's flow and R10's cluster sites, and not
+  on R10 itself, and that fix (F2) had no sign-off run. The spare map of
+  ECO 1 on R10 takes the nearest spare of each function and leaves out the
+  two rules of a metal fix on the grid (integration notes, section Spare
+  cells). The timing models were compared with the block on the hand-off
+  parasitics only. The worst bump placement leaves 0.06 points of IR
+  margin (2.34% against 2.4%), on the macros' estimate.
 
 Rebuilding the releases
 =======================
@@ -271,3 +319,15 @@ SIGNOFF_FLAGS=--release`` also builds the grade beside R8 and signs it off
 after E1, with every own check and the IR sweep. In S15 it rebuilt all
 three layouts byte for byte and ended with ``signoff: a check failed``,
 for the grade's verdict alone.
+
+Release 2.0 is rebuilt the same way, by ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of its commit, which builds
+R10 beside R8 and signs it off after E1 with every own check and the IR
+sweep. That release run has not been made yet. R10 was built by ``make
+sg900 THREADS=8`` with the flow of commit a6610a1 and signed off in S16
+from the same build folder, so it has not yet been rebuilt from a fresh
+checkout. The stamps of the layout stages include the thread count, so a
+build with another count lays the grade out again, and the release run
+keeps the default of eight. The spare stage runs only where a layout has
+spares, and R8 and E1 still came out byte for byte with the flow of commit
+e7a0c9e (they were not signed off again).

@@ -996,9 +996,9 @@ y = 65 and 135 um, 60 to 165 um of wire from any of those clusters, driven
 by x1 gates. F2 made the same change again in metal alone on the grid, on
 T4 (release 1.0's RTL laid out with the grade's flow and the grid spares),
 and met setup at SS by 37.6 ps and hold at FF by 7.5 ps in every mode, with
-no cell added, moved or resized (run record T4 and F2). Its patch cells lie
-a median of 11.4 um from the logic that they connect to, against 152.9 um
-in F1. Two rules of the fix matter on the grid. A synchronizer's two flops
+no cell added, moved or resized (run record T4 and F2). No patch cell lies
+more than 45.8 um from the place that its connections want, against
+152.9 um in F1. Two rules of the fix matter on the grid. A synchronizer's two flops
 take the two flops of one cluster, and an inverter or buffer whose net runs
 over 15 um takes the strongest free spare of its cluster.
 
