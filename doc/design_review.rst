@@ -1222,12 +1222,15 @@ of 1 to 200, release 1.0's sources or any netlist.
        steps: done and aborted are held until software clears the
        request, and the core then drops done.
      - low
-     - Accepted for this bench. The bist_apb run reads done dropped
-       once the request is cleared (the status reads busy alone right
-       after the request is cleared and set again), but no step reads the
-       aborted status a second time before the clear. A second status read
-       in the line 2 step would close that gap and is left for a later
-       correction.
+     - Accepted for this bench. The bist_apb run covers the core's drop
+       of done: after the request is cleared and set again, the status
+       reads busy alone and the new run then reaches done, which needs the
+       core's done level to fall and rise again. BIST_STATUS itself keeps
+       done and aborted until the request's next rising edge (interface
+       specification, section APB registers), so a second read before the
+       clear would only show the register holding. No step reads the
+       aborted level of the core a second time before the clear, and that
+       is left for a later correction.
      - Open, listed in the README.
    * - R7
      - Does stretching ``pclk`` break a rule of APB or of the resets? Only
