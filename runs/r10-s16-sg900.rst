@@ -549,6 +549,14 @@ The drops rose by up to 0.16 points against S13 (x7.9_y7.9_swapped, 1.83 to
 with the planned and the two worst placements wrote the grade's power and
 IR summary again from S16's runs.
 
+Rebuild
+-------
+
+``make sg900-layout THREADS=8`` on a fresh clone of commit d64a3dd with an
+empty build folder gave R10's final DEF byte for byte (622e17597539), so
+the layout follows from the committed files, the generated spare sites
+included.
+
 Releases 1.0 and 1.1
 --------------------
 

@@ -31,7 +31,8 @@ The grade is release 1.1's RTL (revision 0x02) synthesized with release
 and pin order, with SLVT allowed only in the timing repairs and spare cells
 for metal-only ECOs (specification, section Speed grade 900 MHz). Its
 layout is R10, built by the flow of commit `a6610a1` (`make sg900`; final
-DEF SHA-256 `622e17597539`), with its views committed in `a894c6a`. R10 is
+DEF SHA-256 `622e17597539`, the same byte for byte from a fresh clone of
+`d64a3dd`), with its views committed in `a894c6a`. R10 is
 R9's flow with the spares on a grid of 24 clusters over the core in place
 of R9's five corner clusters (specification, section Spare cells). S16
 (`make sg900-signoff SIGNOFF_FLAGS=--record` on the tree of `a894c6a`)
