@@ -99,8 +99,10 @@ sg900-lef-pins-selftest: sg900-views scripts/compare_lef_pins.py
 		> $(SG900)/views/selftest/moved_pin.txt; then echo "sg900-lef-pins-selftest: a moved pin passed"; exit 1; fi
 	@grep -m 1 '^FAIL' $(SG900)/views/selftest/moved_pin.txt
 
-# Sign-off of the grade: the command, then the own checks
-sg900-signoff: sg900 $(SG900_DESIGN)
+# Sign-off of the grade: the command, then the own checks. The command runs
+# the corrected bench copy, so sg900-source comes first (a fresh checkout
+# has none).
+sg900-signoff: sg900 sg900-source
 	@status=0; \
 	$(SG900_MAKE) power-sources-check || status=1; \
 	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views -j $(THREADS) --out $(SG900_SIGNOFF_OUT) \
