@@ -56,6 +56,7 @@ T4  85bdcef routed        +37.7  0      +10.3 none     0   44,684 as T3, with th
 F2  85bdcef ECO on T4     +37.6  0      +7.5  none     0   44,684 ECO 1 in metal on the grid: met
 R10 a6610a1 GDS           +26.9  0      +10.1 none     0   44,916 grade, 887 spares on a grid, SLVT 1.3%
 S16 a894c6a sign-off      +40.0         +9.1  none     0   44,916 grade on R10, corrected bench: PASS
+S17 ca3867d sign-off      +38.3         +9.8  none     0   44,594 release run: R8, E1 PASS; grade no bench
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -74,7 +75,10 @@ the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 (the grade alone from a fresh checkout under the release bars) and
 ``s15-release.rst`` (the release run of R8, E1 and the grade) and
 ``v8-metal-fix.rst`` (T3 and F1, ECO 1 made in metal alone on the
-grade's spares). P1 and
+grade's spares), and for release 2.0 ``bench1-correction.rst``,
+``f1-grid-metal-fix.rst`` (T4 and F2), ``r10-s16-sg900.rst`` (R10 and
+S16) and ``s17-release.rst`` (the release run of R8, E1 and R10, stopped
+at the grade). P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of
@@ -92,7 +96,9 @@ rotation and resets at 1.111 ns on its own expectations, which is why S13
 stays open. S15's row gives the grade's figures; R8's and E1's equal S10's
 and S12's. T3 and F1, and T4 and F2, had no sign-off run. Their DRC counts are the
 router's own check, and the slack of F1 and F2 is the ECO stage's own
-extraction. The bench correction of release 2.0 has no row of its own: its
+extraction. S17's row gives R8's figures (E1's equal S12's); the grade's
+sign-off in S17 could not run its bench items and was stopped. The bench
+correction of release 2.0 has no row of its own: its
 record gives the seed sweeps, the self-tests and the function checks that
 it ran outside a whole sign-off, and S16 ran the corrected bench in the
 grade's sign-off.
