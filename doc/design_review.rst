@@ -427,6 +427,39 @@ Found in sign-off
      - the macro model's check (eleven of the twelve bench runs fail on the
        first mutant, control mutants 20 of 20); the second stays listed in
        the README
+   * - D6
+     - Release run S17 (release 2.0's tree on a fresh checkout): the
+       grade's sign-off found no corrected bench copy, so its bench,
+       coverage, gatesim, mutants, power and IR items could not run. The
+       make target of the grade's sign-off named the grade's design file
+       but not the bench copy that it points to, and only the grade's
+       synthesis target, its own checks and CI built that copy. S16 ran in
+       a build folder that already held it.
+     - high
+     - The grade's sign-off target builds the design file and the bench
+       copy first (``sg900-source``).
+     - S18, the grade's sign-off from a fresh checkout of the fix under the
+       release bars
+   * - D7
+     - Control mutant 101 of the grade's sign-off under the release bars
+       (S18): ``|r_valid`` stuck at 1 in the enable of the read pipe's
+       stage valid clock gate (``u_read.valid_enable``), which keeps the
+       gate open. The bench passed with it. S16 drew the same mutant and
+       the command's prover passed it as equivalent; in S18 its proof found
+       a difference in the first frame, from a state that reset does not
+       reach.
+     - low
+     - No change to the design. The registers behind the gate are
+       ``m_valid``, ``m_read`` and ``opd_valid``. While the gate is closed,
+       ``r_valid``, ``m_valid`` and ``opd_valid`` are all 0, and a bit of
+       ``m_read`` can only be 1 with its operation's ``m_valid`` bit, since
+       both load from the same ``r_valid & leave`` term and both reset to
+       0; so every register behind the gate would load the value it holds,
+       and the mutant differs only in clock power. It differs at the ports
+       only in a capture cycle from a scanned-in state that breaks that
+       rule. A test that sees it has to watch the gated clock, which the
+       bench, locked as releases 1.0 and 1.1 had it, does not do.
+     - none yet: stays a survivor, listed in the README beside D5's
 
 Functional ECO 1
 ================

@@ -895,8 +895,10 @@ scan flush, the four-state reset, the BIST on the routed netlist from APB
 and from the test pins, the gating share (97.7%), the SLVT share, the
 floorplan check, the power ratios, the view checks, the IR sweep and the
 abstract's pins (run record "R10 and S16: the grade with its spare cells on
-a grid"). The release run on a fresh checkout is still to be made, so
-release 2.0 is not yet released (see the release notes).
+a grid"). S18 signed off the grade again from a fresh checkout under the
+release bars, with S16's figures. The release run of all three layouts
+from one commit has not yet passed, so release 2.0 is not yet released
+(see the release notes).
 
 Unchanged from release 1.1
 --------------------------

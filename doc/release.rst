@@ -17,9 +17,14 @@ with its spare cells on a grid over the core and R9's flow otherwise, which
 
 2.0 is signed off on R10 but not yet released. Its sign-off run S16 gave
 ``SIGNOFF PASS`` with the corrected testbench, and every own check passed.
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
-checkout, is still to be made. 2.0 is released once that run passes for
-all three layouts.
+S18 signed off the grade again from a fresh checkout of commit 8576c12
+under the release bars; its own checks passed as far as they ran before
+the session's stop cut the IR sweep. The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh checkout, has not yet passed
+for all three layouts: S17, on commit ca3867d, signed off R8 and E1 but
+found no corrected bench copy for the grade, which commit 8576c12 mends.
+2.0 is released once that run passes for all three layouts from one
+commit.
 
 The grade's first layout R9 (DEF a44c7486d705) could not be released. Its
 sign-off S13 stayed open and the release run S15 failed it, in both cases
@@ -113,6 +118,28 @@ the IR sweep (all fifteen bump placements within 2.4%, the worst at 2.34%),
 and the run ended with ``sg900 signoff: the command and every own check
 passed``. The run record is "R10 and S16: the grade with its spare cells on
 a grid".
+
+The release run S17 (``make -j2 signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit ca3867d) rebuilt R8, E1 and R10 byte for byte and
+signed off R8 and E1 under the release bars with every own check. The
+grade's sign-off then found no corrected bench copy, since the grade's
+sign-off target did not build it, and its bench, coverage, gatesim,
+mutants, power and IR items could not run; the run was stopped there
+(design review D6). Commit 8576c12 makes the target build the copy first.
+S18 (``make sg900-signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+8576c12) rebuilt R10 byte for byte and gave::
+
+  SIGNOFF PASS vireo_fprf_sg900: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with S16's figures. The own checks passed as far as they ran: the IR sweep
+finished ten of its fifteen placements (the worst again 2.34%) before the
+session's stop ended the run, and the sweep's table and the pin comparison
+did not run. Control mutant 101, the
+enable of the read pipe's stage valid clock gate held at 1, survived there
+where S16's prover had passed it as equivalent; it costs clock power only
+(design review D7). Run records "S17: the release run of R8, E1 and R10,
+stopped at the grade" and "S18: the grade from a fresh checkout under the
+release bars".
 
 The earlier runs of the grade were all on R9. S13 ended ``SIGNOFF OPEN``
 with 25 checks passed and bench, coverage, mutants and gatesim open. S14
@@ -323,10 +350,10 @@ for the grade's verdict alone.
 Release 2.0 is rebuilt the same way, by ``make -j2 signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of its commit, which builds
 R10 beside R8 and signs it off after E1 with every own check and the IR
-sweep. That release run has not been made yet. R10 was built by ``make
-sg900 THREADS=8`` with the flow of commit a6610a1 and signed off in S16
-from the same build folder, so it has not yet been rebuilt from a fresh
-checkout. The stamps of the layout stages include the thread count, so a
+sweep. That release run has not yet passed for all three layouts from one
+commit (S17 and S18 above). R10 was built by ``make sg900 THREADS=8`` with
+the flow of commit a6610a1 and came out byte for byte from fresh clones of
+d64a3dd, ca3867d (S17) and 8576c12 (S18). The stamps of the layout stages include the thread count, so a
 build with another count lays the grade out again, and the release run
 keeps the default of eight. The spare stage runs only where a layout has
 spares, and R8 and E1 still came out byte for byte with the flow of commit

@@ -57,6 +57,7 @@ F2  85bdcef ECO on T4     +37.6  0      +7.5  none     0   44,684 ECO 1 in metal
 R10 a6610a1 GDS           +26.9  0      +10.1 none     0   44,916 grade, 887 spares on a grid, SLVT 1.3%
 S16 a894c6a sign-off      +40.0         +9.1  none     0   44,916 grade on R10, corrected bench: PASS
 S17 ca3867d sign-off      +38.3         +9.8  none     0   44,594 release run: R8, E1 PASS; grade no bench
+S18 8576c12 sign-off      +40.0         +9.1  none     0   44,916 grade, fresh clone, --release: PASS
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -77,8 +78,9 @@ the hold fixes on R6's grid, whose sign-off ran the timing group only) and
 ``v8-metal-fix.rst`` (T3 and F1, ECO 1 made in metal alone on the
 grade's spares), and for release 2.0 ``bench1-correction.rst``,
 ``f1-grid-metal-fix.rst`` (T4 and F2), ``r10-s16-sg900.rst`` (R10 and
-S16) and ``s17-release.rst`` (the release run of R8, E1 and R10, stopped
-at the grade). P1 and
+S16), ``s17-release.rst`` (the release run of R8, E1 and R10, stopped
+at the grade) and ``s18-sg900-release.rst`` (the grade alone from a fresh
+checkout of the mended target under the release bars). P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of

@@ -9,8 +9,10 @@ copies of two write banks), signs and exponents in flops. It is one flat
 block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
 (`pclk`) for clock-gate overrides and a memory BIST, and full scan. A
 900 MHz speed grade of the same function, laid out again in the same
-outline with a grid of spare cells for metal-only ECOs, is signed off as
-release 2.0, whose release run is still to be made.
+outline with a grid of spare cells for metal-only ECOs, is release 2.0. It
+is signed off under the release bars from a fresh checkout of commit
+`8576c12`; the release run of all three layouts from one commit is still to
+be made.
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
@@ -24,7 +26,7 @@ supply are left out.
 
 ## Status
 
-### Speed grade 900 MHz (release 2.0, signed off, not released yet)
+### Speed grade 900 MHz (release 2.0, signed off under the release bars; release run of one commit open)
 
 The grade is release 1.1's RTL (revision 0x02) synthesized with release
 1.0's script at 1.111 ns and laid out again in release 1.0's outline, pins
@@ -42,11 +44,26 @@ and capture at SS, TT and FF, and every own check on R10 passed
 correction 1, a patch in `eco/bench1/` that only the grade runs
 (`runs/bench1-correction.rst`). It corrects the two faults of the locked
 bench that kept R9 from sign-off in S13 to S15
-(`runs/sg900-bench-failures.rst`). Release 2.0 is not released: the
-release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout
-with an empty build folder) has not been made on R10. Figures below are
-from S16 and its own checks at `a894c6a`. R9 and its runs S13 to S15 stay
-in `runs/` as the history of the grade.
+(`runs/sg900-bench-failures.rst`).
+
+The release run S17 (`make -j2 signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of `ca3867d` with an empty build folder) rebuilt R8, E1 and
+R10 byte for byte and signed off R8 and E1 again under the release bars
+with every own check, but the grade's sign-off found no corrected bench
+copy: its make target did not build it (`runs/s17-release.rst`, design
+review D6). Commit `8576c12` mends that target and changes nothing else.
+S18 (`make sg900-signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+`8576c12` with an empty build folder) rebuilt R10 byte for byte and gave
+SIGNOFF PASS for `vireo_fprf_sg900` under the release bars, 30 checks
+passed and nothing open, and every own check that ran passed; the IR
+sweep's last five placements, its table and the abstract's pin comparison
+were cut by the session's stop (`runs/s18-sg900-release.rst`; S16 ran them
+on the same DEF). Release 2.0 is therefore signed off from a
+fresh checkout, but not released: the release run of R8, E1 and the grade
+from one checkout of one commit has not passed yet, and the README names
+no release commit until it has. Figures below are from S16 and S18, whose
+sign-off figures are equal. R9 and its runs S13 to S15 stay in `runs/` as
+the history of the grade.
 
 ECO 1's own change, made in metal alone on the grid spares of T4 (release
 1.0's RTL laid out like the grade), met setup at SS by 37.6 ps and hold at
@@ -59,24 +76,24 @@ Targets on the grade's layout R10 (drawn with its SLVT cells and spares in
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, all modes, 900 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +40.0 ps | S16 |
-| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.1 ps | S16 |
-| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | bench, S16 |
-| static IR drop at the workload's power, bumps as planned | 2.4% | 0.70% (4.87 mV), worst rail | S16 |
+| setup at SS, all modes, 900 MHz, 40 ps uncertainty, 5% OCV | 0 or better | +40.0 ps | S16, S18 |
+| hold at FF, all modes, 8 ps uncertainty | 0 or better | +9.1 ps | S16, S18 |
+| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | bench, S16, S18 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.70% (4.87 mV), worst rail | S16, S18 |
 | static IR drop at every placement of release 1.0's sweep (15) | 2.4% | all meet; worst 2.34% (VSS on a single pad, offset 38.2, 34.3 um) | S16 own checks |
-| full-load power (workload at 1.111 ns, macros at 2.82 mW each, an estimate) | none | 50.13 mW, 34.07 mW of it macros | S16 |
-| idle standard-cell power against full load | 15% | 10.9% | S16 own checks |
-| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S16 own checks |
-| flops behind clock gates | 90% | 97.7% of 6,212 flops with the 48 spares | S16 own checks |
-| SLVT share of cells | 25% | 1.3% of 44,916 logic cells | S16 own checks |
-| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.4% with scan flops and spares (55.1% with taps), 0.40 points over 54%, all of it the spares (53.9% without them) | S16 own checks |
+| full-load power (workload at 1.111 ns, macros at 2.82 mW each, an estimate) | none | 50.13 mW, 34.07 mW of it macros | S16, S18 |
+| idle standard-cell power against full load | 15% | 10.9% | S16, S18 own checks |
+| one pipe, no loads, against full load (macros by duty, an estimate) | 60% | 57.2% | S16, S18 own checks |
+| flops behind clock gates | 90% | 97.7% of 6,212 flops with the 48 spares | S16, S18 own checks |
+| SLVT share of cells | 25% | 1.3% of 44,916 logic cells | S16, S18 own checks |
+| outline as release 1.0's, starting utilization beside 54% | 18,470 to 18,490 um2 | 96.12 x 192.24 um; 54.4% with scan flops and spares (55.1% with taps), 0.40 points over 54%, all of it the spares (53.9% without them) | S16, S18 own checks |
 | abstract pins equal release 1.0's | equal | 1,085 pins equal | S16 own checks |
 | spare cells on a grid at about 30 um, pending and link logic within 15 um of a cluster | as specified | 24 clusters, 887 cells, 86.4 um2; every placed cell within 38.3 um of a full cluster, the pending and link logic within 14.8 um; ECO 1 maps onto them at a median of 11.4 um | R10 |
 | ECO 1 in metal alone on the spares, setup at SS and hold at FF in every mode | 0 or better | +37.6 ps and +7.5 ps, nothing moved or added | F2 |
-| cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,916 after routing | S16 |
-| scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S16 own checks |
-| bench, coverage, mutants | all pass; S11's figures | 16 of 16; 100% lines and branches; 29 of 30 and 20 of 20 | S16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | S16 |
+| cells (ceiling 100,000) | 100,000 | 37,446 synthesized, 44,916 after routing | S16, S18 |
+| scan shift through every chain; four-state reset; BIST on the netlist with faulty macros | passes | all pass | S16, S18 own checks |
+| bench, coverage, mutants | all pass; S11's figures | 16 of 16; 100% lines and branches; 29 of 30 and 20 of 20 (S16), 29 of 30 and 19 of 20 (S18: control mutant 101, a clock-gate enable held open, survived where S16's prover passed it as equivalent) | S16, S18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (S16); under the release bars from a fresh checkout, 30 passed, 4 not applicable (S18) | S16, S18 |
 
 The testbench that signed off releases 1.0 and 1.1 has a latent fault. Its
 issue-distance check also judged the random groups presented while `rst_n`
@@ -196,6 +213,13 @@ Closed:
   its seed sweeps, faulty copies and review; S16 and every own check on
   R10, with the hand-off views in `views/sg900/`; the integration notes
   and power and IR summary of the grade.
+- S18, the grade from a fresh checkout of `8576c12` under the release
+  bars (`make sg900-signoff SIGNOFF_FLAGS=--release`): R10 byte for byte,
+  SIGNOFF PASS with nothing open, S16's figures, and the own checks
+  (all that ran passed; the IR sweep's last five placements, its table and the pin comparison were cut by the session's stop). S17, the release run on a fresh checkout of `ca3867d`:
+  R8, E1 and R10 byte for byte, SIGNOFF PASS for releases 1.0 and 1.1 and
+  every own check on R8 and E1; it found the grade's sign-off target
+  building no bench copy (design review D6), mended in `8576c12`.
 - The release run S15 (`make -j2 signoff SIGNOFF_FLAGS=--release`) on a
   fresh checkout of `8e76ca5`: R8, E1 and R9 byte for byte, SIGNOFF PASS
   for releases 1.0 and 1.1, and every own check on all three layouts.
@@ -259,9 +283,18 @@ Closed:
 
 Open, and what is known to be weak:
 
-- Release 2.0 is not released. The release run on a fresh checkout has
-  not been made with R10 and the corrected bench, and the README names no
-  release commit for it yet.
+- Release 2.0 is not released. The release run of one commit
+  (`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout with an
+  empty build folder) has not passed for all three layouts: S17 signed off
+  R8 and E1 from `ca3867d` and could not run the grade's bench, and S18
+  signed off the grade alone from `8576c12`. The README names no release
+  commit for 2.0 yet.
+- Grade: control mutant 101 survives under the release bars (S18): the
+  enable of the read pipe's stage valid clock gate held at 1. The
+  registers behind that gate load only what they hold while it is closed,
+  from any state that reset reaches, so it costs clock power only, like
+  survivor 15 (design review D5, D7). No bench run watches a gated clock,
+  so no test sees either.
 - Grade: the worst bump placement reads 2.34% of 2.4% (R9 2.31%), 0.06
   points of margin, an estimate through the macro power. Hold needed 557 buffers, 500 of them on input ports
   (R9 690 and 644, R8 731 and 681); why the tree hangs some input-capture
