@@ -45,12 +45,12 @@ $(ECO1)/stamps/patch: $(ECO1_SYNTH) scripts/eco_cones.py eco/eco1_layout.mk FORC
 
 # ECO stage on the routed database
 $(ECO1_ODB): $(ECO1)/stamps/layout
-	$(call timed,eco1 layout,IN_ODB=$(ECO1_BASE_ODB) PATCH=$(ECO1_PATCH) OUT_ODB=$@ OUT_DEF=$(ECO1_DEF) \
+	$(call timed,eco1 layout,ECO_NAME=eco1 IN_ODB=$(ECO1_BASE_ODB) PATCH=$(ECO1_PATCH) OUT_ODB=$@ OUT_DEF=$(ECO1_DEF) \
 		OUT_NETLIST=$(ECO1_NETLIST) DRC_REPORT=$(ECO1_LAYOUT)/$(DESIGN)_eco1_drc.rpt SDC_CAPTURE=$(SDC_CAPTURE) \
-		$(call run_layout,flow/eco1.tcl) > $(ECO1_LAYOUT)/eco1.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/eco1.log; exit 1; })
+		$(call run_layout,flow/eco.tcl) > $(ECO1_LAYOUT)/eco1.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/eco1.log; exit 1; })
 	@grep -h -E "^eco1: (before|after|[0-9]+ router)" $(ECO1_LAYOUT)/eco1.log
 
-$(ECO1)/stamps/layout: $(ECO1_PATCH) flow/eco1.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
+$(ECO1)/stamps/layout: $(ECO1_PATCH) flow/eco.tcl $(BACK_END_SCRIPTS) $(SDC_FILES) $(MACRO_LIB) FORCE
 	$(call write_stamp,$(BUILD) $(call eco1_base_sums,$(ECO1_BASE_ODB)) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLEW_MARGIN) $(THREADS))
 
 $(ECO1_DEF) $(ECO1_NETLIST): $(ECO1_ODB)

@@ -66,6 +66,7 @@ def layers_of(pieces):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="the ECO stage's log, for its timing lines")
+    parser.add_argument("--name", default="eco1", help="the ECO's name at the start of its log lines")
     parser.add_argument("start", help="DEF of the start")
     parser.add_argument("final", help="DEF after the ECO")
     args = parser.parse_args()
@@ -117,11 +118,11 @@ def main():
     print()
     print("Timing (setup at SS, hold at FF)")
     timing = [line.strip() for line in Path(args.log).read_text().splitlines()
-              if re.match(r"eco1: (before|patched|after) \w+ setup", line)]
-    if not any(line.startswith("eco1: after") for line in timing):
+              if re.match(rf"{args.name}: (before|patched|after) \w+ (setup|from)", line)]
+    if not any(line.startswith(f"{args.name}: after") for line in timing):
         sys.exit("eco_layout_report: no timing after the ECO in the log")
     for line in timing:
-        print("  " + line[len("eco1: "):])
+        print("  " + line[len(f"{args.name}: "):])
     return 0
 
 

@@ -1,4 +1,4 @@
-# Functional ECO 1 on the routed release layout: the patch of the changed RTL
+# Functional ECO on a routed release layout: the patch of the changed RTL
 
 read_db $::env(IN_ODB)
 source $::env(LAYOUT_HOOKS)
@@ -13,17 +13,51 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rules $platform_dir/rcx_patterns.rules
-set prefix eco1_
+set eco $::env(ECO_NAME)
+set prefix ${eco}_
 
 # Worst setup at SS and hold at FF in each mode, one line each
 proc mode_timing {label} {
     foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] {
-        read_sdc $sdc
-        puts [format "eco1: %s %s setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF" \
+        read_mode $sdc
+        puts [format "${::eco}: %s %s setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF" \
             $label $mode [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss] \
             [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
     }
-    read_sdc $::env(SDC)
+    read_mode $::env(SDC)
+}
+
+# Setup at SS and hold at FF from each port that the ECO's constraints time
+# anew in the test modes
+set test_ports [expr {[info exists ::env(ECO_TEST_PORTS)] ? $::env(ECO_TEST_PORTS) : {}}]
+# Constraints of one mode
+# Reading an SDC adds to the exceptions already loaded, so those from the
+# test-mode ports, which differ between the modes, are reset first.
+proc read_mode {sdc} {
+    if {[llength $::test_ports] > 0} {
+        unset_path_exceptions -from [get_ports $::test_ports]
+    }
+    read_sdc $sdc
+}
+
+proc port_timing {label} {
+    if {[llength $::test_ports] == 0} {
+        return
+    }
+    foreach {mode sdc} [list shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] {
+        read_mode $sdc
+        foreach name $::test_ports {
+            foreach {check scene} {max ss min ff} {
+                set path [find_timing_paths -from [get_ports $name] -path_delay $check -scene $scene]
+                if {$path eq ""} {
+                    error "${::eco}: no $check path from $name in $mode mode"
+                }
+                puts [format "${::eco}: %s %s from %s %s slack %.1f ps at %s to %s" $label $mode $name $check \
+                    [get_property $path slack] $scene [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
+    read_mode $::env(SDC)
 }
 
 proc pins_of {net} {
@@ -41,6 +75,7 @@ proc pins_of {net} {
 set_wire_rc -clock -layer M5
 extract_for_timing $rules
 mode_timing before
+port_timing before
 
 # State of the release
 # New cells and the nets whose pins change are told from these names.
@@ -83,7 +118,7 @@ proc port_net {name} {
     global block db prefix new_insts port_buffers
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
-        error "eco1: no port $name"
+        error "${::eco}: no port $name"
     }
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -125,13 +160,13 @@ proc patch_net {kind name} {
         net {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
-                error "eco1: no net $name in the layout"
+                error "${::eco}: no net $name in the layout"
             }
             return $net
         }
         register {
             if {![dict exists $registers $name]} {
-                error "eco1: no register $name in the layout"
+                error "${::eco}: no register $name in the layout"
             }
             set iterm [[dict get $registers $name] findITerm QN]
             if {[$iterm getNet] eq "NULL"} {
@@ -143,7 +178,7 @@ proc patch_net {kind name} {
             return [port_net $name]
         }
     }
-    error "eco1: unknown net kind $kind"
+    error "${::eco}: unknown net kind $kind"
 }
 
 proc reconnect {iterm net} {
@@ -168,7 +203,7 @@ foreach record $records {
     }
     lassign $record - name master clock - -
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
-        error "eco1: register $name is a $master, which has no scan twin"
+        error "${::eco}: register $name is a $master, which has no scan twin"
     }
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
     dict set registers [plain_name $name] $inst
@@ -215,7 +250,7 @@ foreach record $records {
                         }
                     }
                     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                        error "eco1: port $name has no output buffer to take the patch"
+                        error "${::eco}: port $name has no output buffer to take the patch"
                     }
                     reconnect [$driver findITerm A] $net
                 }
@@ -223,7 +258,7 @@ foreach record $records {
         }
     }
 }
-puts "eco1: [llength $new_insts] cells and registers added, [dict size $new_nets] new nets"
+puts "${::eco}: [llength $new_insts] cells and registers added, [dict size $new_nets] new nets"
 
 # Dead logic
 # The old cones of the changed endpoints are removed where nothing reads
@@ -275,7 +310,7 @@ while {[llength $dead_nets] > 0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
 }
-puts "eco1: [llength $removed] cells left dead and removed: [join $removed]"
+puts "${::eco}: [llength $removed] cells left dead and removed: [join $removed]"
 
 # First places
 # A new cell starts at the mean of the pins on its nets, with the cells of
@@ -432,7 +467,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     }
     set root [lindex [clock_root [[lindex $flops 0] findITerm CLK]] 0]
     dict set chains $index [list $root $flops]
-    puts "eco1: chain $index, $root, [llength $flops] registers"
+    puts "${::eco}: chain $index, $root, [llength $flops] registers"
 }
 
 proc distance {a b} {
@@ -503,7 +538,7 @@ while {[llength $waiting] > 0} {
     lappend linked [list [$inst getName] $index [$previous getName] [$next getName] [expr {$cost / double($dbu)}]]
 }
 foreach entry $linked {
-    puts [format "eco1: %s joins chain %d between %s and %s, %.1f um longer" {*}$entry]
+    puts [format "${::eco}: %s joins chain %d between %s and %s, %.1f um longer" {*}$entry]
 }
 
 # Clock
@@ -544,7 +579,7 @@ foreach entry $new_registers {
     $net setDoNotTouch 0
     [$inst findITerm CLK] connect $net
     $net setDoNotTouch $held
-    puts [format "eco1: %s on %s, %.1f um from its buffer" [$inst getName] [$net getName] [expr {$gap / double($dbu)}]]
+    puts [format "${::eco}: %s on %s, %.1f um from its buffer" [$inst getName] [$net getName] [expr {$gap / double($dbu)}]]
 }
 global_connect
 
@@ -569,7 +604,7 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-puts "eco1: [llength $fillers] fillers taken out"
+puts "${::eco}: [llength $fillers] fillers taken out"
 
 proc lock_layout {lock} {
     global block new_insts locked
@@ -604,7 +639,7 @@ global_route -end_incremental
 set_wire_rc -clock -layer M5
 estimate_from_rules $rules
 estimate_parasitics -global_routing
-stage_report "eco1: patched"
+stage_report "${::eco}: patched"
 mode_timing patched
 
 proc hold_layout {hold} {
@@ -647,14 +682,37 @@ proc hold_layout {hold} {
 
 set patch_cells [llength $new_insts]
 hold_layout 1
+
+# The test-mode ports' nets and input buffers, up to the first cell that is
+# not a buffer, are free for the repair, which then also runs in capture mode.
+foreach name $test_ports {
+    set nets [list [[$block findBTerm $name] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 0
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+
 global_route -start_incremental
 lock_layout 1
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_setup_in_place $::env(SETUP_SLACK_MARGIN)
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
-read_sdc $::env(SDC_SHIFT)
+read_mode $::env(SDC_SHIFT)
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
-read_sdc $::env(SDC)
+if {[llength $test_ports] > 0} {
+    read_mode $::env(SDC_CAPTURE)
+    repair_hold_missed $::env(HOLD_SLACK_MARGIN)
+}
+read_mode $::env(SDC)
 # The repair's cells and nets take the ECO's prefix too.
 set new_insts {}
 foreach inst [$block getInsts] {
@@ -675,7 +733,7 @@ foreach net [$block getNets] {
 detailed_placement
 lock_layout 0
 hold_layout 0
-puts "eco1: [expr {[llength $new_insts] - $patch_cells}] cells added by the repair"
+puts "${::eco}: [expr {[llength $new_insts] - $patch_cells}] cells added by the repair"
 
 # Fill again
 # The fillers that no new cell covers return under their own names, and the
@@ -712,7 +770,7 @@ foreach filler $fillers {
 filler_placement -prefix ${prefix}FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement
-puts "eco1: $restored fillers restored, [llength $replaced] under new cells: [join $replaced]"
+puts "${::eco}: $restored fillers restored, [llength $replaced] under new cells: [join $replaced]"
 
 # Wires of the nets whose pins changed
 set touched {}
@@ -728,9 +786,9 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "eco1: [llength $touched] nets with changed pins: [join [lmap net $touched {$net getName}]]"
+puts "${::eco}: [llength $touched] nets with changed pins: [join [lmap net $touched {$net getName}]]"
 global_route -end_incremental
-puts "eco1: global route, no overflow"
+puts "${::eco}: global route, no overflow"
 
 # Detailed route
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
@@ -739,7 +797,7 @@ detailed_route -check_only -output_drc $::env(DRC_REPORT)
 set handle [open $::env(DRC_REPORT)]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-puts "eco1: $markers router violations"
+puts "${::eco}: $markers router violations"
 
 # Database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
@@ -750,7 +808,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_NETLIST)
 
 # Timing on extracted wires
 extract_for_timing $rules
-stage_report "eco1: routed, extracted"
+stage_report "${::eco}: routed, extracted"
 mode_timing after
 
 # Slack at the patch's own ends: data and scan inputs of the new registers,
@@ -779,17 +837,19 @@ foreach entry $linked {
     lappend patch_pins [lindex $entry 3]/SI
 }
 foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
-    read_sdc $sdc
+    read_mode $sdc
     foreach name $patch_pins {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             set pin [get_ports $name]
         }
-        puts [format "eco1: %s %s setup %s ps, hold %s ps" $mode $name \
+        puts [format "${::eco}: %s %s setup %s ps, hold %s ps" $mode $name \
             [get_property $pin slack_max] [get_property $pin slack_min]]
     }
 }
-read_sdc $::env(SDC)
+read_mode $::env(SDC)
+
+port_timing after
 if {$markers > 0} {
-    error "eco1: $markers router violations left"
+    error "${::eco}: $markers router violations left"
 }
