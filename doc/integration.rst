@@ -176,14 +176,17 @@ from the test pins then runs in capture mode.
    later, and wait for ``test_bist_done``.
 5. Read ``test_bist_fail``, then lower ``test_bist_start``.
 
-Only a rising edge of ``test_bist_start`` while ``test_mode`` is high starts
-the BIST. Raising ``test_mode`` while the pin is already high starts
-nothing, and a pin held high through the reset reads as aborted. A start
-that is refused (a register still pending or an LRB half waiting) or aborted
-(a core reset during the BIST, or a start held through a reset) raises
-``test_bist_done`` and ``test_bist_fail`` together, so it is never taken for
-a pass. A BIST from the test pins alone leaves BIST_STATUS as it was, so
-software that reads it after a test session sees the last APB result.
+Only a rising edge of ``test_bist_start`` starts the BIST, and the block
+takes ``test_mode`` in the cycle in which the synchronized start rises.
+Because the pin is synchronized first, raising ``test_mode`` up to two
+``clk`` cycles after the pin rises still starts a run. Raising it later,
+while the pin is high or in the cycle in which it falls, starts nothing, and
+a pin held high through the reset reads as aborted. A start that is refused
+(a register still pending or an LRB half waiting) or aborted (a core reset
+during the BIST, or a start held through a reset) raises ``test_bist_done``
+and ``test_bist_fail`` together, so it is never taken for a pass. A BIST
+from the test pins alone leaves BIST_STATUS as it was, so software that
+reads it after a test session sees the last APB result.
 
 Power and IR
 ============

@@ -221,7 +221,8 @@ Results
 
 A result presented in cycle c is captured at the end of c and written at
 the end of c + 1. The result port has no backpressure. Result slot 0 uses
-write port 0 and slot 1 uses write port 1. A result to f0 or f1 is dropped.
+write port 0 and slot 1 uses write port 1. A result to f0 or f1 writes
+nothing (see Collisions).
 
 A write port with no result in a cycle drains one waiting LRB half. Port 0
 takes the oldest half 0, and port 1 the oldest half 1. A port that has none
@@ -259,12 +260,14 @@ feed the credit count, are these:
 * every entry whose last live half is written, or cancelled by a result, at
   the end of k;
 * every entry whose last live half was cancelled by a newer half that
-  arrived in k - 1.
+  arrived in k - 1;
+* every entry whose last live half is cancelled at the end of k both by a
+  result and by a newer half that arrived in k.
 
-An entry cancelled by a half that arrives in k can take a new transfer from
-k + 1, but it counts among the frees of k + 1, so its credit shows in k + 2
-at the earliest. An entry whose last two live halves end at the same edge,
-at the end of k, one written or cancelled by a result and the other
+An entry cancelled only by a half that arrives in k can take a new transfer
+from k + 1, but it counts among the frees of k + 1, so its credit shows in
+k + 2 at the earliest. An entry whose last two live halves end at the same
+edge, at the end of k, one written or cancelled by a result and the other
 cancelled by a newer half that arrived in k, counts once, among the frees of
 k + 1. The block keeps a count of owed credits.
 
@@ -355,8 +358,10 @@ the cycle of presentation.
        drains in the newer one's cycle is written and frees its entry as a
        drain, and the newer half is written later.
    * - a result or a half to f0 or f1
-     - Nothing is written, and f0 and f1 keep their values. A half still
-       takes its entry and a drain.
+     - Nothing is written, and f0 and f1 keep their values. A result to f0
+       or f1 still occupies its write port and cancels the halves to its
+       register like any other result. A half still takes its entry, and a
+       drain unless a result cancels it.
    * - a LOAD or LOADPAIR to f0 or f1
      - No pending bit is set, and ``pdst`` or ``pdst2`` shows 0 or 1.
    * - a read of a register in the cycle of its write
@@ -378,7 +383,10 @@ the cycle of presentation.
    * - BIST requests from APB and from the test pins
      - The later request joins the BIST already draining or running and
        gets its result. A run from the test pins that APB does not join
-       leaves BIST_STATUS and BIST_FAIL unchanged.
+       leaves BIST_STATUS and BIST_FAIL unchanged. A request after the
+       other source's run has ended, while that source still holds its
+       done, starts a new run and leaves the other source's result as it
+       was.
    * - an APB access against ``presetn``
      - An access phase that meets the APB reset waits with ``apb_pready``
        low and completes in line 2 after the release, on the registers as
@@ -482,11 +490,12 @@ APB registers
 
 The port follows APB with zero wait states. ``apb_pready`` is high in every
 access phase once the ``pclk`` domain is out of reset. Read data is valid in
-the access phase of a read, and ``apb_prdata`` and ``apb_pslverr`` are low
-in every other cycle, including the access phase of a write. Unused bits
-read 0, writes to read-only
-registers are ignored without an error, and any other address answers with
-``apb_pslverr`` high, read data 0, and the write ignored.
+the access phase of a read. ``apb_prdata`` is low in every other cycle,
+including the access phase of a write, and ``apb_pslverr`` is high only in
+the access phase of a read or write to an unmapped address. Unused bits
+read 0, writes to read-only registers are ignored without an error, and any
+other address answers with ``apb_pslverr`` high, read data 0, and the write
+ignored.
 
 ======= =========== ====== ========== ========================================
 Address Name        Access Reset      Fields
@@ -595,7 +604,9 @@ reset starts the BIST. ``iss_stall`` then rises and the block drains. Once
 the read stage, the skid register, the operand stages and the write stage
 are empty, the BIST runs if no register is pending and the LRB is empty,
 and otherwise ends at once as refused. The drain waits for a group in the
-read stage, including a LOAD held there by a link that is down.
+read stage, including a LOAD held there by a link that is down. A transfer
+that arrives while the block drains can drain before the decision, refuse
+the BIST or be dropped by the run. Which of these happens is free.
 
 The run writes and reads all twelve macros with March C- on a solid and a
 checkerboard background. ``iss_stall`` stays high until the run ends or the
@@ -611,19 +622,28 @@ At the end the core sets its fail bits, raises its done level at least two
 cycles later, and holds both. The ``pclk`` side samples them when the
 synchronized done rises, so BIST_STATUS shows done with fail, refused and
 BIST_FAIL in one read. Software then clears the request, and the core drops
-done. After a core reset with the request high, the core raises done and
-aborted once it is out of reset and holds them until software clears the
-request, and BIST_STATUS shows both. The request's synchronizer is held
-clear through line 1 after the release of ``rst_n`` and first samples the
-request at the end of line 2. A request that is high at that sample, also
-one that rose in line 2, ends as aborted in this way, so the request must
-be low in line 2 or later before it rises, and a rise in line 3 or later
-starts a run. A reset of either domain alone never starts a BIST.
+done. Software holds the request high until BIST_STATUS shows done.
+Clearing it earlier stops neither the drain nor the run, and the run's
+result reaches BIST_STATUS only if the request is high again when the run
+ends.
+
+After a core reset with the request high, the core raises done and aborted
+once it is out of reset and holds them until software clears the request,
+and BIST_STATUS shows both. The abort changes no other bit, so fail, refused
+and BIST_FAIL are clear unless the result of a run that ended before the
+core reset had already reached BIST_STATUS. The request's synchronizer is
+held clear through line 1 after the release of ``rst_n`` and first samples
+the request at the end of line 2. A request that is high at that sample,
+also one that rose in line 2, ends as aborted in this way, so the request
+must be low in line 2 or later before it rises, and a rise in line 3 or
+later starts a run. A reset of either domain alone never starts a BIST.
 
 From the test pins. ``test_bist_start`` is synchronized into ``clk`` by two
 flops, and only a rising edge of the synchronized start in a cycle in which
-``test_mode`` is high starts the same BIST. Raising ``test_mode`` while
-``test_bist_start`` is high, or in the cycle in which it falls, starts
+``test_mode`` is high starts the same BIST. Because the start is
+synchronized first, raising ``test_mode`` up to two ``clk`` cycles after
+``test_bist_start`` rises still starts a run. Raising it later, while
+``test_bist_start`` is high or in the cycle in which it falls, starts
 nothing. The start must also have been seen low since the core's reset. The
 pin is first sampled in line 2 after the release of ``rst_n``, so it must be
 low in line 2 or later before it rises, and a rise in line 3 or later starts

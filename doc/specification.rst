@@ -190,10 +190,11 @@ entries can be freed in one cycle. The block therefore counts owed credits
 and returns them on ``l2_credit`` one a cycle. An entry whose last half is
 cancelled by a newer half is free for a new transfer in the cycle after the
 arrival, but counts among the frees of that cycle rather than the arrival
-cycle, because the target compares are registered first. The link comes up
-with a handshake on ``l2_ready`` and ``l2_link_up``, and the block counts it
-up only after a drop of ``l2_link_up`` of two cycles or more that ends with
-``l2_ready`` high. A
+cycle, because the target compares are registered first. When a result
+cancels that half at the same edge as well, the entry counts among the frees
+of the arrival cycle. The link comes up with a handshake on ``l2_ready`` and
+``l2_link_up``, and the block counts it up only after a drop of
+``l2_link_up`` of two cycles or more that ends with ``l2_ready`` high. A
 transfer that arrives while the link is not up is dropped and recorded.
 
 Requests that meet on one register are resolved by order of presentation. A
@@ -213,21 +214,26 @@ acknowledged by a done level that crosses back, a four-phase handshake.
 A BIST request raises ``iss_stall`` and drains the block. Once stage R, the
 skid register, stages M and O and the write stage are empty, the BIST starts
 if no register is pending and the LRB is empty, and otherwise reports
-refused. It runs March C- with a solid and a checkerboard background on all
-twelve macros at once. Each bank's write port drives its six copies, and each
-copy's read data is compared on its own. Results and load values that arrive
-during the run are dropped and recorded, and the credits of the loads are
-returned. Afterwards the register contents are unspecified. A stuck-at bit in
-a macro model fails the BIST, also a fault that only the last read of the
-last pass detects.
+refused. A transfer that arrives during the drain can drain before that
+decision, refuse the BIST or be dropped by the run, and which of these
+happens is free. It runs March C- with a solid and a checkerboard background
+on all twelve macros at once. Each bank's write port drives its six copies,
+and each copy's read data is compared on its own. Results and load values
+that arrive during the run are dropped and recorded, and the credits of the
+loads are returned. Afterwards the register contents are unspecified. A
+stuck-at bit in a macro model fails the BIST, also a fault that only the
+last read of the last pass detects.
 
 ``test_bist_start`` starts the same BIST from the test pins. It is
 synchronized into ``clk``, and only a rising edge of the synchronized start
-seen while ``test_mode`` is high starts a run, so raising ``test_mode``
-under a start that is high or falling starts nothing. A start that has been
-high since the core's reset reads as aborted once ``test_mode`` is high. A
-refused or aborted start from the test pins raises ``test_bist_done`` and
-``test_bist_fail`` together, so it never looks like a pass.
+seen while ``test_mode`` is high starts a run. Because the start is
+synchronized first, raising ``test_mode`` up to two ``clk`` cycles after
+``test_bist_start`` rises still starts a run, and raising it later, while
+the start is high or in the cycle in which it falls, starts nothing. A start
+that has been high since the core's reset reads as aborted once
+``test_mode`` is high. A refused or aborted start from the test pins raises
+``test_bist_done`` and ``test_bist_fail`` together, so it never looks like a
+pass.
 
 The core keeps the result that APB reads apart from the run's own. The
 refused, fail and BIST_FAIL bits hold the result of the last run that APB
