@@ -116,17 +116,21 @@ ci-flow: timing check-floorplan check-floorplan-selftest
 	@cat $(TIMING_SUMMARY)
 
 # Continuous integration, the README's test command: the bench with its
-# coverage and mutants, on the block's sources and on the patched copy of
-# functional ECO 1, the lock and design checks of the speed grade, the flow
-# through global placement with its checks, equivalence of the placed netlist
-# with the RTL, the constraints and taps of the placed design, and the port
-# model against both RTLs across core resets. Any failure stops it.
-ci: ci-function ci-flow equivalence equivalence-selftest early model-reset-check model-reset-check-selftest model-reset-check-eco1
-	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence, early and port model checks passed"
+# coverage and mutants, on the block's sources and on the patched copies of
+# functional ECOs 1 and 2, the lock and design checks of the speed grade, the
+# flow through global placement with its checks, equivalence of the placed
+# netlist with the RTL, the constraints and taps of the placed design, the
+# port model against both RTLs across core resets, the strict front end on
+# ECO 2's RTL and ECO 2's own test, each with its self-test. Any failure
+# stops it.
+ci: ci-function ci-flow equivalence equivalence-selftest early model-reset-check model-reset-check-selftest model-reset-check-eco1 \
+	rtl-strict rtl-strict-selftest eco2-test eco2-test-selftest
+	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence, early, port model, strict front end and ECO 2 test checks passed"
 
-ci-function: eco1-source sg900-source
+ci-function: eco1-source eco2-source sg900-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1-function
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco2-function
 	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views --only lock,design --out build/ci/sg900-function
 
 # ECO 1's sources in a build folder of their own
@@ -390,8 +394,9 @@ power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 
 # The whole sign-off of the routed layout, then the project's own checks of
 # what the command does not measure, each with its self-test, and then the
-# same for the layout of functional ECO 1 built on it (eco/eco1.mk) and for
-# the speed grade's layout (flow/sg900.mk)
+# same for the layouts of functional ECO 1 built on it (eco/eco1.mk) and of
+# ECO 2 built on that (eco/eco2.mk), and for the speed grade's layout
+# (flow/sg900.mk)
 SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -409,8 +414,9 @@ signoff: layout power-sources-check views sg900
 		|| status=1; \
 	$(MAKE) -j1 --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) -j1 --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) -j1 --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) -j1 --no-print-directory sg900-signoff || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all three layouts"; \
+	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all four layouts"; \
 	else echo "signoff: a check failed, see above"; fi; \
 	exit $$status
 
@@ -427,6 +433,9 @@ FORCE:
 -include flow/views.mk
 -include signoff/ir_offsets.mk
 -include eco/eco1.mk
+-include eco/eco2.mk
+-include eco/eco2_test.mk
+-include scripts/rtl_strict.mk
 -include eco/bench1.mk
 -include flow/sg900.mk
 -include flow/spare_grid.mk
