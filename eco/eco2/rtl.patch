@@ -37,8 +37,8 @@
 +    end
 +  end
 +
-+  // The APB copy of the result keeps its value through a core reset. pclk samples it when the synchronized done
-+  // rises, and that done can already be crossing when the reset comes. Only a start that APB takes part in loads it.
++  // The APB copy of the result holds through a core reset instead of clearing. pclk samples it when the
++  // synchronized done rises, and that done can already be crossing when the reset comes.
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst & (apb_member | apb_edge)) begin
 +      refused <= run_refused_next;
