@@ -171,14 +171,8 @@ names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]",
 reason = "read-data bits that no register drives and that are zero in the identification word"
 
 # Crossings
-# The resets' synchronizers are scan flops, so in the test modes the tester
-# drives them through the chains and the reset pins are plain data.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift", "capture"]
-reason = "in the test modes the reset synchronizers are scan flops that the chains load and unload, and the tester drives the reset pins like any other input of a pattern"
-
+# In shift and capture the reset pins are pattern inputs with budgets in the
+# constraints, so the check takes them as synchronous there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -219,7 +213,7 @@ reason = "the sticky-status clear requests are APB levels held for a whole acces
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.fail*", "u_bist.refused*"]
-reason = "BIST result bits settle two cycles before done rises and hold until the next start that APB takes part in, also across a core reset, which clears done but not them; pclk samples them on the synchronized done"
+reason = "the APB copy of the BIST result is loaded no later than the clk edge at which done rises and holds until the next start that APB takes part in, also across a core reset, which clears done but not the copy; pclk samples it when the synchronized done rises, two pclk edges after the first synchronizer flop takes done"
 
 # Scan
 [[inserted]]

@@ -111,9 +111,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core to APB
 # BIST done, status levels and the core's reset level cross through two-flop
-# synchronizers on pclk. The BIST result bits are stable from two cycles before
-# done rises until the next start that APB takes part in, also across a core
-# reset, and pclk samples them on the synchronized done.
+# synchronizers on pclk. The APB copy of the BIST result is loaded no later
+# than the edge at which done rises and holds until the next start that APB
+# takes part in, also across a core reset, and pclk samples it on the
+# synchronized done.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks pclk]
 
 # The clocks are asynchronous, so a hold check between their edges means nothing.
