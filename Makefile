@@ -127,11 +127,12 @@ ci: ci-function ci-flow equivalence equivalence-selftest early model-reset-check
 	rtl-strict rtl-strict-selftest eco2-test eco2-test-selftest
 	@echo "ci: bench, coverage, mutants, flow, floorplan, equivalence, early, port model, strict front end and ECO 2 test checks passed"
 
-ci-function: eco1-source eco2-source sg900-source
+ci-function: eco1-source eco2-source sg900-source sg900-eco2-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco1-function
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco2-function
 	signoff run $(SG900_CONFIG) -D build=$(SG900) -D views=$(SG900)/views --only lock,design --out build/ci/sg900-function
+	signoff run $(SG900_ECO2_CONFIG) --only lock,design --out build/ci/sg900-eco2-function
 
 # ECO 1's sources in a build folder of their own
 model-reset-check-eco1: eco1-source
@@ -395,8 +396,8 @@ power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 # The whole sign-off of the routed layout, then the project's own checks of
 # what the command does not measure, each with its self-test, and then the
 # same for the layouts of functional ECO 1 built on it (eco/eco1.mk) and of
-# ECO 2 built on that (eco/eco2.mk), and for the speed grade's layout
-# (flow/sg900.mk)
+# ECO 2 built on that (eco/eco2.mk), for the speed grade's layout
+# (flow/sg900.mk) and for ECO 2 on the grade's layout (eco/sg900_eco2.mk)
 SIGNOFF_OUT = $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -416,7 +417,8 @@ signoff: layout power-sources-check views sg900
 	$(MAKE) -j1 --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) -j1 --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) -j1 --no-print-directory sg900-signoff || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all four layouts"; \
+	$(MAKE) -j1 --no-print-directory sg900-eco2-signoff || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: the command and every own check passed on all five layouts"; \
 	else echo "signoff: a check failed, see above"; fi; \
 	exit $$status
 
@@ -438,5 +440,6 @@ FORCE:
 -include scripts/rtl_strict.mk
 -include eco/bench1.mk
 -include flow/sg900.mk
+-include eco/sg900_eco2.mk
 -include flow/spare_grid.mk
 -include flow/sg900_metal.mk

@@ -456,8 +456,9 @@ proc next_flop {net} {
     return ""
 }
 
+# The chains are traced only for a patch with new registers.
 set chains [dict create]
-for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+for {set index 0} {[llength $new_registers] > 0 && [$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set flops {}
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     while {[set si [next_flop $net]] ne ""} {
