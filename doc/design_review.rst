@@ -1309,3 +1309,130 @@ of 1 to 200, release 1.0's sources or any netlist.
      - None needed. The sign-off command reads the project's own pending
        list, not the copy's, and the copy is made afresh from ECO 1's.
      - Closed by S16, whose verdict lists no pending item.
+
+Functional ECO 2
+================
+
+Three faults were found in releases 1.1 and 2.0 after their hand-off, H1 to
+H3 below. ECO 2 mends them (specification, section Functional ECO 2). The
+patched RTL, its constraints and its bench run were then reviewed apart
+from their writing, against the interface specification (sections Resets,
+Memory BIST, APB registers and Collisions). The review read the patched
+copy, built its own harness of the reset synchronizers, the APB block, the
+BIST controller and a behavioural macro array, and ran a random stress of
+core and APB resets, request toggles, test-pin runs and fault masks around
+the run's end (60 seeds of 300 runs on ECO 2, 20 seeds on release 1.1), a
+four-state run of that harness, the project's four-state check on the ECO
+layout's netlist, and mutant builds of the bench. Its findings are P1 to
+P6. It ran no sign-off, layout or scan flush.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A failing BIST from APB (one macro with bit 13 of word 37 stuck at
+       one), the request held high, and ``rst_n`` low from 3 to 20 ``clk``
+       cycles after the run's end at 1.25 ns. BIST_STATUS read 0x0000_0002
+       (done, no fail, not aborted) and BIST_FAIL 0x000 about 34 cycles
+       after the run. The ``pclk`` side takes the result without a
+       synchronizer when the synchronized done rises, and the core cleared
+       the result in its reset while done was already crossing.
+     - high
+     - The core's copy of the result for APB (``u_bist.fail_bits``,
+       ``u_bist.refused``) holds through a core reset instead of clearing.
+     - the ECO's bench run ``bist_reset_result`` (``make eco2-test``), which
+       resets the core at every cycle from the run's end to 40 cycles after
+       it, in two read phases, after a failing and after a refused run, at
+       1.25 and 1.111 ns; its self-test sees it fail on release 1.1's RTL
+       (``make eco2-test-selftest``)
+   * - H2
+     - The BIST controller reads ``run_fail`` and ``run_refused`` before
+       their declarations. IEEE 1800 requires a declaration before use, and
+       slang and Icarus Verilog stop on the module.
+     - medium
+     - The declarations move above their first use, with no change of
+       function.
+     - ``make rtl-strict`` in CI on ECO 2's RTL, and its self-test, which
+       sees the frozen RTL fail for this reason
+   * - H3
+     - The hold false paths from ``rst_n`` and ``presetn`` applied in shift
+       and capture as well, where the first flops of the reset synchronizers
+       are scan flops and the tester drives the pins like any other pattern
+       input. No run checked hold from them in those modes. On E1, hold from
+       ``rst_n`` into ``u_reset_sync`` was -10.9 ps at FF in both.
+     - medium
+     - ECO 2's constraints scope those exceptions to func mode and give the
+       pins the budgets of the scan inputs of their clocks in shift and
+       capture. The ECO's repair buffered both paths.
+     - the sign-off timing in capture mode, whose hold report at FF lists
+       the paths from ``rst_n`` and ``presetn`` (S19, S20)
+   * - P1
+     - Mutant 12 of the sign-off's draw (``u_apb.done_prev`` inverted, so
+       BIST_STATUS takes done one ``pclk`` edge late and takes the result
+       again on every edge while the synchronized done is high) survives on
+       ECO 2. On release 1.1 the bench caught it only through H1's fault.
+     - medium
+     - The interface specification gives the edge at which BIST_STATUS
+       first shows done, and a new step of the ECO's ``bist_apb`` run reads
+       BIST_STATUS at the edges around it. The mutant shows done one edge
+       late and fails there. A result that the mutant loses when a core
+       reset cuts a one-edge done short is not checked.
+     - the ``bist_apb`` run of the ECO's bench (sign-off bench item); the
+       faulty copy ``eco/eco2/faults/mutant12_done_prev.patch`` must fail
+       it at 1.25 and 1.111 ns (``make eco2-test-selftest``)
+   * - P2
+     - ``bist_reset_result`` only ran failing runs. With only ``refused``
+       put back under the core reset, a refused run followed by a core
+       reset about 10 cycles after it read as done with neither refused nor
+       aborted, and the run passed.
+     - medium
+     - ``bist_reset_result`` also runs a refused BIST (a load pending at
+       the drain) with the core reset at every cycle from its end to 40
+       cycles after it, and fails on done without refused or aborted.
+     - ``make eco2-test``; the faulty copy
+       ``eco/eco2/faults/refused_core_reset.patch`` and release 1.1's RTL
+       must fail it at 1.25 and 1.111 ns (``make eco2-test-selftest``)
+   * - P3
+     - The crossing reason said the result bits are stable two cycles
+       before done rises. When APB joins a run from the test pins in its
+       last two cycles, its copy loads at the edge at which done rises.
+       ``pclk`` still samples it two of its own edges later, far beyond the
+       crossing bound.
+     - low
+     - The reason, the constraints' comment and the interface specification
+       say that the copy loads no later than the edge at which done rises.
+     - the crossings check of S19 and S20
+   * - P4
+     - Sentences of the interface specification that the mend made false:
+       the Resets table said the core's BIST is cleared, and the abort
+       paragraph that the result can only have reached BIST_STATUS before
+       the reset.
+     - low
+     - Restated for release 1.2: done clears, the result that APB reads is
+       kept, and a result whose done was crossing can arrive after the
+       reset began.
+     - this review
+   * - P5
+     - The ``!rst`` term in the new load condition of the result copy has no
+       effect at the ports: after a core reset only a new start that APB
+       takes part in raises done, and it loads the copy first.
+     - low
+     - Kept. It makes the copy's D input ``rst ? Q : D`` of release 1.1,
+       which is the patch that the grade's layout takes gate for gate. A
+       mutant of the term would be equivalent at the ports, and is listed
+       if a draw picks it.
+     - none
+   * - P6
+     - With the reset pins timed as pattern inputs in shift and capture,
+       the configurations' crossing entry that named them as other signals
+       in those modes kept the check from verifying them.
+     - low
+     - The entry is gone from ECO 2's configurations, so the crossings
+       check takes the pins as synchronous inputs in the test modes.
+     - a crossings run without the entry (12 of 12 items), and S19, S20

@@ -467,7 +467,8 @@ before the reset leave nothing to check.
      - high, low and low from m2 until released as above
      - kept
    * - BIST in the core
-     - stopped and cleared. A request still high ends as aborted
+     - stopped, and done cleared. The result that APB reads is kept. A
+       request still high ends as aborted
      - continues. Its result may reach BIST_STATUS after the reset, or not
    * - APB registers
      - kept. BIST_STATUS.core in reset reads 1, dropped transfer and load
@@ -515,8 +516,10 @@ Address Name        Access Reset      Fields
                                       + copy
 ======= =========== ====== ========== ========================================
 
-The revision is 0x02 in release 1.1 and 0x01 in release 1.0, so with
-``LRB_DEPTH`` = 10 ID reads 0x0F52_020A (0x0F52_010A in 1.0). ``busy`` is the request and
+The revision is 0x02 in releases 1.1 and 1.2 and 0x01 in release 1.0, so
+with ``LRB_DEPTH`` = 10 ID reads 0x0F52_020A (0x0F52_010A in 1.0). Release
+1.2 (functional ECO 2) keeps the BIST result through a core reset, and its
+ID does not tell it from 1.1. ``busy`` is the request and
 not ``done``. ``done``, ``fail``, ``refused``, ``aborted`` and BIST_FAIL are
 cleared by the rising edge of the request and set when the core's done level
 rises. That level rises only for a run that APB took part in, by starting it
@@ -618,10 +621,19 @@ returned. Afterwards no register is pending, the LRB is empty and the
 register contents are unspecified. The run's length is not part of the
 interface.
 
-At the end the core sets its fail bits, raises its done level at least two
-cycles later, and holds both. The ``pclk`` side samples them when the
-synchronized done rises, so BIST_STATUS shows done with fail, refused and
-BIST_FAIL in one read. Software then clears the request, and the core drops
+At the end the core sets its result, raises its done level two cycles
+later, or in the same cycle when APB joins a run from the test pins in its
+last two cycles, and holds both. The ``pclk`` side samples the result when
+the synchronized done rises, so BIST_STATUS shows done with fail, refused
+and BIST_FAIL in one read. For a run that APB started, the done level rises
+at the ``clk`` edge that starts the last cycle in which ``iss_stall`` is
+high. BIST_STATUS shows done from the third ``pclk`` edge after that edge,
+or from the fourth when the first synchronizer flop misses the level, so a
+read whose access phase begins at that ``pclk`` edge or later returns done,
+and an earlier one returns busy. At the 10 ns ``pclk`` period that is
+within 30 ns of the ``clk`` edge, or 40 ns. A core reset clears done but keeps the result,
+so a done that is already crossing when the reset comes still shows with
+its own result. Software then clears the request, and the core drops
 done. Software holds the request high until BIST_STATUS shows done.
 Clearing it earlier stops neither the drain nor the run, and the run's
 result reaches BIST_STATUS only if the request is high again when the run
@@ -631,7 +643,11 @@ After a core reset with the request high, the core raises done and aborted
 once it is out of reset and holds them until software clears the request,
 and BIST_STATUS shows both. The abort changes no other bit, so fail, refused
 and BIST_FAIL are clear unless the result of a run that ended before the
-core reset had already reached BIST_STATUS. The request's synchronizer is
+core reset reached BIST_STATUS. That result can still arrive after the core
+reset has begun, and BIST_STATUS then shows done with the result before it
+shows aborted as well. A result that
+the reset cuts off before done crosses is lost, and the run reads as
+aborted. The request's synchronizer is
 held clear through line 1 after the release of ``rst_n`` and first samples
 the request at the end of line 2. A request that is high at that sample,
 also one that rose in line 2, ends as aborted in this way, so the request

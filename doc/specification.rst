@@ -279,7 +279,7 @@ tables and BIST. The skid, read-stage and result capture gates hang from
 ``clk`` itself. The override bits force the coarse gates on, so setting or
 clearing one in mid-traffic changes no state. Every gate's enable includes
 its domain's synchronized reset, so the synchronous reset reaches every
-flop.
+flop that has one.
 
 No issue valid and no L2 valid reaches a gate enable. They arrive 813 ps and
 625 ps into the cycle, and with gate enables behind them the trial
@@ -659,6 +659,71 @@ link that the third review called for. Coverage runs in CI from then on, and
 the outline is fixed with the RTL at 96.12 by 192.24 um. A later change to
 the RTL needs a reason from a report, a review or a failing test, named in
 its commit message.
+
+Functional ECO 2
+================
+
+ECO 2 mends three faults of releases 1.1 and 2.0 and changes nothing else.
+It is release 1.2 on release 1.1's layout E1, and the grade's layout R10
+takes the same change. The RTL stays frozen, and the change stands as
+patches in ``eco/eco2/`` that make applies after ECO 1's to a copy of the
+sources (``make eco2-source``). The revision in ID stays 0x02.
+
+A failing BIST could read as a pass. The ``pclk`` side takes the BIST result
+(fail, refused and BIST_FAIL) without a synchronizer, at the edge after the
+synchronized done rises, and the core cleared that result in its reset. A
+core reset that came while done was already crossing, 3 to 20 ``clk`` cycles
+after the run's end at 800 MHz, cleared the bits before ``pclk`` took them,
+so BIST_STATUS showed done with fail 0 and BIST_FAIL 0. The core's copy of
+the result for APB (``u_bist.fail_bits`` and ``u_bist.refused``) now holds
+through a core reset instead of clearing, and loads as before otherwise, so
+its D input is ``rst ? Q : D`` of release 1.1. The copy is loaded no later
+than the ``clk`` edge at which done rises and holds until the next start
+that APB takes part in. A core reset clears done but not the copy, so
+whenever the synchronized done rises, the copy holds the run's own result.
+A result that the reset cuts off before done crosses is lost, and the run
+then reads as aborted, as before. The ECO's bench patch adds the run
+``bist_reset_result``, which resets the core at every cycle from the end of
+a failing and of a refused run to 40 cycles after it and reads BIST_STATUS
+throughout, and a step of ``bist_apb`` that checks the ``pclk`` edge at
+which done first shows (interface specification, section Memory BIST).
+The new run is the thirteenth, so CI runs it apart from the sign-off bench
+(``make eco2-test``). The two registers have no reset and are
+unknown after power-up, but ``pclk`` reads them only on a done, and only a
+start that APB takes part in raises done, which loads them first.
+
+The BIST controller read ``run_fail`` and ``run_refused`` before their
+declarations, which IEEE 1800 does not allow and strict front ends reject.
+The declarations now come first. CI reads ECO 2's RTL with a strict front
+end (``make rtl-strict``), and its self-test must see the frozen RTL fail
+for this reason.
+
+The constraints did not check hold from the reset pins in shift and
+capture. The hold false paths from ``rst_n`` and ``presetn``, which are
+right in normal operation where the pins are asynchronous, were set in
+every mode. In the test modes the first flops of the reset synchronizers
+are scan flops of the patterns, and the tester drives the reset pins like
+any other input. ECO 2's constraints (``constraints/eco2/`` and
+``constraints/sg900_eco2/``) keep those exceptions in func mode only and
+give both pins the budgets of the scan inputs of their clocks in shift and
+capture, half the period of the clock with a minimum of 0.
+``test_bist_start`` keeps its exceptions in every mode, since its
+synchronizer takes it asynchronously when the BIST runs from the test pins
+in capture mode. On E1, hold from ``rst_n`` into ``u_reset_sync`` was
+-10.9 ps at FF in shift and capture, and the ECO's repair put three
+buffers on the pins' paths.
+
+Both layouts take the change as an ECO on the routed database, with every
+other cell locked. On E1 the patch comes from the two synthesized netlists
+(``scripts/eco_cones.py``): 15 gates replace 15, and the repair adds four
+buffers. The grade's synthesis folds the BIST compare into each result
+register's cone, so no net of R10 carries the result without the reset,
+and the cones cannot be rebuilt from R10's nets. There the patch
+(``scripts/eco_hold_in_reset.py``) puts ``rst ? Q : D`` in front of each of
+the 13 registers that the two synthesized netlists show changed, with one
+buffer of the reset, so that the reset net itself gets one new load, 27
+gates in all. The spares of R10 are not used, since the grade's base
+layers are not yet fixed on a chip.
 
 Speed grade 900 MHz
 ===================
