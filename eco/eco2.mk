@@ -176,3 +176,9 @@ eco2-picture: $(ECO2_PNG)
 $(ECO2_PNG): $(ECO2_DEF) scripts/layout_picture.py scripts/congestion_map.py
 	$(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(LAYOUT_LEFS)) --added-since $(ECO1_DEF) \
 		$(ECO2_DEF) $@
+
+# One-page power and IR summary of the ECO layout, from its sign-off power runs.
+# The ECO's own stamps name the inputs of its layout.
+.PHONY: eco2-power-summary
+eco2-power-summary: $(ECO2_DESIGN)
+	$(ECO2_MAKE) power-summary POWER_SUMMARY=doc/power_summary_eco2.rst STAMPS=$(ECO2)/stamps
