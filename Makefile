@@ -382,7 +382,8 @@ grid-estimate: $(FINAL_ODB) $(FINAL_DEF) scripts/grid_estimate.py flow/grid_esti
 
 # IR feed points
 # The committed feed points are generated from the routed DEF and must match
-# the layout that is signed off.
+# the layout that is signed off. The first line names the DEF file, which an
+# ECO layout names after itself, so it is left out of the comparison.
 POWER_SOURCES := signoff/$(DESIGN).power.toml
 
 power-sources: $(FINAL_DEF) signoff/power_sources.py
@@ -390,7 +391,7 @@ power-sources: $(FINAL_DEF) signoff/power_sources.py
 
 power-sources-check: $(FINAL_DEF) signoff/power_sources.py
 	$(PYTHON) signoff/power_sources.py $(FINAL_DEF) $(BUILD)/power_sources.toml
-	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	@cmp -s <(tail -n +2 $(BUILD)/power_sources.toml) <(tail -n +2 $(POWER_SOURCES)) || \
 	  { echo "power-sources-check: $(POWER_SOURCES) does not match $(FINAL_DEF); run make power-sources"; exit 1; }
 
 # The whole sign-off of the routed layout, then the project's own checks of

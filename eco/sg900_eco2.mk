@@ -121,6 +121,7 @@ SG900_ECO2_MAKE = $(SG900_MAKE) \
 	COMMITTED_VIEWS=views/sg900_eco2 TOP_RTL=$(ECO2_SRC)/rtl/vireo_fprf.sv \
 	TB_RTL="$(ECO2_TB_RTL)" TB_FILES=$(SG900_ECO2_TB) TB_INCLUDE=$(SG900_ECO2_SRC)/tb \
 	IR_OFFSET_BUILD=$(SG900_ECO2)/ir_offsets IR_OFFSET_NAMES="$(SG900_ECO2_IR_PLACEMENTS)" IR_OFFSET_JOBS=2 IR_OFFSET_THREADS=4 \
+	IR_OFFSET_LIMITS=signoff/vireo_fprf_sg900.limits.toml \
 	DUTY_PROBE=$(ECO2_SRC)/tb/vireo_fprf_duty_probe.sv \
 	FOUR_STATE_TB=$(ECO2_SRC)/tb/netlist/four_state_reset_tb.sv \
 	SCAN_FLUSH_TB=$(ECO2_SRC)/tb/netlist/scan_flush_tb.sv
@@ -130,7 +131,8 @@ SG900_ECO2_OWN_CHECKS := scan-flush scan-flush-selftest four-state-reset four-st
 	power-workloads power-ratios power-ratios-selftest \
 	views-check views-check-selftest views-sdc-check views-sdc-check-selftest ir-offsets
 
-.PHONY: sg900-eco2 sg900-eco2-views sg900-eco2-views-update sg900-eco2-own-checks sg900-eco2-signoff sg900-eco2-lef-pins
+.PHONY: sg900-eco2 sg900-eco2-views sg900-eco2-views-update sg900-eco2-own-checks sg900-eco2-signoff sg900-eco2-lef-pins \
+	sg900-eco2-power-sources-check
 
 sg900-eco2: sg900-eco2-layout sg900-eco2-views
 
@@ -158,9 +160,13 @@ sg900-eco2-own-checks: $(SG900_ECO2_DEF) $(SG900_ECO2_DESIGN)
 sg900-eco2-lef-pins: sg900-eco2-views scripts/compare_lef_pins.py
 	$(PYTHON) scripts/compare_lef_pins.py views/vireo_fprf.lef $(SG900_ECO2_VIEWS)/handoff/vireo_fprf.lef
 
+# The committed feed points must be those of the ECO layout.
+sg900-eco2-power-sources-check: $(SG900_ECO2_DEF)
+	$(SG900_ECO2_MAKE) power-sources-check
+
 sg900-eco2-signoff: sg900-eco2 $(SG900_ECO2_DESIGN)
 	@status=0; \
-	$(SG900_ECO2_MAKE) power-sources-check || status=1; \
+	$(MAKE) --no-print-directory sg900-eco2-power-sources-check || status=1; \
 	signoff run $(SG900_ECO2_CONFIG) -D eco=$(SG900_ECO2) -D base=$(SG900) -D build=$(SG900_ECO2_LAYOUT) \
 		-D views=$(SG900_ECO2_VIEWS) -j $(THREADS) --out $(SG900_ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory sg900-eco2-own-checks || status=1; \

@@ -398,7 +398,9 @@ def check_scan(report, design, outputs):
         return
 
     # Follow each chain from scan_in[k] through SI and QN to scan_out[k]. Port
-    # buffers and end drivers sit between the pins and the flops.
+    # buffers and end drivers sit between the pins and the flops, and on a
+    # routed layout the repair's buffers, inverters and delay cells sit on the
+    # links as well.
     def step(net, index):
         """Next flop's name, or 'out' at scan_out[index], or None."""
         frontier = [net]
@@ -412,7 +414,7 @@ def check_scan(report, design, outputs):
                 found.update(owner for owner, pin in pins if pin == "SI")
                 through += [design["pin_net"].get((owner, "Y")) for owner, pin in pins
                             if pin == "A" and owner in components
-                            and components[owner]["master"].startswith("BUF")]
+                            and components[owner]["master"].startswith(("BUF", "INV", "HB"))]
             if found:
                 return found.pop() if len(found) == 1 else None
             frontier = [n for n in through if n is not None]

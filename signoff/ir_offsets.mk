@@ -40,12 +40,14 @@ IR_OFFSET_REPORTS := $(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name
 # Each placement's configuration keeps the name of the one it copies, so
 # that its reports carry the level's name.
 IR_OFFSET_CONFIG := $(notdir $(SIGNOFF_CONFIG))
+# An ECO's configuration may include the limits of the level that it changes.
+IR_OFFSET_LIMITS ?= $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 .PRECIOUS: $(IR_OFFSET_BUILD)/%/power.toml $(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG)
 
 ir-offsets:
 	$(MAKE) -j $(IR_OFFSET_JOBS) ir-offset-runs
-	$(PYTHON) scripts/ir_offsets.py --layout $(IR_OFFSET_LAYOUT) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+	$(PYTHON) scripts/ir_offsets.py --layout $(IR_OFFSET_LAYOUT) --limits $(IR_OFFSET_LIMITS) \
 		$(foreach name,$(IR_OFFSET_NAMES),$(IR_OFFSET_BUILD)/$(name))
 
 ir-offset-runs: $(IR_OFFSET_REPORTS)
@@ -70,7 +72,7 @@ $(IR_OFFSET_BUILD)/%/power.toml: $(IR_OFFSET_LAYOUT) signoff/power_sources.py
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Configuration: the committed one with this offset's feed points
-$(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG): $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml) $(IR_OFFSET_BUILD)/%/power.toml
+$(IR_OFFSET_BUILD)/%/$(IR_OFFSET_CONFIG): $(SIGNOFF_CONFIG) $(IR_OFFSET_LIMITS) $(IR_OFFSET_BUILD)/%/power.toml
 	sed 's#"signoff/$(DESIGN).power.toml"#"$(IR_OFFSET_BUILD)/$*/power.toml"#' $(SIGNOFF_CONFIG) > $@.new
 	@test "$$(diff $(SIGNOFF_CONFIG) $@.new | grep -c '^>')" = 1 || { echo "ir-offsets: $(SIGNOFF_CONFIG) does not include signoff/$(DESIGN).power.toml once"; exit 1; }
 	signoff validate $@.new
