@@ -1313,8 +1313,8 @@ of 1 to 200, release 1.0's sources or any netlist.
 Functional ECO 2
 ================
 
-Three faults were found in releases 1.1 and 2.0 after their hand-off, H1 to
-H3 below. ECO 2 mends them (specification, section Functional ECO 2). The
+Three faults were found in releases 1.1 and 2.0 after their hand-off, A1 to
+A3 below. ECO 2 mends them (specification, section Functional ECO 2). The
 patched RTL, its constraints and its bench run were then reviewed apart
 from their writing, against the interface specification (sections Resets,
 Memory BIST, APB registers and Collisions). The review read the patched
@@ -1335,7 +1335,7 @@ P6. It ran no sign-off, layout or scan flush.
      - Severity
      - Fix
      - Covered by
-   * - H1
+   * - A1
      - A failing BIST from APB (one macro with bit 13 of word 37 stuck at
        one), the request held high, and ``rst_n`` low from 3 to 20 ``clk``
        cycles after the run's end at 1.25 ns. BIST_STATUS read 0x0000_0002
@@ -1351,7 +1351,7 @@ P6. It ran no sign-off, layout or scan flush.
        it, in two read phases, after a failing and after a refused run, at
        1.25 and 1.111 ns; its self-test sees it fail on release 1.1's RTL
        (``make eco2-test-selftest``)
-   * - H2
+   * - A2
      - The BIST controller reads ``run_fail`` and ``run_refused`` before
        their declarations. IEEE 1800 requires a declaration before use, and
        slang and Icarus Verilog stop on the module.
@@ -1360,7 +1360,7 @@ P6. It ran no sign-off, layout or scan flush.
        function.
      - ``make rtl-strict`` in CI on ECO 2's RTL, and its self-test, which
        sees the frozen RTL fail for this reason
-   * - H3
+   * - A3
      - The hold false paths from ``rst_n`` and ``presetn`` applied in shift
        and capture as well, where the first flops of the reset synchronizers
        are scan flops and the tester drives the pins like any other pattern
@@ -1376,7 +1376,7 @@ P6. It ran no sign-off, layout or scan flush.
      - Mutant 12 of the sign-off's draw (``u_apb.done_prev`` inverted, so
        BIST_STATUS takes done one ``pclk`` edge late and takes the result
        again on every edge while the synchronized done is high) survives on
-       ECO 2. On release 1.1 the bench caught it only through H1's fault.
+       ECO 2. On release 1.1 the bench caught it only through A1's fault.
      - medium
      - The interface specification gives the edge at which BIST_STATUS
        first shows done, and a new step of the ECO's ``bist_apb`` run reads

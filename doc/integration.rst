@@ -556,6 +556,49 @@ Known limits of the views:
 * OpenSTA's ``report_lib_cell`` crashes on the models' clock tree path arcs.
   Timing through the models works.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with functional ECO 2 (specification, section
+Functional ECO 2). For software it changes one thing: a core reset no
+longer clears the BIST result that BIST_STATUS and BIST_FAIL show, so a
+done that was already crossing when the reset came shows with its own
+result (interface specification, section Memory BIST). ID still reads
+0x0F52_020A, so software cannot tell 1.2 from 1.1.
+
+For the chip's test constraints, ``rst_n`` and ``presetn`` are pattern
+inputs in shift and capture. The tester drives them like the scan inputs
+of their clocks: ``rst_n`` within half the ``clk`` period (625 ps in
+capture, 5 ns in shift) and ``presetn`` within half the ``pclk`` period
+(5 ns), each held until the capturing edge (a minimum delay of 0). In
+normal operation both stay asynchronous, with the bound of one ``clk``
+period to the first synchronizer stage and no hold check. The standalone
+constraints of shift and capture in ``views/eco2/`` carry these budgets.
+The timing models are written from the functional constraints with the
+test pins free, so in them the reset pins keep setup arcs only, as in 1.1.
+
+The ECO layout E2 (routed DEF SHA-256 ``f852e5d24dcb``) is made on E1's
+routed database and keeps its pins, outline, placement and clock tree: it
+adds 19 cells, removes 15 and moves none. ``make eco2`` builds it and its
+views from existing R8 and E1, and ``make signoff`` builds all of them from
+a clean checkout. Its abstract, timing models and mode constraints are
+committed under ``views/eco2/`` and replace those of 1.1.
+
+========================================== ===================================
+Figure                                     Value (E2, S19)
+========================================== ===================================
+cells after the ECO                        44,627, 58.6% utilization
+worst setup slack at SS, all modes         +36.7 ps
+worst hold slack at FF, all modes          +8.8 ps, ``rst_n`` into
+                                           ``u_reset_sync`` in shift and
+                                           capture
+full-load power at TT                      43.9 mW, 30.1 mW of it macros
+idle and partial load against full load    10.7% and 57.2%
+static IR drop, worst rail                 0.63% (4.4 mV) at the planned
+                                           bump offset
+                                           (``doc/power_summary_eco2.rst``)
+========================================== ===================================
+
 Speed grade 900 MHz
 ===================
 
@@ -571,7 +614,13 @@ sg900-lef-pins`` compared R10's abstract with release 1.0's in S16::
 
   PASS lef pins: 1085 pins equal in name, order, direction, use and shape
 
-The grade therefore drops into release 1.0's place on the chip. The chip
+The grade therefore drops into release 1.0's place on the chip. R10
+carries the three faults that ECO 2 mends, and the grade's hand-off is the
+ECO layout E2G made on it (routed DEF SHA-256 ``d5f1a2139a73``, ``make
+sg900-eco2``), with its views in ``views/sg900_eco2/``. It adds 30 cells to
+R10 and removes and moves none, and its figures equal R10's below (run
+S20). The reset pins' test-mode budgets of release 1.2 (above) hold at the
+grade, with 556 ps for ``rst_n`` in capture. The chip
 replaces the block's views and takes the clocks, budgets and power figures
 below. Everything else stays as in release 1.1 (see Unchanged from release
 1.1 at the end of this section).

@@ -2,6 +2,54 @@
 vireo-fprf releases
 ===================
 
+Release 1.2, functional ECO 2 (candidate)
+=========================================
+
+Release 1.2 is release 1.1 with functional ECO 2, which mends three faults
+found after the hand-off of 1.1 and changes nothing else (specification,
+section Functional ECO 2, and design review A1 to A3):
+
+* A core reset just after a BIST run could clear the result while done was
+  crossing to ``pclk``, so a failing or refused run could read as a pass.
+  The core's copy of the result for APB now holds through a core reset.
+* The BIST controller read two signals before their declarations, which
+  strict front ends reject. The declarations now come first.
+* Hold from ``rst_n`` and ``presetn`` was not checked in shift and capture.
+  ECO 2's constraints time both pins as pattern inputs in those modes, and
+  the layout's hold repair buffered their paths.
+
+It is the ECO layout E2, made by a script on release 1.1's routed database
+E1 (DEF SHA-256 f852e5d24dcb), signed off in run S19 with its own
+configuration, ``signoff/vireo_fprf_eco2.toml``. The RTL change and the
+bench run that tests it stand as patches in ``eco/eco2/``, which make
+applies after ECO 1's to a copy under ``build/eco2/src``. ID still reads
+revision 0x02, so software cannot tell 1.2 from 1.1. The pins, budgets,
+clocks, bump map and power grid are 1.1's, and the chip replaces the views
+with those in ``views/eco2/`` (``make eco2``; the same files as for 1.1
+under ``build/eco2/``). The test constraints of the chip must drive
+``rst_n`` and ``presetn`` within the budgets of the scan inputs of their
+clocks in shift and capture (integration notes, section Release 1.2).
+
+S19 (``make eco2-signoff SIGNOFF_FLAGS=--record`` on commit af91ac4) signed
+off E2 and ran every own check on it::
+
+  SIGNOFF PASS vireo_fprf_eco2: 30 passed; not applicable: antenna, levels, faults, record
+  eco2 signoff: the command and every own check passed
+
+Setup is +36.7 ps at SS and hold +8.8 ps at FF in every mode, the worst
+hold now on ``rst_n`` in shift and capture. Power is 43.9 mW at full load,
+idle 10.7% and partial load 57.2%, static IR drop 0.63%, mutants 29 of 30
+and 20 of 20, and the ECO's bounds hold (19 cells added, 15 removed, none
+moved, 82 nets rerouted). The abstract's 1,085 pins equal 1.0's
+(``runs/e2-s19-s20-eco2.rst``).
+
+The grade's layout R10 takes the same change as E2G (run S20), so a
+release of the grade carries it too (section Release 2.0 below). 1.2 is
+not released: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout,
+which now builds and signs off all five layouts, has not been run for it.
+Releases 1.0 and 1.1 keep their layouts and records, and carry the three
+faults.
+
 Release 2.0, the 900 MHz grade (candidate)
 ==========================================
 
@@ -25,6 +73,18 @@ for all three layouts: S17, on commit ca3867d, signed off R8 and E1 but
 found no corrected bench copy for the grade, which commit 8576c12 mends.
 2.0 is released once that run passes for all three layouts from one
 commit.
+
+R10 carries the three faults that ECO 2 mends, so a release of the grade
+takes the ECO layout E2G (DEF SHA-256 d5f1a2139a73), ECO 2 made on R10's
+routed database with ``make sg900-eco2`` and its own configuration,
+``signoff/vireo_fprf_sg900_eco2.toml``. Its views are in
+``views/sg900_eco2/``. S20 (``make sg900-eco2-signoff
+SIGNOFF_FLAGS=--record`` on commit af91ac4) gave ``SIGNOFF PASS
+vireo_fprf_sg900_eco2: 30 passed``, with R10's setup (+40.0 ps), hold
+(+9.1 ps), power (50.13 mW) and IR drop (0.70%). Its own checks passed
+when run again after three of them were mended for ECO layouts of the
+grade in commit 687ce11 (``runs/e2-s19-s20-eco2.rst``). The release run now builds and
+signs off E2G after R10.
 
 The grade's first layout R9 (DEF a44c7486d705) could not be released. Its
 sign-off S13 stayed open and the release run S15 failed it, in both cases

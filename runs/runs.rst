@@ -58,6 +58,10 @@ R10 a6610a1 GDS           +26.9  0      +10.1 none     0   44,916 grade, 887 spa
 S16 a894c6a sign-off      +40.0         +9.1  none     0   44,916 grade on R10, corrected bench: PASS
 S17 ca3867d sign-off      +38.3         +9.8  none     0   44,594 release run: R8, E1 PASS; grade no bench
 S18 8576c12 sign-off      +40.0         +9.1  none     0   44,916 grade, fresh clone, --release: PASS
+E2  750f148 ECO on E1     +26.4  0      +10.5          0   44,627 functional ECO 2: 19 cells in, 15 out
+E2G 95ecc83 ECO on R10    +27.6  0      +9.8           0   44,946 ECO 2 on the grade: 30 cells in, none out
+S19 af91ac4 sign-off      +36.7         +8.8  none     0   44,627 release 1.2 on E2: PASS, own checks pass
+S20 af91ac4 sign-off      +40.0         +9.1  none     0   44,946 grade with ECO 2 (E2G): PASS, own checks pass
 === ======= ============= ====== ====== ===== ======== === ====== =======================================
 
 Records: ``p3-credit-logic-on-l2-pins.rst``, ``s1-first-signoff.rst``,
@@ -80,7 +84,9 @@ grade's spares), and for release 2.0 ``bench1-correction.rst``,
 ``f1-grid-metal-fix.rst`` (T4 and F2), ``r10-s16-sg900.rst`` (R10 and
 S16), ``s17-release.rst`` (the release run of R8, E1 and R10, stopped
 at the grade) and ``s18-sg900-release.rst`` (the grade alone from a fresh
-checkout of the mended target under the release bars). P1 and
+checkout of the mended target under the release bars), and for functional
+ECO 2 ``e2-s19-s20-eco2.rst`` (E2, E2G and their sign-offs, with the trial
+sign-offs before them). P1 and
 P2 were trial runs
 on RTL that was still changing; their figures come from the flow's timing
 summary and no report is kept. R1's DRC count is the sign-off DRC check of

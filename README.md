@@ -3,16 +3,20 @@
 vireo-fprf is the floating-point register file of one core of a 32-core
 server processor: 128 registers of 82 bits with register rotation, six
 operand reads and two register writes every cycle, operand bypass, paired
-loads from the L2 over a credit link, and an issue stall while a source waits
-on a load. Significands sit in twelve `fakeregfile_128x64` macros (six read
-copies of two write banks), signs and exponents in flops. It is one flat
-block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz clock
-(`pclk`) for clock-gate overrides and a memory BIST, and full scan. A
-900 MHz speed grade of the same function, laid out again in the same
-outline with a grid of spare cells for metal-only ECOs, is release 2.0. It
-is signed off under the release bars from a fresh checkout of commit
-`8576c12`; the release run of all three layouts from one commit is still to
-be made.
+loads from the L2 over a credit link, and an issue stall while a source
+waits on a load. Significands sit in twelve `fakeregfile_128x64` macros (six
+read copies of two write banks), signs and exponents in flops. It is one
+flat block in ASAP7 at 800 MHz (`clk`), with an APB port on its own 100 MHz
+clock (`pclk`) for clock-gate overrides and a memory BIST, and full scan.
+Functional ECO 2 mends three faults found after the hand-off of release 1.1:
+a core reset just after a BIST run could make a failing or refused run read
+as a pass, the BIST controller used two signals before declaring them, and
+hold from the reset pins was not checked in the test modes. It is signed off
+as release 1.2 on release 1.1's layout (run S19) and on the 900 MHz speed
+grade's layout (run S20), both on the tree of commit `af91ac4`, and is not
+yet released. The grade, the same function laid out again in the same
+outline with a grid of spare cells for metal-only ECOs, is release 2.0,
+signed off but not released either.
 
 <img src="runs/layout.png" alt="routed layout" width="180">
 
@@ -26,7 +30,47 @@ supply are left out.
 
 ## Status
 
-### Speed grade 900 MHz (release 2.0, signed off under the release bars; release run of one commit open)
+### Release 1.2, functional ECO 2 (signed off; release run open)
+
+Release 1.2 is release 1.1 with functional ECO 2 (specification, section
+Functional ECO 2; design review A1 to A3). The core's copy of the BIST
+result for APB now holds through a core reset, so a done that is already
+crossing to `pclk` when the reset comes shows with its own result; the
+BIST controller declares two signals before using them; and the reset pins
+are timed as pattern inputs, with hold checked, in shift and capture. The
+RTL change and its bench run stand as patches in `eco/eco2/` that make
+applies after ECO 1's to a copy of the sources, and the layout E2 is a
+script on release 1.1's routed database E1 (`make eco2`): 15 gates in, 15
+out, four repair and hold buffers, nothing moved (DEF SHA-256
+`f852e5d24dcb`). ID still reads revision 0x02. S19 (`make eco2-signoff
+SIGNOFF_FLAGS=--record` on commit `af91ac4`) gave SIGNOFF PASS for
+`vireo_fprf_eco2`, 30 checks passed, and every own check on E2 passed
+(`runs/e2-s19-s20-eco2.rst`). The grade takes the same change as E2G (see
+below). Release 1.2 is not released: the release run of all five layouts
+from one commit (`make signoff SIGNOFF_FLAGS=--release` on a fresh
+checkout) has not been made.
+
+Targets on E2, drawn with its added cells in `runs/eco2-layout.png`:
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| setup at SS, all modes, 800 MHz | 0 or better | +36.7 ps, as E1 | S19 |
+| hold at FF, all modes, now with `rst_n` and `presetn` timed in shift and capture | 0 or better | +8.8 ps (`rst_n` into `u_reset_sync` in shift and capture; -10.9 ps on E1 before the ECO's repair) | S19 |
+| a failing or refused BIST cut by a core reset at any cycle up to 40 after its end never reads as a pass, at 1.25 and 1.111 ns | passes; fails on release 1.1 | passes; release 1.1's RTL and a copy with only `refused` under the reset fail | `make eco2-test eco2-test-selftest` |
+| every RTL file read by a strict SystemVerilog front end | 0 errors; frozen RTL fails | 0 errors; the frozen RTL fails for the declarations after use | `make rtl-strict rtl-strict-selftest` |
+| operands, writes and load pairs per cycle x100; operand latency | 600, 200, 100; 5 at most | 600, 200, 100; 3 | S19 |
+| static IR drop at the workload's power, bumps as planned | 2.4% | 0.63% (4.43 mV), worst rail | S19 |
+| full-load power (macros at 2.5 mW each, an estimate) | none | 43.9 mW | S19 |
+| idle and partial load against full load | 15%, 60% | 10.7%, 57.2% | S19 own checks |
+| flops behind clock gates; SLVT share | 90%; 25% | 98.5%; 0% | S19 own checks |
+| bench, coverage, mutants | all pass | 16 of 16; 100% lines and branches; 29 of 30 and 20 of 20 | S19 |
+| scan shift through every chain; four-state reset; floorplan check | passes | all pass | S19 own checks |
+| abstract pins equal release 1.0's | equal | 1,085 pins equal | S19 own checks |
+| ECO: cells added, removed, moved, nets rerouted (own bounds) | 200, 220, 0, 220 | 19, 15, 0, 82 | S19 |
+| ECO: E1's ports, pins, pin order, outline, placement and clock tree kept | frozen | kept, but for the 15 removed gates | S19 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable | S19 |
+
+### Speed grade 900 MHz (release 2.0, signed off; with ECO 2 as E2G; release run open)
 
 The grade is release 1.1's RTL (revision 0x02) synthesized with release
 1.0's script at 1.111 ns and laid out again in release 1.0's outline, pins
@@ -45,6 +89,23 @@ correction 1, a patch in `eco/bench1/` that only the grade runs
 (`runs/bench1-correction.rst`). It corrects the two faults of the locked
 bench that kept R9 from sign-off in S13 to S15
 (`runs/sg900-bench-failures.rst`).
+
+R10 carries the three faults of ECO 2, and takes the same change as the
+ECO layout E2G on its routed database (`make sg900-eco2`; DEF SHA-256
+`d5f1a2139a73`). The grade's synthesis folds the BIST compare into each
+result register's cone, so the patch puts `rst ? Q : D` in front of the 13
+changed registers, 27 gates with one buffer of the reset, and the repair
+adds three buffers; nothing is removed or moved, and the spares are not
+used. S20 (`make sg900-eco2-signoff SIGNOFF_FLAGS=--record` on commit
+`af91ac4`) gave SIGNOFF PASS for `vireo_fprf_sg900_eco2`, 30 checks
+passed, with R10's figures: setup +40.0 ps at SS, hold +9.1 ps at FF
+(the reset pins +13.9 and +14.9 ps in capture), 50.13 mW, IR drop 0.70%,
+mutants 29 of 30 and 20 of 20. The own checks on E2G passed when run
+again after three of them were mended for ECO layouts of the grade (the
+floorplan check's chain trace, the feed-point check's header line and the
+IR sweep's limits file; commit `687ce11`), the IR drop at R10's worst bump
+placement at 2.339% of 2.4% (`runs/e2-s19-s20-eco2.rst`, drawn in
+`runs/e2g-layout.png`). A release of the grade would take E2G, not R10.
 
 The release run S17 (`make -j2 signoff SIGNOFF_FLAGS=--release` on a
 fresh clone of `ca3867d` with an empty build folder) rebuilt R8, E1 and
@@ -122,6 +183,9 @@ byte for byte, gave SIGNOFF PASS for both under the release bars with
 nothing open, and every own check passed on both layouts ("signoff: the
 command and every own check passed on both layouts", 99 minutes).
 
+Releases 1.0 and 1.1 carry the three faults that ECO 2 mends (design
+review A1 to A3), and their records below stand as they were made.
+
 Release 1.0 is layout R8, built by commit `f50db8a`, and stays as it was:
 `fcd68cf` still builds R8 byte for byte, with its committed views and
 recorded figures. On a fresh checkout of `f50db8a` (run S10) the sign-off
@@ -196,6 +260,21 @@ Targets on the layout of release 1.0 (R8):
 
 Closed:
 
+- Functional ECO 2: the three faults found after hand-off (design review
+  A1 to A3) mended as patches of the RTL and bench in `eco/eco2/` and as
+  constraints of their own; the bench run `bist_reset_result` and the
+  `bist_apb` step on the edge at which done shows, each with faulty copies
+  that must fail, and a strict front end on the RTL, all in CI; a review of
+  the change (P1 to P6) and its fixes; the ECO layouts E2 on E1 and E2G on
+  R10 with their views in `views/eco2/` and `views/sg900_eco2/`; S19 and
+  S20 with every own check; the specification, interface specification,
+  integration and release notes and power summary of release 1.2.
+- Interface specification: results and halves to f0 or f1, two cancels of
+  one LRB entry at one edge, `apb_pslverr` on a write, a BIST request
+  cleared before done, the status bits after an abort, a request while the
+  other source holds its done, `test_mode` raised after the test start,
+  and transfers near the end of a BIST drain, with the specification and
+  integration notes where they state the same rules.
 - Speed grade: the grade's specification (level, clocks, budgets, stage
   windows and path classes at 1,111 ps, the threshold-voltage plan with
   SLVT leakage measured from the kit's Liberty, power and IR, spare cells,
@@ -283,12 +362,28 @@ Closed:
 
 Open, and what is known to be weak:
 
-- Release 2.0 is not released. The release run of one commit
+- Releases 1.2 and 2.0 are not released. The release run of one commit
   (`make signoff SIGNOFF_FLAGS=--release` on a fresh checkout with an
-  empty build folder) has not passed for all three layouts: S17 signed off
-  R8 and E1 from `ca3867d` and could not run the grade's bench, and S18
-  signed off the grade alone from `8576c12`. The README names no release
-  commit for 2.0 yet.
+  empty build folder), which now builds and signs off R8, E1, E2, R10 and
+  E2G, has not been made. S17 signed off R8 and E1 from `ca3867d` and
+  could not run the grade's bench, S18 signed off R10 alone from
+  `8576c12`, and S19 and S20 signed off E2 and E2G on a build folder of
+  this session, not a fresh checkout.
+- Releases 1.0 and 1.1 and the grade's R10 carry the three faults that ECO
+  2 mends, and keep their layouts and sign-off records. Release 1.2's ID
+  reads revision 0x02 like 1.1's, so software cannot tell them apart.
+- ECO 2: `bist_reset_result` is the bench's thirteenth run, so it runs in
+  CI (`make eco2-test`) and not in the sign-off command's bench, which
+  takes twelve. A result that mutant 12 would lose when a core reset cuts
+  a done of one `pclk` edge short is not checked (design review P1).
+- ECO 2: Icarus Verilog 13 also rejects ECO 2's RTL, at a loop index into a
+  packed array in the LRB and at an enum-valued conditional in the BIST
+  controller (both as in release 1.0), where slang accepts it. Whether an
+  integration tool needs a cast there was not settled.
+- ECO 2's IR drop was run at the planned bump placement on E2 (0.63%)
+  and, on E2G, also at R10's worst placement with either rail on the
+  single pad (2.339% of 2.4%), not at the other placements of the sweep.
+  ECO 2 on the grade adds cells rather than using the spares in metal.
 - Grade: control mutant 101 survives under the release bars (S18): the
   enable of the read pipe's stage valid clock gate held at 1. The
   registers behind that gate load only what they hold while it is closed,
@@ -373,14 +468,14 @@ Open, and what is known to be weak:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the ECO's patched copy, the lock and design checks of the speed grade, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design (29 minutes on a fresh clone of `e7a0c9e` beside other runs) |
+| `make ci` | the test command: the design, bench, coverage and mutant checks of the sign-off command on the block and on the patched copies of ECOs 1 and 2, the lock and design checks of the speed grade and of ECO 2 on it, synthesis through global placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, the strict front end and ECO 2's bench run with their self-tests (28 minutes on a fresh clone of `af91ac4` beside a sign-off run) |
 | `make sim` | the twelve testbench runs in the simulator |
 | `make bist-fault` | the BIST must report each faulty macro model as failing |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not in CI) |
 | `make cases` | regenerates the directed cases from the Python model and fails on a difference |
 | `make model-reset-check model-reset-check-selftest` | the port model against the RTL across core resets in mid-traffic, and its self-test on broken models and traces (in CI, also on ECO 1's sources) |
 | `make layout` | synthesis through routing, fill, the merged GDS and the layout pictures |
-| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layout built on it and for the speed grade (`make -j2` builds the two layouts side by side); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | `make layout`, the hand-off views, the whole sign-off run, then every own check with its self-test, and then the same for the ECO layouts E1 and E2 built on it, the speed grade and ECO 2 on the grade (`make -j2` builds the block's and the grade's layouts side by side); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make views views-check` | the hand-off views in `build/views/handoff/`, checked against the RTL |
 | `make views-update` | copies the abstract, timing models and standalone constraints of a new layout into `views/` |
 | `make views-sdc-check views-compare` | the standalone constraints against the mode files, and the timing models against the block's own timing |
@@ -391,6 +486,13 @@ Open, and what is known to be weak:
 | `make eco1 BUILD=build/r8` | the ECO layout on an existing R8 and its hand-off views (`build/eco1/`) |
 | `make eco1-signoff BUILD=build/r8` | the ECO's sign-off run and every own check on the ECO layout |
 | `make eco1-views-update eco1-picture` | copies the ECO's views into `views/eco1/`; draws the ECO layout with its added cells marked |
+| `make eco2-source eco2-synth` | ECO 2's patched copy of the sources in `build/eco2/src` (ECO 1's patches, then ECO 2's), and its synthesis |
+| `make eco2` | the ECO 2 layout E2 on existing R8 and E1, and its hand-off views (`build/eco2/`) |
+| `make eco2-signoff` | ECO 2's sign-off run and every own check on E2 |
+| `make eco2-test eco2-test-selftest` | ECO 2's bench runs `bist_reset_result` and `bist_apb` at 1.25 and 1.111 ns; release 1.1's RTL and the faulty copies of `eco/eco2/faults/` must fail them |
+| `make rtl-strict rtl-strict-selftest` | every file of ECO 2's RTL through a strict SystemVerilog front end; the frozen RTL must fail it |
+| `make sg900-eco2 sg900-eco2-signoff` | ECO 2 on the grade's R10 (E2G) and its views in `build/sg900_eco2/`, and its sign-off with every own check |
+| `make eco2-views-update sg900-eco2-views-update eco2-picture sg900-eco2-picture eco2-power-summary` | copies the views of E2 and E2G into `views/`; draws them with their added cells; writes E2's power and IR summary |
 | `make ir-offsets` | the power and IR checks at fifteen placements on the chip's bump grid (about 1 h 45 min with two at a time) |
 | `make grid-estimate` | each rail's drop at placements on the bump grid by the router's solver, a quick estimate for the grid's design (`GRID=` tries other straps) |
 | `make sg900` | the speed grade's layout and hand-off views in `build/sg900/` (about 20 minutes on eight cores) |
@@ -399,7 +501,7 @@ Open, and what is known to be weak:
 | `make sg900-picture sg900-spare-map sg900-views-update` | the grade's layout with SLVT cells and spares marked; ECO 1's cells on the spares; copies the grade's views into `views/sg900/` |
 | `make sg900-spare-trial sg900-spare-sites` | the grade's trial placement without spares, and the spare sites that `scripts/spare_sites.py` writes from it into `flow/spare_sites.tcl` (a generated file) |
 | `make sg900-spare-distances SPARE_DISTANCE_DEF=...` | every placed cell's distance to the nearest spare cluster that holds every gate function |
-| `make sg900-metal sg900-metal-fix-selftest` | T4, release 1.0's RTL laid out like the grade, and F2, ECO 1's change made on it in metal alone on the spares, in `build/sg900_metal/` (`SG900_METAL=` picks another folder); the stage's check against a moved cell and an open input |
+| `make sg900-metal sg900-metal-fix-selftest` | T4, release 1.0's RTL laid out like the grade, and F2, ECO 1's change made on it in metal alone on the spares, in `build/sg900_metal/` (`SG900_METAL=` picks another folder); the stage's check against a moved cell and an open input (outside the build and CI; run at commit `85bdcef`, runs table F2) |
 | `make sg900-metal-equivalence sg900-metal-equivalence-selftest` | the fix's netlist, with the spare flops named as their registers, against release 1.1's RTL, and two mutants of it |
 | `make sg900-metal-scan-flush sg900-metal-scan-flush-selftest` | the scan flush on the fix's netlist, naming the chains that it rewired, and the flush's self-test on a cut in one of them |
 | `make bench1-source bench1-selftest` | the grade's corrected bench, a copy of ECO 1's with the patches of `eco/bench1/`; each faulty copy of `eco/bench1/faults/` must fail with its expected message |
@@ -424,11 +526,11 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | `model/` | the Python port model, the directed-case generator and the Murphi models |
 | `tests/cases/` | directed cases generated from the Python model |
 | `doc/` | specification, interface, integration notes, design review, models, power and IR summary, release notes |
-| `constraints/` | the SDC of each mode (func, shift, capture), and in `constraints/sg900/` those of the speed grade |
+| `constraints/` | the SDC of each mode (func, shift, capture), in `constraints/sg900/` those of the speed grade, and in `constraints/eco2/` and `constraints/sg900_eco2/` those of ECO 2 |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | the sign-off configurations of the block, the ECO and the speed grade, the specification's limits of each, the IR feed points and the power make file |
-| `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, in `views/eco1/` of release 1.1's and in `views/sg900/` of the speed grade's, generated |
-| `eco/` | functional ECO 1: the patches of the RTL, model and benches (`eco/eco1/`) and its make rules; bench correction 1 of the speed grade (`eco/bench1/`) with its faulty copies |
+| `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, and in `views/eco1/`, `views/eco2/`, `views/sg900/` and `views/sg900_eco2/` those of E1, E2, R10 and E2G, generated |
+| `eco/` | functional ECO 1 (`eco/eco1/`) and ECO 2 (`eco/eco2/`, with faulty copies for its tests) as patches with their make rules, ECO 2 on the grade (`eco/sg900_eco2.mk`), and bench correction 1 of the speed grade (`eco/bench1/`) |
 | `runs/` | the table of runs, their records and pictures |
