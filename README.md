@@ -530,7 +530,7 @@ that `tools/README.rst` lists with their versions and the steps they run.
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | Python for the macro view, the own checks, the power ratios, the views' pin order, clock report and pictures |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configurations of the block, the ECO and the speed grade, the specification's limits of each, the IR feed points and the power make file |
+| `signoff/` | the sign-off configurations of the block, of ECOs 1 and 2, of the speed grade and of ECO 2 on it, the specification's limits, the IR feed points and the power make file |
 | `views/` | the committed hand-off abstract, timing models and standalone constraints of release 1.0's layout, and in `views/eco1/`, `views/eco2/`, `views/sg900/` and `views/sg900_eco2/` those of E1, E2, R10 and E2G, generated |
 | `eco/` | functional ECO 1 (`eco/eco1/`) and ECO 2 (`eco/eco2/`, with faulty copies for its tests) as patches with their make rules, ECO 2 on the grade (`eco/sg900_eco2.mk`), and bench correction 1 of the speed grade (`eco/bench1/`) |
 | `runs/` | the table of runs, their records and pictures |
